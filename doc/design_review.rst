@@ -1,0 +1,148 @@
+=========================
+Weald-AZI design review
+=========================
+
+The table lists the faults found in the plan before design work (R1 to R8) and
+in the revised plan (C1 to C4). Each was shown with a concrete failing case, and
+the plan was fixed for every one of them. The specification describes the
+design as fixed. A row stays open until the named test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 18 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With ``tready`` registered on both input streams, a one-cycle gap on
+       the table stream lets a pixel beat transfer alone, and every later pixel
+       of the frame pairs with the wrong record. Gating each ``tready`` with the
+       other stream's ``tvalid`` leaves 9.709 - 4.85 - 3.9 - 0.29 = 0.67 ns for
+       a pin-to-pin path that needs about 0.84 ns at the slow corner.
+     - high
+     - Each stream has its own two-entry skid buffer with ``tready`` registered
+       from its fill level, and beats pair in order at the buffer heads. No path
+       runs from port to port.
+     - every bench run, with independent random gaps on both input streams
+     - open: bench runs still to come
+   * - R2
+     - A core reset while two pixel beats sit in the buffer and the table stream
+       has a gap leaves the streams two beats apart for good. One short table
+       frame does the same without a reset.
+     - high
+     - ``s_tab_tuser`` marks the first record of a frame. After a core reset or
+       a mismatched frame, each stream discards beats until its next
+       ``tuser``. A mismatched frame is flagged and an interrupted one gives no
+       profile.
+     - core_reset with the sources left running, mismatch with a short table
+       frame followed by frames that must be bit-exact
+     - open: bench runs still to come
+   * - R3
+     - Empty sectors are common at large radii and behind the beamstop. A
+       divider given 0/0 returns all ones, so six sectors at 100.0 and two empty
+       ones report about 16,459. With k below 1 a pass can clip every sector and
+       the next pass divides by zero.
+     - high
+     - A sector with zero weight sum has no mean and is left out of every pass.
+       A pass that would remove every kept sector keeps the previous set. A
+       radial bin with no kept sector sends zeros, and every beat carries its
+       kept count.
+     - edges, with empty sectors, a fully masked radial bin and k = 0.5
+     - open: bench run still to come
+   * - R4
+     - Metal1 and Metal5 both run horizontally in the kit. A Metal5 strap
+       reaches only the rail under it. Six of every seven VDD rails float and
+       the grid check fails.
+     - high
+     - The Metal1 rails join vertical TopMetal1 straps through stacked vias.
+       Metal5 straps over the macros join their Metal4 supply pins to
+       TopMetal1.
+     - the unconnected-supply check of CI at placement, sign-off grid and ir
+     - open: placement and sign-off still to come
+   * - R5
+     - A 200 um lane channel of 137,098 um2 holds one lane at 92% and lane 1
+       with the merge adders at 115%, against 24% in the rest of the core.
+       Placement would push the loop logic and read registers hundreds of um
+       from their pins.
+     - high
+     - Channels of about 350 um, for about 65% local density. The lane pairs
+       take about 1,120 um of the 1,710 um height.
+     - trial placement with a density picture of each channel in its run
+       record, the CI floorplan check
+     - open: trial placement still to come
+   * - R6
+     - The holdoff bound was stated for frames of 49,152 pixels at 1.5 pixels a
+       cycle. A frame of one-bin pixels runs at two pixels a cycle and lasts
+       24,576 cycles, so the sweep waits about 8,192 cycles for the statistics
+       unit and the holdoff nears 9,200 cycles. A stalled profile stream makes it
+       unbounded.
+     - medium
+     - The condition is stated in cycles. The limit holds for frames of at
+       least 32,768 cycles with the profile stream stalled for no more than
+       2,048 cycles in the frame. Statistics takes at most 30,720 cycles a
+       frame, and ``WAIT_COUNT`` counts any extra wait.
+     - short_frames with one-bin pixels, reporting the extra wait below the
+       condition, and backpressure, checking the holdoff figure
+     - open: bench runs still to come
+   * - R7
+     - Error counters on ``reg_clk`` miss core events. A flag raised between
+       two ``reg_clk`` edges is not sampled, and two invalid records in one
+       beat give one pulse. Four events can then count as one.
+     - medium
+     - The counters stay in the core domain, count up to two a cycle and
+       saturate. The register bank reads them over the timed path, and a core
+       reset clears them.
+     - registers, with invalid records in consecutive beats and in both halves
+       of one beat, against the model's counts
+     - open: bench run still to come
+   * - R8
+     - A reset of one domain drops ``m_prof_tvalid`` without a handshake, or
+       clears an AXI4-Lite response that the master still waits for, while the
+       partner is not in reset.
+     - medium
+     - ``core_rst_n`` resets the three stream interfaces and ``reg_rst_n`` the
+       AXI4-Lite interface, as the AXI protocols require, and each partner is
+       reset with its interface. Every profile beat carries its radial bin, so
+       a cut profile can be detected.
+     - core_reset and reg_reset, each resetting the testbench's partner on
+       that interface with the block
+     - open: bench runs still to come
+   * - C1
+     - The first contribution of a frame can address bin 1023 and read it on
+       the edge that clears it, so the new frame starts from the old sum.
+     - high
+     - Every lane read is held until the edge after the last clear, which costs
+       one cycle of holdoff.
+     - edges, which sends each lane's first contribution of a frame to bin 1023
+     - open: bench run still to come
+   * - C2
+     - An asynchronous reset of one domain changes registers at a time unrelated
+       to the other clock, so the other domain can capture a counter or a clip
+       setting that is neither the old nor the new value.
+     - high
+     - Each domain asserts and releases its reset synchronously, and every
+       register that needs a reset uses it as a synchronous reset.
+     - core_reset and reg_reset, and the sign-off crossing check
+     - open: bench runs and sign-off still to come
+   * - C3
+     - Hold on the paths between ``core_clk`` and ``reg_clk`` depends on the
+       skew between the two clock pins, which had no limit.
+     - medium
+     - Integration limits that skew to 0.10 ns, and the constraints add it to
+       the setup and hold uncertainty of the paths between the clocks (0.39 and
+       0.15 ns).
+     - sign-off timing at the slow and fast corners
+     - open: sign-off still to come
+   * - C4
+     - A pixel frame that lacks its ``tlast`` runs into the next frame's
+       ``tuser`` beat, which is consumed, so two frames are summed into one
+       profile with no error flag.
+     - high
+     - ``tuser`` inside an open frame closes it with the error flag without
+       consuming the beat, which starts the next frame.
+     - mismatch
+     - open: bench run still to come

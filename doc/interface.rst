@@ -1,0 +1,544 @@
+==========================================
+Weald-AZI interface
+==========================================
+
+The block has three AXI4-Stream interfaces on ``core_clk`` (pixels in, table
+records in, profile out), an AXI4-Lite register interface on ``reg_clk``, one
+active-low reset per clock domain, and eight scan chains. Every output comes
+straight from a register (``scan_out`` aside) and every input reaches its first
+register through a few gates. No path runs from an input port to an output
+port.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 8 57
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 103 MHz (9.7087 ns).
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register clock, 51.5 MHz (19.4174 ns). Every rising edge falls on a
+       rising edge of ``core_clk``.
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous at the pin. Resets the three
+       stream interfaces.
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - Register reset, active low, asynchronous at the pin. Resets the
+       AXI4-Lite interface.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the test enable of the clock gates. 0 in
+       functional operation.
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - 1 in scan modes, where the reset synchronizers pass the reset pins
+       straight through. 0 in functional operation.
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs. Read by nothing in the RTL, since the chains are
+       stitched in layout.
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs. Zero in the RTL and driven by the chains after
+       stitching.
+   * - ``s_pix_tdata``
+     - in
+     - 32
+     - core
+     - Two pixel counts, see `Pixel beat`_.
+   * - ``s_pix_tuser``
+     - in
+     - 1
+     - core
+     - First beat of a frame.
+   * - ``s_pix_tlast``
+     - in
+     - 1
+     - core
+     - Last beat of a frame.
+   * - ``s_pix_tvalid``
+     - in
+     - 1
+     - core
+     -
+   * - ``s_pix_tready``
+     - out
+     - 1
+     - core
+     - Low in reset and during the clear sweep after a core reset.
+   * - ``s_tab_tdata``
+     - in
+     - 128
+     - core
+     - Two table records, see `Table beat`_.
+   * - ``s_tab_tuser``
+     - in
+     - 1
+     - core
+     - First beat of a frame.
+   * - ``s_tab_tlast``
+     - in
+     - 1
+     - core
+     - Last beat of a frame.
+   * - ``s_tab_tvalid``
+     - in
+     - 1
+     - core
+     -
+   * - ``s_tab_tready``
+     - out
+     - 1
+     - core
+     - Low in reset and during the clear sweep after a core reset.
+   * - ``m_prof_tdata``
+     - out
+     - 64
+     - core
+     - One radial bin of the profile, see `Profile beat`_.
+   * - ``m_prof_tlast``
+     - out
+     - 1
+     - core
+     - High on the beat of radial bin 127.
+   * - ``m_prof_tvalid``
+     - out
+     - 1
+     - core
+     - Low in reset.
+   * - ``m_prof_tready``
+     - in
+     - 1
+     - core
+     -
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - reg
+     - Byte address. Bits ``[1:0]`` are ignored.
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - reg
+     -
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - reg
+     - Low in reset.
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - reg
+     -
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - reg
+     - Byte enables, used by ``CLIP`` only.
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - reg
+     -
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - reg
+     - Low in reset.
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - reg
+     - Always ``2'b00`` (OKAY).
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - reg
+     - Low in reset.
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - reg
+     -
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - reg
+     - Byte address. Bits ``[1:0]`` are ignored.
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - reg
+     -
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - reg
+     - Low in reset.
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - reg
+     - Read data, valid with ``s_axil_rvalid``.
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - reg
+     - Always ``2'b00`` (OKAY).
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - reg
+     - Low in reset.
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - reg
+     -
+
+The streams have no ``tkeep``, ``tstrb``, ``tid`` or ``tdest``, and every byte
+of a beat is valid. The AXI4-Lite interface has no ``PROT`` signals. The supply
+pins are VDD and VSS.
+
+Beat layouts
+============
+
+Pixel beat
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``s_pix_tdata``
+     - Field
+   * - ``[15:0]``
+     - count of pixel 0, unsigned
+   * - ``[31:16]``
+     - count of pixel 1, unsigned
+
+Table beat
+----------
+
+``s_tab_tdata[63:0]`` is the record of pixel 0 and ``s_tab_tdata[127:64]`` that
+of pixel 1. Each record has the following layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Record bits
+     - Field
+     - Format
+   * - ``[15:0]``
+     - factor (solid angle, polarization, flat field)
+     - unsigned 2.14
+   * - ``[25:16]``
+     - base bin, ``radial * 8 + sector``
+     - radial in ``[25:19]``, sector in ``[18:16]``
+   * - ``[26]``
+     - radial neighbor flag
+     -
+   * - ``[27]``
+     - sector neighbor flag
+     -
+   * - ``[28]``
+     - diagonal neighbor flag
+     -
+   * - ``[29]``
+     - mask, 1 drops the pixel
+     -
+   * - ``[37:30]``
+     - radial neighbor weight
+     - unsigned 0.8
+   * - ``[45:38]``
+     - sector neighbor weight
+     - unsigned 0.8
+   * - ``[53:46]``
+     - diagonal neighbor weight
+     - unsigned 0.8
+   * - ``[63:54]``
+     - reserved, ignored
+     -
+
+The rules that turn a pixel and its record into bin contributions, and the
+invalid cases, are given in the specification, section Number formats.
+
+Profile beat
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``m_prof_tdata``
+     - Field
+     - Format
+   * - ``[23:0]``
+     - clipped mean
+     - unsigned 16.8
+   * - ``[47:24]``
+     - spread, the mean absolute deviation of the kept sectors
+     - unsigned 16.8
+   * - ``[51:48]``
+     - kept sector count
+     - 0 to 8
+   * - ``[58:52]``
+     - radial bin
+     - 0 to 127
+   * - ``[59]``
+     - saturation flag
+     -
+   * - ``[60]``
+     - error flag, the frame closed with a length mismatch
+     -
+   * - ``[63:61]``
+     - zero
+     -
+
+A frame gives 128 beats in radial order 0 to 127, with ``m_prof_tlast`` on bin
+127, and frames follow in the order in which they were merged. The values are
+computed as in the specification, section Statistics.
+
+Handshakes
+==========
+
+Streams
+-------
+
+A beat is transferred on a rising edge of ``core_clk`` at which ``tvalid`` and
+``tready`` are both high, as in AXI4-Stream. The two input streams are
+independent at the ports. Each has its own two-entry skid buffer, and its
+``tready`` comes from a register set from the buffer's fill level, so
+``s_pix_tready`` never depends on ``s_tab_tvalid`` or the reverse. Beats are
+paired in order inside the block, pixel beat i of a frame with table beat i of
+the same frame. The two streams need not present their beats together, and a
+stream that runs ahead is held off once its buffer is full.
+
+A frame starts with the beats that carry ``tuser`` and ends with the beats that
+carry ``tlast``. A frame may be one beat long, with ``tuser`` and ``tlast`` on
+the same beat. The pairing rules for frames whose streams disagree are given in
+the specification, section Frame pairing and errors.
+
+Once ``m_prof_tvalid`` is high, it stays high and ``m_prof_tdata`` and
+``m_prof_tlast`` stay stable until the beat is taken. The one exception is a
+core reset, which abandons the beat.
+
+AXI4-Lite
+---------
+
+The write address and write data may arrive in either order or together. The
+write is performed once both are held, and the response follows. The block
+takes at most one write and one read at a time, and keeps each ready low until
+the response of the previous transfer has been taken. Every response is OKAY.
+
+Registers
+=========
+
+The register bank decodes ``addr[7:2]``. Addresses from 0x18 upward read 0.
+Writes to read-only or unmapped addresses are ignored and answered OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 16 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x415A_4901
+     - identification
+   * - 0x04
+     - ``CLIP``
+     - RW
+     - 0x0000_0230
+     - ``[7:0]`` k, ``[9:8]`` passes, other bits read 0
+   * - 0x08
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` frames merged since the core reset, saturating at 0xFFFF
+   * - 0x0C
+     - ``INVALID_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` invalid records since the core reset, up to two a cycle,
+       saturating at 0xFFFF
+   * - 0x10
+     - ``MISMATCH_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` frames closed with the error flag since the core reset,
+       saturating at 0xFFFF
+   * - 0x14
+     - ``WAIT_COUNT``
+     - RO
+     - 0
+     - ``[31:0]`` ``core_clk`` cycles in which the merge waited for the
+       statistics unit, saturating at 0xFFFF_FFFF
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - ``CLIP`` bits
+     - Field
+     - Reset
+     - Meaning
+   * - ``[7:0]``
+     - k
+     - 0x30 (3.0)
+     - Clip threshold in standard deviations, unsigned 4.4. Written when
+       ``wstrb[0]`` is set.
+   * - ``[9:8]``
+     - passes
+     - 2
+     - Number of clipping passes, 0 to 3. Written when ``wstrb[1]`` is set.
+       Bits ``[15:10]`` of the byte are ignored.
+
+Byte lanes 2 and 3 of a write are ignored. The upper bits of ``FRAME_COUNT``,
+``INVALID_COUNT`` and ``MISMATCH_COUNT`` read 0.
+
+The counters are kept in the core domain and clear on a core reset only. The
+register bank reads them directly over the timed path between the clocks, so
+a read returns the whole counter as it stood at one ``core_clk`` edge, never a
+mix of two. A frame counts in ``FRAME_COUNT`` once its merge has written the
+last word, including a frame closed with the error flag. The clear sweep after a
+core reset is not counted.
+
+Where requests meet
+===================
+
+Every place where two requests can meet on one address or resource is listed
+below with its outcome, or with the statement that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Contributions to one bin in flight in one lane, back to back or one
+       to four cycles apart
+     - Every contribution is added, as if each had waited for the one before.
+       The add stage forwards the youngest matching sum in flight, and the
+       lane does not stall for a repeated bin.
+   * - Contributions to one bin in different lanes
+     - Each lane keeps its own copy and the merge adds them. Because the
+       saturating sums are unsigned, the bin does not depend on the order or on
+       the lane assignment.
+   * - The merge sweep and the next frame
+     - Beats of the next frame are taken while the skid buffers and lane
+       queues have room, and the lanes scale them. No lane reads its SRAM for
+       a contribution before the edge after the sweep clears address 1023.
+       A first contribution to bin 1023 therefore reads the cleared word, and
+       every bin of the next frame starts from zero.
+   * - The statistics unit and the merge on the single-port SRAM
+     - The merge starts its sweep only after the statistics unit has issued
+       its last read of the previous frame. Each cycle that it waits counts in
+       ``WAIT_COUNT``, and the input stays held off meanwhile. No profile
+       value is lost or mixed between frames.
+   * - A ``CLIP`` write and the frames
+     - The statistics unit samples ``CLIP`` when it starts a frame, after that
+       frame's merge. A write whose response is given before the last pixel
+       beat of frame n is accepted applies from frame n. For a frame closed by
+       ``tuser``, the beat that carries it takes the place of the last beat. A
+       write whose address and data both arrive after ``m_prof_tvalid`` first
+       rises for frame n applies from frame n+1. For a write between the two,
+       either frame may be the first to use it. A profile in progress never
+       changes its settings.
+   * - A read and a write of ``CLIP`` in the same cycle
+     - The order is free. The read returns the old or the new value.
+   * - A counter read and a counter update
+     - The read returns the value before or after the update, never a mix.
+   * - A counter read and a core reset
+     - The read returns the value before the reset or zero.
+   * - ``tuser`` on either input stream inside an open frame
+     - The open frame closes with the error flag, and neither head beat is
+       consumed. The beat with ``tuser`` starts the next frame, and the other
+       stream discards beats until its own next ``tuser``.
+   * - ``tlast`` on one input stream only
+     - The pair is consumed and processed, the frame closes with the error
+       flag, and both streams discard beats until their next ``tuser``.
+   * - A ``CLIP`` write and a register reset
+     - ``CLIP`` holds its default after the reset, whether or not the write
+       was performed before it.
+
+Resets
+======
+
+Both reset pins are asynchronous at the pin and synchronized inside the block.
+The synchronizer samples the pin on every rising edge of the domain's clock.
+The reset takes effect on the second edge after the first one that samples the
+pin low, and the domain leaves reset on the second edge after the first one that
+samples it high. The pin
+must stay low for at least four cycles of its domain's clock, and that clock
+must run while it is low. Until the reset takes effect the domain goes on as
+before, and the partners on its interface, which are reset with it, ignore its
+outputs.
+
+Core reset alone
+----------------
+
+* ``s_pix_tready``, ``s_tab_tready`` and ``m_prof_tvalid`` fall. A profile
+  beat not yet taken is abandoned, and a frame being received gives no
+  profile.
+* ``FRAME_COUNT``, ``INVALID_COUNT``, ``MISMATCH_COUNT`` and ``WAIT_COUNT``
+  read 0.
+* After the reset ends, the block clears every lane SRAM in 1024 cycles, and
+  both input ``tready`` stay low until then.
+* Each input stream then discards beats until its next ``tuser``.
+* The AXI4-Lite interface keeps working and ``CLIP`` keeps its value.
+
+Register reset alone
+--------------------
+
+* ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+  ``s_axil_bvalid`` and ``s_axil_rvalid`` fall, and a transfer in progress
+  gets no response.
+* ``CLIP`` returns to 0x0000_0230.
+* The streams keep running. A profile in progress keeps the settings it
+  sampled, and the next frame's statistics sample the default unless ``CLIP``
+  is written first.
+
+First access after a reset
+--------------------------
+
+An AXI4-Lite request presented in the first cycle after ``reg_rst_n`` rises
+waits, with its valid held high, until the block raises its ready as the domain
+leaves reset, and then completes normally. A stream beat presented in
+the first cycle after ``core_rst_n`` rises waits until the clear sweep has
+ended. It is then taken, and it is kept only if it carries ``tuser``. After a
+core reset no profile beat is sent until a new frame has been merged.

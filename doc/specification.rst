@@ -1,0 +1,837 @@
+=====================================
+Weald-AZI azimuthal integrator
+=====================================
+
+Design
+======
+
+The azimuthal integrator reduces the frames of a 0.5-Mpixel photon-counting
+detector to clipped radial profiles. It is a flat hard macro in IHP SG13G2 with
+about 30,000 cells, six two-port and one single-port 1024-word SRAM, and a core
+clock of 103 MHz.
+
+Pixels arrive two per cycle on one stream and their table records on another.
+The dispatcher pairs the two streams, drops masked pixels and hands the rest to
+three lanes. Each lane scales a pixel's count, splits it over up to four bins
+and accumulates the contributions in its own pair of two-port SRAMs. At frame
+end the merge adds the three lane copies into the single-port SRAM and clears
+the lanes. While the next frame accumulates, the statistics unit reads the
+merged bins, clips the eight sector means of each of the 128 radial bins and
+sends one profile beat per radial bin. A register bank on a synchronous
+half-rate clock holds the clip settings and reads the core's counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Top module
+     - ``azimuthal_integrator``, one level, no partitions
+   * - Lane count
+     - parameter ``LANES``, default 3, range 2 to 3
+   * - Clocks
+     - ``core_clk`` 103 MHz (9.7087 ns), ``reg_clk`` 51.5 MHz (19.4174 ns)
+   * - Resets
+     - ``core_rst_n``, ``reg_rst_n``, active low
+   * - Modes
+     - ``func``, and ``shift`` (scan shift at 25 MHz)
+   * - Corners
+     - slow 1.08 V 125 C, fast 1.32 V -40 C, 5% on-chip variation
+
+Ports, registers and the beat layouts are given in the interface description.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``dispatcher``
+     - core
+     - A two-entry skid buffer on each input stream, with ``tready``
+       registered from its fill level. Pairs beats at the buffer heads, applies
+       the mask and validity rules, and sends up to two pixels a cycle to lanes
+       that hold a free queue entry. It keeps four credits per lane.
+   * - ``lane`` (``LANES`` copies)
+     - core
+     - Input register, queue of four pixels, scaler (16 x 16 multiply in two
+       stages), splitter (one contribution a cycle, base bin first) and the
+       accumulate pipeline on the lane's two SRAMs.
+   * - ``merge``
+     - core
+     - Frame-end sweep over the 1024 addresses. Reads every lane, adds with
+       saturation, writes the single-port SRAM and clears the lanes. After a
+       core reset it runs the sweep as a clear only.
+   * - ``statistics``
+     - core
+     - Per radial bin, the eight sector means through a shared iterative
+       divider, the clipping passes and one profile beat. Owns the profile
+       output register and its skid buffer.
+   * - ``register_bank``
+     - reg
+     - AXI4-Lite slave with identification, clip settings and counter reads.
+   * - Wrappers
+     -
+     - ``sram_2p_1024x32``, ``sram_1p_1024x64``, ``clock_gate`` (on
+       ``sg13g2_slgcp_1``) and ``reset_synchronizer``. The SRAM wrappers tie off
+       the BIST inputs, tie ``*_DLY`` to 1 and hold the bit masks at all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Memory
+     - Macro
+     - Contents
+   * - Lane signal SRAM, one per lane
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``, 685.49 x 385.37 um
+     - signal sum S
+   * - Lane weight SRAM, one per lane
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - weight sum W in ``[31:12]``, count N in ``[11:0]``
+   * - Merged SRAM
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, 784.48 x 336.46 um
+     - S in ``[31:0]``, W in ``[51:32]``, N in ``[63:52]``
+
+In each lane SRAM, port A reads and port B writes. The address is the bin
+number.
+
+The dispatcher passes a pixel to a lane as a 69-bit word. Only valid, unmasked
+pixels reach a lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - count
+   * - ``[31:16]``
+     - factor
+   * - ``[41:32]``
+     - base bin
+   * - ``[42]``, ``[43]``, ``[44]``
+     - radial, sector and diagonal neighbor flags
+   * - ``[52:45]``, ``[60:53]``, ``[68:61]``
+     - radial, sector and diagonal weights
+
+The path from the dispatcher to each lane is registered at both ends, and the
+farthest lane gets one more register slice.
+
+Number formats
+==============
+
+A bin number is ``radial * 8 + sector``, with ``radial = bin[9:3]`` in 0 to 127
+and ``sector = bin[2:0]``. The neighbors of a base bin are:
+
+* radial neighbor: ``bin + 8``
+* sector neighbor: ``radial * 8 + ((sector + 1) mod 8)``
+* diagonal neighbor: ``(radial + 1) * 8 + ((sector + 1) mod 8)``
+
+Each pixel is handled by the first rule below that applies.
+
+1. A pixel whose mask bit is 1 is dropped and not counted.
+2. A pixel with an invalid record is dropped and adds one to ``INVALID_COUNT``.
+   A record is invalid when the radial or diagonal flag is set and the radial
+   bin is 127, or when the weights whose flags are set add up to more than 256.
+3. Every other pixel makes a contribution to its base bin, then one to each
+   flagged neighbor in the order radial, sector, diagonal. The weight of a
+   neighbor whose flag is clear is ignored. The base bin takes the 9-bit weight
+   ``256 - (sum of the flagged neighbor weights)``, which is 256 (1.0) for a
+   pixel inside one bin. A contribution of weight zero is still made and still
+   counts in N.
+
+Every value is unsigned. The widths and roundings are fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Scaled count s
+     - 16.4, 20 bits
+     - ``s = min((count * factor + 512) >> 10, 2^20 - 1)``, rounded half up
+       and saturated. The count is a 16-bit integer and the factor is
+       unsigned 2.14.
+   * - Weighted signal v
+     - 16.8, 24 bits
+     - ``v = (s * w) >> 4`` for a contribution of weight w (0 to 256),
+       truncated
+   * - Signal sum S
+     - 24.8, 32 bits
+     - ``S = min(S + v, 2^32 - 1)``
+   * - Weight sum W
+     - 12.8, 20 bits
+     - ``W = min(W + w, 2^20 - 1)``
+   * - Count N
+     - 12 bits
+     - ``N = min(N + 1, 2^12 - 1)``
+   * - Merged S, W, N
+     - as above
+     - the sum of the lane copies, saturated to the same widths
+
+Because every term is unsigned, a saturating sum does not depend on the order of
+its terms. The lanes and the merge therefore give the same bins for any
+assignment of pixels to lanes, and the reference model need not follow the
+dispatcher.
+
+Frame pairing and errors
+========================
+
+Pairing works on the heads of the two skid buffers. The dispatcher holds a frame
+state, closed or open, and each stream has a hunting flag that is set by a core
+reset and by a close with error. A hunting stream discards its head unless the
+head carries ``tuser``. A head with ``tuser`` ends the hunt and is kept. The
+records of beats discarded by a hunting stream are not examined and not
+counted.
+
+While the frame is closed, both heads must be valid and carry ``tuser``, and
+neither stream may be hunting. The pair is then consumed as the first pair of a
+new frame. A head without ``tuser`` in a closed frame sets its stream hunting.
+
+While the frame is open and both heads are valid, the first matching case
+applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Heads
+     - Outcome
+   * - either carries ``tuser``
+     - The frame closes with the error flag. Neither beat is consumed and both
+       streams start hunting. A head with ``tuser`` ends its own hunt at once
+       and starts the next frame.
+   * - both carry ``tlast``
+     - The pair is consumed and the frame closes normally.
+   * - one carries ``tlast``
+     - The pair is consumed and processed, the frame closes with the error
+       flag, and both streams start hunting.
+   * - neither
+     - The pair is consumed and processed.
+
+The first pair of a frame may itself carry ``tlast``, and the same rules apply
+to it. A consumed pair gives two pixels, pixel 0 from the low half of each
+beat. A frame that closes with the error flag is still merged and gives a
+profile, with the error flag set on all 128 beats, and it adds one to
+``MISMATCH_COUNT``. A frame interrupted by a core reset gives no profile.
+
+After the dispatcher has handed the last pixel of a closed frame to the lanes,
+it stops dispatching until the merge has started its sweep. Beats of the next
+frame wait in the skid buffers meanwhile.
+
+Accumulate loop
+===============
+
+A lane accepts one contribution a cycle, and a contribution to the same bin may
+follow on every cycle. A contribution that enters the port A address register
+at edge t goes through the following steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Step
+   * - t
+     - The bin enters the port A address register of both lane SRAMs.
+   * - t+1
+     - The SRAMs read the bin. The bin is compared with the bins of the three
+       contributions ahead of it.
+   * - t+2
+     - The read registers at the macro pins capture the 64-bit word. The
+       comparison results are registered.
+   * - t+3
+     - The sum register captures the saturated sum of the operand word and the
+       contribution.
+   * - t+4
+     - Port B writes the sum register to the bin.
+
+The read at t+1 cannot see the three contributions ahead. The ones that entered
+at t-1 and t-2 write at t+3 and t+2, and the one that entered at t-3 writes on
+the same edge as the read, which the macro leaves undefined. The add stage
+therefore takes its operand from the youngest matching entry among:
+
+1. the sum register (the contribution from t-1),
+2. the first delayed copy of the sum register (from t-2),
+3. the second delayed copy (from t-3),
+4. the read register, only when none of the above matches.
+
+A read that collides with a write to the same bin need not be issued, because
+its word is not used. Because the comparisons are registered at t+2, the select
+among the delayed copies and the read register is settled before the add
+cycle. The loop that must close in one cycle is only the sum register, a
+two-input select, the saturating add and the sum register again.
+Same-bin contributions on consecutive cycles never stall.
+
+The adders in the loop (32 bits for S, 20 for W, 12 for N) are hierarchical
+carry-lookahead adders with 4-bit groups (Performance of Digital Adder
+Architectures in 180nm CMOS Standard-Cell Technology, Sections II.J and IV).
+In that comparison the progressive carry-bypass adder is faster (4,432 ps
+against 5,498 ps at 16 bits), but its critical path exists only when the bypass
+is not taken, and static timing would report the false ripple path through the
+bypassed groups. Closing the loop would then need a path exception inside it.
+The ripple-carry adder (8,764 ps) is 1.6 times slower than the hierarchical
+lookahead adder at 16 bits. At 32 bits its delay doubles while the lookahead
+adder adds one level, and at 0.2 ns a gate the 32 carry stages alone would take
+most of the cycle.
+
+The loop delay is estimated at the slow corner with about 0.2 ns a gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Step (32-bit signal adder)
+     - Gates
+     - Delay, ns
+   * - Sum register, clock to output
+     -
+     - 0.4
+   * - Two-input operand select
+     - 2
+     - 0.4
+   * - Propagate and generate
+     - 1
+     - 0.2
+   * - Carry lookahead, three levels up and two down, two gates each
+     - 10
+     - 2.0
+   * - Sum bit
+     - 1
+     - 0.2
+   * - Saturation select, with the carry-out fanned out to 32 bits
+     - 3
+     - 0.6
+   * - Register setup
+     -
+     - 0.2
+   * - Total, then with 5% derate and about 0.3 ns of wire
+     -
+     - 4.0, about 4.5
+
+Against 9.7087 - 0.29 = 9.42 ns this leaves about 4.9 ns (estimate until the
+first routed timing). The loop paths' worst setup slack at the slow and the fast
+corner is reported on its own, apart from the block's.
+
+Merge and frame turnaround
+==========================
+
+When the last pixel beat of a frame has been accepted, the lanes drain their
+queues at full rate. The merge waits until every lane is idle (no pixel queued,
+no contribution in flight and the last write done) and until the statistics
+unit has released the single-port SRAM. It then sweeps addresses 0 to 1023, one
+a cycle. If port A of every lane reads address a at edge E, port B of every lane
+writes zero to address a at E+1, and the merged word (three saturating sums) is
+written to the single-port SRAM a few cycles later. The merge then signals the
+statistics unit that a merged frame is ready.
+
+The dispatcher resumes when the sweep starts, and the lanes queue and scale
+pixels of the next frame meanwhile. No lane may read its SRAM for a
+contribution before the edge after the last clear. The merge holds the lanes'
+address stage from the frame end until that edge. The first contribution of a
+frame may address bin 1023, and without this hold it would read that bin on the
+edge that clears it.
+
+The holdoff is the number of cycles between the last contribution write of one
+frame and the first contribution write of the next, with the next frame
+presented without gaps. Let W be the edge of the last write and R the edge at
+which the sweep reads address 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Edge
+   * - Last contribution written
+     - W
+   * - Idle flags and start decision registered, first sweep read
+     - R, at most W + 4
+   * - Last sweep read (address 1023)
+     - R + 1023
+   * - Last clear (address 1023)
+     - R + 1024
+   * - First read of the next frame
+     - R + 1025
+   * - First write of the next frame
+     - R + 1028
+
+The holdoff is therefore at most 4 + 1028 = 1,032 cycles. The design must keep
+it at or below 1,036, which leaves four cycles to the limit of 1,040. The run of
+cycles seen at the pixel port is no longer, because the skid buffers and the
+lane queues take beats during part of the sweep.
+
+The limit assumes that the statistics unit has released the single-port SRAM by
+the time the merge is ready to start. The statistics unit starts on a frame
+when that frame's merge ends. It needs at most 240 cycles per radial bin with
+the profile stream ready, which is 128 x 240 = 30,720 cycles a frame, and a
+stalled profile stream adds the length of its stall. The 1,040-cycle limit
+therefore holds for a frame that lasts at least 32,768 cycles from its first to
+its last contribution, while the profile stream is stalled for no more than
+32,768 - 30,720 = 2,048 cycles in that frame. At two pixels a cycle this is a
+frame of 65,536 pixels, and a 0.5-Mpixel frame is eight times as long. For a
+shorter frame, or a longer stall, the merge waits and counts every waiting
+cycle in ``WAIT_COUNT``.
+
+Statistics
+==========
+
+The statistics unit runs once for each merged frame and handles radial bins 0 to
+127 in order. For radial bin r it reads the eight words ``r * 8 + 0`` to
+``r * 8 + 7``, giving S, W and N for each sector s. It samples the clip settings
+(k from ``CLIP[7:0]``, unsigned 4.4, and the pass count from ``CLIP[9:8]``) when
+it starts a frame.
+
+1. A sector is valid when its W is not zero. A sector with W = 0 has no mean,
+   takes no division, and is left out of every mean, deviation and count below.
+2. Each valid sector has the mean ``m = min(floor(S * 256 / W), 2^24 - 1)``,
+   unsigned 16.8.
+3. The kept set K starts as the valid sectors. If K is empty, the beat carries
+   a mean of 0, a spread of 0 and a kept count of 0.
+4. Each pass, up to the pass count (0 to 3), computes:
+
+   * ``n = |K|`` and ``total = sum of m over K`` (27 bits)
+   * ``mu = floor(total / n)``
+   * ``d = |m - mu|`` (24 bits) and ``q = d * d`` (48 bits) for each sector
+     in K
+   * ``SS = sum of q over K`` (51 bits)
+   * ``k2 = k * k``, unsigned 8.8 in 16 bits
+   * the removal set ``X = { s in K : (n * q_s) << 8 > k2 * SS }``, an exact
+     integer compare
+
+   If X is empty, or X equals K, the passes stop and K is unchanged. Otherwise K
+   becomes K without X and the next pass starts.
+5. With the final K, ``n = |K|``, ``mean = floor(sum of m over K / n)`` and
+   ``spread = floor(sum of |m - mean| over K / n)``, the mean absolute deviation
+   in 16.8.
+6. The saturation flag is set when any of the eight sectors, valid or not, has
+   S = 2^32 - 1, W = 2^20 - 1 or N = 2^12 - 1.
+
+The compare in step 4 removes a sector whose squared deviation exceeds k
+squared times the variance, with no square root and no division. A pass that
+would remove every kept sector keeps the previous set instead.
+
+A division by n (1 to 8) may be made as ``(x * R(n)) >> 30`` with
+``R(n) = ceil(2^30 / n)``. This is exact for every x below 2^27, which covers
+every sum above because ``8 * (2^24 - 1) < 2^27``. The divisions of step 2 go
+through one shared iterative divider.
+
+Resets
+======
+
+Each domain has its own reset synchronizer of two flip-flops without an
+asynchronous reset. The reset pin is sampled like data, and both assertion and
+release follow the domain's clock. Every flip-flop that needs a reset takes the
+synchronizer output as a synchronous reset. Datapath registers that need no
+reset have none. A register behind a clock gate sees its reset only while its
+clock runs, and each gate's enable therefore includes the reset.
+
+Assertion as well as release is synchronous, because values cross between the
+domains on timed paths. An asynchronous assertion would change a core
+counter, or a clip setting, at a time unrelated to the other clock, and the
+other domain could capture a value that is neither old nor new. With a
+synchronous reset, every crossing value changes only on its own clock edge.
+
+The minimum pulse width and the delay from the pin to the ports are given in
+the interface description, section Resets. In ``scan_mode`` the synchronizer
+passes the pin straight through.
+
+A reset of the core domain alone returns every core unit to idle. A profile
+beat in flight is abandoned and ``m_prof_tvalid`` falls. The counters clear,
+and the merge runs its clear sweep, which writes zero to all 1024 words of
+every lane SRAM in 1024 cycles. Both input ``tready`` stay low from the reset
+until the sweep ends, and each input stream then discards beats until its next
+``tuser``. The clip settings keep their values.
+
+A reset of the register domain alone returns the AXI4-Lite interface to idle
+with no response outstanding, and returns ``CLIP`` to its default. The core
+goes on unaffected. A statistics run in progress keeps the settings it sampled.
+
+No port accepts a transfer while the logic behind it is in reset. The partners
+on each interface are reset with the block. ``core_rst_n`` is the reset of the
+three stream interfaces and ``reg_rst_n`` that of the AXI4-Lite interface, as
+the AXI protocols require.
+
+Clocking
+========
+
+``core_clk`` and ``reg_clk`` come from one source, with every rising edge of
+``reg_clk`` on every other rising edge of ``core_clk``. Both are defined at
+their ports with their first edge at 0. Paths between the two clocks are timed
+as single-cycle paths with no exceptions. A crossing path has one core period
+from launch to capture, and the register bank reads the core counters without
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Uncertainty
+     - Setup, ns
+     - Hold, ns
+   * - Within ``core_clk`` or within ``reg_clk``
+     - 0.29
+     - 0.05
+   * - Between ``core_clk`` and ``reg_clk``
+     - 0.39
+     - 0.15
+
+The chip must deliver the two clocks to the block's pins within 0.10 ns of each
+other. That skew is added to the uncertainty of the paths between the clocks,
+so any skew up to the limit is covered by the block's own timing. Timing uses
+5% on-chip variation (early 0.95, late 1.05, on cells and nets).
+
+Inside the block the two trees are balanced to within 150 ps of each other at
+every corner. The clock pins of the SRAMs are taken from an upper level of the
+core tree and switch about 0.5 ns ahead of the registers. This gives the
+read path more time and covers most of the macros' hold requirement.
+
+Clock gates on ``sg13g2_slgcp_1``, behind the ``clock_gate`` wrapper, stop the
+registers of the statistics and merge datapaths while they are idle. Their test
+enable is ``scan_en``.
+
+In ``shift`` mode both clock ports run at 25 MHz (40 ns) in phase, with
+``scan_en`` and ``scan_mode`` at 1. In ``func`` mode both are 0.
+
+Scan
+====
+
+Full scan uses eight chains of balanced length, on ``scan_in[7:0]`` and
+``scan_out[7:0]``. The flip-flops are replaced by scan flip-flops after the
+floorplan, and the chains are stitched by placement after the first global
+placement. In the RTL, ``scan_in`` reaches nothing and ``scan_out`` is tied to
+zero. A chain that passes from the ``core_clk`` tree to the ``reg_clk`` tree,
+or back, gets a lockup latch at the crossing to avoid a hold race between the
+trees. The clock gates take ``scan_en`` on their test enable and keep all
+registers clocked during shift. In ``scan_mode`` the reset synchronizers pass
+the reset pins straight through, and the tester controls the resets directly.
+The SRAM macros are not in the chains.
+
+Floorplan
+=========
+
+The outline is a rectangle with a width of 1.5 times its height, at 56%
+utilization of macros and cells together. It is sized from the cell area of the
+scan netlist and fixed at RTL freeze. Until the first synthesis gives the cell
+area, it is taken as about 0.6 mm2 (28,500 cells at about 21 um2, estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Derivation
+   * - Two-port macros
+     - 6 x 685.49 x 385.37 = 1,585,004 um2
+   * - Single-port macro
+     - 784.48 x 336.46 = 263,946 um2
+   * - Macro area
+     - 1,848,950 um2, about 1.849 mm2
+   * - Core area
+     - (0.6 + 1.849) / 0.56 = 4.373 mm2 (estimate)
+   * - Core outline at 1.5:1
+     - width sqrt(1.5 x 4.373 mm2) = 2,561 um, height 1,707 um, so
+       about 2,560 x 1,710 um (estimate)
+
+The macros are placed R0 or MX only, so their pins face the logic. They block
+Metal1 to Metal4. Metal5 runs horizontally, so no signal crosses a macro
+vertically.
+
+::
+
+   north: table pins over the west column
+   +--------+----------+  +----------+  +----------+
+   |        | L0 signal|  | L1 signal|  | L2 signal|   R0, pins down
+   | west   |==band====|==|==band====|==|==band====|   lane logic, merge reads
+   | column | L0 weight|  | L1 weight|  | L2 weight|   MX, pins up
+   | disp.  +----------+  +----------+  +----------+
+   |        |   merge write, 1P SRAM (pins north)   |
+   |        |   statistics                          |  east: profile pins
+   +--------+---------------------------------------+
+     south: AXI4-Lite, clocks, resets, scan
+
+Each lane is a pair of macros facing each other across a channel of about
+350 um. The three channels line up into one east-west band. The read registers
+sit at the macro pins and the loop logic of each lane lies in its channel. The
+dispatcher lies at the west end of the band, next to the pixel pins and under
+the table pins. The merge adders sit in the band at lane 1. The merged word
+reaches the single-port SRAM through a gap between lane pairs. The statistics
+unit and the profile pins are in the south-east, and the register bank in the
+south-west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Derivation
+   * - Lane pair height
+     - 2 x 385.37 + 350 = 1,121 um
+   * - Single-port SRAM with its channel
+     - 336.46 + about 44 = about 380 um
+   * - Height left for the edges, pins and south row
+     - 1,707 - 1,121 - 380 = about 206 um
+   * - Width left for the west column and the gaps
+     - 2,561 - 3 x 685.49 = about 505 um
+   * - Channel area
+     - 685.49 x 350 = 239,922 um2
+   * - Channel density, lanes 0 and 2
+     - 6,000 x 21 / 239,922 = 53% (estimate)
+   * - Channel density, lane 1 with the merge
+     - 7,500 x 21 / 239,922 = 66% (estimate)
+
+The channel width is chosen for about 65% local density at lane 1. A 200 um
+channel would hold lane 1 at 115% and push the loop logic away from the macro
+pins.
+
+Timing budgets
+==============
+
+SRAM read path
+--------------
+
+At the slow corner the two-port macros give read data 7.41 to 7.71 ns after the
+clock, and the single-port macro 7.27 ns. With the late derate this is
+7.71 x 1.05 = 8.10 ns, against 9.7087 - 0.29 = 9.42 ns. Read data is
+therefore registered at the macro pins with no logic in between. The margin of
+1.32 ns pays for the register setup and the wire to it, and the early macro
+clock adds about 0.5 ns to it. These figures come from the macros' slow-corner
+Liberty tables. The remaining margin is an estimate until extracted timing.
+
+Paths into the macros lose the 0.5 ns of early clock. They start at registers
+and reach the address, data and enable pins through little logic, with several
+nanoseconds to spare.
+
+SRAM hold
+---------
+
+At the slow corner the macros require 1.03 ns of hold on their data and mask
+pins and 0.85 ns on their address pins. At the fast corner they require 0.40
+and 0.34 ns. The macro clock leads by about 0.5 ns. A signal launched by a
+register therefore reaches the pin 0.5 ns plus its clock-to-output delay after
+the macro edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Corner and pins
+     - Required, ns
+     - Available, ns
+     - Short, ns
+   * - Slow, data and mask
+     - 1.03 + 0.05 = 1.08
+     - 0.5 + 0.39 x 0.95 = 0.87
+     - 0.21
+   * - Slow, address
+     - 0.85 + 0.05 = 0.90
+     - 0.87
+     - 0.03
+   * - Fast, data and mask
+     - 0.40 + 0.05 = 0.45
+     - 0.5 + 0.17 x 0.95 = 0.66
+     - none
+   * - Fast, address
+     - 0.34 + 0.05 = 0.39
+     - 0.66
+     - none
+
+The required figure includes the 0.05 ns hold uncertainty, and the table is an
+estimate until the clock tree is built. The clock-to-output delays are those of
+a ``sg13g2_dfrbpq_1`` at a light load. The remaining 0.2 ns at the slow corner
+is left to hold repair, which the several nanoseconds of setup margin on these
+paths allow. On the read side the macro's fastest clock-to-data
+(about 2.6 ns at the fast corner) is far above the register hold plus the
+0.5 ns lead.
+
+Port budgets
+------------
+
+Each budget is the external delay on the inputs and outputs of one interface,
+counted from the mean arrival of the clock at the block's port registers. The
+insertion delay of the clock tree is therefore not part of it. Inputs are driven
+by a ``sg13g2_buf_4`` and outputs load 20 fF. The minimum external delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 18 14 32
+
+   * - Interface
+     - Edge
+     - Period, ns
+     - External, ns
+     - Left inside the block, ns
+   * - Pixels (``s_pix_*``)
+     - west
+     - 9.7087
+     - 3.9
+     - 9.7087 - 3.9 - 0.29 = 5.52
+   * - Table (``s_tab_*``)
+     - north
+     - 9.7087
+     - 4.85
+     - 9.7087 - 4.85 - 0.29 = 4.57
+   * - Profile (``m_prof_*``)
+     - east
+     - 9.7087
+     - 4.4
+     - 9.7087 - 4.4 - 0.29 = 5.02
+   * - Registers (``s_axil_*``)
+     - south
+     - 19.4174
+     - 9.7
+     - 19.4174 - 9.7 - 0.29 = 9.43
+
+Each input reaches its first register through a few gates, and each output
+comes straight from a register. The time left inside covers a clock-to-output
+or setup time and the wire between pin and register. No path runs from one port
+to another. The table pins sit above the west column to keep the shortest
+budget, 4.57 ns, on a short wire to the dispatcher. The 128-bit record fans out
+to the lanes only after it is registered.
+
+Power grid and IR drop
+======================
+
+The standard-cell rails are on Metal1. Metal1 and Metal5 both run horizontally,
+so the rails join vertical TopMetal1 straps through stacked vias at every
+crossing. Over each macro, horizontal Metal5 straps cross the macro's Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the TopMetal1 straps above.
+At least one Metal5 VDD strap crosses the pin-side strip of each two-port
+macro, where its ``VDD!`` stripes are. ``VDDARRAY!`` joins VDD. The block's VDD
+and VSS pins are the TopMetal1 straps, since TopMetal2 belongs to the chip.
+
+The limit is a static drop of 3% on each rail, 0.03 x 1.08 V = 32.4 mV, from
+the block's pins. The current is estimated at the slow corner with every lane
+reading and writing every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Load (estimate)
+     - Derivation
+   * - Lane SRAMs
+     - 6 x (36.1 pJ read + 46.0 pJ write) x 103 MHz = 50.7 mW, from the
+       macro's slow-corner Liberty
+   * - Cells
+     - about 30 mW (about 5,000 flip-flops at about 0.03 pJ a cycle, plus the
+       clock tree and logic)
+   * - Merged SRAM
+     - negligible (2,048 accesses a frame)
+   * - Total
+     - about 81 mW, 75 mA on each rail
+
+The drop from a pin to a cell has three parts. The worst place for cells is a
+region of flip-flops at full density. A ``sg13g2_dfrbpq_1`` takes about 0.03 pJ
+a cycle in 49 um2, and with 30% more for the clock tree this is about
+7.6e-8 A/um2. Each VDD rail feeds two rows of 3.78 um and carries 5.7e-7 A per
+um of length. A Metal1 rail is 0.44 um wide at 0.135 ohm/sq, or 0.307 ohm/um.
+Under a two-port macro, 8.46 mW over 264,167 um2 is about 3.0e-8 A/um2, and a
+5 um Metal5 strap at 0.103 ohm/sq has 0.0206 ohm/um. With TopMetal1 straps of
+each net at a pitch P, the parts are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Part
+     - Formula
+     - At P = 160 um (estimate)
+   * - Metal1 rail between two straps
+     - 5.7e-7 x 0.307 x P^2 / 8
+     - 0.56 mV
+   * - Via stack, Metal1 to TopMetal1, under a 5 um strap
+     - 5.7e-7 x P x 7.5 ohm
+     - 0.69 mV
+   * - Metal5 strap over a macro (5 um wide every 50 um)
+     - 3.0e-8 x 50 x 0.0206 x P^2 / 8
+     - 0.10 mV
+   * - Total inside the block
+     -
+     - about 1.4 mV, 4% of the limit
+
+The via stack figure takes 20 ohm per Via1 to Via4 cut, 12 cuts a level under
+a 5 um strap, and 4 ohm per TopVia1 cut with about five cuts. The rail and the
+via terms together reach half the limit only at a pitch of about 760 um, and
+the drop does not set the pitch. The pitch is set by the macros instead. Every
+two-port macro must be crossed by at least four TopMetal1 straps of each net.
+No Metal5 strap then runs more than about 80 um to a TopMetal1 connection, and
+the macro current is shared by several via arrays. Any 685.49 um span holds
+four straps when P is at most 685.49 / 4 = 171 um, and P = 160 um is chosen.
+That gives 16 straps of each net across the block and at least four over the
+single-port macro.
+
+The TopMetal1 straps (5 um wide, 0.021 ohm/sq, 0.0042 ohm/um) also carry
+current along their length from the chip's TopMetal2 straps, which is outside
+the block's sign-off. A strap serves a band 160 um wide at about 3e-8 A/um2
+(macros and channel logic), which is 4.8e-6 A/um. If the chip fed the straps
+only at the north and south edges, the drop at mid-height would be
+4.8e-6 x 0.0042 x 1,710^2 / 8 = 7.4 mV (estimate). Any TopMetal2 strap across
+the block reduces it.
+
+Throughput
+==========
+
+Each lane takes one contribution a cycle. Three lanes take three a cycle, which
+is 1.5 pixels a cycle at two bins a pixel. The input stream carries two pixels
+a cycle, and the lanes set the rate. A 0.5-Mpixel frame (2^19 pixels) then
+takes 2^19 x 2 / 3 = 349,525 cycles, or 3.39 ms at 9.7087 ns, plus a holdoff of
+at most 1,040 cycles (10 us). At 200 frames/s a frame may take 5 ms.
+
+Two figures are measured at the ports by the testbench workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Figure
+     - Definition
+     - Target
+   * - ``contributions_per_cycle``
+     - The contributions of a frame divided by the cycles from the acceptance
+       of its first pixel beat to that of its last, with the inputs always
+       valid, the output always ready and two bins a pixel on average. The
+       frame lasts at least 2,000 cycles, for which the queue fill moves the
+       figure by less than 1%.
+     - at least 2.97
+   * - ``holdoff_cycles``
+     - The longest run of consecutive cycles at a frame boundary in which
+       ``s_pix_tvalid`` is high and ``s_pix_tready`` is low, with the next frame
+       presented without gaps, over the frames that meet the condition of the
+       turnaround section.
+     - at most 1,040
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells (estimate)
+   * - Dispatcher
+     - 1,500
+   * - Lane, each
+     - 6,000
+   * - Merge
+     - 1,500
+   * - Statistics
+     - 6,000
+   * - Register bank, resets, clock gates
+     - 1,500
+   * - Total with three lanes
+     - about 28,500
+
+The lane count moves the size most. The first synthesis counts the cells of each
+unit, and ``LANES`` stays at 3 unless 2 comes nearer 30,000 cells. With two lanes
+the block uses four two-port macros and the throughput target is missed.
