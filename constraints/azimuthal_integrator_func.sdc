@@ -1,0 +1,55 @@
+create_clock -name core_clk -period 9.7087 [get_ports core_clk]
+create_clock -name reg_clk -period 19.4174 [get_ports reg_clk]
+
+# Scan shift and the reset bypass of the synchronizers are off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] azimuthal_integrator_common.sdc]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set reg_reference [at_mean_arrival reg_clk]
+
+# pixel stream, west edge
+set pixel_inputs [get_ports -filter "direction == input" s_pix_*]
+set_input_delay {*}$core_reference -max 3.9 $pixel_inputs
+set_input_delay {*}$core_reference -min 0.0 $pixel_inputs
+set_output_delay {*}$core_reference -max 3.9 [get_ports s_pix_tready]
+set_output_delay {*}$core_reference -min 0.0 [get_ports s_pix_tready]
+
+# table stream, north edge
+set table_inputs [get_ports -filter "direction == input" s_tab_*]
+set_input_delay {*}$core_reference -max 4.85 $table_inputs
+set_input_delay {*}$core_reference -min 0.0 $table_inputs
+set_output_delay {*}$core_reference -max 4.85 [get_ports s_tab_tready]
+set_output_delay {*}$core_reference -min 0.0 [get_ports s_tab_tready]
+
+# profile stream, east edge
+set_input_delay {*}$core_reference -max 4.4 [get_ports m_prof_tready]
+set_input_delay {*}$core_reference -min 0.0 [get_ports m_prof_tready]
+set profile_outputs [get_ports -filter "direction == output" m_prof_*]
+set_output_delay {*}$core_reference -max 4.4 $profile_outputs
+set_output_delay {*}$core_reference -min 0.0 $profile_outputs
+
+# register interface, south edge
+set register_inputs [get_ports -filter "direction == input" s_axil_*]
+set register_outputs [get_ports -filter "direction == output" s_axil_*]
+set_input_delay {*}$reg_reference -max 9.7 $register_inputs
+set_input_delay {*}$reg_reference -min 0.0 $register_inputs
+set_output_delay {*}$reg_reference -max 9.7 $register_outputs
+set_output_delay {*}$reg_reference -min 0.0 $register_outputs
+
+# Scan ports carry nothing in this mode. Half a core period each way keeps the registers at the
+# ends of the chains timed once the chains are stitched.
+set_input_delay {*}$core_reference -max 4.85 [get_ports scan_in*]
+set_input_delay {*}$core_reference -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_reference -max 4.85 [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
+
+# Both reset pins are asynchronous and reach only the first stage of their own synchronizer
+# while scan_mode is 0. Bound that wire to half a core period in place of a budget.
+set_max_delay -ignore_clock_latency 4.85 -from [get_ports {core_rst_n reg_rst_n}]
+# An asynchronous pin has no hold relation to either clock.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
