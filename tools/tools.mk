@@ -1,0 +1,59 @@
+TOOL_THREADS ?= 3
+export TOOL_THREADS
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+comma := ,
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# place and route, static timing
+PNR = laypnr -exit -no_init -no_splash -threads $(TOOL_THREADS)
+STA = $(PNR)
+
+# synthesis
+SYNTH_NETLIST := build/synth/azimuthal_integrator.v
+
+$(SYNTH_NETLIST): tools/synthesize.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
+	rm -rf build/synth
+	mkdir -p build/synth
+	gatesyn --run-record build/synth/synthesize.run.json tools/synthesize.tcl > build/synth/synthesize.log 2>&1 \
+		|| { grep -E '^(ERROR|Warning)' build/synth/synthesize.log; rm -f $@; exit 1; }
+	grep -E 'FLOW-040|OUT-0|SDC-' build/synth/synthesize.log || true
+	cat build/synth/cells_per_unit.txt
+
+.PHONY: synth equiv
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of a netlist with the RTL, by default the placed one. The scan chains drive scan_out
+# there, so the port leaves both sides and scan_en is held at 0.
+EQUIV_NETLIST ?= build/layout/placed.v
+EQUIV_BUDGET_S ?= 3600
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf build/equiv
+	mkdir -p build/equiv/in
+	gatesyn ref --top azimuthal_integrator $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+		--findings build/equiv/in/findings.txt --threads $(TOOL_THREADS) -o build/equiv/in/reference.v $(RTL_FILES)
+	sed -e '1,/;/s/\bscan_out,\s*//' -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+		$(EQUIV_NETLIST) > build/equiv/in/netlist.v
+	cp -r build/synth/stages build/equiv/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: azimuthal_integrator" \
+		"verilog_design2_top: azimuthal_integrator" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIBS)))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [core_clk, reg_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: $(EQUIV_BUDGET_S)" \
+		"threads: $(TOOL_THREADS)" \
+		> build/equiv/job.yaml
+	cd $$(realpath build/equiv) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+		status=$$?; grep -E 'Verdict' eqcheck.log; exit $$status
