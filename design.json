@@ -56,9 +56,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=bursts +seed=1",
+      "+test=edges +seed=1",
+      "+test=saturation +seed=1",
+      "+test=clipping +seed=1",
+      "+test=registers +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=reg_reset +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=short +seed=1",
+      "+test=mismatch +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
