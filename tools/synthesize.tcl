@@ -7,10 +7,11 @@ set_thread_count [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS)
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
 # Pads, delay and antenna cells, latches, three-state drivers and scan flops never come from
 # synthesis. The clock gates of the RTL wrapper stay, with a warning, and no more are inferred.

@@ -35,7 +35,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p build/equiv/in
 	gatesyn ref --top azimuthal_integrator $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 		--findings build/equiv/in/findings.txt --threads $(TOOL_THREADS) -o build/equiv/in/reference.v $(RTL_FILES)
-	sed -e '1,/;/s/\bscan_out,\s*//' -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' \
+	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/^(\s*)output\s+(\[7:0\]\s*)?scan_out\s*;/$$1wire $$2scan_out;/m' \
 		$(EQUIV_NETLIST) > build/equiv/in/netlist.v
 	cp -r build/synth/stages build/equiv/in/stages
 	printf '%s\n' \
