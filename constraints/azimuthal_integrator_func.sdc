@@ -49,7 +49,10 @@ set_output_delay {*}$core_reference -max 4.85 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
 
 # Both reset pins are asynchronous and reach only the first stage of their own synchronizer
-# while scan_mode is 0. Bound that wire to half a core period in place of a budget.
+# while scan_mode is 0. Each gets a zero delay on its own clock so that the synchronizer's first
+# stage is an endpoint, and the wire is bound to half a core period in place of a budget.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 4.85 -from [get_ports {core_rst_n reg_rst_n}]
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
