@@ -1,0 +1,110 @@
+include tools/tools.mk
+
+LAYOUT := build/layout
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+.PHONY: floorplan pdn place picture check-floorplan ci-flow flow-faults FORCE
+
+floorplan: $(LAYOUT)/floorplan.odb
+pdn: $(LAYOUT)/pdn.odb
+place: $(LAYOUT)/placed.odb
+picture: $(LAYOUT)/placed.png
+
+# synthesis through global placement, the floorplan and scan check, and the kept faults
+ci-flow: place check-floorplan flow-faults
+
+# stages rerun when the content of their inputs changes, not their dates: a stage's input list is
+# hashed on every call and rewritten only when the hashes differ, and each list holds the one of
+# the stage before it
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@start=$$(date +%s); \
+	$(PNR) flow/$(1).tcl > $(LAYOUT)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+$(LAYOUT)/floorplan.inputs: flow/setup.tcl flow/floorplan.tcl $(SYNTH_NETLIST) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+
+$(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan.def &: $(LAYOUT)/floorplan.inputs
+	$(call run_stage,floorplan)
+	@grep -E '^(outline|scan replacement|macro)' $(LAYOUT)/floorplan.log
+
+$(LAYOUT)/pdn.inputs: flow/setup.tcl flow/pdn.tcl $(LAYOUT)/floorplan.inputs FORCE | $(LAYOUT)/floorplan.odb
+	$(hash_inputs)
+
+$(LAYOUT)/pdn.odb $(LAYOUT)/pdn.def &: $(LAYOUT)/pdn.inputs
+	$(call run_stage,pdn)
+
+$(LAYOUT)/place.inputs: flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS) \
+		$(LAYOUT)/pdn.inputs FORCE | $(LAYOUT)/pdn.odb
+	$(hash_inputs)
+
+PLACED := $(addprefix $(LAYOUT)/,placed.odb placed.def placed.v placed_summary.txt placed_timing.txt scan_chains.txt)
+$(PLACED) &: $(LAYOUT)/place.inputs
+	$(call run_stage,place)
+	@grep -E '^scan chains' $(LAYOUT)/place.log
+	@cat $(LAYOUT)/placed_summary.txt
+
+$(LAYOUT)/placed.png: flow/picture.tcl $(LAYOUT)/placed.def
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT)/picture.log; exit 1; }
+	@test -s $@
+
+# the checker must still find the faults of the kept bad layout before it judges the real one
+check-floorplan: $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_faults.def \
+		--floorplan tests/cases/floorplan_faults.def --settings tests/cases/floorplan_faults.tcl \
+		> $(LAYOUT)/check_floorplan_faults.log 2>&1; then \
+		echo "check_floorplan.py passed tests/cases/floorplan_faults.def"; exit 1; fi
+	@grep -q 'placed E, not R0 or MX' $(LAYOUT)/check_floorplan_faults.log
+	@grep -q 'pins are not on the west edge' $(LAYOUT)/check_floorplan_faults.log
+	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --floorplan $(LAYOUT)/floorplan.def
+
+# each kept fault must stop the flow before global placement, with its own message
+LAYOUT_FAULTS := rotated:turned overlap:overlaps supply:unconnected
+CONSTRAINT_FAULTS := unmatched_constraint:raised unconstrained_endpoint:check_setup
+
+flow-faults: $(LAYOUT)/pdn.odb | $(LAYOUT)/placed.odb
+	@for case in $(LAYOUT_FAULTS); do \
+		fault=$${case%%:*}; folder=$(LAYOUT)/faults/$$fault; mkdir -p $$folder; \
+		SOURCE_DB=$(LAYOUT)/pdn.odb FAULT=$$fault LAYOUT_DIR=$$folder $(PNR) tests/cases/layout_faults.tcl \
+			> $$folder/fault.log 2>&1 || { tail -n 5 $$folder/fault.log; exit 1; }; \
+		if LAYOUT_DIR=$$folder $(PNR) flow/place.tcl > $$folder/place.log 2>&1; then \
+			echo "placement went on with the $$fault fault"; exit 1; fi; \
+		grep -H "FLOW FAILED.*$${case#*:}" $$folder/place.log || { tail -n 5 $$folder/place.log; exit 1; }; \
+	done
+	@for case in $(CONSTRAINT_FAULTS); do \
+		fault=$${case%%:*}; folder=$(LAYOUT)/faults/$$fault; mkdir -p $$folder; cp $(LAYOUT)/pdn.odb $$folder/; \
+		if CONSTRAINTS=tests/cases/$$fault.sdc LAYOUT_DIR=$$folder $(PNR) flow/place.tcl > $$folder/place.log 2>&1; then \
+			echo "placement went on with tests/cases/$$fault.sdc"; exit 1; fi; \
+		grep -H "FLOW FAILED.*$${case#*:}" $$folder/place.log || { tail -n 5 $$folder/place.log; exit 1; }; \
+	done
+
+# sign-off checks run while working; each run gets its own folder, since a run empties it
+SIGNOFF_CONFIG := signoff/azimuthal_integrator.toml
+
+.PHONY: function early ci
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+early: $(LAYOUT)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/placed.def --out build/signoff/early
+
+# continuous integration: every step runs, and the summary counts the steps that failed
+CI_STEPS := function ci-flow equiv early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

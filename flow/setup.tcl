@@ -1,0 +1,49 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set top azimuthal_integrator
+set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+# The platform's technology and cell views are the ones that sign-off reads, so layout uses them
+# too. A macro's view comes from the platform where it has one, else from the kit.
+set lef_files [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach master $macro_masters {
+    if {[file exists $platform/lef/$master.lef]} {
+        lappend lef_files $platform/lef/$master.lef
+    } else {
+        lappend lef_files $kit/sg13g2_sram/lef/$master.lef
+    }
+}
+
+set netlist build/synth/$top.v
+if {[info exists ::env(NETLIST)]} { set netlist $::env(NETLIST) }
+set constraints constraints/${top}_func.sdc
+if {[info exists ::env(CONSTRAINTS)]} { set constraints $::env(CONSTRAINTS) }
+set layout build/layout
+if {[info exists ::env(LAYOUT_DIR)]} { set layout $::env(LAYOUT_DIR) }
+file mkdir $layout
+
+# timing corners
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $macro_masters {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+proc stop {message} {
+    puts "FLOW FAILED: $message"
+    exit 1
+}
+
+# a constraint that matches nothing is only a warning to the timer, so every message raised while
+# the file is read stops the flow
+proc read_constraints {file} {
+    redirect_string_begin
+    read_sdc $file
+    set messages [redirect_string_end]
+    puts -nonewline $messages
+    if {[regexp -nocase {warning|error} $messages]} {
+        stop "$file raised the messages above"
+    }
+}
