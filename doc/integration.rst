@@ -115,7 +115,7 @@ Power
 =====
 
 The block's VDD and VSS pins are its TopMetal1 straps. They run north to south
-over the full height, 5 um wide, with a pitch of 160 um for each net. The block
+over the full height, 2.2 um wide, with a pitch of 200 um for each net. The block
 draws no metal on TopMetal2, which belongs to the chip. The chip's TopMetal2
 straps cross the block and connect to the straps below them. The SRAMs' array
 supply is joined to VDD inside the block.
@@ -124,11 +124,11 @@ The static drop limit of 3% on each rail (32.4 mV at 1.08 V) applies to the
 block from its TopMetal1 pins to any cell or macro pin. The chip's own drop
 down to those pins adds to it and must be budgeted at chip level on top of the
 block's share. The block draws about 75 mA on each rail at the slow corner at
-full throughput, and its own drop is estimated at about 1.4 mV. The drop along
-the TopMetal1 straps between the chip's TopMetal2 crossings is part of the
-chip's share. It is estimated at 7.4 mV if the straps are fed only at the north
-and south edges, and falls as the square of the distance between crossings.
-These figures are estimates until the sign-off drop analysis has run, and the
+full throughput. At a local density of 0.5 W/mm2, about six times the block's
+average, its own drop is estimated at 16 mV (1.35% of 1.2 V), so the block takes
+half of the limit and leaves the other half to the chip. The drop along the
+TopMetal1 straps between the chip's TopMetal2 crossings is part of the chip's
+share and falls as the square of the distance between crossings. These figures are estimates until the sign-off drop analysis has run, and the
 derivation is in the specification, section Power grid and IR drop.
 
 Hand-off views

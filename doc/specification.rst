@@ -521,8 +521,9 @@ Floorplan
 
 The outline is a rectangle with a width of 1.5 times its height, at 56%
 utilization of macros and cells together. It is sized from the cell area of the
-scan netlist and fixed at RTL freeze. Until the first synthesis gives the cell
-area, it is taken as about 0.6 mm2 (28,500 cells at about 21 um2, estimate).
+scan netlist, in which every flip-flop counts at the area of its scan twin, and
+it is fixed at RTL freeze. The figures below come from the first synthesis
+(run 1 in the run table).
 
 .. list-table::
    :header-rows: 1
@@ -535,12 +536,21 @@ area, it is taken as about 0.6 mm2 (28,500 cells at about 21 um2, estimate).
    * - Single-port macro
      - 784.48 x 336.46 = 263,946 um2
    * - Macro area
-     - 1,848,950 um2, about 1.849 mm2
+     - 1,848,950 um2
+   * - Cell area of the scan netlist
+     - 511,407 um2 (25,839 cells, 5,046 flip-flops at 63.50 um2 in place of
+       48.99 um2)
    * - Core area
-     - (0.6 + 1.849) / 0.56 = 4.373 mm2 (estimate)
+     - (511,407 + 1,848,950) / 0.56 = 4,214,923 um2
    * - Core outline at 1.5:1
-     - width sqrt(1.5 x 4.373 mm2) = 2,561 um, height 1,707 um, so
-       about 2,560 x 1,710 um (estimate)
+     - width sqrt(1.5 x 4,214,923) = 2,514.4 um, rounded up to 5,239 sites of
+       0.48 um = 2,514.72 um; height 1,676.3 um, rounded up to 444 rows of
+       3.78 um = 1,678.32 um
+   * - Starting utilization and aspect
+     - 55.93% and 1.498
+   * - Die
+     - 2,528.16 x 1,693.44 um, with 6.72 um and 7.56 um margins that clear the
+       pins (the block has no power ring)
 
 The macros are placed R0 or MX only, so their pins face the logic. They block
 Metal1 to Metal4. Metal5 runs horizontally, so no signal crosses a macro
@@ -575,19 +585,17 @@ south-west.
    * - Quantity
      - Derivation
    * - Lane pair height
-     - 2 x 385.37 + 350 = 1,121 um
-   * - Single-port SRAM with its channel
-     - 336.46 + about 44 = about 380 um
-   * - Height left for the edges, pins and south row
-     - 1,707 - 1,121 - 380 = about 206 um
-   * - Width left for the west column and the gaps
-     - 2,561 - 3 x 685.49 = about 505 um
+     - 2 x 385.37 + 348.1 = 1,118.8 um, flush with the north edge
+   * - West column
+     - 338.4 um, with gaps of 59.9 um between lane pairs and lane 2 flush
+       with the east edge
+   * - Single-port SRAM
+     - MX, centred under the gap between lanes 1 and 2, with a 45.3 um channel
+       above it and a 177.7 um strip below
    * - Channel area
-     - 685.49 x 350 = 239,922 um2
-   * - Channel density, lanes 0 and 2
-     - 6,000 x 21 / 239,922 = 53% (estimate)
-   * - Channel density, lane 1 with the merge
-     - 7,500 x 21 / 239,922 = 66% (estimate)
+     - 685.49 x 348.1 = 238,619 um2
+   * - Channel fill after placement (run 2)
+     - 55% in lane 0, 36% in lane 1 and 13% in lane 2, by cell area
 
 The channel width is chosen for about 65% local density at lane 1. A 200 um
 channel would hold lane 1 at 115% and push the loop logic away from the macro
@@ -730,53 +738,39 @@ reading and writing every cycle.
    * - Total
      - about 81 mW, 75 mA on each rail
 
-The drop from a pin to a cell has three parts. The worst place for cells is a
-region of flip-flops at full density. A ``sg13g2_dfrbpq_1`` takes about 0.03 pJ
-a cycle in 49 um2, and with 30% more for the clock tree this is about
-7.6e-8 A/um2. Each VDD rail feeds two rows of 3.78 um and carries 5.7e-7 A per
-um of length. A Metal1 rail is 0.44 um wide at 0.135 ohm/sq, or 0.307 ohm/um.
-Under a two-port macro, 8.46 mW over 264,167 um2 is about 3.0e-8 A/um2, and a
-5 um Metal5 strap at 0.103 ohm/sq has 0.0206 ohm/um. With TopMetal1 straps of
-each net at a pitch P, the parts are as follows.
+The drop from a pin to a cell has two main parts inside the block: along a
+Metal1 rail between two TopMetal1 straps of its net, and through the stacked
+vias from Metal1 to TopMetal1 at the strap. A Metal1 rail is 0.44 um wide at
+0.135 ohm/sq, or r = 0.307 ohm/um, and the stack from Metal1 to TopMetal1 is
+about 18 ohm (Via1 to Via4 with five cuts of 20 ohm each, TopVia1 with two cuts
+of 4 ohm). One VDD rail feeds two rows of 3.78 um, so at a local power density
+D it carries i = D x 7.56 um / V per um of length. With straps of one net at a
+pitch P, the drop is i x (r x P^2 / 8 + 18 ohm x P).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 45 55
 
-   * - Part
-     - Formula
-     - At P = 160 um (estimate)
-   * - Metal1 rail between two straps
-     - 5.7e-7 x 0.307 x P^2 / 8
-     - 0.56 mV
-   * - Via stack, Metal1 to TopMetal1, under a 5 um strap
-     - 5.7e-7 x P x 7.5 ohm
-     - 0.69 mV
-   * - Metal5 strap over a macro (5 um wide every 50 um)
-     - 3.0e-8 x 50 x 0.0206 x P^2 / 8
-     - 0.10 mV
-   * - Total inside the block
-     -
-     - about 1.4 mV, 4% of the limit
+   * - Case
+     - Drop (estimate)
+   * - D = 0.5 W/mm2 (about six times the block's average), P = 200 um
+     - 4.8 mV along the rail and 11.3 mV in the stack, 1.35% of 1.2 V
+   * - Pitch at which the same density reaches 3%
+     - P = 360 um
+   * - Density at which P = 200 um reaches 3%
+     - 1.1 W/mm2
 
-The via stack figure takes 20 ohm per Via1 to Via4 cut, 12 cuts a level under
-a 5 um strap, and 4 ohm per TopVia1 cut with about five cuts. The rail and the
-via terms together reach half the limit only at a pitch of about 760 um, and
-the drop does not set the pitch. The pitch is set by the macros instead. Every
-two-port macro must be crossed by at least four TopMetal1 straps of each net.
-No Metal5 strap then runs more than about 80 um to a TopMetal1 connection, and
-the macro current is shared by several via arrays. Any 685.49 um span holds
-four straps when P is at most 685.49 / 4 = 171 um, and P = 160 um is chosen.
-That gives 16 straps of each net across the block and at least four over the
-single-port macro.
+The TopMetal1 straps are 2.2 um wide at a pitch of 200 um for each net, offset
+50 um, so three or four straps of each net cross every macro. Over the macros,
+horizontal Metal5 straps 2 um wide at a 20 um pitch cross the upright Metal4
+supply pins, so that two or more VDD straps fall on the periphery supply, which
+covers only 39 to 47 um at the pin edge of a macro. These figures are estimates
+until the sign-off drop analysis has run on the routed block.
 
-The TopMetal1 straps (5 um wide, 0.021 ohm/sq, 0.0042 ohm/um) also carry
-current along their length from the chip's TopMetal2 straps, which is outside
-the block's sign-off. A strap serves a band 160 um wide at about 3e-8 A/um2
-(macros and channel logic), which is 4.8e-6 A/um. If the chip fed the straps
-only at the north and south edges, the drop at mid-height would be
-4.8e-6 x 0.0042 x 1,710^2 / 8 = 7.4 mV (estimate). Any TopMetal2 strap across
-the block reduces it.
+The TopMetal1 straps also carry current along their length from the chip's
+TopMetal2 straps, which is outside the block's sign-off. Any TopMetal2 strap
+across the block shortens that path, and the integration notes give the share
+of the limit that the block takes.
 
 Throughput
 ==========
@@ -797,17 +791,21 @@ Two figures are measured at the ports by the testbench workload.
      - Definition
      - Target
    * - ``contributions_per_cycle``
-     - The contributions of a frame divided by the cycles from the acceptance
-       of its first pixel beat to that of its last, with the inputs always
-       valid, the output always ready and two bins a pixel on average. The
-       frame lasts at least 2,000 cycles, for which the queue fill moves the
-       figure by less than 1%.
+     - The contributions of a frame's pixel beats after its 32nd, divided by the
+       cycles from the acceptance of its 32nd pixel beat to that of its last,
+       with the pixel stream always valid, the output always ready and two bins
+       a pixel on average. The first beats of a frame enter the skid buffers
+       while the previous frame's merge still holds the lanes, so the window
+       starts after them. A frame lasts about 2,000 cycles, and a holdoff of more
+       than 64 cycles inside the window fails the run.
      - at least 2.97
    * - ``holdoff_cycles``
      - The longest run of consecutive cycles at a frame boundary in which
        ``s_pix_tvalid`` is high and ``s_pix_tready`` is low, with the next frame
-       presented without gaps, over the frames that meet the condition of the
-       turnaround section.
+       presented without gaps. Only boundaries at which every earlier profile
+       had left the block before the frame's last beat are counted, so the merge
+       never waits for the statistics unit there and the condition of the
+       turnaround section holds.
      - at most 1,040
 
 Size
@@ -832,6 +830,8 @@ Size
    * - Total with three lanes
      - about 28,500
 
-The lane count moves the size most. The first synthesis counts the cells of each
-unit, and ``LANES`` stays at 3 unless 2 comes nearer 30,000 cells. With two lanes
+The lane count moves the size most. The first synthesis counted 2,374 cells in
+the dispatcher, 5,083 to 5,112 in each lane, 1,484 in the merge, 6,311 in the
+statistics unit and 372 in the register bank, resets and glue, 25,839 in all,
+so ``LANES`` stays at 3. With two lanes
 the block uses four two-port macros and the throughput target is missed.
