@@ -97,7 +97,7 @@ early: $(LAYOUT)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/placed.def --out build/signoff/early
 
 # continuous integration: every step runs, and the summary counts the steps that failed
-CI_STEPS := function ci-flow equiv early
+CI_STEPS := function ci-flow equiv early scan-shift
 
 ci:
 	@passed=0; failed=0; \
@@ -108,3 +108,10 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# scan shift through every chain of a stitched netlist, the placed one unless NETLIST names another
+NETLIST ?= $(LAYOUT)/placed.v
+
+.PHONY: scan-shift
+scan-shift: $(NETLIST)
+	python3 tools/scan_shift.py --netlist $(NETLIST) --chains $(LAYOUT)/scan_chains.txt
