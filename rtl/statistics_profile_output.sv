@@ -43,7 +43,7 @@ module statistics_profile_output (
     if (!rst_n) begin
       out_last <= 1'b0;
     end else if (out_load) begin
-      out_last <= skid_valid ? skid_last : push_last;
+      out_last <= skid_valid ? skid_last : push && push_last;
     end
   end
 
