@@ -97,7 +97,7 @@ early: $(LAYOUT)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/placed.def --out build/signoff/early
 
 # continuous integration: every step runs, and the summary counts the steps that failed
-CI_STEPS := function ci-flow equiv early scan-shift
+CI_STEPS := function ci-flow equiv early scan-shift four-state
 
 ci:
 	@passed=0; failed=0; \
@@ -115,3 +115,63 @@ NETLIST ?= $(LAYOUT)/placed.v
 .PHONY: scan-shift
 scan-shift: $(NETLIST)
 	python3 tools/scan_shift.py --netlist $(NETLIST) --chains $(LAYOUT)/scan_chains.txt
+
+# hand-off views of the routed block, each timing view from a session that loads its corner alone
+VIEWS := build/views
+VIEWS_DB ?= $(LAYOUT)/final.odb
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS)/azimuthal_integrator_$(corner),.lib .spef))
+VIEW_LAYOUT := $(addprefix $(VIEWS)/azimuthal_integrator,.lef .v .sdc)
+
+.PHONY: views loop-slack signoff
+views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(if $(wildcard $(LAYOUT)/final.gds),$(VIEWS)/azimuthal_integrator.gds)
+
+define run_view
+	@mkdir -p $(VIEWS)/logs
+	@start=$$(date +%s); \
+	VIEW=$(1) VIEWS_DB=$(VIEWS_DB) $(PNR) flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
+		|| { tail -n 20 $(VIEWS)/logs/$(1).log; exit 1; }; \
+	echo "views $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+$(VIEWS)/views.inputs: flow/views.tcl $(CONSTRAINTS) $(VIEWS_DB) FORCE
+	$(hash_inputs)
+
+$(VIEW_LAYOUT) &: $(VIEWS)/views.inputs
+	$(call run_view,abstract)
+
+$(VIEWS)/azimuthal_integrator_%.lib $(VIEWS)/azimuthal_integrator_%.spef: $(VIEWS)/views.inputs
+	$(call run_view,$(firstword $(subst _, ,$*)))
+	@grep -E '^$*: ' $(VIEWS)/logs/$(firstword $(subst _, ,$*)).log
+
+$(VIEWS)/azimuthal_integrator.gds: $(LAYOUT)/final.gds
+	cp $< $@
+
+# accumulate loop slack apart from the block's, after the script has failed on registers that form
+# no loop
+loop-slack: $(VIEWS)/loop_slack.txt
+
+$(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.spef,$(VIEW_TIMING))
+	@mkdir -p $(VIEWS)/logs
+	@if VIEWS_DB=$(VIEWS_DB) LOOP_REGISTER=delayed2_word LOOP_REPORT=$(VIEWS)/logs/loop_fault_paths.txt \
+		$(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_fault.log 2>&1; then \
+		echo "loop_slack.tcl found a loop through delayed2_word"; exit 1; fi
+	@grep -H 'LOOP SLACK FAILED: no accumulate loop path' $(VIEWS)/logs/loop_fault.log \
+		|| { tail -n 5 $(VIEWS)/logs/loop_fault.log; exit 1; }
+	@VIEWS_DB=$(VIEWS_DB) LOOP_REPORT=$(VIEWS)/loop_paths.txt $(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_slack.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/loop_slack.log; exit 1; }
+	@cat $@
+
+# whole sign-off from a clean checkout: layout to GDS, views, the sign-off command, then the
+# project's own scripts, with one summary
+SIGNOFF_SCRIPTS := loop-slack scan-shift four-state
+
+signoff:
+	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(SIGNOFF_CONFIG) \
+		--out build/signoff/azimuthal_integrator --logs build/signoff/make_signoff \
+		--build layout views --scripts $(SIGNOFF_SCRIPTS)
+
+# four-state simulation from unknown: no control output may be unknown once both resets have acted
+.PHONY: four-state
+four-state:
+	tools/four_state_check.sh

@@ -297,6 +297,19 @@ def boundary_pair(low):
     raise ValueError("no boundary pair")
 
 
+def carry_count(rng):
+    """A count that at factor 1.0 and weight 1.0 adds count * 256 to a signal sum."""
+    kind = rng.randrange(4)
+    if kind == 0:
+        return rng.choice((0x4000, 0xC000))
+    if kind == 1:
+        # ones below bit 22 of the addend, so carries run far into the sum
+        return rng.choice((0x4000, 0x8000, 0xC000)) - rng.randrange(1, 256)
+    if kind == 2:
+        return rng.choice((0x4000, 0xC000)) + rng.randrange(256)
+    return rng.randrange(0x1000, 0x10000)
+
+
 def saturation():
     rng = random.Random(404)
     case = Case("saturation")
@@ -316,6 +329,11 @@ def saturation():
     pixels.append((count, model.encode_record(factor, 328)))
     pixels.append((0xFFFF, model.encode_record(0xFFFF, 336)))
     pixels.append((0xFFFF, model.encode_record(0x4000, 344)))
+    # Lane signal sums up to about 2^28, far below saturation, with carries through bits 20 to 27.
+    # Each bin takes 48 pixels, so all three lanes add to it whichever lanes the dispatcher picks.
+    for bin_number in range(640, 704):
+        for _ in range(48):
+            pixels.append(one_bin(rng, bin_number, carry_count(rng), 0x4000))
     rng.shuffle(pixels)
     if len(pixels) % 2:
         pixels.append(one_bin(rng, 500))
