@@ -3,11 +3,15 @@ include tools/tools.mk
 LAYOUT := build/layout
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn place picture check-floorplan ci-flow flow-faults FORCE
+.PHONY: floorplan pdn place cts route gds layout picture check-floorplan ci-flow flow-faults FORCE
 
 floorplan: $(LAYOUT)/floorplan.odb
 pdn: $(LAYOUT)/pdn.odb
 place: $(LAYOUT)/placed.odb
+cts: $(LAYOUT)/cts.odb
+route: $(LAYOUT)/final.odb
+gds: $(LAYOUT)/final.gds
+layout: $(LAYOUT)/final.gds $(LAYOUT)/final.png
 picture: $(LAYOUT)/placed.png
 
 # synthesis through global placement, the floorplan and scan check, and the kept faults
@@ -51,9 +55,42 @@ $(PLACED) &: $(LAYOUT)/place.inputs
 	@grep -E '^scan chains' $(LAYOUT)/place.log
 	@cat $(LAYOUT)/placed_summary.txt
 
-$(LAYOUT)/placed.png: flow/picture.tcl $(LAYOUT)/placed.def
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT)/picture.log 2>&1 \
-		|| { tail -n 20 $(LAYOUT)/picture.log; exit 1; }
+# the layout tool's own additions, which every stage reads where they exist
+HOOKS := $(wildcard tools/pnr_hooks.tcl)
+
+$(LAYOUT)/cts.inputs: flow/setup.tcl flow/clocks.tcl flow/cts.tcl $(HOOKS) $(CONSTRAINTS) \
+		$(LAYOUT)/place.inputs FORCE | $(LAYOUT)/placed.odb
+	$(hash_inputs)
+
+CTS := $(addprefix $(LAYOUT)/,cts.odb cts.def cts_summary.txt cts_clocks.txt cts_timing.txt cts_tree.txt)
+$(CTS) &: $(LAYOUT)/cts.inputs
+	$(call run_stage,cts)
+	@grep -E '^register tree' $(LAYOUT)/cts.log
+	@cat $(LAYOUT)/cts_summary.txt
+
+$(LAYOUT)/route.inputs: flow/setup.tcl flow/clocks.tcl flow/route.tcl $(HOOKS) $(CONSTRAINTS) \
+		$(LAYOUT)/cts.inputs FORCE | $(LAYOUT)/cts.odb
+	$(hash_inputs)
+
+ROUTED := $(addprefix $(LAYOUT)/,final.odb final.def final.v final_summary.txt final_timing.txt final_clocks.txt)
+$(ROUTED) &: $(LAYOUT)/route.inputs
+	$(call run_stage,route)
+	@grep -E '^(global route|register tree|antenna repair|detailed route)' $(LAYOUT)/route.log
+	@cat $(LAYOUT)/final_summary.txt
+
+$(LAYOUT)/gds.inputs: flow/gds.py $(LAYOUT)/route.inputs FORCE | $(LAYOUT)/final.def
+	$(hash_inputs)
+
+$(LAYOUT)/final.gds: $(LAYOUT)/gds.inputs
+	@start=$$(date +%s); \
+	python3 flow/gds.py --def $(LAYOUT)/final.def --out $@ > $(LAYOUT)/gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT)/gds.log; rm -f $@; exit 1; }; \
+	echo "gds: $$(( $$(date +%s) - start )) s"
+	@grep -E '^gds' $(LAYOUT)/gds.log
+
+$(LAYOUT)/%.png: flow/picture.tcl $(LAYOUT)/%.def
+	STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT)/picture_$*.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT)/picture_$*.log; exit 1; }
 	@test -s $@
 
 # the checker must still find the faults of the kept bad layout before it judges the real one
@@ -165,9 +202,10 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 # whole sign-off from a clean checkout: layout to GDS, views, the sign-off command, then the
 # project's own scripts, with one summary
 SIGNOFF_SCRIPTS := loop-slack scan-shift four-state
+SIGNOFF_CORES ?= 4
 
 signoff:
-	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(SIGNOFF_CONFIG) \
+	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(SIGNOFF_CONFIG) --cores $(SIGNOFF_CORES) \
 		--out build/signoff/azimuthal_integrator --logs build/signoff/make_signoff \
 		--build layout views --scripts $(SIGNOFF_SCRIPTS)
 

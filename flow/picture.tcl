@@ -7,12 +7,14 @@ foreach file [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.le
         $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef] {
     read_lef $file
 }
-read_def $layout/placed.def
+set stage placed
+if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
+read_def $layout/$stage.def
 
-# macros, cells and pins, without rows and supply straps
+# macros, cells, pins and wires, without rows and supply straps
 save_image -width 1000 \
     -display_option {Rows/CoreSite false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} \
-    $layout/placed.png
+    $layout/$stage.png

@@ -58,11 +58,12 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
 # repair and legalization
-# the scan ports are released from case analysis for the repair, which would else leave their nets
-# unbuffered, and are held at 0 again after it as in the functional constraints
+# the scan ports are released from case analysis for the port buffers and the repair, which would
+# else leave their nets unbuffered, and are held at 0 again after it as in the functional constraints
 set start [clock seconds]
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_connect

@@ -47,3 +47,11 @@ proc read_constraints {file} {
         stop "$file raised the messages above"
     }
 }
+
+# options that only the layout tool has are kept in tools/, and every stage runs without them
+set hook_file [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
+if {[file exists $hook_file]} { source $hook_file }
+proc tool_options {command} {
+    if {[info exists ::tool_options($command)]} { return $::tool_options($command) }
+    return {}
+}
