@@ -149,9 +149,13 @@ ci:
 # scan shift through every chain of a stitched netlist, the placed one unless NETLIST names another
 NETLIST ?= $(LAYOUT)/placed.v
 
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-final
 scan-shift: $(NETLIST)
 	python3 tools/scan_shift.py --netlist $(NETLIST) --chains $(LAYOUT)/scan_chains.txt
+
+# the same on the routed netlist, which sign-off judges
+scan-shift-final: $(LAYOUT)/final.v
+	python3 tools/scan_shift.py --netlist $(LAYOUT)/final.v --chains $(LAYOUT)/scan_chains.txt
 
 # hand-off views of the routed block, each timing view from a session that loads its corner alone
 VIEWS := build/views
@@ -201,13 +205,16 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 
 # whole sign-off from a clean checkout: layout to GDS, views, the sign-off command, then the
 # project's own scripts, with one summary
-SIGNOFF_SCRIPTS := loop-slack scan-shift four-state
+# The scripts run with the layout's databases held as they are, so that a source edited during the
+# long sign-off run cannot rebuild the layout under them and have them judge another one.
+SIGNOFF_SCRIPTS := loop-slack scan-shift-final four-state
 SIGNOFF_CORES ?= 4
+# SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
 
 signoff:
 	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(SIGNOFF_CONFIG) --cores $(SIGNOFF_CORES) \
 		--out build/signoff/azimuthal_integrator --logs build/signoff/make_signoff \
-		--build layout views --scripts $(SIGNOFF_SCRIPTS)
+		--build layout views --scripts $(SIGNOFF_SCRIPTS) $(if $(SIGNOFF_RECORD),--record) --hold $(LAYOUT)/final.odb $(LAYOUT)/final.v $(LAYOUT)/placed.v
 
 # four-state simulation from unknown: no control output may be unknown once both resets have acted
 .PHONY: four-state

@@ -1,0 +1,86 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set top azimuthal_integrator
+set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+set database $::env(VIEWS_DB)
+set views build/views
+set view $::env(VIEW)
+
+proc stop {message} {
+    puts "VIEWS FAILED: $message"
+    exit 1
+}
+
+# corner libraries
+# Cells take the platform's Liberty, which sign-off times with, and macros the kit's, because the
+# platform's copy of the single-port view gives a capacitance limit as a string.
+set corners {
+    slow {name slow_1p08V_125C macros slow_1p08V_125C scale 1.12}
+    typ {name typ_1p20V_25C macros typ_1p20V_25C scale 1.0}
+    fast {name fast_1p32V_m40C macros fast_1p32V_m55C scale 0.88}
+}
+set corner [expr {$view eq "abstract" ? "slow" : $view}]
+if {![dict exists $corners $corner]} { stop "unknown view $view" }
+set libraries [dict get $corners $corner]
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $libraries name].lib
+foreach master $macro_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $libraries macros].lib
+}
+
+read_db $database
+set ::clock_tree_built 1
+
+# Timing models are written from a copy of the constraints without set_driving_cell, because the
+# model would else count the port driver into every arc and the top would add its own driver again.
+set constraints constraints
+set work $views/work/$view
+file mkdir $work
+if {$view ne "abstract"} {
+    foreach file [glob constraints/*.sdc] {
+        set handle [open $file]
+        set text [read $handle]
+        close $handle
+        set handle [open $work/[file tail $file] w]
+        puts -nonewline $handle [regsub -all -line {^\s*set_driving_cell\M.*$} $text {}]
+        close $handle
+    }
+    set constraints $work
+}
+
+# a constraint that matches nothing only warns, so any message stops the views
+redirect_string_begin
+read_sdc $constraints/${top}_func.sdc
+set messages [redirect_string_end]
+puts -nonewline $messages
+if {[regexp -nocase {warning|error} $messages]} { stop "$constraints/${top}_func.sdc raised the messages above" }
+
+# layout abstract, netlist and constraints
+if {$view eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+    write_verilog $views/$top.v
+    write_sdc -digits 4 $views/$top.sdc
+    exit 0
+}
+
+# parasitics
+# The platform's rules hold one nominal model. The slow and fast files scale capacitance by the
+# spread of the kit's other rule sets (12%), so that they give the maximum and minimum RC.
+set spef $views/${top}_[dict get $libraries name].spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+set scale [dict get $libraries scale]
+if {$scale != 1.0} {
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} { stop "$spef has no C_UNIT line in PF" }
+    set handle [open $spef w]
+    puts -nonewline $handle $text
+    close $handle
+}
+read_spef $spef
+
+# timing model
+set name [dict get $libraries name]
+write_timing_model -library_name ${top}_$name -cell_name $top $views/${top}_$name.lib
+puts [format "%s: setup %.3f ns, hold %.3f ns" $name [worst_slack -max] [worst_slack -min]]
