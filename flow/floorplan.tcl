@@ -160,8 +160,9 @@ set sandwich_bottom [[[dict get $lanes 0 weight] getBBox] yMin]
 
 # single-port macro under the sandwiches
 # its pins face up and it is centred on the gap before the last lane, which carries the merged word
-# down from the band
-set merged_channel [expr {int(45.36 * $dbu)}]
+# down from the band. The channel above it carries that word and the statistics reads along the
+# pin edge, and 45 um left its routes over the global router's capacity there, so it is 20 rows.
+set merged_channel [expr {int(75.6 * $dbu)}]
 set merged_master [$merged getMaster]
 set last_gap_centre [expr {[[[dict get $lanes [expr {$lane_count - 1}] signal] getBBox] xMin] - $lane_gap / 2}]
 place_on_grid $merged [expr {$last_gap_centre - [$merged_master getWidth] / 2}] \

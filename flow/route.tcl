@@ -10,10 +10,11 @@ set dbu [$block getDbUnitsPerMicron]
 # global route
 # Signals stay on Metal2 to Metal5, as Metal1 holds the cell pins and rails and TopMetal1 the
 # grid. Capacity is cut most on Metal2 and Metal3, where the pin escapes crowd, which keeps the
-# detailed router out of long searches there.
+# detailed router out of long searches there. Metal3 keeps 60% and not half, since at half the
+# channel above the single-port macro was over capacity and detailed routing takes seconds.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set start [clock seconds]
 redirect_string_begin

@@ -1,0 +1,18 @@
+name,figure,value
+azimuthal_integrator,bench_contributions_per_cycle,2.9891
+azimuthal_integrator,bench_cycles,26760
+azimuthal_integrator,bench_holdoff_cycles,1017
+azimuthal_integrator,bench_stall_cycles,0
+azimuthal_integrator,cell_area_um2,558968
+azimuthal_integrator,core_area_um2,4.2197e+06
+azimuthal_integrator,die_area_um2,4.28047e+06
+azimuthal_integrator,excepted_endpoints,8
+azimuthal_integrator,exceptions,6
+azimuthal_integrator,hold_slack_ns,0.090511
+azimuthal_integrator,max_delays_ns,4.85
+azimuthal_integrator,period_ns,9.7087
+azimuthal_integrator,power_mw,41.6104
+azimuthal_integrator,setup_slack_ns,1.58021
+azimuthal_integrator,synth_cells,25702
+azimuthal_integrator,timed_endpoints,21260
+azimuthal_integrator,wire_length_um,1.80811e+06
