@@ -71,9 +71,16 @@ foreach inst [$block getInsts] {
 set site [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
+# The outline was fixed at RTL freeze: 5,238 sites by 444 rows, from the frozen RTL's scan netlist
+# (510,955 um2 of cells and 1,848,950 um2 of macros at 56% and 1.5:1). The size that the current
+# netlist would ask for is logged beside it.
 set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
-set core_width [expr {int(ceil(sqrt($core_target * $aspect) / $site_width)) * $site_width}]
-set core_height [expr {int(ceil(sqrt($core_target / $aspect) / $row_height)) * $row_height}]
+set asked_width [expr {int(ceil(sqrt($core_target * $aspect) / $site_width)) * $site_width}]
+set asked_height [expr {int(ceil(sqrt($core_target / $aspect) / $row_height)) * $row_height}]
+set core_width [expr {5238 * $site_width}]
+set core_height [expr {444 * $row_height}]
+puts [format "outline: the netlist asks for %s x %s um, the frozen core is %s x %s um" \
+    [um $asked_width] [um $asked_height] [um $core_width] [um $core_height]]
 
 # there is no power ring, as the grid is fed from above, so the margins only clear the pins. both
 # are whole tracks, and the bottom one whole rows, since rows count from the die's corner
