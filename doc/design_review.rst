@@ -62,7 +62,7 @@ design as fixed. A row stays open until the named test or run has passed.
        Metal5 straps over the macros join their Metal4 supply pins to
        TopMetal1.
      - the unconnected-supply check of CI at placement, sign-off grid and ir
-     - open: the placement check passes and fails on a kept bad input (run 2); sign-off grid and ir not run yet
+     - closed: the placement check passes and fails on a kept bad input (run 2); sign-off grid and ir pass, with a static drop of 0.29% (run 4)
    * - R5
      - A 200 um lane channel of 137,098 um2 holds one lane at 92% and lane 1
        with the merge adders at 115%, against 24% in the rest of the core.
@@ -73,7 +73,7 @@ design as fixed. A row stays open until the named test or run has passed.
        take about 1,120 um of the 1,710 um height.
      - trial placement with a density picture of each channel in its run
        record, the CI floorplan check
-     - closed for placement: run 2, channels of 348 um filled to 55, 36 and 13% of their area; routed density not measured yet
+     - closed: run 2, channels of 348 um filled to 55, 36 and 13% of their area; the routed block has no router violation (runs 3 and 4)
    * - R6
      - The holdoff bound was stated for frames of 49,152 pixels at 1.5 pixels a
        cycle. A frame of one-bin pixels runs at two pixels a cycle and lasts
@@ -127,7 +127,7 @@ design as fixed. A row stays open until the named test or run has passed.
      - Each domain asserts and releases its reset synchronously, and every
        register that needs a reset uses it as a synchronous reset.
      - core_reset and reg_reset, and the sign-off crossing check
-     - open: core_reset and reg_reset pass; the sign-off crossing check has not run
+     - closed: core_reset and reg_reset pass, and so does the sign-off crossing check (run 4)
    * - C3
      - Hold on the paths between ``core_clk`` and ``reg_clk`` depends on the
        skew between the two clock pins, which had no limit.
@@ -136,7 +136,7 @@ design as fixed. A row stays open until the named test or run has passed.
        the setup and hold uncertainty of the paths between the clocks (0.39 and
        0.15 ns).
      - sign-off timing at the slow and fast corners
-     - open: sign-off timing has not run
+     - closed: sign-off setup and hold pass in both modes at every corner (run 4)
    * - C4
      - A pixel frame that lacks its ``tlast`` runs into the next frame's
        ``tuser`` beat, which is consumed, so two frames are summed into one

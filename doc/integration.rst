@@ -134,7 +134,8 @@ derivation is in the specification, section Power grid and IR drop.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view from a clean checkout into ``build/views``, and
+``make signoff`` builds them on the way to the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -142,22 +143,27 @@ The Makefile builds every view from a clean checkout.
 
    * - View
      - Contents
-   * - GDS
-     - the routed block, with the SRAM macros merged
-   * - LEF
+   * - GDS (``azimuthal_integrator.gds``)
+     - the routed block, with the cells and SRAM macros merged
+   * - LEF (``azimuthal_integrator.lef``)
      - outline, pins, obstructions on Metal1 to Metal5, and the TopMetal1
        supply straps
-   * - Liberty
-     - one file per corner, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-   * - Netlist
+   * - Liberty (``azimuthal_integrator_CORNER.lib``)
+     - one file per corner, slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+       fast (1.32 V, -40 C), each written in a session with only its corner
+       loaded and from constraints without the driving cells
+   * - Netlist (``azimuthal_integrator.v``)
      - the routed gate-level Verilog, with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - the functional and the shift mode constraints
+   * - SPEF (``azimuthal_integrator_CORNER.spef``)
+     - parasitics of the routed block at each corner
+   * - SDC (``azimuthal_integrator.sdc``)
+     - the functional constraints as the layout read them; the constraints of
+       both modes are in ``constraints/``
 
 Status
 ======
 
-The block is not signed off yet. The README gives the current results against
-the targets, and says which checks still stand open.
+The block passed the whole sign-off from a clean checkout of commit eb0c66a
+(SIGNOFF PASS), with the project's own scripts. The kit's extra DRC rules and
+its density rules were not run. The README gives the results against the
+targets.

@@ -318,9 +318,12 @@ The loop delay is estimated at the slow corner with about 0.2 ns a gate.
      -
      - 4.0, about 4.5
 
-Against 9.7087 - 0.29 = 9.42 ns this leaves about 4.9 ns (estimate until the
-first routed timing). The loop paths' worst setup slack at the slow and the fast
-corner is reported on its own, apart from the block's.
+Against 9.7087 - 0.29 = 9.42 ns this leaves about 4.9 ns. The loop paths' worst
+setup slack at the slow and the fast corner is reported on its own, apart from
+the block's (``make loop-slack``). On the routed block at RTL freeze it is
+2.82 ns at the slow corner and 6.80 ns at the fast one, against 1.47 and 3.84 ns
+for the block (run 4 in the run table). Synthesis spends slack beyond its
+target on area, so the loop is built slower than this estimate allows.
 
 Merge and frame turnaround
 ==========================
@@ -495,6 +498,13 @@ every corner. The clock pins of the SRAMs are taken from an upper level of the
 core tree and switch about 0.5 ns ahead of the registers. This gives the
 read path more time and covers most of the macros' hold requirement.
 
+The trees keep the fanout limit of 8 of the cell library, at the leaves too.
+The lead of the SRAM clock pins is set as a latency on those pins before the
+tree is built, and the tree builder builds it in. The ``reg_clk`` tree is much
+smaller than the core tree, so buffers at its root bring its mean register
+arrival to that of the core tree. These buffers are kept out of later repairs,
+and the routing stage trims their number once the trunks have real wires.
+
 Clock gates on ``sg13g2_slgcp_1``, behind the ``clock_gate`` wrapper, stop the
 registers of the statistics and merge datapaths while they are idle. Their test
 enable is ``scan_en``.
@@ -521,9 +531,11 @@ Floorplan
 
 The outline is a rectangle with a width of 1.5 times its height, at 56%
 utilization of macros and cells together. It is sized from the cell area of the
-scan netlist, in which every flip-flop counts at the area of its scan twin, and
-it is fixed at RTL freeze. The figures below come from the first synthesis
-(run 1 in the run table).
+scan netlist, in which every flip-flop counts at the area of its scan twin. The
+RTL was frozen at commit eb0c66a, and the outline was fixed then from the scan
+netlist of the frozen RTL, as derived below. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the floorplan keeps this
+outline whatever cell area a later netlist has.
 
 .. list-table::
    :header-rows: 1
@@ -537,19 +549,19 @@ it is fixed at RTL freeze. The figures below come from the first synthesis
      - 784.48 x 336.46 = 263,946 um2
    * - Macro area
      - 1,848,950 um2
-   * - Cell area of the scan netlist
-     - 511,407 um2 (25,839 cells, 5,046 flip-flops at 63.50 um2 in place of
+   * - Cell area of the frozen RTL's scan netlist
+     - 510,955 um2 (25,702 cells, 5,046 flip-flops at 63.50 um2 in place of
        48.99 um2)
    * - Core area
-     - (511,407 + 1,848,950) / 0.56 = 4,214,923 um2
+     - (510,955 + 1,848,950) / 0.56 = 4,214,116 um2
    * - Core outline at 1.5:1
-     - width sqrt(1.5 x 4,214,923) = 2,514.4 um, rounded up to 5,239 sites of
-       0.48 um = 2,514.72 um; height 1,676.3 um, rounded up to 444 rows of
+     - width sqrt(1.5 x 4,214,116) = 2,514.2 um, rounded up to 5,238 sites of
+       0.48 um = 2,514.24 um; height 1,676.1 um, rounded up to 444 rows of
        3.78 um = 1,678.32 um
    * - Starting utilization and aspect
      - 55.93% and 1.498
    * - Die
-     - 2,528.16 x 1,693.44 um, with 6.72 um and 7.56 um margins that clear the
+     - 2,527.68 x 1,693.44 um, with 6.72 um and 7.56 um margins that clear the
        pins (the block has no power ring)
 
 The macros are placed R0 or MX only, so their pins face the logic. They block
@@ -590,8 +602,10 @@ south-west.
      - 338.4 um, with gaps of 59.9 um between lane pairs and lane 2 flush
        with the east edge
    * - Single-port SRAM
-     - MX, centred under the gap between lanes 1 and 2, with a 45.3 um channel
-       above it and a 177.7 um strip below
+     - MX, centred under the gap between lanes 1 and 2, with a 75.6 um channel
+       above it and a 147.4 um strip below. The merged word and the statistics
+       reads run along its pin edge in that channel, which at 45 um left its
+       global routes over capacity
    * - Channel area
      - 685.49 x 348.1 = 238,619 um2
    * - Channel fill after placement (run 2)
@@ -654,7 +668,9 @@ the macro edge.
      - none
 
 The required figure includes the 0.05 ns hold uncertainty, and the table is an
-estimate until the clock tree is built. The clock-to-output delays are those of
+estimate made before the clock tree was built. On the routed block the lead
+came out at 0.45 to 0.58 ns at the slow corner and 0.20 to 0.24 ns at the fast
+one, and hold repair closed the rest (run 3 in the run table). The clock-to-output delays are those of
 a ``sg13g2_dfrbpq_1`` at a light load. The remaining 0.2 ns at the slow corner
 is left to hold repair, which the several nanoseconds of setup margin on these
 paths allow. On the read side the macro's fastest clock-to-data
@@ -764,8 +780,10 @@ The TopMetal1 straps are 2.2 um wide at a pitch of 200 um for each net, offset
 50 um, so three or four straps of each net cross every macro. Over the macros,
 horizontal Metal5 straps 2 um wide at a 20 um pitch cross the upright Metal4
 supply pins, so that two or more VDD straps fall on the periphery supply, which
-covers only 39 to 47 um at the pin edge of a macro. These figures are estimates
-until the sign-off drop analysis has run on the routed block.
+covers only 39 to 47 um at the pin edge of a macro. The figures above are
+estimates. The sign-off drop analysis of the routed block, fed over its
+TopMetal1 straps at the workload's 41.6 mW, gives 0.29% (3.45 mV) on the worst
+rail (run 4).
 
 The TopMetal1 straps also carry current along their length from the chip's
 TopMetal2 straps, which is outside the block's sign-off. Any TopMetal2 strap

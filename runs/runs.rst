@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is a run that decided something. Slack is in ns at the slow corner (setup) and the
-fast corner (hold), with 5% OCV and the specification's uncertainty. Area is the standard-cell
+Each row is a run that decided something. Slack is in ns, with 5% OCV and the specification's
+uncertainty: at the slow corner (setup) and the fast corner (hold) up to run 2, and the worst
+over both modes and every corner from run 3 on, with extracted parasitics. Area is the standard-cell
 area without the macros. A dash means that the stage was not reached or the figure not taken.
 
 .. list-table::
@@ -38,3 +39,23 @@ area without the macros. A dash means that the stage was not reached or the figu
      - \-
      - 537,834
      - `Trial placement <2026-12-22_02_trial_placement.rst>`_
+   * - 3
+     - 42f192b
+     - routed, GDS, whole sign-off
+     - +1.038
+     - 0
+     - +0.111
+     - 90 tracks
+     - 0
+     - 560,659
+     - `First routed layout and whole sign-off <2026-12-22_03_first_signoff.rst>`_
+   * - 4
+     - eb0c66a
+     - routed, GDS, whole sign-off passed
+     - +1.580
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 558,968
+     - `RTL freeze and whole sign-off <2026-12-22_04_freeze_and_signoff.rst>`_
