@@ -74,3 +74,10 @@ min = 2.97
 [[goal]]
 figure = "bench_holdoff_cycles"
 max = 1040
+
+# outline fixed at RTL freeze: 56% starting utilization at 1.5:1
+# core 2514.24 x 1678.32 um, die 2527.68 x 1693.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 4280400
+max = 4280500
