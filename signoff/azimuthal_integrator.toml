@@ -106,3 +106,19 @@ workload = "test=workload,seed=1"
 # the whole run.
 [decks]
 extra_rules = false
+
+[[fault]]
+patch = "tests/faults/forward_sum_removed.patch"
+fails = "bench:run/test=bursts,seed=1"
+
+[[fault]]
+patch = "tests/faults/hold_released_early.patch"
+fails = "bench:run/test=edges,seed=1"
+
+[[fault]]
+patch = "tests/faults/pixel_tuser_ignored.patch"
+fails = "bench:run/test=mismatch,seed=1"
+
+[[fault]]
+patch = "tests/faults/empty_sector_kept.patch"
+fails = "bench:run/test=edges,seed=1"
