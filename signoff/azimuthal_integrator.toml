@@ -116,6 +116,10 @@ patch = "tests/faults/hold_released_early.patch"
 fails = "bench:run/test=edges,seed=1"
 
 [[fault]]
+patch = "tests/faults/lane_wraps.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/pixel_tuser_ignored.patch"
 fails = "bench:run/test=mismatch,seed=1"
 
