@@ -188,6 +188,21 @@ $(VIEWS)/azimuthal_integrator_%.lib $(VIEWS)/azimuthal_integrator_%.spef: $(VIEW
 $(VIEWS)/azimuthal_integrator.gds: $(LAYOUT)/final.gds
 	cp $< $@
 
+# constraints of both modes, written from the routed layout as sign-off reads them, each read back
+# in a session of its own; the abstract session copies the functional ones under the block's name
+VIEW_CONSTRAINTS := $(VIEWS)/azimuthal_integrator_func.sdc $(VIEWS)/azimuthal_integrator_shift.sdc
+views: $(VIEW_CONSTRAINTS)
+$(VIEW_LAYOUT): $(VIEWS)/azimuthal_integrator_func.sdc
+
+$(VIEW_CONSTRAINTS): $(VIEWS)/azimuthal_integrator_%.sdc: flow/view_constraints.tcl $(VIEWS)/views.inputs
+	@mkdir -p $(VIEWS)/logs
+	@MODE=$* VIEWS_DB=$(VIEWS_DB) $(PNR) flow/view_constraints.tcl > $(VIEWS)/logs/constraints_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/constraints_$*.log; exit 1; }
+	@MODE=$* READ_BACK=1 VIEWS_DB=$(VIEWS_DB) $(PNR) flow/view_constraints.tcl > $(VIEWS)/logs/constraints_$*_read_back.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/constraints_$*_read_back.log; exit 1; }
+	@grep -E '^$* constraints' $(VIEWS)/logs/constraints_$*_read_back.log
+
+
 # accumulate loop slack apart from the block's, after the script has failed on registers that form
 # no loop
 loop-slack: $(VIEWS)/loop_slack.txt

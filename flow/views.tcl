@@ -55,10 +55,28 @@ puts -nonewline $messages
 if {[regexp -nocase {warning|error} $messages]} { stop "$constraints/${top}_func.sdc raised the messages above" }
 
 # layout abstract, netlist and constraints
+# The netlist leaves out the cells that have supply pins only (fill, and decap or taps where
+# present), which no logic tool can place. The functional constraints stand under the block's
+# name too, as written in a session that times the layout as sign-off does.
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
-    write_verilog $views/$top.v
-    write_sdc -digits 4 $views/$top.sdc
+    set physical {}
+    foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { $inst getMaster }]] {
+        if {[$master isBlock]} continue
+        set signals [lmap mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            $mterm getName
+        }]
+        if {![llength $signals]} { lappend physical [$master getName] }
+    }
+    puts "netlist leaves out [join $physical {, }]"
+    write_verilog -remove_cells $physical $views/$top.v
+    set handle [open $views/${top}_func.sdc]
+    set text [read $handle]
+    close $handle
+    set handle [open $views/$top.sdc w]
+    puts -nonewline $handle $text
+    close $handle
     exit 0
 }
 
