@@ -191,7 +191,7 @@ $(VIEWS)/azimuthal_integrator.gds: $(LAYOUT)/final.gds
 # constraints of both modes, written from the routed layout as sign-off reads them, each read back
 # in a session of its own; the abstract session copies the functional ones under the block's name
 VIEW_CONSTRAINTS := $(VIEWS)/azimuthal_integrator_func.sdc $(VIEWS)/azimuthal_integrator_shift.sdc
-views: $(VIEW_CONSTRAINTS)
+views: $(VIEW_CONSTRAINTS) $(VIEWS)/azimuthal_integrator_scan.json
 $(VIEW_LAYOUT): $(VIEWS)/azimuthal_integrator_func.sdc
 
 $(VIEW_CONSTRAINTS): $(VIEWS)/azimuthal_integrator_%.sdc: flow/view_constraints.tcl $(VIEWS)/views.inputs
@@ -201,6 +201,20 @@ $(VIEW_CONSTRAINTS): $(VIEWS)/azimuthal_integrator_%.sdc: flow/view_constraints.
 	@MODE=$* READ_BACK=1 VIEWS_DB=$(VIEWS_DB) $(PNR) flow/view_constraints.tcl > $(VIEWS)/logs/constraints_$*_read_back.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/constraints_$*_read_back.log; exit 1; }
 	@grep -E '^$* constraints' $(VIEWS)/logs/constraints_$*_read_back.log
+
+# scan chains traced in the routed database, after the tracer has failed on a copy with the last
+# link of chain 3 cut
+$(VIEWS)/azimuthal_integrator_scan.json: flow/scan_trace.tcl tests/cases/scan_cut.tcl $(VIEWS)/views.inputs
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/faults
+	@SOURCE_DB=$(VIEWS_DB) FAULT_DB=$(VIEWS)/faults/scan_cut.odb $(PNR) tests/cases/scan_cut.tcl > $(VIEWS)/logs/scan_cut.log 2>&1 \
+		|| { tail -n 5 $(VIEWS)/logs/scan_cut.log; exit 1; }
+	@if VIEWS_DB=$(VIEWS)/faults/scan_cut.odb SCAN_VIEW=$(VIEWS)/faults/scan_cut.json $(PNR) flow/scan_trace.tcl \
+		> $(VIEWS)/logs/scan_cut_trace.log 2>&1; then echo "scan_trace.tcl passed a cut chain"; exit 1; fi
+	@grep -H 'chain 3 stops after' $(VIEWS)/logs/scan_cut_trace.log || { tail -n 5 $(VIEWS)/logs/scan_cut_trace.log; exit 1; }
+	@rm -f $(VIEWS)/faults/scan_cut.odb
+	@VIEWS_DB=$(VIEWS_DB) SCAN_VIEW=$@ $(PNR) flow/scan_trace.tcl > $(VIEWS)/logs/scan_trace.log 2>&1 \
+		|| { rm -f $@; tail -n 25 $(VIEWS)/logs/scan_trace.log; exit 1; }
+	@grep -E '^(chain|scan trace)' $(VIEWS)/logs/scan_trace.log
 
 
 # accumulate loop slack apart from the block's, after the script has failed on registers that form
