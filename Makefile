@@ -191,7 +191,7 @@ $(VIEWS)/azimuthal_integrator.gds: $(LAYOUT)/final.gds
 # constraints of both modes, written from the routed layout as sign-off reads them, each read back
 # in a session of its own; the abstract session copies the functional ones under the block's name
 VIEW_CONSTRAINTS := $(VIEWS)/azimuthal_integrator_func.sdc $(VIEWS)/azimuthal_integrator_shift.sdc
-views: $(VIEW_CONSTRAINTS) $(VIEWS)/azimuthal_integrator_scan.json
+views: $(VIEW_CONSTRAINTS) $(VIEWS)/azimuthal_integrator_scan.json $(VIEWS)/logs/abstract_check.log
 $(VIEW_LAYOUT): $(VIEWS)/azimuthal_integrator_func.sdc
 
 $(VIEW_CONSTRAINTS): $(VIEWS)/azimuthal_integrator_%.sdc: flow/view_constraints.tcl $(VIEWS)/views.inputs
@@ -216,6 +216,30 @@ $(VIEWS)/azimuthal_integrator_scan.json: flow/scan_trace.tcl tests/cases/scan_cu
 		|| { rm -f $@; tail -n 25 $(VIEWS)/logs/scan_trace.log; exit 1; }
 	@grep -E '^(chain|scan trace)' $(VIEWS)/logs/scan_trace.log
 
+# The abstract is read back by OpenROAD and KLayout and held to the routed layout: outline, pin
+# shapes, and each pin's gate and diffusion area. Both readers must first fail on a damaged copy.
+OPENROAD := openroad -exit -no_init -no_splash -threads $(TOOL_THREADS)
+ABSTRACT_FAULTS := $(VIEWS)/faults/abstract
+
+$(VIEWS)/logs/abstract_check.log: flow/check_abstract.tcl flow/check_abstract.py tests/cases/abstract_faults.sed \
+		$(VIEWS)/azimuthal_integrator.lef $(LAYOUT)/final.def
+	@mkdir -p $(VIEWS)/logs $(ABSTRACT_FAULTS)
+	@sed -f tests/cases/abstract_faults.sed $(VIEWS)/azimuthal_integrator.lef > $(ABSTRACT_FAULTS)/azimuthal_integrator.lef
+	@if ABSTRACT=$(ABSTRACT_FAULTS)/azimuthal_integrator.lef PIN_LIST=$(ABSTRACT_FAULTS)/pins.txt \
+		$(OPENROAD) flow/check_abstract.tcl > $(ABSTRACT_FAULTS)/openroad.log 2>&1; then \
+		echo "check_abstract.tcl passed $(ABSTRACT_FAULTS)/azimuthal_integrator.lef"; exit 1; fi
+	@for fault in 's_pix_tvalid: gate area' 'm_prof_tvalid: diffusion area' 'core_clk has the shapes'; do \
+		grep -H "fault: $$fault" $(ABSTRACT_FAULTS)/openroad.log || { tail -n 5 $(ABSTRACT_FAULTS)/openroad.log; exit 1; }; done
+	@if python3 flow/check_abstract.py --lef $(ABSTRACT_FAULTS)/azimuthal_integrator.lef --pins $(ABSTRACT_FAULTS)/pins.txt \
+		> $(ABSTRACT_FAULTS)/klayout.log 2>&1; then \
+		echo "check_abstract.py passed $(ABSTRACT_FAULTS)/azimuthal_integrator.lef"; exit 1; fi
+	@grep -H 'fault: core_clk: no pin shape' $(ABSTRACT_FAULTS)/klayout.log || { tail -n 5 $(ABSTRACT_FAULTS)/klayout.log; exit 1; }
+	@ABSTRACT=$(VIEWS)/azimuthal_integrator.lef PIN_LIST=$(VIEWS)/work/abstract_pins.txt \
+		$(OPENROAD) flow/check_abstract.tcl > $(VIEWS)/logs/abstract_check_openroad.log 2>&1 \
+		|| { grep -E '^(fault|ABSTRACT)' $(VIEWS)/logs/abstract_check_openroad.log | tail -n 20; exit 1; }
+	@python3 flow/check_abstract.py --lef $(VIEWS)/azimuthal_integrator.lef --pins $(VIEWS)/work/abstract_pins.txt \
+		> $(VIEWS)/logs/abstract_check_klayout.log 2>&1 || { tail -n 20 $(VIEWS)/logs/abstract_check_klayout.log; exit 1; }
+	@grep -h '^abstract check' $(VIEWS)/logs/abstract_check_openroad.log $(VIEWS)/logs/abstract_check_klayout.log | tee $@
 
 # accumulate loop slack apart from the block's, after the script has failed on registers that form
 # no loop
