@@ -162,7 +162,7 @@ VIEWS := build/views
 VIEWS_DB ?= $(LAYOUT)/final.odb
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS)/azimuthal_integrator_$(corner),.lib .spef))
-VIEW_LAYOUT := $(addprefix $(VIEWS)/azimuthal_integrator,.lef .v .sdc)
+VIEW_LAYOUT := $(addprefix $(VIEWS)/azimuthal_integrator,.lef .v)
 
 .PHONY: views loop-slack signoff
 views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(if $(wildcard $(LAYOUT)/final.gds),$(VIEWS)/azimuthal_integrator.gds)
@@ -189,10 +189,9 @@ $(VIEWS)/azimuthal_integrator.gds: $(LAYOUT)/final.gds
 	cp $< $@
 
 # constraints of both modes, written from the routed layout as sign-off reads them, each read back
-# in a session of its own; the abstract session copies the functional ones under the block's name
+# in a session of its own
 VIEW_CONSTRAINTS := $(VIEWS)/azimuthal_integrator_func.sdc $(VIEWS)/azimuthal_integrator_shift.sdc
 views: $(VIEW_CONSTRAINTS) $(VIEWS)/azimuthal_integrator_scan.json $(VIEWS)/logs/abstract_check.log
-$(VIEW_LAYOUT): $(VIEWS)/azimuthal_integrator_func.sdc
 
 $(VIEW_CONSTRAINTS): $(VIEWS)/azimuthal_integrator_%.sdc: flow/view_constraints.tcl $(VIEWS)/views.inputs
 	@mkdir -p $(VIEWS)/logs

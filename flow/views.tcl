@@ -54,10 +54,9 @@ set messages [redirect_string_end]
 puts -nonewline $messages
 if {[regexp -nocase {warning|error} $messages]} { stop "$constraints/${top}_func.sdc raised the messages above" }
 
-# layout abstract, netlist and constraints
+# layout abstract and netlist
 # The netlist leaves out the cells that have supply pins only (fill, and decap or taps where
-# present), which no logic tool can place. The functional constraints stand under the block's
-# name too, as written in a session that times the layout as sign-off does.
+# present), which no logic tool can place.
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
     set physical {}
@@ -71,12 +70,6 @@ if {$view eq "abstract"} {
     }
     puts "netlist leaves out [join $physical {, }]"
     write_verilog -remove_cells $physical $views/$top.v
-    set handle [open $views/${top}_func.sdc]
-    set text [read $handle]
-    close $handle
-    set handle [open $views/$top.sdc w]
-    puts -nonewline $handle $text
-    close $handle
     exit 0
 }
 
