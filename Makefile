@@ -181,7 +181,21 @@ $(VIEWS)/views.inputs: flow/views.tcl $(CONSTRAINTS) $(VIEWS_DB) FORCE
 $(VIEW_LAYOUT) &: $(VIEWS)/views.inputs
 	$(call run_view,abstract)
 
-$(VIEWS)/azimuthal_integrator_%.lib $(VIEWS)/azimuthal_integrator_%.spef: $(VIEWS)/views.inputs
+# Parasitics are extracted by OpenROAD from the routed DEF, with the rules, the LEF and the corner
+# scales that sign-off uses, so that the hand-off SPEF equals sign-off's own.
+VIEWS_DEF ?= $(LAYOUT)/final.def
+EXTRACT := openroad -exit -no_init -no_splash -threads 1
+
+$(VIEWS)/parasitics.inputs: flow/extract.tcl $(VIEWS_DEF) FORCE
+	$(hash_inputs)
+
+$(VIEWS)/azimuthal_integrator_%.spef: $(VIEWS)/parasitics.inputs
+	@mkdir -p $(VIEWS)/logs
+	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(EXTRACT) flow/extract.tcl > $(VIEWS)/logs/extract_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/extract_$*.log; exit 1; }
+	@grep -E '^$*: ' $(VIEWS)/logs/extract_$*.log
+
+$(VIEWS)/azimuthal_integrator_%.lib: $(VIEWS)/views.inputs $(VIEWS)/azimuthal_integrator_%.spef
 	$(call run_view,$(firstword $(subst _, ,$*)))
 	@grep -E '^$*: ' $(VIEWS)/logs/$(firstword $(subst _, ,$*)).log
 
@@ -192,15 +206,22 @@ $(VIEWS)/azimuthal_integrator.gds: $(LAYOUT)/final.gds
 # no loop
 loop-slack: $(VIEWS)/loop_slack.txt
 
+LOOP_CORNERS := slow fast
+
 $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.spef,$(VIEW_TIMING))
 	@mkdir -p $(VIEWS)/logs
-	@if VIEWS_DB=$(VIEWS_DB) LOOP_REGISTER=delayed2_word LOOP_REPORT=$(VIEWS)/logs/loop_fault_paths.txt \
+	@if LOOP_CORNER=slow VIEWS_DB=$(VIEWS_DB) LOOP_REGISTER=delayed2_word LOOP_REPORT=$(VIEWS)/logs/loop_fault_paths.txt \
 		$(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_fault.log 2>&1; then \
 		echo "loop_slack.tcl found a loop through delayed2_word"; exit 1; fi
 	@grep -H 'LOOP SLACK FAILED: no accumulate loop path' $(VIEWS)/logs/loop_fault.log \
 		|| { tail -n 5 $(VIEWS)/logs/loop_fault.log; exit 1; }
-	@VIEWS_DB=$(VIEWS_DB) LOOP_REPORT=$(VIEWS)/loop_paths.txt $(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_slack.log 2>&1 \
-		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/loop_slack.log; exit 1; }
+	@for corner in $(LOOP_CORNERS); do \
+		LOOP_CORNER=$$corner VIEWS_DB=$(VIEWS_DB) LOOP_REPORT=$(VIEWS)/loop_paths_$$corner.txt \
+			$(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_slack_$$corner.log 2>&1 \
+			|| { rm -f $@; tail -n 20 $(VIEWS)/logs/loop_slack_$$corner.log; exit 1; }; \
+	done
+	@{ printf '%-6s %-12s %s\n' corner path "setup slack (ns)"; \
+		for corner in $(LOOP_CORNERS); do cat $(VIEWS)/loop_slack_$$corner.txt; done; } > $@
 	@cat $@
 
 # whole sign-off from a clean checkout: layout to GDS, views, the sign-off command, then the
@@ -214,7 +235,7 @@ SIGNOFF_CORES ?= 4
 signoff:
 	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(SIGNOFF_CONFIG) --cores $(SIGNOFF_CORES) \
 		--out build/signoff/azimuthal_integrator --logs build/signoff/make_signoff \
-		--build layout views --scripts $(SIGNOFF_SCRIPTS) $(if $(SIGNOFF_RECORD),--record) --hold $(LAYOUT)/final.odb $(LAYOUT)/final.v $(LAYOUT)/placed.v
+		--build layout views --scripts $(SIGNOFF_SCRIPTS) $(if $(SIGNOFF_RECORD),--record) --hold $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/placed.v
 
 # four-state simulation from unknown: no control output may be unknown once both resets have acted
 .PHONY: four-state

@@ -10,26 +10,26 @@ proc stop {message} {
     exit 1
 }
 
-# slow and fast corners with the hand-off parasitics
+# one corner in a session of its own, as sign-off times it
 # Cells take the platform's Liberty, which sign-off times with, and macros the kit's, because the
 # platform's copy of the single-port view gives a capacitance limit as a string.
 set corners {
     slow {name slow_1p08V_125C macros slow_1p08V_125C}
     fast {name fast_1p32V_m40C macros fast_1p32V_m55C}
 }
-define_corners {*}[dict keys $corners]
-dict for {corner libraries} $corners {
-    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $libraries name].lib
-    foreach master $macro_masters {
-        read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $libraries macros].lib
-    }
+set corner $::env(LOOP_CORNER)
+if {![dict exists $corners $corner]} { stop "unknown corner $corner" }
+set libraries [dict get $corners $corner]
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $libraries name].lib
+foreach master $macro_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $libraries macros].lib
 }
+set spef $views/${top}_[dict get $libraries name].spef
 read_db $::env(VIEWS_DB)
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/${top}_func.sdc
-dict for {corner libraries} $corners {
-    read_spef -corner $corner $views/${top}_[dict get $libraries name].spef
-}
+read_spef $spef
 
 # sum registers of each lane
 set register sum_word
@@ -46,27 +46,25 @@ if {[dict size $loops] == 0} { stop "no $register registers found in any lane" }
 # worst loop path of each lane against the block
 # The loop ends at the functional data pins, since the scan chains also join these registers
 # from output to scan input and are timed in this mode too.
-set lines [list [format "%-6s %-12s %s" corner path "setup slack (ns)"]]
+set lines {}
+set worst_loop inf
 close [open $report w]
-foreach corner [dict keys $corners] {
-    set worst_loop inf
-    foreach lane [lsort -integer [dict keys $loops]] {
-        set registers [get_cells [dict get $loops $lane]]
-        set data_pins [get_pins [lmap name [dict get $loops $lane] { string cat $name /D }]]
-        set paths [find_timing_paths -from $registers -to $data_pins -path_delay max -corner $corner]
-        if {[llength $paths] == 0} { stop "no accumulate loop path from $register to $register in lane $lane at the $corner corner" }
-        set slack [get_property [lindex $paths 0] slack]
-        set worst_loop [expr {min($worst_loop, $slack)}]
-        lappend lines [format "%-6s %-12s %.3f" $corner "lane $lane" $slack]
-        set handle [open $report a]
-        puts $handle "accumulate loop, lane $lane, $corner corner"
-        close $handle
-        report_checks -from $registers -to $data_pins -corner $corner -path_delay max -format full_clock -digits 3 >> $report
-    }
-    lappend lines [format "%-6s %-12s %.3f" $corner "loop worst" $worst_loop]
-    lappend lines [format "%-6s %-12s %.3f" $corner "block worst" [worst_slack -max -corner $corner]]
+foreach lane [lsort -integer [dict keys $loops]] {
+    set registers [get_cells [dict get $loops $lane]]
+    set data_pins [get_pins [lmap name [dict get $loops $lane] { string cat $name /D }]]
+    set paths [find_timing_paths -from $registers -to $data_pins -path_delay max]
+    if {[llength $paths] == 0} { stop "no accumulate loop path from $register to $register in lane $lane at the $corner corner" }
+    set slack [get_property [lindex $paths 0] slack]
+    set worst_loop [expr {min($worst_loop, $slack)}]
+    lappend lines [format "%-6s %-12s %.3f" $corner "lane $lane" $slack]
+    set handle [open $report a]
+    puts $handle "accumulate loop, lane $lane, $corner corner"
+    close $handle
+    report_checks -from $registers -to $data_pins -path_delay max -format full_clock -digits 3 >> $report
 }
-set handle [open $views/loop_slack.txt w]
+lappend lines [format "%-6s %-12s %.3f" $corner "loop worst" $worst_loop]
+lappend lines [format "%-6s %-12s %.3f" $corner "block worst" [worst_slack -max]]
+set handle [open $views/loop_slack_$corner.txt w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]

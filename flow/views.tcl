@@ -15,9 +15,9 @@ proc stop {message} {
 # Cells take the platform's Liberty, which sign-off times with, and macros the kit's, because the
 # platform's copy of the single-port view gives a capacitance limit as a string.
 set corners {
-    slow {name slow_1p08V_125C macros slow_1p08V_125C scale 1.12}
-    typ {name typ_1p20V_25C macros typ_1p20V_25C scale 1.0}
-    fast {name fast_1p32V_m40C macros fast_1p32V_m55C scale 0.88}
+    slow {name slow_1p08V_125C macros slow_1p08V_125C}
+    typ {name typ_1p20V_25C macros typ_1p20V_25C}
+    fast {name fast_1p32V_m40C macros fast_1p32V_m55C}
 }
 set corner [expr {$view eq "abstract" ? "slow" : $view}]
 if {![dict exists $corners $corner]} { stop "unknown view $view" }
@@ -62,22 +62,9 @@ if {$view eq "abstract"} {
     exit 0
 }
 
-# parasitics
-# The platform's rules hold one nominal model. The slow and fast files scale capacitance by the
-# spread of the kit's other rule sets (12%), so that they give the maximum and minimum RC.
+# parasitics of this corner, extracted as sign-off extracts them
 set spef $views/${top}_[dict get $libraries name].spef
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-set scale [dict get $libraries scale]
-if {$scale != 1.0} {
-    set handle [open $spef]
-    set text [read $handle]
-    close $handle
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} { stop "$spef has no C_UNIT line in PF" }
-    set handle [open $spef w]
-    puts -nonewline $handle $text
-    close $handle
-}
+if {![file exists $spef]} { stop "$spef is missing" }
 read_spef $spef
 
 # timing model
