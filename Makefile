@@ -165,7 +165,7 @@ VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS)/azimuthal_i
 VIEW_LAYOUT := $(addprefix $(VIEWS)/azimuthal_integrator,.lef .v .sdc)
 
 .PHONY: views loop-slack signoff
-views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(if $(wildcard $(LAYOUT)/final.gds),$(VIEWS)/azimuthal_integrator.gds)
+views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/liberty_budgets.txt $(if $(wildcard $(LAYOUT)/final.gds),$(VIEWS)/azimuthal_integrator.gds)
 
 define run_view
 	@mkdir -p $(VIEWS)/logs
@@ -184,20 +184,44 @@ $(VIEW_LAYOUT) &: $(VIEWS)/views.inputs
 # Parasitics are extracted by OpenROAD from the routed DEF, with the rules, the LEF and the corner
 # scales that sign-off uses, so that the hand-off SPEF equals sign-off's own.
 VIEWS_DEF ?= $(LAYOUT)/final.def
-EXTRACT := openroad -exit -no_init -no_splash -threads 1
+OPENROAD := openroad -exit -no_init -no_splash -threads 1
 
-$(VIEWS)/parasitics.inputs: flow/extract.tcl $(VIEWS_DEF) FORCE
+$(VIEWS)/parasitics.inputs: flow/extract.tcl flow/routed_def.tcl $(VIEWS_DEF) FORCE
 	$(hash_inputs)
 
 $(VIEWS)/azimuthal_integrator_%.spef: $(VIEWS)/parasitics.inputs
 	@mkdir -p $(VIEWS)/logs
-	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(EXTRACT) flow/extract.tcl > $(VIEWS)/logs/extract_$*.log 2>&1 \
+	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(OPENROAD) flow/extract.tcl > $(VIEWS)/logs/extract_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/extract_$*.log; exit 1; }
 	@grep -E '^$*: ' $(VIEWS)/logs/extract_$*.log
 
 $(VIEWS)/azimuthal_integrator_%.lib: $(VIEWS)/views.inputs $(VIEWS)/azimuthal_integrator_%.spef
 	$(call run_view,$(firstword $(subst _, ,$*)))
 	@grep -E '^$*: ' $(VIEWS)/logs/$(firstword $(subst _, ,$*)).log
+
+# The timing models against the port budgets and against the routed timing of each port, after the
+# check has failed on the kept bad models. Port timing runs in sign-off's timer for the reason given
+# in flow/port_timing.tcl.
+VIEW_PORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ports_$(corner).tsv)
+LIBERTY_FAULTS := liberty_missing_arc:'s_pix_tvalid has no hold arc' liberty_unparsed_line:'unparsed line: area'
+
+$(VIEWS)/ports_%.tsv: flow/port_timing.tcl $(CONSTRAINTS) $(VIEWS)/parasitics.inputs $(VIEWS)/azimuthal_integrator_%.spef
+	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/logs/ports_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/ports_$*.log; exit 1; }
+
+$(VIEWS)/liberty_budgets.txt: scripts/liberty_budgets.py $(wildcard signoff/*.toml) $(CONSTRAINTS) \
+		$(filter %.lib,$(VIEW_TIMING)) $(VIEW_PORTS) $(wildcard tests/cases/liberty_*)
+	@for case in $(LIBERTY_FAULTS); do \
+		fault=$${case%%:*}; \
+		if python3 scripts/liberty_budgets.py --corner case tests/cases/$$fault.lib tests/cases/liberty_ports.tsv \
+			> $(VIEWS)/logs/$$fault.log 2>&1; then echo "liberty_budgets.py passed tests/cases/$$fault.lib"; exit 1; fi; \
+		grep -H "$${case#*:}" $(VIEWS)/logs/$$fault.log || { tail -n 5 $(VIEWS)/logs/$$fault.log; exit 1; }; \
+	done
+	@python3 scripts/liberty_budgets.py $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
+		$(VIEWS)/azimuthal_integrator_$(corner).lib $(VIEWS)/ports_$(corner).tsv) --out $@.new > $(VIEWS)/logs/liberty_budgets.log 2>&1 \
+		|| { rm -f $@.new; tail -n 30 $(VIEWS)/logs/liberty_budgets.log; exit 1; }
+	@mv $@.new $@
+	@grep -A 40 '^ports whose model' $@
 
 $(VIEWS)/azimuthal_integrator.gds: $(LAYOUT)/final.gds
 	cp $< $@

@@ -17,17 +17,7 @@ proc stop {message} {
 set scales {slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88}
 if {![dict exists $scales $corner]} { stop "unknown corner $corner" }
 
-# routed layout, read from the DEF on the technology, cell and macro LEF as sign-off reads it
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-    if {[file exists $platform/lef/$master.lef]} {
-        read_lef $platform/lef/$master.lef
-    } else {
-        read_lef $kit/sg13g2_sram/lef/$master.lef
-    }
-}
-read_def $::env(VIEWS_DEF)
+source [file join [file dirname [info script]] routed_def.tcl]
 
 # nominal extraction
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
