@@ -59,3 +59,13 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 558,968
      - `RTL freeze and whole sign-off <2026-12-22_04_freeze_and_signoff.rst>`_
+   * - 5
+     - 342f6bf
+     - views and sign-off timing on run 4's layout
+     - +1.580
+     - 0
+     - +0.091
+     - \-
+     - \-
+     - 558,968
+     - `Hand-off parasitics, loop slack and timing models <2026-12-22_05_handoff_views.rst>`_
