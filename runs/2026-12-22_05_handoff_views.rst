@@ -165,7 +165,12 @@ model, at the slow and fast corners (ns):
 Model and routed slack agree within 19 ps on every timed port at every corner, but for the hold
 of ``s_axil_wvalid`` at the slow corner, where the model is 23 ps pessimistic (0.535 against
 0.558 ns). Its rising edge agrees within 9 ps, and its falling edge's hold constraint in the
-model is 41 ps above the routed one. The cause of that was not found. The reset pins have
+model is 41 ps above the routed one. The model is written by the layout tool's timer, and on
+the falling path to ``u_register_bank.held_data[6]`` that timer gives the
+``sg13g2_a22oi_1`` stage ``u_register_bank._322_`` a delay of 0.126 ns where sign-off's timer
+gives 0.152 ns. The cell's arcs from B1 depend on the state of A1 and A2, and the two timers
+take different arcs for the early path. The data then arrives 33 ps earlier (1.871 against
+1.904 ns), and the model asks for about that much more hold, on the safe side. The reset pins have
 setup arcs but no budget, since they are bound by a maximum delay. The 57 ports that no path
 times (constant outputs, unread inputs, ``scan_en`` and ``scan_mode``) have no arc.
 
