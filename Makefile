@@ -165,7 +165,7 @@ VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS)/azimuthal_i
 VIEW_LAYOUT := $(addprefix $(VIEWS)/azimuthal_integrator,.lef .v)
 
 .PHONY: views loop-slack signoff
-views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(if $(wildcard $(LAYOUT)/final.gds),$(VIEWS)/azimuthal_integrator.gds)
+views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/liberty_budgets.txt $(if $(wildcard $(LAYOUT)/final.gds),$(VIEWS)/azimuthal_integrator.gds)
 
 define run_view
 	@mkdir -p $(VIEWS)/logs
@@ -181,9 +181,47 @@ $(VIEWS)/views.inputs: flow/views.tcl $(CONSTRAINTS) $(VIEWS_DB) FORCE
 $(VIEW_LAYOUT) &: $(VIEWS)/views.inputs
 	$(call run_view,abstract)
 
-$(VIEWS)/azimuthal_integrator_%.lib $(VIEWS)/azimuthal_integrator_%.spef: $(VIEWS)/views.inputs
+# Parasitics are extracted by OpenROAD from the routed DEF, with the rules, the LEF and the corner
+# scales that sign-off uses, so that the hand-off SPEF equals sign-off's own.
+VIEWS_DEF ?= $(LAYOUT)/final.def
+OPENROAD := openroad -exit -no_init -no_splash -threads 1
+
+$(VIEWS)/parasitics.inputs: flow/extract.tcl flow/routed_def.tcl $(VIEWS_DEF) FORCE
+	$(hash_inputs)
+
+$(VIEWS)/azimuthal_integrator_%.spef: $(VIEWS)/parasitics.inputs
+	@mkdir -p $(VIEWS)/logs
+	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(OPENROAD) flow/extract.tcl > $(VIEWS)/logs/extract_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/extract_$*.log; exit 1; }
+	@grep -E '^$*: ' $(VIEWS)/logs/extract_$*.log
+
+$(VIEWS)/azimuthal_integrator_%.lib: $(VIEWS)/views.inputs $(VIEWS)/azimuthal_integrator_%.spef
 	$(call run_view,$(firstword $(subst _, ,$*)))
 	@grep -E '^$*: ' $(VIEWS)/logs/$(firstword $(subst _, ,$*)).log
+
+# The timing models against the port budgets and against the routed timing of each port, after the
+# check has failed on the kept bad models. Port timing runs in sign-off's timer for the reason given
+# in flow/port_timing.tcl.
+VIEW_PORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ports_$(corner).tsv)
+LIBERTY_FAULTS := liberty_missing_arc:'s_pix_tvalid has no hold arc' liberty_unparsed_line:'unparsed line: area'
+
+$(VIEWS)/ports_%.tsv: flow/port_timing.tcl $(CONSTRAINTS) $(VIEWS)/parasitics.inputs $(VIEWS)/azimuthal_integrator_%.spef
+	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/logs/ports_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/ports_$*.log; exit 1; }
+
+$(VIEWS)/liberty_budgets.txt: scripts/liberty_budgets.py $(wildcard signoff/*.toml) $(CONSTRAINTS) \
+		$(filter %.lib,$(VIEW_TIMING)) $(VIEW_PORTS) $(wildcard tests/cases/liberty_*)
+	@for case in $(LIBERTY_FAULTS); do \
+		fault=$${case%%:*}; \
+		if python3 scripts/liberty_budgets.py --corner case tests/cases/$$fault.lib tests/cases/liberty_ports.tsv \
+			> $(VIEWS)/logs/$$fault.log 2>&1; then echo "liberty_budgets.py passed tests/cases/$$fault.lib"; exit 1; fi; \
+		grep -H "$${case#*:}" $(VIEWS)/logs/$$fault.log || { tail -n 5 $(VIEWS)/logs/$$fault.log; exit 1; }; \
+	done
+	@python3 scripts/liberty_budgets.py $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
+		$(VIEWS)/azimuthal_integrator_$(corner).lib $(VIEWS)/ports_$(corner).tsv) --out $@.new > $(VIEWS)/logs/liberty_budgets.log 2>&1 \
+		|| { rm -f $@.new; tail -n 30 $(VIEWS)/logs/liberty_budgets.log; exit 1; }
+	@mv $@.new $@
+	@grep -A 40 '^ports whose model' $@
 
 $(VIEWS)/azimuthal_integrator.gds: $(LAYOUT)/final.gds
 	cp $< $@
@@ -244,15 +282,22 @@ $(VIEWS)/logs/abstract_check.log: flow/check_abstract.tcl flow/check_abstract.py
 # no loop
 loop-slack: $(VIEWS)/loop_slack.txt
 
+LOOP_CORNERS := slow fast
+
 $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.spef,$(VIEW_TIMING))
 	@mkdir -p $(VIEWS)/logs
-	@if VIEWS_DB=$(VIEWS_DB) LOOP_REGISTER=delayed2_word LOOP_REPORT=$(VIEWS)/logs/loop_fault_paths.txt \
+	@if LOOP_CORNER=slow VIEWS_DB=$(VIEWS_DB) LOOP_REGISTER=delayed2_word LOOP_REPORT=$(VIEWS)/logs/loop_fault_paths.txt \
 		$(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_fault.log 2>&1; then \
 		echo "loop_slack.tcl found a loop through delayed2_word"; exit 1; fi
 	@grep -H 'LOOP SLACK FAILED: no accumulate loop path' $(VIEWS)/logs/loop_fault.log \
 		|| { tail -n 5 $(VIEWS)/logs/loop_fault.log; exit 1; }
-	@VIEWS_DB=$(VIEWS_DB) LOOP_REPORT=$(VIEWS)/loop_paths.txt $(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_slack.log 2>&1 \
-		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/loop_slack.log; exit 1; }
+	@for corner in $(LOOP_CORNERS); do \
+		LOOP_CORNER=$$corner VIEWS_DB=$(VIEWS_DB) LOOP_REPORT=$(VIEWS)/loop_paths_$$corner.txt \
+			$(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_slack_$$corner.log 2>&1 \
+			|| { rm -f $@; tail -n 20 $(VIEWS)/logs/loop_slack_$$corner.log; exit 1; }; \
+	done
+	@{ printf '%-6s %-12s %s\n' corner path "setup slack (ns)"; \
+		for corner in $(LOOP_CORNERS); do cat $(VIEWS)/loop_slack_$$corner.txt; done; } > $@
 	@cat $@
 
 # whole sign-off from a clean checkout: layout to GDS, views, the sign-off command, then the
@@ -266,7 +311,7 @@ SIGNOFF_CORES ?= 4
 signoff:
 	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(SIGNOFF_CONFIG) --cores $(SIGNOFF_CORES) \
 		--out build/signoff/azimuthal_integrator --logs build/signoff/make_signoff \
-		--build layout views --scripts $(SIGNOFF_SCRIPTS) $(if $(SIGNOFF_RECORD),--record) --hold $(LAYOUT)/final.odb $(LAYOUT)/final.v $(LAYOUT)/placed.v
+		--build layout views --scripts $(SIGNOFF_SCRIPTS) $(if $(SIGNOFF_RECORD),--record) --hold $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/placed.v
 
 # four-state simulation from unknown: no control output may be unknown once both resets have acted
 .PHONY: four-state
