@@ -62,6 +62,7 @@
       "+test=bursts +seed=1",
       "+test=edges +seed=1",
       "+test=saturation +seed=1",
+      "+test=wrap +seed=1",
       "+test=clipping +seed=1",
       "+test=registers +seed=1",
       "+test=core_reset +seed=1",

@@ -342,6 +342,28 @@ def saturation():
     return case
 
 
+def wrap():
+    rng = random.Random(1212)
+    case = Case("wrap")
+    # The lanes take the pixels of a gapless input in turn, so three bins in turn land in three
+    # lanes, one bin each. A lane that wrapped its sum would then show in the merged bin, which
+    # a lane sharing the bin would hide by saturating the merge.
+    pixels = []
+    # radial flag at 255 leaves a base weight of 1: 4,300 contributions pass the count limit
+    # in each lane, and 4,300 x 255 the weight limit in the radial neighbor
+    group = [model.encode_record(0x4000, 8 * radial + 2, (1, 0, 0), 0, (255, 0, 0)) for radial in (20, 40, 60)]
+    for _ in range(4300):
+        pixels += [(rng.randrange(200, 1000), record) for record in group]
+    # saturated scaled count at a base weight of 255: 320 contributions pass the signal limit
+    # in each lane
+    group = [model.encode_record(0xFFFF, 8 * radial + 5, (1, 0, 0), 0, (1, 0, 0)) for radial in (90, 100, 110)]
+    for _ in range(320):
+        pixels += [(0xFFFF, record) for record in group]
+    case.add_frame(pixels)
+    case.finish()
+    return case
+
+
 def clip_frame(rng):
     pixels = []
     for radial in range(128):
@@ -509,7 +531,7 @@ def mismatch():
     return case
 
 
-RUNS = [workload, bursts, edges, saturation, clipping, registers, core_reset, reg_reset,
+RUNS = [workload, bursts, edges, saturation, wrap, clipping, registers, core_reset, reg_reset,
         backpressure, short, mismatch]
 
 

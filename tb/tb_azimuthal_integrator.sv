@@ -962,6 +962,11 @@ module tb_azimuthal_integrator;
         pixel_gap = 16;
         table_gap = 0;
       end
+      "wrap": begin
+        // both streams without gaps, so that the lanes take the pixels in turn
+        pixel_gap = 0;
+        table_gap = 0;
+      end
       "backpressure": begin
         pixel_gap = 0;
         table_quiet_edge = 64;
@@ -993,6 +998,7 @@ module tb_azimuthal_integrator;
       "backpressure": run_backpressure();
       "short": run_short();
       "mismatch": run_plain();
+      "wrap": run_plain();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
 
