@@ -814,16 +814,19 @@ Two figures are measured at the ports by the testbench workload.
        with the pixel stream always valid, the output always ready and two bins
        a pixel on average. The first beats of a frame enter the skid buffers
        while the previous frame's merge still holds the lanes, so the window
-       starts after them. A frame lasts about 2,000 cycles, and a holdoff of more
-       than 64 cycles inside the window fails the run.
+       starts after them. The windows are those of three frames of about 2,200
+       cycles each, and a holdoff of more than 64 cycles inside a window fails
+       the run.
      - at least 2.97
    * - ``holdoff_cycles``
-     - The longest run of consecutive cycles at a frame boundary in which
-       ``s_pix_tvalid`` is high and ``s_pix_tready`` is low, with the next frame
-       presented without gaps. Only boundaries at which every earlier profile
-       had left the block before the frame's last beat are counted, so the merge
-       never waits for the statistics unit there and the condition of the
-       turnaround section holds.
+     - The longest run of consecutive cycles in which ``s_pix_tvalid`` is high
+       and ``s_pix_tready`` is low, at the boundary after a frame that meets the
+       condition of the turnaround section at its bound, with the next frame
+       presented without gaps. That frame lasts at least 32,768 cycles from its
+       32nd pixel beat to its last. Meanwhile the statistics unit works on the
+       frame before it, in which every sector is valid and each of three
+       clipping passes removes a sector, and the profile stream is stalled for
+       2,048 cycles.
      - at most 1,040
 
 Size

@@ -25,14 +25,26 @@ RESTART_PROFILE = 8
 CLIP = 9
 WINDOW_CONTRIBUTIONS = 10
 WINDOW_BEAT = 11
+REPEAT_FIRST = 12
+REPEAT_BEATS = 13
+REPEAT_COUNT = 14
+CONDITION_FRAME = 15
 FRAME_CLIPS = 16
+WINDOW_FROM = 24
 PARAMETER_WORDS = 64
 
-MAX_BEATS = 16384
+MAX_BEATS = 32768
 
 # the throughput window and the hold-off boundary end at this beat of a frame,
 # after the beats that the buffers took before the merge released them
 WINDOW = 32
+
+# turnaround condition of the specification: a frame of at least this many cycles from its
+# first to its last contribution, with the profile stream stalled for at most 2,048 of them
+CONDITION_CYCLES = 32768
+
+
+RADIAL = model.RADIAL_BINS
 
 
 # pixels and beats
@@ -99,12 +111,24 @@ class Case:
         self.parameters[CLIP] = model.DEFAULT_CLIP
         self.parameters[WINDOW_BEAT] = WINDOW
         self.frames = []
+        self.repeat = None
 
     def add_frame(self, pixels):
         pixel_beats, table_beats = frame_beats(pixels)
         self.frames.append((pixel_beats, table_beats))
         self.pixel_beats += pixel_beats
         self.table_beats += table_beats
+
+    def add_repeated_frame(self, head, pattern, count, tail):
+        """A frame whose middle is pattern repeated count times, stored once in the files."""
+        if len(head) % 2 or len(pattern) % 2:
+            raise ValueError("the head and the pattern need an even number of pixels")
+        if self.repeat is not None or len(self.pixel_beats) != len(self.table_beats):
+            raise ValueError("one repeated run a case, on aligned streams")
+        first = len(self.pixel_beats) + len(head) // 2
+        self.repeat = (first, len(pattern) // 2, count)
+        self.parameters[REPEAT_FIRST], self.parameters[REPEAT_BEATS], self.parameters[REPEAT_COUNT] = self.repeat
+        self.add_frame(head + pattern * count + tail)
 
     def finish(self, clips=None):
         result = model.run(self.pixel_beats, self.table_beats, clips)
@@ -122,13 +146,22 @@ class Case:
         self.parameters[INVALID_COUNT] = result.invalid_count
         self.parameters[MISMATCH_COUNT] = result.mismatch_count
 
+    def stored(self, beats):
+        if self.repeat is None:
+            return beats
+        first, length, count = self.repeat
+        pattern = beats[first:first + length]
+        if beats[first:first + length * count] != pattern * count:
+            raise ValueError(self.name + ": the repeated beats differ")
+        return beats[:first + length] + beats[first + length * count:]
+
     def write(self):
         if max(len(self.pixel_beats), len(self.table_beats), len(self.profile)) > MAX_BEATS:
             raise ValueError(self.name + " is too long for the testbench")
         write_hex(self.name + "_pixels.hex", 9,
-                  [last << 33 | user << 32 | data for data, user, last in self.pixel_beats])
+                  [last << 33 | user << 32 | data for data, user, last in self.stored(self.pixel_beats)])
         write_hex(self.name + "_table.hex", 33,
-                  [last << 129 | user << 128 | data for data, user, last in self.table_beats])
+                  [last << 129 | user << 128 | data for data, user, last in self.stored(self.table_beats)])
         write_hex(self.name + "_profile.hex", 16, self.profile)
         write_hex(self.name + "_parameters.hex", 8, self.parameters)
 
@@ -152,16 +185,79 @@ def random_bins(rng, pixels, average_neighbors=1.0):
 
 # runs
 
+def window_contributions(pixel_beats, table_beats):
+    return sum(contributions(p, t) for p, t in zip(pixel_beats[WINDOW + 1:], table_beats[WINDOW + 1:]))
+
+
+def removing_passes(means, clip):
+    """Passes, up to the clip setting's count, that remove some but not all kept sectors."""
+    passes = 0
+    kept = list(range(len(means)))
+    for count in range(1, ((clip >> 8) & 3) + 1):
+        now = model.clip_sectors(means, clip & 0xFF, count)
+        if now == kept:
+            break
+        kept = now
+        passes += 1
+    return passes
+
+
+def busy_frame(rng, clip):
+    """Every sector valid and every pass removing one sector, the statistics unit's longest case."""
+    pixels = []
+    for radial in range(RADIAL):
+        while True:
+            base = rng.randrange(60, 400)
+            counts = [base * factor + rng.randrange(4) for factor in (1, 1, 1, 1, 1, 2, 4, 8)]
+            rng.shuffle(counts)
+            # one pixel a sector at factor 1.0 gives a mean of 256 times its count
+            if removing_passes([256 * count for count in counts], clip) == 3:
+                break
+        pixels += [one_bin(rng, radial * 8 + sector, count, 0x4000) for sector, count in enumerate(counts)]
+    rng.shuffle(pixels)
+    return pixels
+
+
 def workload():
     rng = random.Random(101)
     case = Case("workload")
+    busy_clip = 0x318
+    edge = 40
+    head = random_bins(rng, 2 * edge)
+    # Masked pixels let the lanes run empty before the last beat, whose two four-bin pixels are
+    # then the last work of every lane whatever came before. The lanes drain alike behind it.
+    tail = random_bins(rng, 2 * (edge - 11))
+    tail += [pixel(rng, rng.randrange(model.BINS), rng.randrange(4), mask=1) for _ in range(20)]
+    tail += [pixel(rng, rng.randrange(8 * 126), 3) for _ in range(2)]
+
+    # frame 0 keeps the statistics unit at its longest per radial bin during frame 1
+    case.add_frame(busy_frame(rng, busy_clip))
+
+    # Frame 1 lasts the condition's length, since the lanes take at most three contributions a
+    # cycle. Its middle repeats one block, which the files hold once.
+    block = random_bins(rng, 400)
+    needed = 3 * (CONDITION_CYCLES + 50)
+    needed -= window_contributions(*frame_beats(head)) + sum(contributions(*beats) for beats in zip(*frame_beats(tail)))
+    per_block = sum(contributions(*beats) for beats in zip(*frame_beats(block)))
+    repeats = -(-needed // per_block)
+    case.add_repeated_frame(head, block, repeats, tail)
+    case.parameters[CONDITION_FRAME] = 1
+
+    # Frames 2 to 4 measure the throughput. Frame 2 ends before the statistics unit is done with
+    # frame 1, so its merge waits. It ends like frame 1 and frame 3 starts like frame 2, so a wait
+    # shows as the same number of extra cycles before the input is released.
     window = 0
-    for _ in range(3):
-        case.add_frame(random_bins(rng, 3300))
-        pixel_beats, table_beats = case.frames[-1]
-        window += sum(contributions(p, t) for p, t in zip(pixel_beats[WINDOW + 1:], table_beats[WINDOW + 1:]))
-    case.finish()
+    for index in range(3):
+        ending = tail if index == 0 else random_bins(rng, 2 * edge)
+        case.add_frame(head + random_bins(rng, 3300 - 4 * edge) + ending)
+        window += window_contributions(*case.frames[-1])
+    case.parameters[WINDOW_FROM] = 2
     case.parameters[WINDOW_CONTRIBUTIONS] = window
+
+    clips = [busy_clip] + [model.DEFAULT_CLIP] * 4
+    case.finish(clips)
+    for index, clip in enumerate(clips):
+        case.parameters[FRAME_CLIPS + index] = clip
     return case
 
 

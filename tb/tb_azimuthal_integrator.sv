@@ -2,7 +2,7 @@
 
 module tb_azimuthal_integrator;
 
-  localparam int MAX_BEATS = 16384;
+  localparam int MAX_BEATS = 32768;
   localparam int PARAMETER_WORDS = 64;
 
   // parameter words written by model/make_cases.py
@@ -18,7 +18,12 @@ module tb_azimuthal_integrator;
   localparam int WORD_CLIP = 9;
   localparam int WORD_WINDOW_CONTRIBUTIONS = 10;
   localparam int WORD_WINDOW_BEAT = 11;
+  localparam int WORD_REPEAT_FIRST = 12;
+  localparam int WORD_REPEAT_BEATS = 13;
+  localparam int WORD_REPEAT_COUNT = 14;
+  localparam int WORD_CONDITION_FRAME = 15;
   localparam int WORD_FRAME_CLIPS = 16;
+  localparam int WORD_WINDOW_FROM = 24;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CLIP = 8'h04;
@@ -36,6 +41,10 @@ module tb_azimuthal_integrator;
 
   localparam int HOLDOFF_LIMIT = 1040;
   localparam real THROUGHPUT_LIMIT = 2.97;
+
+  // frame turnaround condition
+  localparam int CONDITION_FRAME_CYCLES = 32768;
+  localparam int CONDITION_STALL_CYCLES = 2048;
 
   // ports
   logic         core_clk;
@@ -212,6 +221,8 @@ module tb_azimuthal_integrator;
   int table_gap = 0;
   int table_quiet_edge = 0;
   int profile_ready_mode = 0;
+  int stall_beat = 0;
+  int stall_left = 0;
 
   always @(posedge core_clk)
     if (running)
@@ -303,6 +314,7 @@ module tb_azimuthal_integrator;
   always @(posedge core_clk) begin : profile_sink
     logic [63:0] expected;
     int limit;
+    int taken;
     profile_random = next_random(profile_random);
     if (!core_rst_n) begin
       m_prof_tready <= 1'b0;
@@ -331,10 +343,17 @@ module tb_azimuthal_integrator;
       held_data <= m_prof_tdata;
       held_last <= m_prof_tlast;
 
-      // back-pressure alternates between sparse and dense phases with long stalls
+      // ready pattern
+      taken = profile_index + int'(m_prof_tvalid && m_prof_tready);
       if (profile_ready_mode == 0) begin
         m_prof_tready <= 1'b1;
+      end else if (profile_ready_mode == 2) begin
+        // one stall of stall_left cycles once stall_beat beats have been taken
+        m_prof_tready <= !(stall_left > 0 && taken >= stall_beat);
+        if (stall_left > 0 && taken >= stall_beat)
+          stall_left <= stall_left - 1;
       end else begin
+        // sparse and dense phases with long stalls
         ready_phase <= ready_phase + 1;
         if (ready_phase[8:6] == 3'd5)
           m_prof_tready <= 1'b0;
@@ -362,6 +381,21 @@ module tb_azimuthal_integrator;
   int  stall_cycles = 0;
   int  stall_measured = 0;
   int  frame_cycles = 0;
+  int  condition_frame = 0;
+  int  condition_first = -1;
+  int  condition_window = -1;
+  int  condition_last = -1;
+  int  condition_profile = -1;
+  int  condition_ready_low = 0;
+  int  condition_holdoff = -1;
+  int  window_from = 0;
+  int  last_pixel_frame = -1;
+  int  last_pixel_cycle = 0;
+  int  last_table_frame = -1;
+  int  last_table_cycle = 0;
+  int  release_frame = -1;
+  int  release_from = 0;
+  int  release_cycles [64];
 
   always @(posedge core_clk) begin : monitor
     bit both;
@@ -381,6 +415,12 @@ module tb_azimuthal_integrator;
         if (boundary_frame < 0 && in_frame && held_run > window_longest)
           window_longest = held_run;
       end else begin
+        // The input is released a fixed time after the merge starts. A hold-off of a cycle or two
+        // while one stream runs a beat ahead of the other is not the release.
+        if (release_frame >= 0 && held_run > 8) begin
+          release_cycles[release_frame] = cycle - release_from;
+          release_frame = -1;
+        end
         held_run = 0;
       end
 
@@ -391,16 +431,35 @@ module tb_azimuthal_integrator;
           window_start = cycle;
           if (boundary_frame >= 0 && boundary_counts && boundary_longest > holdoff_cycles)
             holdoff_cycles = boundary_longest;
+          if (boundary_frame >= 0 && boundary_frame == condition_frame)
+            condition_holdoff = boundary_longest;
           boundary_frame = -1;
         end
         if (pixel_memory[pixel_index][33]) begin
-          window_cycles += cycle - window_start;
+          if (pixel_frame[pixel_index] >= window_from)
+            window_cycles += cycle - window_start;
           if (pixel_frame[pixel_index] + 1 < pixel_frames) begin
             boundary_frame = pixel_frame[pixel_index];
             boundary_counts = profile_index >= 128 * boundary_frame;
             boundary_longest = 0;
           end
         end
+      end
+
+      // both last beats of a frame taken
+      if (accepted && pixel_memory[pixel_index][33]) begin
+        last_pixel_frame = pixel_frame[pixel_index];
+        last_pixel_cycle = cycle;
+      end
+      if (s_tab_tvalid && s_tab_tready && table_memory[table_index][129]) begin
+        last_table_frame = table_frame[table_index];
+        last_table_cycle = cycle;
+      end
+      if (last_pixel_frame >= 0 && last_pixel_frame == last_table_frame && last_pixel_frame < 64) begin
+        release_frame = last_pixel_frame;
+        release_from = last_pixel_cycle > last_table_cycle ? last_pixel_cycle : last_table_cycle;
+        last_pixel_frame = -1;
+        last_table_frame = -1;
       end
 
       // A two-entry buffer stays full for a cycle or two after a gap on the other stream,
@@ -413,6 +472,20 @@ module tb_azimuthal_integrator;
       end
       if (in_frame)
         frame_cycles++;
+
+      // long frame of the turnaround condition
+      if (condition_first >= 0 && condition_last < 0 && !m_prof_tready)
+        condition_ready_low++;
+      if (accepted && condition_frame > 0 && pixel_frame[pixel_index] == condition_frame) begin
+        if (pixel_position[pixel_index] == 0) begin
+          condition_first = cycle;
+          condition_profile = profile_index;
+        end
+        if (pixel_position[pixel_index] == window_beat)
+          condition_window = cycle;
+        if (pixel_memory[pixel_index][33])
+          condition_last = cycle;
+      end
       both_history <= {both_history[2:0], both};
       if (accepted && pixel_memory[pixel_index][32])
         in_frame = 1'b1;
@@ -599,7 +672,71 @@ module tb_azimuthal_integrator;
   // runs
   task automatic run_workload();
     real throughput;
+    int span;
+    int previous_beat;
+    int radial_cycles;
+    int breaking;
+    logic [31:0] wait_during;
+    logic [31:0] wait_after;
+    logic [31:0] wait_broken;
+
+    // frame 0 runs the clipping at its longest, the later frames at the default
+    write_clip(parameter_memory[WORD_FRAME_CLIPS]);
     allow_frames(1 << 30);
+    radial_cycles = 0;
+    wait_profile(1);
+    previous_beat = cycle;
+    for (int beat = 2; beat <= 12; beat++) begin
+      wait_profile(beat);
+      if (cycle - previous_beat > radial_cycles)
+        radial_cycles = cycle - previous_beat;
+      previous_beat = cycle;
+    end
+    $display("statistics unit at its longest: %0d cycles a radial bin", radial_cycles);
+    write_clip(parameter_memory[WORD_FRAME_CLIPS + 1]);
+    read_register(ADDRESS_WAIT_COUNT, wait_during);
+
+    // the condition's frame and the boundary after it
+    while (condition_holdoff < 0 && profile_index < profile_beats)
+      @(negedge core_clk);
+    read_register(ADDRESS_WAIT_COUNT, wait_after);
+    span = condition_last - condition_window;
+    $display("frame %0d: beats %0d to last taken over %0d cycles, profile ready low for %0d of them",
+             condition_frame, window_beat, span, condition_ready_low);
+    if (condition_holdoff < 0) begin
+      fail("the hold-off after the condition's frame was not measured");
+    end else begin
+      $display("FIGURE holdoff_cycles %0d", condition_holdoff);
+      if (condition_holdoff > HOLDOFF_LIMIT)
+        fail($sformatf("hold-off of %0d cycles is above %0d", condition_holdoff, HOLDOFF_LIMIT));
+    end
+    if (span < CONDITION_FRAME_CYCLES)
+      fail($sformatf("the condition's frame lasted %0d cycles, below %0d", span, CONDITION_FRAME_CYCLES));
+    if (condition_profile < 0 || condition_profile >= 128 * condition_frame)
+      fail("the previous profile had left before the condition's frame started");
+    if (condition_ready_low != CONDITION_STALL_CYCLES)
+      fail($sformatf("profile ready low for %0d cycles in the condition's frame, not %0d",
+                     condition_ready_low, CONDITION_STALL_CYCLES));
+    if (wait_after != wait_during)
+      fail($sformatf("the merge waited %0d cycles under the turnaround condition", wait_after - wait_during));
+
+    // The next frame is too short for the statistics unit, so its merge waits. The boundaries share
+    // their frame edges, and every waiting cycle delays the release of the input.
+    breaking = condition_frame + 1;
+    while (!(pixel_index < pixel_beats && pixel_frame[pixel_index] == breaking + 1
+             && pixel_position[pixel_index] > window_beat) && profile_index < profile_beats)
+      @(negedge core_clk);
+    read_register(ADDRESS_WAIT_COUNT, wait_broken);
+    $display("merge after frame %0d waited %0d cycles, input released %0d cycles after the last beats against %0d after frame %0d",
+             breaking, wait_broken - wait_after, release_cycles[breaking], release_cycles[condition_frame], condition_frame);
+    if (wait_broken == wait_after)
+      fail($sformatf("the merge after frame %0d did not wait", breaking));
+    if (release_cycles[breaking] < 0 || release_cycles[condition_frame] < 0)
+      fail("a release of the input after a frame was not measured");
+    else if (wait_broken - wait_after != release_cycles[breaking] - release_cycles[condition_frame])
+      fail($sformatf("WAIT_COUNT rose by %0d, the release came %0d cycles later", wait_broken - wait_after,
+                     release_cycles[breaking] - release_cycles[condition_frame]));
+
     finish_traffic();
     if (window_cycles <= 0) begin
       fail("no throughput window was measured");
@@ -607,14 +744,8 @@ module tb_azimuthal_integrator;
     end
     throughput = real'(parameter_memory[WORD_WINDOW_CONTRIBUTIONS]) / real'(window_cycles);
     $display("FIGURE contributions_per_cycle %.4f", throughput);
-    if (holdoff_cycles < 0)
-      fail("no frame boundary met the hold-off condition");
-    else
-      $display("FIGURE holdoff_cycles %0d", holdoff_cycles);
     if (throughput < THROUGHPUT_LIMIT)
       fail($sformatf("%.4f contributions a cycle is below %.2f", throughput, THROUGHPUT_LIMIT));
-    if (holdoff_cycles > HOLDOFF_LIMIT)
-      fail($sformatf("hold-off of %0d cycles is above %0d", holdoff_cycles, HOLDOFF_LIMIT));
     if (window_longest > 64)
       fail($sformatf("input held off for %0d cycles inside a measured window", window_longest));
     check_counters();
@@ -874,6 +1005,11 @@ module tb_azimuthal_integrator;
     string kinds [4] = '{"_parameters.hex", "_pixels.hex", "_table.hex", "_profile.hex"};
     bit files_found;
     int file;
+    int repeat_first;
+    int repeat_beats;
+    int repeat_count;
+    int repeat_end;
+    int extra;
 
     scan_en = 1'b0;
     scan_mode = 1'b0;
@@ -935,9 +1071,33 @@ module tb_azimuthal_integrator;
     restart_table = int'(parameter_memory[WORD_RESTART_TABLE]);
     restart_profile = int'(parameter_memory[WORD_RESTART_PROFILE]);
     window_beat = int'(parameter_memory[WORD_WINDOW_BEAT]);
+    window_from = int'(parameter_memory[WORD_WINDOW_FROM]);
+    foreach (release_cycles[frame])
+      release_cycles[frame] = -1;
+    condition_frame = int'(parameter_memory[WORD_CONDITION_FRAME]);
+    repeat_first = int'(parameter_memory[WORD_REPEAT_FIRST]);
+    repeat_beats = int'(parameter_memory[WORD_REPEAT_BEATS]);
+    repeat_count = int'(parameter_memory[WORD_REPEAT_COUNT]);
+    repeat_end = repeat_first + repeat_beats * repeat_count;
+
+    // a run of beats repeated in a frame is stored once
+    if (files_found && repeat_count > 1 && repeat_end <= pixel_beats && repeat_end <= table_beats
+        && pixel_beats <= MAX_BEATS && table_beats <= MAX_BEATS) begin
+      extra = repeat_beats * (repeat_count - 1);
+      for (int index = pixel_beats - 1; index >= repeat_end; index--)
+        pixel_memory[index] = pixel_memory[index - extra];
+      for (int index = table_beats - 1; index >= repeat_end; index--)
+        table_memory[index] = table_memory[index - extra];
+      for (int index = repeat_first + repeat_beats; index < repeat_end; index++) begin
+        pixel_memory[index] = pixel_memory[index - repeat_beats];
+        table_memory[index] = table_memory[index - repeat_beats];
+      end
+    end
+
     if (!files_found || parameter_memory[WORD_PIXEL_BEATS] === 32'hFFFF_FFFF
         || pixel_beats <= 0 || pixel_beats > MAX_BEATS
         || table_beats <= 0 || table_beats > MAX_BEATS || profile_beats <= 0 || profile_beats > MAX_BEATS
+        || (repeat_count > 1 && (repeat_end > pixel_beats || repeat_end > table_beats))
         || $isunknown(pixel_memory[pixel_beats - 1]) || $isunknown(table_memory[table_beats - 1])
         || $isunknown(profile_memory[profile_beats - 1])) begin
       $display("ERROR: case files for run '%s' are missing or incomplete", test_name);
@@ -957,6 +1117,10 @@ module tb_azimuthal_integrator;
         pixel_gap = 0;
         table_gap = 16;
         table_quiet_edge = 64;
+        // one stall of the condition's length while the statistics unit works on the frame before
+        profile_ready_mode = 2;
+        stall_beat = 128 * (condition_frame - 1) + 16;
+        stall_left = CONDITION_STALL_CYCLES;
       end
       "bursts": begin
         pixel_gap = 16;
