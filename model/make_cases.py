@@ -496,12 +496,36 @@ def clip_frame(rng):
     return pixels
 
 
+def last_lane_ending(rng, lane):
+    """Beats that leave one lane, and no other, busy with a four-bin pixel at the end of a frame.
+
+    Masked pixels let every lane run empty first. The dispatcher then gives the four-bin pixel to
+    the lane with the most free queue entries, the lowest-numbered one on a tie, and the single
+    pixels ahead of it take entries from the lanes below. Its bins are the first that the merge
+    sweeps, so a merge that started before that lane was idle would lose some of them.
+    """
+    def masked():
+        return pixel(rng, rng.randrange(model.BINS), 1, mask=1)
+
+    def single():
+        return one_bin(rng, rng.randrange(16, model.BINS))
+
+    split = (rng.randrange(1000, 4000), model.encode_record(0x4000, 0, (1, 1, 1), 0, (40, 50, 60)))
+    pixels = [masked() for _ in range(24)]
+    if lane == 0:
+        return pixels + [split, masked()]
+    if lane == 1:
+        return pixels + [masked(), single(), masked(), split]
+    return pixels + [single(), single(), masked(), split]
+
+
 def clipping():
     rng = random.Random(505)
     case = Case("clipping")
     clips = [0x100, 0x300, 0x008, 0x308, 0x3FF, 0x218]
-    for _ in clips:
-        case.add_frame(clip_frame(rng))
+    # every frame starts after the profile before it has left, so its merge starts as soon as the lanes are idle
+    for index, _ in enumerate(clips):
+        case.add_frame(clip_frame(rng) + last_lane_ending(rng, index % 3))
     case.finish(clips)
     for index, clip in enumerate(clips):
         case.parameters[FRAME_CLIPS + index] = clip

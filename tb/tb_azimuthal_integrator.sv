@@ -510,9 +510,12 @@ module tb_azimuthal_integrator;
 
   // AXI4-Lite master
   // The master drives and samples on the falling core_clk edge after each reg_clk edge,
-  // and every transfer starts one reg_clk edge after the call.
+  // and every transfer starts one reg_clk edge after the call, or at once after a register
+  // reset that sets start_now.
   // A coroutine resumed by a clock edge may already see the registers' new values, so
   // handshakes are judged from the values sampled before the edge instead.
+  bit start_now = 1'b0;
+
   task automatic register_step();
     @(posedge reg_clk);
     @(negedge core_clk);
@@ -531,7 +534,10 @@ module tb_azimuthal_integrator;
     logic [1:0] response;
     int waited;
     int delay;
-    register_step();
+    if (start_now)
+      start_now = 1'b0;
+    else
+      register_step();
     address_done = 1'b0;
     data_done = 1'b0;
     response_seen = 1'b0;
@@ -545,6 +551,8 @@ module tb_azimuthal_integrator;
     while (!(address_done && data_done)) begin
       address_fire = s_axil_awvalid && s_axil_awready;
       data_fire = s_axil_wvalid && s_axil_wready;
+      if (s_axil_bvalid)
+        fail($sformatf("write response to %02h before its address and data were taken", address));
       register_step();
       waited++;
       if (address_fire) begin
@@ -590,13 +598,18 @@ module tb_azimuthal_integrator;
     logic [31:0] value;
     logic [1:0] response;
     int delay;
-    register_step();
+    if (start_now)
+      start_now = 1'b0;
+    else
+      register_step();
     response_seen = 1'b0;
     s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
     s_axil_rready = 1'b0;
     do begin
       address_fire = s_axil_arready;
+      if (s_axil_rvalid)
+        fail($sformatf("read response for %02h before its address was taken", address));
       register_step();
     end while (!address_fire);
     s_axil_arvalid = 1'b0;
@@ -813,6 +826,10 @@ module tb_azimuthal_integrator;
     check_register(ADDRESS_CLIP, 32'h0000_0140);
     axi_write(ADDRESS_CLIP, 32'hFFFF_0000, 4'hC, ORDER_DATA_FIRST);
     check_register(ADDRESS_CLIP, 32'h0000_0140);
+    axi_write(ADDRESS_CLIP, 32'hFFFF_FE55, 4'h1, ORDER_DATA_FIRST);
+    check_register(ADDRESS_CLIP, 32'h0000_0155);
+    axi_write(ADDRESS_CLIP, 32'h0000_0140, 4'h3, ORDER_DATA_FIRST);
+    check_register(ADDRESS_CLIP, 32'h0000_0140);
 
     // read-only and unmapped addresses ignore writes
     axi_write(ADDRESS_ID, 32'h0, 4'hF, ORDER_ADDRESS_FIRST);
@@ -889,12 +906,57 @@ module tb_azimuthal_integrator;
     check_counters();
   endtask
 
+  task automatic register_reset(input string transfer);
+    $display("register reset with %s at cycle %0d: pixel beat %0d, profile beat %0d",
+             transfer, cycle, pixel_index, profile_index);
+    reg_rst_n = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    repeat (6)
+      register_step();
+    if (s_axil_bvalid || s_axil_rvalid)
+      fail($sformatf("a response survived the register reset with %s", transfer));
+    reg_rst_n = 1'b1;
+    start_now = 1'b1;
+  endtask
+
+  // present one channel until it is taken, then leave it idle
+  task automatic offer_channel(input bit address, input bit read);
+    bit fired;
+    register_step();
+    if (read) begin
+      s_axil_araddr = ADDRESS_CLIP;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b0;
+    end else if (address) begin
+      s_axil_awaddr = ADDRESS_CLIP;
+      s_axil_awvalid = 1'b1;
+    end else begin
+      s_axil_wdata = 32'h0000_03C0;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+    end
+    s_axil_bready = 1'b0;
+    do begin
+      fired = read ? s_axil_arready : address ? s_axil_awready : s_axil_wready;
+      register_step();
+    end while (!fired);
+    s_axil_arvalid = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    repeat (2)
+      register_step();
+  endtask
+
   task automatic run_reg_reset();
     logic [31:0] value;
     write_clip(parameter_memory[WORD_CLIP]);
     allow_frames(1 << 30);
 
-    // a write in flight when the reset arrives
+    // a write whose response waits, then a read in the first cycle after the reset
     while (pixel_index < pixel_beats && !(pixel_frame[pixel_index] >= 1 && pixel_position[pixel_index] >= 100))
       @(negedge core_clk);
     register_step();
@@ -906,25 +968,29 @@ module tb_azimuthal_integrator;
     s_axil_bready = 1'b0;
     repeat (3)
       register_step();
-    $display("register reset at cycle %0d: pixel beat %0d, profile beat %0d", cycle, pixel_index, profile_index);
-    reg_rst_n = 1'b0;
-    s_axil_awvalid = 1'b0;
-    s_axil_wvalid = 1'b0;
-    s_axil_arvalid = 1'b0;
-    s_axil_bready = 1'b0;
-    s_axil_rready = 1'b0;
-    repeat (6)
-      register_step();
-    reg_rst_n = 1'b1;
-
-    // a read in the first cycle after the reset
-    if (s_axil_bvalid || s_axil_rvalid)
-      fail("a response survived the register reset");
+    register_reset("a write response waiting");
     axi_read(ADDRESS_CLIP, value);
     if (value !== DEFAULT_CLIP)
       fail($sformatf("CLIP read %08h after the register reset", value));
     axi_write(ADDRESS_CLIP, 32'h0000_0150, 4'h3, ORDER_ADDRESS_FIRST);
     check_register(ADDRESS_CLIP, 32'h0000_0150);
+
+    // write address taken without data, then a write in the first cycle
+    offer_channel(1'b1, 1'b0);
+    register_reset("a write address held");
+    axi_write(ADDRESS_CLIP, 32'h0000_0160, 4'h3, ORDER_TOGETHER);
+    check_register(ADDRESS_CLIP, 32'h0000_0160);
+
+    // write data taken without an address, then a write with its address first
+    offer_channel(1'b0, 1'b0);
+    register_reset("write data held");
+    axi_write(ADDRESS_CLIP, 32'h0000_0170, 4'h3, ORDER_ADDRESS_FIRST);
+    check_register(ADDRESS_CLIP, 32'h0000_0170);
+
+    // read response waiting, then a read in the first cycle
+    offer_channel(1'b0, 1'b1);
+    register_reset("a read response waiting");
+    check_register(ADDRESS_CLIP, DEFAULT_CLIP);
     finish_traffic();
     check_counters();
   endtask
@@ -1135,6 +1201,13 @@ module tb_azimuthal_integrator;
         pixel_gap = 0;
         table_quiet_edge = 64;
         profile_ready_mode = 1;
+      end
+      "short": begin
+        // The profile stalls with radial 127 of frame 1 staged and its reads done, until the next
+        // frame has been merged, so the statistics unit must hold that frame back.
+        profile_ready_mode = 2;
+        stall_beat = 128 + 124;
+        stall_left = 1500;
       end
       default: ;
     endcase
