@@ -85,9 +85,9 @@ design as fixed. A row stays open until the named test or run has passed.
        least 32,768 cycles with the profile stream stalled for no more than
        2,048 cycles in the frame. Statistics takes at most 30,720 cycles a
        frame, and ``WAIT_COUNT`` counts any extra wait.
-     - short, with one-bin pixels, reporting the extra wait below the
-       condition, and backpressure, checking the holdoff figure
-     - closed: short and backpressure pass
+     - workload, measuring the holdoff after a frame at the condition's bound
+       and checking ``WAIT_COUNT`` against the extra wait after a shorter one
+     - closed: workload passes, 1,017 cycles
    * - R7
      - Error counters on ``reg_clk`` miss core events. A flag raised between
        two ``reg_clk`` edges is not sampled, and two invalid records in one
