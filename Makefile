@@ -128,13 +128,15 @@ SIGNOFF_CONFIG := signoff/azimuthal_integrator.toml
 
 .PHONY: function early ci
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
 
 early: $(LAYOUT)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/placed.def --out build/signoff/early
 
 # continuous integration: every step runs, and the summary counts the steps that failed
-CI_STEPS := function ci-flow equiv early scan-shift four-state
+# The whole sign-off from the clean checkout comes first. The function checks and the four-state
+# simulation are part of it.
+CI_STEPS := signoff ci-flow equiv early scan-shift
 
 ci:
 	@passed=0; failed=0; \

@@ -107,6 +107,7 @@ workload = "test=workload,seed=1"
 [decks]
 extra_rules = false
 
+# design faults that the reviews found, each planted by its patch and caught by the named run
 [[fault]]
 patch = "tests/faults/forward_sum_removed.patch"
 fails = "bench:run/test=bursts,seed=1"
@@ -117,7 +118,7 @@ fails = "bench:run/test=edges,seed=1"
 
 [[fault]]
 patch = "tests/faults/lane_wraps.patch"
-fails = "bench"
+fails = "bench:run/test=wrap,seed=1"
 
 [[fault]]
 patch = "tests/faults/pixel_tuser_ignored.patch"
