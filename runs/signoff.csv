@@ -1,6 +1,6 @@
 name,figure,value
-azimuthal_integrator,bench_contributions_per_cycle,2.9891
-azimuthal_integrator,bench_cycles,26760
+azimuthal_integrator,bench_contributions_per_cycle,2.9871
+azimuthal_integrator,bench_cycles,67010
 azimuthal_integrator,bench_holdoff_cycles,1017
 azimuthal_integrator,bench_stall_cycles,0
 azimuthal_integrator,cell_area_um2,558968
@@ -11,7 +11,7 @@ azimuthal_integrator,exceptions,6
 azimuthal_integrator,hold_slack_ns,0.090511
 azimuthal_integrator,max_delays_ns,4.85
 azimuthal_integrator,period_ns,9.7087
-azimuthal_integrator,power_mw,41.6104
+azimuthal_integrator,power_mw,64.4212
 azimuthal_integrator,setup_slack_ns,1.58021
 azimuthal_integrator,synth_cells,25702
 azimuthal_integrator,timed_endpoints,21260
