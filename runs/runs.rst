@@ -69,3 +69,13 @@ area without the macros. A dash means that the stage was not reached or the figu
      - \-
      - 558,968
      - `Hand-off parasitics, loop slack and timing models <2026-12-22_05_handoff_views.rst>`_
+   * - 6
+     - c63f51d
+     - the kit's whole DRC deck on run 4's layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0, extra rules included
+     - 558,968
+     - `The kit's whole DRC deck <2026-12-22_06_full_drc_deck.rst>`_
