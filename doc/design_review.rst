@@ -62,7 +62,7 @@ design as fixed. A row stays open until the named test or run has passed.
        Metal5 straps over the macros join their Metal4 supply pins to
        TopMetal1.
      - the unconnected-supply check of CI at placement, sign-off grid and ir
-     - closed: the placement check passes and fails on a kept bad input (run 2); sign-off grid and ir pass, with a static drop of 0.29% (run 4)
+     - closed: the placement check passes and fails on a kept bad input (run 2); sign-off grid and ir pass, with a static drop of 0.29% (run 7)
    * - R5
      - A 200 um lane channel of 137,098 um2 holds one lane at 92% and lane 1
        with the merge adders at 115%, against 24% in the rest of the core.
@@ -146,3 +146,128 @@ design as fixed. A row stays open until the named test or run has passed.
        consuming the beat, which starts the next frame.
      - mismatch
      - closed: mismatch passes
+
+Findings at closure
+===================
+
+The rows D1 to D8 were found by reading the signed-off design and its records
+after RTL freeze. None needed an RTL change. Each is closed by the test, run or
+document named in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 18 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The saturation run puts so many contributions on one bin that every
+       lane passes the limit and the merge saturates the sum whatever a lane
+       did. A lane that wraps instead of saturating is hidden whenever the
+       other lanes' sums push the merged field over its limit.
+     - medium
+     - A run in which each lane alone holds one bin and passes one field's
+       limit by less than a third of it: 4,300 contributions of weight 1 for
+       the count, 4,300 of weight 255 for the weight sum and 320 of the
+       largest value for the signal sum.
+     - wrap, and the planted fault ``lane_wraps``
+     - closed: wrap passes and fails on each of the three wrapping mutations,
+       in every lane and in each lane alone (12 variants); the faults check
+       catches ``lane_wraps`` in wrap (run 7)
+   * - D2
+     - The holdoff figure came from boundaries at which the statistics unit
+       was idle, outside the condition under which the limit is stated.
+     - medium
+     - The workload run measures the holdoff after a frame of 33,165 cycles
+       from its 32nd pixel beat to its last, while the statistics unit works
+       at 169 cycles per radial bin (every sector valid, three passes that
+       each remove a sector) and the profile stream is stalled for exactly
+       2,048 cycles. The next frame is shorter than the condition allows, and
+       the run checks that ``WAIT_COUNT`` rises by exactly the extra wait.
+     - workload
+     - closed: 1,017 cycles at the bound, and 4,469 waiting cycles counted
+       after the short frame (run 7)
+   * - D3
+     - Mutant draws other than the sign-off's left survivors: a lane's idle
+       flag and its reset, a statistics overflow flag, a register bank strobe
+       and four lost resets.
+     - medium
+     - New cases for each: clipping frames that end with one lane alone busy,
+       a CLIP write with only ``wstrb[0]``, a profile stall with radial bin
+       127 still in the statistics unit, and register resets with an address,
+       data or response held. Three survivors cannot change any port and are
+       listed below.
+     - clipping, registers, short, reg_reset
+     - closed: every mutant of the draws with seed 1 and seed 2 is caught but
+       the three equivalent ones
+   * - D4
+     - The sign-off faults check had nothing to judge, so no run showed that
+       the bench catches the hazards that the reviews found.
+     - medium
+     - Five planted faults, each a patch that the named run must fail: the
+       forwarding from the previous cycle's sum removed (bursts), the hold
+       released one edge early (edges), a wrapping lane (wrap), ``tuser``
+       ignored inside an open frame (mismatch) and an empty sector kept in the
+       mean (edges).
+     - sign-off faults
+     - closed: 5 of 5 caught (run 7)
+   * - D5
+     - The kit's extra DRC rules had never run on the layout.
+     - medium
+     - One run of the whole deck with a configuration of its own.
+     - drc with extra rules
+     - closed: no marker (run 6)
+   * - D6
+     - The loop slack script read about 100 ps less than sign-off's timing on
+       the same path, and the hand-off SPEF was not sign-off's.
+     - medium
+     - The layout tool's own extraction gave 3.0% more capacitance than
+       OpenRCX on the same rules. Parasitics are now extracted by OpenRCX with
+       the kit's rules and the corner scales that sign-off uses, and the loop
+       report loads one corner a session.
+     - ``make loop-slack``, ``make views``
+     - closed: the loop report equals sign-off within 1 ps (run 5)
+   * - D7
+     - The synthesis warning MAP-008 was not explained.
+     - low
+     - The warning names the scan bypass of the reset synchronizers and the
+       CLIP capture in the sector means unit. Neither can glitch in
+       functional operation, for the reasons given in the tools notes.
+     - scratch synthesis runs with each site removed
+     - closed: documented, no cell change needed
+   * - D8
+     - The integration notes called the IR figures estimates after the drop
+       analysis had run, and their status predated closure.
+     - low
+     - Every document brought in line with the closing sign-off run.
+     - this review, the README and the integration notes
+     - closed (run 7)
+
+Equivalent mutants
+------------------
+
+Three mutants of the draw with seed 1 change no port under any input
+sequence that the interface allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Reason
+   * - ``word_over`` stuck at 0 in the sector means unit's direct write
+     - Every contribution adds at most (2^20 - 1)/16 x w to the signal sum S
+       and w to the weight sum W, so S < 65,536 x W whenever W > 0. Saturating
+       the lanes or the merge only lowers S or caps W at 2^20 - 1, which keeps
+       the bound. ``word_over`` can only be true with W = 0, where the sector
+       is already empty and the mutant changes nothing.
+   * - ``address_valid`` in the lane accumulator loses its reset
+     - ``accumulate_hold`` is set by the first reset edge, so ``address_valid``
+       is 0 from the second edge on. A reset lasts at least four cycles.
+   * - ``valid_deviation`` in the clipping unit loses its reset
+     - The state machine is in IDLE from the first reset edge, so nothing is
+       issued from the second edge on, and the gated clock runs during reset.

@@ -2,14 +2,52 @@
 Weald-AZI integration notes
 =================================
 
-The azimuthal integrator is a flat hard macro of about 2,560 x 1,710 um in IHP
-SG13G2. The outline is an estimate until RTL freeze, and the LEF gives the final
-size and pin places. The block takes pixels from the correction pipeline on its
-west edge, table records from the memory controller on its north edge, and sends
-profiles to the link framer on its east edge. Its registers are reached over
-AXI4-Lite on the south edge. The ports, registers and behaviour at the ports are
-given in the interface description, and the port budgets in the specification,
-section Timing budgets.
+The azimuthal integrator is a flat hard macro of 2,527.68 x 1,693.44 um in IHP
+SG13G2, with a core of 2,514.24 x 1,678.32 um. It takes pixels from the
+correction pipeline on its west edge, table records from the memory controller
+on its north edge, and sends profiles to the link framer on its east edge. Its
+registers are reached over AXI4-Lite on the south edge. The ports, registers
+and behaviour at the ports are given in the interface description, and the port
+budgets in the specification, section Port budgets. Figures below come from the
+closing sign-off run (run 7) unless another run is named.
+
+Pins
+====
+
+Every signal pin lies on the die edge, 0.2 um wide and 0.72 um deep, on Metal2
+or Metal4 along the north and south edges and on Metal3 or Metal5 along the west
+and east edges. Positions are measured along the edge from the south-west
+corner. The LEF gives the layer and place of each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - Edge
+     - Interface
+     - Pins
+     - Span (um)
+   * - West
+     - pixel stream, ``s_pix_*``
+     - 36
+     - 1,150 to 1,260 from the south edge
+   * - North
+     - table stream, ``s_tab_*``
+     - 132
+     - 10 to 339 from the west edge
+   * - East
+     - profile stream, ``m_prof_*``
+     - 67
+     - 28 to 519 from the south edge
+   * - South
+     - AXI4-Lite, ``s_axil_*``
+     - 98
+     - 10 to 842 from the west edge
+   * - South
+     - clocks, resets, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 22
+     - 1,203 to 1,323 from the west edge
 
 Clocks
 ======
@@ -31,16 +69,18 @@ Clocks
        partner on that interface must run on ``reg_clk`` or on a clock in its
        phase.
 
-The two clocks must arrive at the block's pins with matched delay, within
-0.10 ns of each other at every corner. The block's timing covers a skew up to
-that limit on the paths between the two clocks, and a larger skew is not
-covered. Both clocks must run while either reset is low, because the resets act
-synchronously.
+The two clocks must arrive at the block's pins within 0.10 ns of each other at
+every corner. The block's constraints add that skew to the uncertainty of the
+paths between the two clocks (0.39 ns setup, 0.15 ns hold), and a larger skew
+is not covered. Both clocks must run while either reset is low, because the
+resets act synchronously.
 
-The port budgets count from the mean arrival of the clock at the block's port
-registers, so the insertion delay inside the block is not charged to the chip's
-paths. The block was timed with its inputs driven by a ``sg13g2_buf_4`` and a
-load of 20 fF on each output.
+Inside the block the clock reaches the registers 1.55 ns after the
+``core_clk`` pin and 1.44 ns after the ``reg_clk`` pin at the slow corner (0.68
+and 0.63 ns at the fast corner). The port budgets count from the mean arrival at
+the block's port registers, so this insertion delay is not charged to the
+chip's paths, and the timing models carry it in their arcs. The block was timed
+with its inputs driven by a ``sg13g2_buf_4`` and a load of 20 fF on each output.
 
 Resets
 ======
@@ -48,122 +88,223 @@ Resets
 Each domain can be reset alone. ``core_rst_n`` resets the three stream
 interfaces, and the pixel source, the table source and the profile sink must be
 reset with it. ``reg_rst_n`` resets the AXI4-Lite interface, and the register
-master must be reset with it.
+master must be reset with it. The two resets need no order between them.
 
 Both reset pins may change at any time, since each is synchronized inside the
-block to its own clock. A reset pulse must last at least four cycles of its domain's clock, which is
-38.8 ns for ``core_rst_n`` and 77.7 ns for ``reg_rst_n``. After a core reset the
-block clears its lane memories for 1024 ``core_clk`` cycles before it takes
-input. The effect of each reset at the ports is given in the interface
-description, section Resets.
+block to its own clock. A reset pulse must last at least four cycles of its
+domain's clock, which is 38.8 ns for ``core_rst_n`` and 77.7 ns for
+``reg_rst_n``. After a core reset the block clears its lane memories for 1024
+``core_clk`` cycles before it takes input. The effect of each reset at the
+ports is given in the interface description, section Resets. Each reset pin is
+constrained to reach its synchronizer within 4.85 ns of the clock edge, as a
+maximum delay from the pin.
 
 Scan
 ====
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 48
+   :widths: 20 14 14 16 36
 
    * - Mode
      - ``scan_en``
      - ``scan_mode``
+     - Resets
      - Clocks
    * - Functional
      - 0
      - 0
+     - as used
      - ``core_clk`` 103 MHz, ``reg_clk`` 51.5 MHz
    * - Shift
      - 1
      - 1
+     - held at 1
+     - both at 25 MHz, in phase
+   * - Capture
+     - 0
+     - 1
+     - held at 1
      - both at 25 MHz, in phase
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with
-balanced lengths given by the stitched netlist. A chain that passes between the
-two clock trees has a lockup latch, and the two clock pins may be driven from
-one tester clock. ``scan_en`` is also the test enable of the clock gates, which
-keeps the registers clocked during shift. With ``scan_mode`` at 1 the reset
-pins act directly, without their synchronizers. In shift mode each port is
-timed with 10 ns of external delay each way. The SRAM macros are not in the
-chains and have no test access from the ports. The chip must hold ``scan_en``
-and ``scan_mode`` at 0 in functional operation.
+Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``: six of 631
+flip-flops and two of 630, 5,046 in all. No chain inverts. Chain 0 shifts the
+``reg_clk`` registers first and passes to the ``core_clk`` tree through the
+lockup latch ``scan_lockup_0_0``, which is clocked by ``reg_clk`` and holds the
+bit for half a cycle. The latch adds no shift cycle. The clock gates take
+``scan_en`` on their test enable, so every register is clocked during shift.
+With ``scan_mode`` at 1 the reset synchronizers are bypassed and the reset pins
+act directly, so the tester holds them at 1 in shift and capture. In shift mode
+each port is timed with 10 ns of external delay each way.
 
-Pins
-====
+The chain description ``azimuthal_integrator_scan.json`` lists each chain's
+ports, length, clocks and cells from scan-in to scan-out, with the lockup latch
+and the settings above. It is traced by the flow in the routed database, not
+written by hand. The SRAM macros are not in the chains, and their built-in test
+pins are tied off inside the block, so memory test is not reachable from the
+pins. The chip must hold ``scan_en`` and ``scan_mode`` at 0 in functional
+operation.
+
+SRAM macros
+===========
+
+The block holds six ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` and one
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``. Their ties are fixed in the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 20 40
 
-   * - Edge
-     - Pins
-   * - West
-     - ``s_pix_*``
-   * - North, above the west column
-     - ``s_tab_*``
-   * - East
-     - ``m_prof_*``
-   * - South, west half
-     - ``s_axil_*``
-   * - South, center
-     - ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_en``,
-       ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-
-Signal pins and wires stay on Metal1 to Metal5. The LEF gives the layer and
-place of each pin.
+   * - Pins
+     - Tied to
+     - Reason
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - the setting that the macro's datasheet gives
+   * - ``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``,
+       ``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - 0
+     - the built-in test port is not used
+   * - ``A_BM``, ``B_BM``
+     - all 1
+     - every write writes the whole word
 
 Power
 =====
 
 The block's VDD and VSS pins are its TopMetal1 straps. They run north to south
-over the full height, 2.2 um wide, with a pitch of 200 um for each net. The block
-draws no metal on TopMetal2, which belongs to the chip. The chip's TopMetal2
-straps cross the block and connect to the straps below them. The SRAMs' array
-supply is joined to VDD inside the block.
+over the full height, 2.2 um wide, with a pitch of 200 um for each net. Six
+shorter straps of the macro grid stand beside the lane SRAMs of lanes 1 and 2
+and are pin shapes too. The SRAMs' array supply is joined to VDD inside the
+block. The chip's TopMetal2 straps must cross the block and connect to the
+straps below them.
 
-The static drop limit of 3% on each rail (32.4 mV at 1.08 V) applies to the
-block from its TopMetal1 pins to any cell or macro pin. The chip's own drop
-down to those pins adds to it and must be budgeted at chip level on top of the
-block's share. The block draws about 75 mA on each rail at the slow corner at
-full throughput. At a local density of 0.5 W/mm2, about six times the block's
-average, its own drop is estimated at 16 mV (1.35% of 1.2 V), so the block takes
-half of the limit and leaves the other half to the chip. The drop along the
-TopMetal1 straps between the chip's TopMetal2 crossings is part of the chip's
-share and falls as the square of the distance between crossings. These figures are estimates until the sign-off drop analysis has run, and the
-derivation is in the specification, section Power grid and IR drop.
+The static drop limit of 3% on each rail (32.4 mV at 1.08 V) applies from the
+chip's supply to any cell or macro pin in the block. The sign-off drop analysis
+of the routed block, fed over all its TopMetal1 straps at the workload's
+64.4 mW, gives 3.47 mV (0.29%) on the worst rail. The block takes 5 mV (0.46%)
+of the limit, which covers that drop with margin, and leaves 27.4 mV to the chip
+down to the block's pins. The drop along the TopMetal1 straps between the chip's
+TopMetal2 crossings falls in the chip's share, because the analysis feeds every
+strap over its whole length. It grows as the square of the distance between
+crossings, so the chip's TopMetal2 straps should cross the block at a pitch of
+200 um or less.
+
+Keep-outs
+=========
+
+The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so the
+chip must not route or place anything there. TopMetal2 is free for the chip's
+power straps and wiring. Chip cells must not be placed within 10 um of an edge
+that carries pins, to leave the router access to every pin from outside the
+block.
+
+Antennas
+========
+
+The block places no antenna diode at its pins. Instead the abstract LEF gives
+each signal pin the antenna figures of the block's side of its net, as the
+layout tool computed them from the routed layout. These are the gate area that
+the pin reaches (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, on the layer
+where the gate joins), the diffusion of the driver (``ANTENNADIFFAREA``), the
+block's own metal and cuts on each layer before the gate joins
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``), and the largest
+cumulative ratios reached inside. Every input ends on a port buffer with
+0.18 um2 of gate, and ``core_clk`` on 1.93 um2. Every output is driven by a
+buffer with 0.71 um2 of diffusion. The 48 unread inputs reach no gate and carry
+no figure. The chip router must repair any chip-level wire to an input that
+breaks the kit's ratio with these figures. ``make views`` checks the gate and
+diffusion areas of every pin against the routed layout and fails if one is
+missing or different.
 
 Hand-off views
 ==============
 
 ``make views`` builds every view from a clean checkout into ``build/views``, and
-``make signoff`` builds them on the way to the whole sign-off run.
+``make signoff`` builds them on the way to the whole sign-off run. The corners
+are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
    * - View
      - Contents
-   * - GDS (``azimuthal_integrator.gds``)
+   * - ``azimuthal_integrator.gds``
      - the routed block, with the cells and SRAM macros merged
-   * - LEF (``azimuthal_integrator.lef``)
-     - outline, pins, obstructions on Metal1 to Metal5, and the TopMetal1
-       supply straps
-   * - Liberty (``azimuthal_integrator_CORNER.lib``)
-     - one file per corner, slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-       fast (1.32 V, -40 C), each written in a session with only its corner
-       loaded and from constraints without the driving cells
-   * - Netlist (``azimuthal_integrator.v``)
-     - the routed gate-level Verilog, with the scan chains stitched
-   * - SPEF (``azimuthal_integrator_CORNER.spef``)
+   * - ``azimuthal_integrator.lef``
+     - outline, pins with their antenna figures, obstructions on Metal1 to
+       TopMetal1, and the TopMetal1 supply straps; read back by OpenROAD and
+       KLayout and held to the routed layout
+   * - ``azimuthal_integrator_CORNER.lib``
+     - one timing model per corner, each written in a session with only its
+       corner loaded and from constraints without the driving cells
+   * - ``azimuthal_integrator.v``
+     - the routed gate-level netlist with the scan chains stitched, without
+       fill cells
+   * - ``azimuthal_integrator_CORNER.spef``
      - parasitics of the routed block at each corner
-   * - SDC (``azimuthal_integrator.sdc``)
-     - the functional constraints as the layout read them; the constraints of
-       both modes are in ``constraints/``
+   * - ``azimuthal_integrator_func.sdc``, ``azimuthal_integrator_shift.sdc``
+     - the constraints of both modes as sign-off reads them, written from the
+       routed layout and read back with equal slack
+   * - ``azimuthal_integrator_scan.json``
+     - the chain description of the Scan section
+   * - ``liberty_budgets.txt``
+     - each timing model's arcs at every port group against the port budgets
+       and against the routed timing
+
+The SPEF of each corner comes from the same RC set that sign-off times with.
+The routed DEF is read with the platform's technology and cell LEF and the SRAM
+LEF, whose via resistances it keeps (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1
+4 ohm, TopVia2 2.2 ohm). It is extracted once by OpenRCX with model 0 of the
+kit's ``IHP_rcx_patterns.rules``. The slow file is that extraction with a
+``C_UNIT`` of 1.12 pF, the typical file with 1 pF and the fast file with
+0.88 pF, and resistance is the same in all three. Each file equals sign-off's
+own but for its date line (run 5).
+
+The timing models agree with the routed timing within 19 ps at every port and
+corner but one. At the slow corner the model asks 23 ps more hold on
+``s_axil_wvalid`` than the routed block needs, because the timer that writes the
+model takes a faster state-dependent arc of one AOI cell than sign-off's timer.
+The difference is on the safe side. Worst model slack against the budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - ``s_pix_*``
+     - 3.757
+     - 0.364
+     - 4.885
+     - 0.105
+   * - ``s_tab_*``
+     - 2.587
+     - 0.405
+     - 3.847
+     - 0.122
+   * - ``m_prof_*``
+     - 3.261
+     - 0.438
+     - 4.328
+     - 0.128
+   * - ``s_axil_*``
+     - 7.874
+     - 0.334
+     - 8.798
+     - 0.099
+   * - ``scan_*``
+     - 2.818
+     - 0.400
+     - 3.941
+     - 0.101
 
 Status
 ======
 
-The block passed the whole sign-off from a clean checkout of commit eb0c66a
-(SIGNOFF PASS), with the project's own scripts. The kit's extra DRC rules and
-its density rules were not run. The README gives the results against the
-targets.
+Release 1.0 of the block passed the whole sign-off and the sign-off command's
+release bars. The README names the release commit and gives the results against
+the targets, each with its run.

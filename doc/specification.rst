@@ -320,9 +320,10 @@ The loop delay is estimated at the slow corner with about 0.2 ns a gate.
 
 Against 9.7087 - 0.29 = 9.42 ns this leaves about 4.9 ns. The loop paths' worst
 setup slack at the slow and the fast corner is reported on its own, apart from
-the block's (``make loop-slack``). On the routed block at RTL freeze it is
-2.82 ns at the slow corner and 6.80 ns at the fast one, against 1.47 and 3.84 ns
-for the block (run 4 in the run table). Synthesis spends slack beyond its
+the block's (``make loop-slack``), from the parasitics that sign-off times with.
+On the routed block at RTL freeze it is 2.920 ns at the slow corner and 6.818 ns
+at the fast one, against 1.580 and 3.844 ns for the block (run 7 in the run
+table). Synthesis spends slack beyond its
 target on area, so the loop is built slower than this estimate allows.
 
 Merge and frame turnaround
@@ -782,8 +783,8 @@ horizontal Metal5 straps 2 um wide at a 20 um pitch cross the upright Metal4
 supply pins, so that two or more VDD straps fall on the periphery supply, which
 covers only 39 to 47 um at the pin edge of a macro. The figures above are
 estimates. The sign-off drop analysis of the routed block, fed over its
-TopMetal1 straps at the workload's 41.6 mW, gives 0.29% (3.45 mV) on the worst
-rail (run 4).
+TopMetal1 straps at the workload's 64.4 mW, gives 0.29% (3.47 mV) on the worst
+rail (run 7).
 
 The TopMetal1 straps also carry current along their length from the chip's
 TopMetal2 straps, which is outside the block's sign-off. Any TopMetal2 strap
