@@ -79,3 +79,13 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0, extra rules included
      - 558,968
      - `The kit's whole DRC deck <2026-12-22_06_full_drc_deck.rst>`_
+   * - 7
+     - 6ecb899
+     - whole sign-off passed on run 4's layout, with the new tests and faults
+     - +1.580
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 558,968
+     - `Closure sign-off <2026-12-22_07_closure_signoff.rst>`_
