@@ -136,7 +136,7 @@ early: $(LAYOUT)/placed.def
 # continuous integration: every step runs, and the summary counts the steps that failed
 # The whole sign-off from the clean checkout comes first. The function checks and the four-state
 # simulation are part of it.
-CI_STEPS := signoff ci-flow equiv early scan-shift
+CI_STEPS := signoff ci-flow equiv early scan-shift lane-repeats
 
 ci:
 	@passed=0; failed=0; \
@@ -319,3 +319,18 @@ signoff:
 .PHONY: four-state
 four-state:
 	tools/four_state_check.sh
+
+# Repeat hits one to four cycles apart and same-bin bursts at every lane's accumulator in the bursts
+# run, after the check has failed on the wrap run, whose lanes alternate between bins and which the
+# testbench passes.
+REPEATS := build/lane_repeats
+
+.PHONY: lane-repeats
+lane-repeats:
+	@mkdir -p $(REPEATS)
+	@if tools/lane_repeats.sh --run wrap --out $(REPEATS)/wrap > $(REPEATS)/wrap.log 2>&1; then \
+		echo "lane_repeats.sh passed the wrap run"; exit 1; fi
+	@grep -q '^BENCH PASS' $(REPEATS)/wrap.log || { tail -n 5 $(REPEATS)/wrap.log; exit 1; }
+	@grep -H -e 'lane 2 has no repeat at distance 1' -e 'lane 2 has no same-bin burst' $(REPEATS)/wrap.log \
+		|| { tail -n 5 $(REPEATS)/wrap.log; exit 1; }
+	tools/lane_repeats.sh --run bursts --out $(REPEATS)/bursts
