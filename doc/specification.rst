@@ -628,7 +628,8 @@ clock, and the single-port macro 7.27 ns. With the late derate this is
 therefore registered at the macro pins with no logic in between. The margin of
 1.32 ns pays for the register setup and the wire to it, and the early macro
 clock adds about 0.5 ns to it. These figures come from the macros' slow-corner
-Liberty tables. The remaining margin is an estimate until extracted timing.
+Liberty tables. On the routed and extracted block no path of any kind has less
+than 1.580 ns of setup slack at the slow corner (run 7).
 
 Paths into the macros lose the 0.5 ns of early clock. They start at registers
 and reach the address, data and enable pins through little logic, with several
