@@ -89,3 +89,13 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 558,968
      - `Closure sign-off <2026-12-22_07_closure_signoff.rst>`_
+   * - 8
+     - 03c944d
+     - release 1.0: clean checkout, ``make ci`` with the whole sign-off, and the release run
+     - +1.580
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 558,968
+     - `Release 1.0 <2026-12-22_08_release_1_0.rst>`_
