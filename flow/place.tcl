@@ -66,6 +66,32 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# buffers that drive nothing
+# Repair can leave a buffer or inverter whose loads it has moved elsewhere. It is removed, and so
+# is a chain of them that then drives nothing.
+set removed {}
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} continue
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+                odb::dbNet_destroy $net
+            }
+            set found 1
+            break
+        }
+    }
+}
+puts "unloaded buffers removed: [llength $removed] [join $removed {, }]"
+
 global_connect
 detailed_placement
 puts "repair and legalization: [expr {[clock seconds] - $start}] s"
