@@ -334,3 +334,29 @@ lane-repeats:
 	@grep -H -e 'lane 2 has no repeat at distance 1' -e 'lane 2 has no same-bin burst' $(REPEATS)/wrap.log \
 		|| { tail -n 5 $(REPEATS)/wrap.log; exit 1; }
 	tools/lane_repeats.sh --run bursts --out $(REPEATS)/bursts
+
+# The timing models as a chip timer reads them: each corner's model in OpenSTA, under a chip top
+# that registers every port, after a truncated model has failed to read. Ports without an arc
+# must be the unread inputs, constant outputs and scan controls of the sign-off configuration.
+CHIP_STA := sta -no_init -no_splash -exit
+UNTIMED_PORTS = $(shell python3 -c 'import tomllib; c = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
+	print(" ".join([n for a in c["allow"] if a["what"] in ("unread_input", "constant_output") for n in a["names"]] + ["scan_en", "scan_mode"]))')
+
+views: $(VIEWS)/chip_read.txt
+
+$(VIEWS)/chip_read.txt: flow/chip_read.tcl scripts/chip_top.py $(SIGNOFF_CONFIG) $(filter %.lib,$(VIEW_TIMING)) $(VIEW_LAYOUT)
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/work $(VIEWS)/faults
+	@python3 scripts/chip_top.py --netlist $(VIEWS)/azimuthal_integrator.v --out $(VIEWS)/work/chip_top.v
+	@head -n 3000 $(VIEWS)/azimuthal_integrator_slow_1p08V_125C.lib > $(VIEWS)/faults/truncated.lib
+	@if CORNER=slow_1p08V_125C MODEL=$(VIEWS)/faults/truncated.lib CHIP_TOP=$(VIEWS)/work/chip_top.v UNTIMED="$(UNTIMED_PORTS)" \
+		$(CHIP_STA) flow/chip_read.tcl > $(VIEWS)/logs/chip_read_fault.log 2>&1; then \
+		echo "chip_read.tcl read $(VIEWS)/faults/truncated.lib"; exit 1; fi
+	@grep -H 'CHIP READ FAILED' $(VIEWS)/logs/chip_read_fault.log || { tail -n 5 $(VIEWS)/logs/chip_read_fault.log; exit 1; }
+	@rm -f $@.new; for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner MODEL=$(VIEWS)/azimuthal_integrator_$$corner.lib CHIP_TOP=$(VIEWS)/work/chip_top.v UNTIMED="$(UNTIMED_PORTS)" \
+			$(CHIP_STA) flow/chip_read.tcl > $(VIEWS)/logs/chip_read_$$corner.log 2>&1 \
+			|| { tail -n 20 $(VIEWS)/logs/chip_read_$$corner.log; exit 1; }; \
+		grep -E "^$$corner: " $(VIEWS)/logs/chip_read_$$corner.log >> $@.new || exit 1; \
+	done
+	@mv $@.new $@
+	@cat $@
