@@ -3,16 +3,16 @@ azimuthal_integrator,bench_contributions_per_cycle,2.9871
 azimuthal_integrator,bench_cycles,67010
 azimuthal_integrator,bench_holdoff_cycles,1017
 azimuthal_integrator,bench_stall_cycles,0
-azimuthal_integrator,cell_area_um2,558968
+azimuthal_integrator,cell_area_um2,558995
 azimuthal_integrator,core_area_um2,4.2197e+06
 azimuthal_integrator,die_area_um2,4.28047e+06
 azimuthal_integrator,excepted_endpoints,8
 azimuthal_integrator,exceptions,6
-azimuthal_integrator,hold_slack_ns,0.090511
+azimuthal_integrator,hold_slack_ns,0.091454
 azimuthal_integrator,max_delays_ns,4.85
 azimuthal_integrator,period_ns,9.7087
-azimuthal_integrator,power_mw,64.4212
-azimuthal_integrator,setup_slack_ns,1.58021
+azimuthal_integrator,power_mw,64.423
+azimuthal_integrator,setup_slack_ns,1.54237
 azimuthal_integrator,synth_cells,25702
 azimuthal_integrator,timed_endpoints,21260
-azimuthal_integrator,wire_length_um,1.80811e+06
+azimuthal_integrator,wire_length_um,1.81198e+06
