@@ -252,6 +252,10 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
    * - ``liberty_budgets.txt``
      - each timing model's arcs at every port group against the port budgets
        and against the routed timing
+   * - ``chip_read.txt``
+     - each timing model read by OpenSTA under a chip top whose registers
+       drive and sample every port on ideal clocks, with the worst setup and
+       hold slack at the chip registers
 
 The SPEF of each corner comes from the same RC set that sign-off times with.
 The routed DEF is read with the platform's technology and cell LEF and the SRAM
