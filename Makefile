@@ -78,15 +78,19 @@ $(ROUTED) &: $(LAYOUT)/route.inputs
 	@grep -E '^(global route|register tree|antenna repair|detailed route)' $(LAYOUT)/route.log
 	@cat $(LAYOUT)/final_summary.txt
 
-$(LAYOUT)/gds.inputs: flow/gds.py $(LAYOUT)/route.inputs FORCE | $(LAYOUT)/final.def
+$(LAYOUT)/gds.inputs: flow/gds.py flow/fill.py $(LAYOUT)/route.inputs FORCE | $(LAYOUT)/final.def
 	$(hash_inputs)
 
+# the merged layout, then the filler shapes in its top cell
 $(LAYOUT)/final.gds: $(LAYOUT)/gds.inputs
 	@start=$$(date +%s); \
-	python3 flow/gds.py --def $(LAYOUT)/final.def --out $@ > $(LAYOUT)/gds.log 2>&1 \
+	python3 flow/gds.py --def $(LAYOUT)/final.def --out $(LAYOUT)/merged.gds > $(LAYOUT)/gds.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT)/gds.log; rm -f $@; exit 1; }; \
+	python3 flow/fill.py --gds $(LAYOUT)/merged.gds --out $@ > $(LAYOUT)/fill.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT)/fill.log; rm -f $@; exit 1; }; \
 	echo "gds: $$(( $$(date +%s) - start )) s"
 	@grep -E '^gds' $(LAYOUT)/gds.log
+	@grep -E '^fill' $(LAYOUT)/fill.log
 
 $(LAYOUT)/%.png: flow/picture.tcl $(LAYOUT)/%.def
 	STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT)/picture_$*.log 2>&1 \
