@@ -154,7 +154,10 @@ def main():
         print(f"fill: layer {number}/{FILLER}, {len(boxes)} shapes, {area:.0f} um2, "
               f"{100 * area / (die.area() * layout.dbu ** 2):.2f}% of the die")
 
-    layout.write(arguments.out)
+    # no time stamps, so that the same inputs give the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"fill: {arguments.out} in {time.time() - start:.0f} s")
 
 
