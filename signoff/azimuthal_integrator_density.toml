@@ -1,0 +1,18 @@
+# The kit's density rules on the filled GDS. They run alone with --only drc and their own --out.
+include = "signoff/azimuthal_integrator.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/azimuthal_integrator.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[decks]
+extra_rules = false
+density = true
