@@ -217,6 +217,69 @@ breaks the kit's ratio with these figures. ``make views`` checks the gate and
 diffusion areas of every pin against the routed layout and fails if one is
 missing or different.
 
+Fill
+====
+
+The GDS carries the kit's filler shapes (datatype 22) on Activ, Metal1 to
+Metal5 and TopMetal1, drawn as plain boxes in the block's top cell and
+connected to nothing. They are added after the merge and are not in the
+database, the DEF, the LEF or the SPEF. With them the block meets the kit's
+global and 800 um window density rules on every layer that it draws (run 9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density without fill (%)
+     - Density with fill (%)
+     - Rule (%)
+   * - Activ
+     - 33.31
+     - 35.30
+     - 35 to 55
+   * - GatPoly
+     - 24.18
+     - 24.18
+     - 15 or more
+   * - Metal1
+     - 26.12
+     - 36.93
+     - 35 to 60
+   * - Metal2
+     - 19.86
+     - 41.57
+     - 35 to 60
+   * - Metal3
+     - 22.67
+     - 43.09
+     - 35 to 60
+   * - Metal4
+     - 22.30
+     - 46.07
+     - 35 to 60
+   * - Metal5
+     - 10.59
+     - 38.42
+     - 35 to 60
+   * - TopMetal1
+     - 2.28
+     - 48.15
+     - 25 to 70
+   * - TopMetal2
+     - 0
+     - 0
+     - 25 to 70, the chip's
+
+The block draws nothing on TopMetal2, so the global TopMetal2 density rule
+(TM2.c) must be met by the chip's straps and fill over the block. Activ fill
+lies only outside the cell and macro outlines, in the macro channels and along
+the core's edge, and keeps 1.18 um from every outline. Its margin over the
+minimum is small, so a change of the floorplan must be checked against it.
+
+The shapes are floating, so the parasitics of the SPEF leave them out.
+They lie over or under 15 to 43% of the signal wiring's area on Metal2 to
+Metal4, and keep at least 0.5 um from wires on their own layer.
+
 Hand-off views
 ==============
 
@@ -231,7 +294,8 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
    * - View
      - Contents
    * - ``azimuthal_integrator.gds``
-     - the routed block, with the cells and SRAM macros merged
+     - the routed block, with the cells and SRAM macros merged and the filler
+       shapes added
    * - ``azimuthal_integrator.lef``
      - outline, pins with their antenna figures, obstructions on Metal1 to
        TopMetal1, and the TopMetal1 supply straps; read back by OpenROAD and

@@ -99,3 +99,13 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 558,968
      - `Release 1.0 <2026-12-22_08_release_1_0.rst>`_
+   * - 9
+     - 470349c
+     - filler shapes on release 1.0's layout, density rules and DRC and LVS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0; density fails TM2.c only (the chip's layer)
+     - 558,968
+     - `Density fill <2026-12-22_09_density_fill.rst>`_
