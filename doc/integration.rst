@@ -275,6 +275,9 @@ The block draws nothing on TopMetal2, so the global TopMetal2 density rule
 lies only outside the cell and macro outlines, in the macro channels and along
 the core's edge, and keeps 1.18 um from every outline. Its margin over the
 minimum is small, so a change of the floorplan must be checked against it.
+Filler shapes keep 0.6 um from the outline on Metal1 to Metal5, 1 um on Activ
+and 3 um on TopMetal1, the kit's spacings between filler shapes, so chip fill
+may reach the outline.
 
 The shapes are floating, so the parasitics of the SPEF leave them out.
 They lie over or under 15 to 43% of the signal wiring's area on Metal2 to

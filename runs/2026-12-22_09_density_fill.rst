@@ -30,7 +30,8 @@ of the top cell. On the routed database of release 1.0::
 The GDS that sign-off read below was filled by the step as it stood just before commit 470349c.
 The step of the branch's last commit gives exactly the same filler shapes (the XOR of every
 filler layer is empty), writes no time stamps, and gave the same file in two runs of 77 and
-80 s, using up to 0.57 GB.
+80 s, using up to 0.57 GB. The Makefile's GDS rule, merge and fill together, took 80 s and
+wrote that file again.
 
 Sign-off on the filled GDS::
 
