@@ -9,7 +9,7 @@ on its north edge, and sends profiles to the link framer on its east edge. Its
 registers are reached over AXI4-Lite on the south edge. The ports, registers
 and behaviour at the ports are given in the interface description, and the port
 budgets in the specification, section Port budgets. Figures below come from the
-closing sign-off run (run 7) unless another run is named.
+release run (run 10) unless another run is named.
 
 Pins
 ====
@@ -182,7 +182,7 @@ straps below them.
 The static drop limit of 3% on each rail (32.4 mV at 1.08 V) applies from the
 chip's supply to any cell or macro pin in the block. The sign-off drop analysis
 of the routed block, fed over all its TopMetal1 straps at the workload's
-64.4 mW, gives 3.47 mV (0.29%) on the worst rail. The block takes 5 mV (0.46%)
+64.4 mW, gives 3.42 mV (0.29%) on the worst rail. The block takes 5 mV (0.46%)
 of the limit, which covers that drop with margin, and leaves 27.4 mV to the chip
 down to the block's pins. The drop along the TopMetal1 straps between the chip's
 TopMetal2 crossings falls in the chip's share, because the analysis feeds every
@@ -333,8 +333,8 @@ kit's ``IHP_rcx_patterns.rules``. The slow file is that extraction with a
 0.88 pF, and resistance is the same in all three. Each file equals sign-off's
 own but for its date line (run 5).
 
-The timing models agree with the routed timing within 19 ps at every port and
-corner but one. At the slow corner the model asks 23 ps more hold on
+The timing models agree with the routed timing within 20 ps at every port and
+corner but one. At the slow corner the model asks 24 ps more hold on
 ``s_axil_wvalid`` than the routed block needs, because the timer that writes the
 model takes a faster state-dependent arc of one AOI cell than sign-off's timer.
 The difference is on the safe side. Worst model slack against the budgets:
@@ -348,30 +348,30 @@ The difference is on the safe side. Worst model slack against the budgets:
      - Setup fast
      - Hold fast
    * - ``s_pix_*``
-     - 3.757
-     - 0.364
-     - 4.885
-     - 0.105
+     - 3.830
+     - 0.386
+     - 4.910
+     - 0.114
    * - ``s_tab_*``
-     - 2.587
-     - 0.405
-     - 3.847
-     - 0.122
+     - 2.552
+     - 0.404
+     - 3.837
+     - 0.120
    * - ``m_prof_*``
-     - 3.261
-     - 0.438
-     - 4.328
-     - 0.128
+     - 3.250
+     - 0.442
+     - 4.324
+     - 0.130
    * - ``s_axil_*``
-     - 7.874
-     - 0.334
+     - 7.873
+     - 0.333
      - 8.798
      - 0.099
    * - ``scan_*``
-     - 2.818
-     - 0.400
-     - 3.941
-     - 0.101
+     - 2.710
+     - 0.409
+     - 3.896
+     - 0.105
 
 Status
 ======

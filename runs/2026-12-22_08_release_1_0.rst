@@ -1,9 +1,11 @@
-Release 1.0
-===========
+First release run
+=================
 
-Release 1.0 is commit 03c944d. It was cloned into an empty folder and built and signed off there
+This run made commit 03c944d a release candidate. It was superseded by run 10, after three
+unloaded buffers were found in the routed netlist and the GDS gained density fill (run 9). The
+commit was cloned into an empty folder and built and signed off there
 with nothing carried over, as continuous integration does (``.ci/run``, which calls ``make ci``,
-with an empty home folder). Commits after it change documents only.
+with an empty home folder).
 
 ::
 

@@ -1,7 +1,7 @@
 Density fill
 ============
 
-The kit's density rules, run on the signed-off GDS of release 1.0 with
+The kit's density rules, run on the signed-off GDS of commit 03c944d (run 8) with
 ``signoff/azimuthal_integrator_density.toml``, failed on nine layers. The GDS had no filler
 shapes, and TopMetal1 carried only the supply straps::
 
@@ -15,7 +15,7 @@ on 100 um tiles in four threads, with the kit's spacings from its rule table plu
 macro outline for Activ. Metal1 to Metal4 get no fill over the SRAMs, whose layouts draw on them.
 It then places boxes of up to 4.6 um (8 um on TopMetal1) in that area, with smaller boxes in a
 second and third pass where the larger do not fit, and writes them as plain shapes on datatype 22
-of the top cell. On the routed database of release 1.0::
+of the top cell. On the routed database of that commit::
 
     fill: keep-outs in 61 s
     fill: layer 1/22, 9361 shapes, 84898 um2, 1.98% of the die

@@ -91,17 +91,17 @@ area without the macros. A dash means that the stage was not reached or the figu
      - `Closure sign-off <2026-12-22_07_closure_signoff.rst>`_
    * - 8
      - 03c944d
-     - release 1.0: clean checkout, ``make ci`` with the whole sign-off, and the release run
+     - release candidate: clean checkout, ``make ci`` with the whole sign-off, and the release run
      - +1.580
      - 0
      - +0.091
      - 0
      - 0
      - 558,968
-     - `Release 1.0 <2026-12-22_08_release_1_0.rst>`_
+     - `First release run <2026-12-22_08_release_1_0.rst>`_
    * - 9
      - 470349c
-     - filler shapes on release 1.0's layout, density rules and DRC and LVS
+     - filler shapes on run 8's layout, density rules and DRC and LVS
      - \-
      - \-
      - \-
