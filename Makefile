@@ -311,7 +311,7 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
 SIGNOFF_SCRIPTS := loop-slack scan-shift-final four-state
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 # SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
 
 signoff:
