@@ -109,3 +109,13 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0; density fails TM2.c only (the chip's layer)
      - 558,968
      - `Density fill <2026-12-22_09_density_fill.rst>`_
+   * - 10
+     - bd213df
+     - release 1.0: no unloaded buffers, fill, clean checkout, ``make ci`` and the release run
+     - +1.542
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 558,995
+     - `Release 1.0 <2026-12-22_10_release_1_0.rst>`_
