@@ -76,8 +76,11 @@ def fill(layout, region, passes, spacing):
         shape = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
         cell = layout.create_cell("fill_shape")
         cell.shapes(marker).insert(shape)
+        # Snapping below moves two boxes of different passes by up to one grid step apart, so
+        # the later pass keeps two steps more than the rule from the earlier boxes.
         left = db.Region()
-        margin = db.Vector(round(spacing / layout.dbu), round(spacing / layout.dbu))
+        gap = round((spacing + 2 * GRID) / layout.dbu)
+        margin = db.Vector(gap, gap)
         scratch.fill_region(remaining, cell.cell_index(), shape, db.Vector(round(pitch_x / layout.dbu), 0),
                             db.Vector(0, round(pitch_y / layout.dbu)), None, left, margin, None)
 
@@ -90,8 +93,33 @@ def fill(layout, region, passes, spacing):
         cell.delete()
         remaining = left
     scratch.delete()
-    boxes.sort(key=lambda box: (box.left, box.bottom, box.right, box.top))
-    return boxes
+
+    # The pattern of neighbouring polygons can come closer than the filler spacing where they
+    # meet, so a box that comes too close to an earlier one is dropped.
+    limit = round(spacing / layout.dbu)
+    bucket = round(10.0 / layout.dbu)
+    buckets = {}
+    kept = []
+    for box in boxes:
+        keys = [(x, y) for x in range((box.left - limit) // bucket, (box.right + limit) // bucket + 1)
+                for y in range((box.bottom - limit) // bucket, (box.top + limit) // bucket + 1)]
+        near = False
+        for key in keys:
+            for other in buckets.get(key, ()):
+                gap_x = max(other.left - box.right, box.left - other.right)
+                gap_y = max(other.bottom - box.top, box.bottom - other.top)
+                if gap_x < limit and gap_y < limit:
+                    near = True
+                    break
+            if near:
+                break
+        if near:
+            continue
+        kept.append(box)
+        for key in keys:
+            buckets.setdefault(key, []).append(box)
+    kept.sort(key=lambda box: (box.left, box.bottom, box.right, box.top))
+    return kept
 
 
 def main():
