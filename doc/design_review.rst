@@ -220,7 +220,8 @@ document named in its row.
      - medium
      - One run of the whole deck with a configuration of its own.
      - drc with extra rules
-     - closed: no marker (run 6)
+     - closed: no marker on the layout before fill (run 6), and none on the
+       release GDS with fill, after the fill step's spacing was mended (run 11)
    * - D6
      - The loop slack script read about 100 ps less than sign-off's timing on
        the same path, and the hand-off SPEF was not sign-off's.

@@ -9,7 +9,7 @@ on its north edge, and sends profiles to the link framer on its east edge. Its
 registers are reached over AXI4-Lite on the south edge. The ports, registers
 and behaviour at the ports are given in the interface description, and the port
 budgets in the specification, section Port budgets. Figures below come from the
-release run (run 10) unless another run is named.
+release run (run 11) unless another run is named.
 
 Pins
 ====
@@ -224,7 +224,7 @@ The GDS carries the kit's filler shapes (datatype 22) on Activ, Metal1 to
 Metal5 and TopMetal1, drawn as plain boxes in the block's top cell and
 connected to nothing. They are added after the merge and are not in the
 database, the DEF, the LEF or the SPEF. With them the block meets the kit's
-global and 800 um window density rules on every layer that it draws (run 9).
+global and 800 um window density rules on every layer that it draws (run 11).
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +235,7 @@ global and 800 um window density rules on every layer that it draws (run 9).
      - Rule (%)
    * - Activ
      - 33.31
-     - 35.30
+     - 35.26
      - 35 to 55
    * - GatPoly
      - 24.18
@@ -243,23 +243,23 @@ global and 800 um window density rules on every layer that it draws (run 9).
      - 15 or more
    * - Metal1
      - 26.12
-     - 36.93
+     - 36.92
      - 35 to 60
    * - Metal2
      - 19.86
-     - 41.57
+     - 41.60
      - 35 to 60
    * - Metal3
      - 22.67
-     - 43.09
+     - 43.04
      - 35 to 60
    * - Metal4
      - 22.30
-     - 46.07
+     - 45.99
      - 35 to 60
    * - Metal5
      - 10.59
-     - 38.42
+     - 38.65
      - 35 to 60
    * - TopMetal1
      - 2.28

@@ -322,7 +322,7 @@ Against 9.7087 - 0.29 = 9.42 ns this leaves about 4.9 ns. The loop paths' worst
 setup slack at the slow and the fast corner is reported on its own, apart from
 the block's (``make loop-slack``), from the parasitics that sign-off times with.
 On the routed block at RTL freeze it is 2.912 ns at the slow corner and 6.818 ns
-at the fast one, against 1.542 and 3.833 ns for the block (run 10 in the run
+at the fast one, against 1.542 and 3.833 ns for the block (run 11 in the run
 table). Synthesis spends slack beyond its
 target on area, so the loop is built slower than this estimate allows.
 
@@ -629,7 +629,7 @@ therefore registered at the macro pins with no logic in between. The margin of
 1.32 ns pays for the register setup and the wire to it, and the early macro
 clock adds about 0.5 ns to it. These figures come from the macros' slow-corner
 Liberty tables. On the routed and extracted block no path of any kind has less
-than 1.542 ns of setup slack at the slow corner (run 10).
+than 1.542 ns of setup slack at the slow corner (run 11).
 
 Paths into the macros lose the 0.5 ns of early clock. They start at registers
 and reach the address, data and enable pins through little logic, with several
@@ -785,7 +785,7 @@ supply pins, so that two or more VDD straps fall on the periphery supply, which
 covers only 39 to 47 um at the pin edge of a macro. The figures above are
 estimates. The sign-off drop analysis of the routed block, fed over its
 TopMetal1 straps at the workload's 64.4 mW, gives 0.29% (3.42 mV) on the worst
-rail (run 10).
+rail (run 11).
 
 The TopMetal1 straps also carry current along their length from the chip's
 TopMetal2 straps, which is outside the block's sign-off. Any TopMetal2 strap

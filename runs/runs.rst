@@ -98,7 +98,7 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 0
      - 558,968
-     - `First release run <2026-12-22_08_release_1_0.rst>`_
+     - `First release run <2026-12-22_08_first_release_run.rst>`_
    * - 9
      - 470349c
      - filler shapes on run 8's layout, density rules and DRC and LVS
@@ -111,11 +111,21 @@ area without the macros. A dash means that the stage was not reached or the figu
      - `Density fill <2026-12-22_09_density_fill.rst>`_
    * - 10
      - bd213df
-     - release 1.0: no unloaded buffers, fill, clean checkout, ``make ci`` and the release run
+     - release candidate: no unloaded buffers, fill, clean checkout, ``make ci`` and the release run
      - +1.542
      - 0
      - +0.091
      - 0
      - 0
      - 558,995
-     - `Release 1.0 <2026-12-22_10_release_1_0.rst>`_
+     - `Second release run <2026-12-22_10_second_release_run.rst>`_
+   * - 11
+     - caae4c8
+     - release 1.0: filler spacing fixed, clean checkout, ``make ci`` and the release run
+     - +1.542
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 558,995
+     - `Release 1.0 <2026-12-22_11_release_1_0.rst>`_

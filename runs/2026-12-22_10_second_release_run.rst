@@ -1,7 +1,9 @@
-Release 1.0
-===========
+Second release run
+==================
 
-Release 1.0 is commit bd213df. Two changes followed the first release run (run 8).
+This run made commit bd213df a release candidate. It was superseded by run 11, after the kit's
+extra DRC rules found filler shapes too close together on this GDS. Two changes had followed
+the first release run (run 8).
 
 * The netlist held three buffers that drove nothing (``rebuffer426``, ``rebuffer2673`` and the
   inverter ``rebuffer2`` behind the first), left by placement repair. A query of the routed
@@ -77,6 +79,6 @@ The lane repeat check printed, for the bursts run::
        1          5642       2204       2136       2188       3345        6     1533
        2          3825        782        806        853       2076        4      374
 
-Not run in this release: the kit's extra DRC rules, which a release leaves out above 10,000
-cells. They passed on the layout before fill (run 6). A run of them on this GDS is the next
-row of the table if it finished.
+The kit's extra DRC rules, which a release leaves out above 10,000 cells, were run on this GDS
+afterwards with ``signoff/azimuthal_integrator_full_drc.toml`` and found 37 markers of the
+filler spacing rules (run 11).
