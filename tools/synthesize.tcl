@@ -1,5 +1,5 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set out build/synth
+set out [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/synth"}]
 file mkdir $out
 set_thread_count [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 3}]
 
@@ -20,8 +20,8 @@ set_dont_use -quiet {
     sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sdf* sg13g2_fill* sg13g2_decap*
 }
 
-# sources as design.json lists them
-set handle [open design.json]
+# sources as the design description lists them
+set handle [open [expr {[info exists ::env(SYNTH_DESIGN)] ? $::env(SYNTH_DESIGN) : "design.json"}]]
 set design [read $handle]
 close $handle
 regexp {"top"\s*:\s*"([^"]+)"} $design -> top

@@ -57,3 +57,18 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 		> build/equiv/job.yaml
 	cd $$(realpath build/equiv) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; grep -E 'Verdict' eqcheck.log; exit $$status
+
+# synthesis of the ECO's patched sources, which gives the ECO its netlist change
+ECO_SYNTH := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH)/azimuthal_integrator.v
+
+$(ECO_SYNTH_NETLIST): tools/synthesize.tcl $(ECO_SOURCE)/design.json $(wildcard constraints/*.sdc)
+	rm -rf $(ECO_SYNTH)
+	mkdir -p $(ECO_SYNTH)
+	SYNTH_DESIGN=$(ECO_SOURCE)/design.json SYNTH_OUT=$(ECO_SYNTH) \
+		gatesyn --run-record $(ECO_SYNTH)/synthesize.run.json tools/synthesize.tcl > $(ECO_SYNTH)/synthesize.log 2>&1 \
+		|| { grep -E '^(ERROR|Warning)' $(ECO_SYNTH)/synthesize.log; rm -f $@; exit 1; }
+	grep -E 'FLOW-040|OUT-0|SDC-' $(ECO_SYNTH)/synthesize.log || true
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
