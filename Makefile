@@ -1,3 +1,8 @@
+# release 1.1 is an ECO on the routed 1.0 layout, and its source and test changes are patches that
+# apply to a copy of the sources
+ECO_SOURCE := build/eco/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
 include tools/tools.mk
 
 LAYOUT := build/layout
@@ -364,3 +369,11 @@ $(VIEWS)/chip_read.txt: flow/chip_read.tcl scripts/chip_top.py $(SIGNOFF_CONFIG)
 	done
 	@mv $@.new $@
 	@cat $@
+
+# the ECO's sources: a copy with the patches applied and the cases written by the patched model
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: scripts/eco_source.py $(ECO_PATCHES) design.json $(RTL_FILES) \
+		$(wildcard tb/*.sv model/*.py tests/cases/*)
+	python3 scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
