@@ -29,15 +29,18 @@ synth: $(SYNTH_NETLIST)
 # there, so the port leaves both sides and scan_en is held at 0.
 EQUIV_NETLIST ?= build/layout/placed.v
 EQUIV_BUDGET_S ?= 3600
+EQUIV_RTL ?= $(RTL_FILES)
+EQUIV_SYNTH ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= build/equiv
 
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
-	rm -rf build/equiv
-	mkdir -p build/equiv/in
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
 	gatesyn ref --top azimuthal_integrator $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		--findings build/equiv/in/findings.txt --threads $(TOOL_THREADS) -o build/equiv/in/reference.v $(RTL_FILES)
+		--findings $(EQUIV_DIR)/in/findings.txt --threads $(TOOL_THREADS) -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/^(\s*)output\s+(\[7:0\]\s*)?scan_out\s*;/$$1wire $$2scan_out;/m' \
-		$(EQUIV_NETLIST) > build/equiv/in/netlist.v
-	cp -r build/synth/stages build/equiv/in/stages
+		$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(dir $(EQUIV_SYNTH))stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -54,8 +57,8 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 		"hints: ['in/stages']" \
 		"budget_wall_s: $(EQUIV_BUDGET_S)" \
 		"threads: $(TOOL_THREADS)" \
-		> build/equiv/job.yaml
-	cd $$(realpath build/equiv) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+		> $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; grep -E 'Verdict' eqcheck.log; exit $$status
 
 # synthesis of the ECO's patched sources, which gives the ECO its netlist change
@@ -72,3 +75,9 @@ $(ECO_SYNTH_NETLIST): tools/synthesize.tcl $(ECO_SOURCE)/design.json $(wildcard 
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+# the routed ECO netlist against the patched RTL, with the hints of the patched synthesis
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SOURCE)/design.json $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_LAYOUT)/final.v EQUIV_SYNTH=$(ECO_SYNTH_NETLIST) \
+		EQUIV_DIR=build/eco/equiv EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')"
