@@ -2,6 +2,8 @@
 # apply to a copy of the sources
 ECO_SOURCE := build/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_LAYOUT := build/eco/layout
+ECO_CONFIG := signoff/azimuthal_integrator_eco.toml
 
 include tools/tools.mk
 
@@ -135,17 +137,20 @@ flow-faults: $(LAYOUT)/pdn.odb | $(LAYOUT)/placed.odb
 # sign-off checks run while working; each run gets its own folder, since a run empties it
 SIGNOFF_CONFIG := signoff/azimuthal_integrator.toml
 
-.PHONY: function early ci
+.PHONY: function function-eco early ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
+
+function-eco: $(ECO_SOURCE)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function_eco
 
 early: $(LAYOUT)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/placed.def --out build/signoff/early
 
 # continuous integration: every step runs, and the summary counts the steps that failed
-# The whole sign-off from the clean checkout comes first. The function checks and the four-state
-# simulation are part of it.
-CI_STEPS := signoff ci-flow equiv early scan-shift lane-repeats
+# The function checks of both releases come first. The whole sign-off of both levels (make signoff)
+# takes about 40 minutes and runs before each release, outside CI.
+CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats
 
 ci:
 	@passed=0; failed=0; \
@@ -169,14 +174,25 @@ scan-shift-final: $(LAYOUT)/final.v
 	python3 tools/scan_shift.py --netlist $(LAYOUT)/final.v --chains $(LAYOUT)/scan_chains.txt
 
 # hand-off views of the routed block, each timing view from a session that loads its corner alone
+# They are those of release 1.1, the ECO layout, unless RELEASE=1.0 asks for the 1.0 layout's.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+VIEWS_LAYOUT := $(LAYOUT)
+VIEWS_CONFIG := $(SIGNOFF_CONFIG)
+VIEWS := build/views-1.0
+else
+VIEWS_LAYOUT := $(ECO_LAYOUT)
+VIEWS_CONFIG := $(ECO_CONFIG)
 VIEWS := build/views
-VIEWS_DB ?= $(LAYOUT)/final.odb
+endif
+export VIEWS
+VIEWS_DB ?= $(VIEWS_LAYOUT)/final.odb
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS)/azimuthal_integrator_$(corner),.lib .spef))
 VIEW_LAYOUT := $(addprefix $(VIEWS)/azimuthal_integrator,.lef .v)
 
 .PHONY: views loop-slack signoff
-views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/liberty_budgets.txt $(if $(wildcard $(LAYOUT)/final.gds),$(VIEWS)/azimuthal_integrator.gds)
+views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/liberty_budgets.txt $(VIEWS)/azimuthal_integrator.gds
 
 define run_view
 	@mkdir -p $(VIEWS)/logs
@@ -194,7 +210,7 @@ $(VIEW_LAYOUT) &: $(VIEWS)/views.inputs
 
 # Parasitics are extracted by OpenROAD from the routed DEF, with the rules, the LEF and the corner
 # scales that sign-off uses, so that the hand-off SPEF equals sign-off's own.
-VIEWS_DEF ?= $(LAYOUT)/final.def
+VIEWS_DEF ?= $(VIEWS_LAYOUT)/final.def
 OPENROAD := openroad -exit -no_init -no_splash -threads 1
 
 $(VIEWS)/parasitics.inputs: flow/extract.tcl flow/routed_def.tcl $(VIEWS_DEF) FORCE
@@ -234,7 +250,8 @@ $(VIEWS)/liberty_budgets.txt: scripts/liberty_budgets.py $(wildcard signoff/*.to
 	@mv $@.new $@
 	@grep -A 40 '^ports whose model' $@
 
-$(VIEWS)/azimuthal_integrator.gds: $(LAYOUT)/final.gds
+$(VIEWS)/azimuthal_integrator.gds: $(VIEWS_LAYOUT)/final.gds
+	@mkdir -p $(VIEWS)
 	cp $< $@
 
 # constraints of both modes, written from the routed layout as sign-off reads them, each read back
@@ -270,7 +287,7 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(TOOL_THREADS)
 ABSTRACT_FAULTS := $(VIEWS)/faults/abstract
 
 $(VIEWS)/logs/abstract_check.log: flow/check_abstract.tcl flow/check_abstract.py tests/cases/abstract_faults.sed \
-		$(VIEWS)/azimuthal_integrator.lef $(LAYOUT)/final.def
+		$(VIEWS)/azimuthal_integrator.lef $(VIEWS_DEF)
 	@mkdir -p $(VIEWS)/logs $(ABSTRACT_FAULTS)
 	@sed -f tests/cases/abstract_faults.sed $(VIEWS)/azimuthal_integrator.lef > $(ABSTRACT_FAULTS)/azimuthal_integrator.lef
 	@if ABSTRACT=$(ABSTRACT_FAULTS)/azimuthal_integrator.lef PIN_LIST=$(ABSTRACT_FAULTS)/pins.txt \
@@ -311,18 +328,46 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 		for corner in $(LOOP_CORNERS); do cat $(VIEWS)/loop_slack_$$corner.txt; done; } > $@
 	@cat $@
 
-# whole sign-off from a clean checkout: layout to GDS, views, the sign-off command, then the
-# project's own scripts, with one summary
+# whole sign-off from a clean checkout, 1.0 and then the ECO of release 1.1: each level's layout to
+# GDS, its views, the sign-off command, then the project's own scripts, with a summary of each
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
-SIGNOFF_SCRIPTS := loop-slack scan-shift-final four-state
+SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
+ECO_SIGNOFF_SCRIPTS := loop-slack eco-scan-shift eco-four-state eco-equiv
 SIGNOFF_CORES ?= 8
 # SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
+HELD_1_0 := $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/placed.v
+HELD_1_1 := $(HELD_1_0) $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
 
 signoff:
+	@status=0; \
 	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(SIGNOFF_CONFIG) --cores $(SIGNOFF_CORES) \
-		--out build/signoff/azimuthal_integrator --logs build/signoff/make_signoff \
-		--build layout views --scripts $(SIGNOFF_SCRIPTS) $(if $(SIGNOFF_RECORD),--record) --hold $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/placed.v
+		--out build/signoff/azimuthal_integrator --logs build/signoff/make_signoff/1.0 \
+		--loop-slack build/views-1.0/loop_slack.txt --build layout views-1.0 --scripts $(SIGNOFF_SCRIPTS) \
+		$(if $(SIGNOFF_RECORD),--record) --hold $(HELD_1_0) || status=1; \
+	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(ECO_CONFIG) --cores $(SIGNOFF_CORES) \
+		--out build/signoff/azimuthal_integrator_eco --logs build/signoff/make_signoff/1.1 \
+		--loop-slack build/views/loop_slack.txt --build eco views --scripts $(ECO_SIGNOFF_SCRIPTS) \
+		$(if $(SIGNOFF_RECORD),--record) --hold $(HELD_1_1) || status=1; \
+	echo "== make signoff"; tail -n 1 build/signoff/make_signoff/1.0/summary.txt build/signoff/make_signoff/1.1/summary.txt; \
+	exit $$status
+
+# the views and the loop slack of the 1.0 layout
+.PHONY: views-1.0 loop-slack-1.0
+views-1.0:
+	$(MAKE) --no-print-directory views RELEASE=1.0
+
+loop-slack-1.0:
+	$(MAKE) --no-print-directory loop-slack RELEASE=1.0
+
+# the project's scripts on the ECO: scan shift through the ECO netlist's chains and the four-state
+# simulation of the patched RTL
+.PHONY: eco-scan-shift eco-four-state
+eco-scan-shift: $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_chains.txt
+	python3 tools/scan_shift.py --netlist $(ECO_LAYOUT)/final.v --chains $(ECO_LAYOUT)/scan_chains.txt --out build/scan_shift/eco
+
+eco-four-state: $(ECO_SOURCE)/design.json
+	tools/four_state_check.sh --rtl $(ECO_SOURCE)/rtl --out build/eco/four_state
 
 # four-state simulation from unknown: no control output may be unknown once both resets have acted
 .PHONY: four-state
@@ -348,12 +393,12 @@ lane-repeats:
 # that registers every port, after a truncated model has failed to read. Ports without an arc
 # must be the unread inputs, constant outputs and scan controls of the sign-off configuration.
 CHIP_STA := sta -no_init -no_splash -exit
-UNTIMED_PORTS = $(shell python3 -c 'import tomllib; c = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb")); \
+UNTIMED_PORTS = $(shell python3 -c 'import tomllib; c = tomllib.load(open("$(VIEWS_CONFIG)", "rb")); \
 	print(" ".join([n for a in c["allow"] if a["what"] in ("unread_input", "constant_output") for n in a["names"]] + ["scan_en", "scan_mode"]))')
 
 views: $(VIEWS)/chip_read.txt
 
-$(VIEWS)/chip_read.txt: flow/chip_read.tcl scripts/chip_top.py $(SIGNOFF_CONFIG) $(filter %.lib,$(VIEW_TIMING)) $(VIEW_LAYOUT)
+$(VIEWS)/chip_read.txt: flow/chip_read.tcl scripts/chip_top.py $(VIEWS_CONFIG) $(filter %.lib,$(VIEW_TIMING)) $(VIEW_LAYOUT)
 	@mkdir -p $(VIEWS)/logs $(VIEWS)/work $(VIEWS)/faults
 	@python3 scripts/chip_top.py --netlist $(VIEWS)/azimuthal_integrator.v --out $(VIEWS)/work/chip_top.v
 	@head -n 3000 $(VIEWS)/azimuthal_integrator_slow_1p08V_125C.lib > $(VIEWS)/faults/truncated.lib
@@ -377,3 +422,54 @@ eco-source: $(ECO_SOURCE)/design.json
 $(ECO_SOURCE)/design.json: scripts/eco_source.py $(ECO_PATCHES) design.json $(RTL_FILES) \
 		$(wildcard tb/*.sv model/*.py tests/cases/*)
 	python3 scripts/eco_source.py --out $(ECO_SOURCE) $(ECO_PATCHES)
+
+# the ECO on the routed 1.0 layout: the netlist change derived from the patched synthesis, then
+# placement in free sites, incremental routing, fill and GDS
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+ECO_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+
+.PHONY: eco eco-changes
+eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.png
+eco-changes: $(ECO_LAYOUT)/eco_changes.tcl
+
+$(ECO_LAYOUT)/changes.inputs: scripts/eco_patch.py $(ECO_SYNTH_NETLIST) $(LAYOUT)/route.inputs FORCE | $(LAYOUT)/final.def
+	$(hash_inputs)
+
+$(ECO_LAYOUT)/eco_changes.tcl $(ECO_LAYOUT)/eco_changes.txt $(ECO_LAYOUT)/scan_chains.txt &: $(ECO_LAYOUT)/changes.inputs
+	python3 scripts/eco_patch.py --def $(LAYOUT)/final.def --netlist $(ECO_SYNTH_NETLIST) --lef $(ECO_LEF) \
+		--chains $(LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt \
+		--tcl $(ECO_LAYOUT)/eco_changes.tcl --report $(ECO_LAYOUT)/eco_changes.txt > $(ECO_LAYOUT)/eco_patch.log 2>&1 \
+		|| { tail -n 5 $(ECO_LAYOUT)/eco_patch.log; rm -f $(ECO_LAYOUT)/eco_changes.tcl; exit 1; }
+	@grep -E '^(new cells|changed ports|moved connections|removed cells|scan chain)' $(ECO_LAYOUT)/eco_changes.txt
+
+$(ECO_LAYOUT)/eco.inputs: flow/setup.tcl flow/clocks.tcl flow/eco.tcl $(HOOKS) $(CONSTRAINTS) \
+		$(ECO_LAYOUT)/changes.inputs FORCE | $(ECO_LAYOUT)/eco_changes.tcl
+	$(hash_inputs)
+
+ECO_ROUTED := $(addprefix $(ECO_LAYOUT)/,eco_placed.odb final.odb final.def final.v final_summary.txt eco_timing.txt)
+$(ECO_ROUTED) &: $(ECO_LAYOUT)/eco.inputs
+	@start=$$(date +%s); \
+	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(LAYOUT)/final.odb ECO_CHANGES=$(ECO_LAYOUT)/eco_changes.tcl \
+		$(PNR) flow/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -n 30 $(ECO_LAYOUT)/eco.log; exit 1; }; \
+	echo "eco: $$(( $$(date +%s) - start )) s"
+	@grep -E '^(netlist change|eco placement|global route|detailed route)' $(ECO_LAYOUT)/eco.log
+	@cat $(ECO_LAYOUT)/final_summary.txt
+
+$(ECO_LAYOUT)/gds.inputs: flow/gds.py flow/fill.py $(ECO_LAYOUT)/eco.inputs FORCE | $(ECO_LAYOUT)/final.def
+	$(hash_inputs)
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.inputs
+	@start=$$(date +%s); \
+	python3 flow/gds.py --def $(ECO_LAYOUT)/final.def --out $(ECO_LAYOUT)/merged.gds > $(ECO_LAYOUT)/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_LAYOUT)/gds.log; rm -f $@; exit 1; }; \
+	python3 flow/fill.py --gds $(ECO_LAYOUT)/merged.gds --out $@ > $(ECO_LAYOUT)/fill.log 2>&1 \
+		|| { tail -n 20 $(ECO_LAYOUT)/fill.log; rm -f $@; exit 1; }; \
+	echo "eco gds: $$(( $$(date +%s) - start )) s"
+	@grep -E '^gds' $(ECO_LAYOUT)/gds.log
+	@grep -E '^fill' $(ECO_LAYOUT)/fill.log
+
+$(ECO_LAYOUT)/final.png: flow/picture.tcl $(ECO_LAYOUT)/final.def
+	LAYOUT_DIR=$(ECO_LAYOUT) STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \
+		> $(ECO_LAYOUT)/picture_final.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/picture_final.log; exit 1; }
+	@test -s $@

@@ -128,3 +128,37 @@ fails = "bench:run/test=mismatch,seed=1"
 patch = "tests/faults/empty_sector_kept.patch"
 build = "make eco-source"
 fails = "bench:run/test=edges,seed=1"
+
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_statistics.u_profile_output.frame_number[0]$_SDFFE_PP0P_",
+    "u_statistics.u_profile_output.frame_number[1]$_SDFFE_PP0P_",
+    "u_statistics.u_profile_output.frame_number[2]$_SDFFE_PP0P_"
+]
+reason = "the frame number flip-flops are new sinks of an existing leaf of the core_clk tree; the change removes no cell"
+
+# The change is three scan flip-flops and the nine gates of their next state that the layout did not
+# have. Its nets are the twelve outputs of the new cells, the nine nets of the layout that take a
+# new load, and the two that lose one (the constant of bits [63:61] and the scan link that the new
+# flip-flops split).
+[[goal]]
+figure = "cells_added"
+max = 12
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 23
