@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(MODE)
-set views build/views
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]
 set work $views/work/constraints
 file mkdir $work
 set view $views/${top}_$mode.sdc

@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set top azimuthal_integrator
 set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set database $::env(VIEWS_DB)
-set views build/views
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]
 set view $::env(VIEW)
 
 proc stop {message} {

@@ -105,7 +105,7 @@ def main():
             status, detail = "open", f"exit {code}, in {arguments.pending}"
         else:
             status, detail = "failed", f"exit {code}, see {log}"
-        if target == "loop-slack" and code == 0:
+        if target.startswith("loop-slack") and code == 0:
             figures = Path(arguments.loop_slack).read_text().splitlines()
             detail = "; ".join(" ".join(line.split()) for line in figures if "worst" in line)
         record(target, status, seconds, detail)
