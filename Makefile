@@ -290,7 +290,7 @@ $(VIEWS)/logs/abstract_check.log: flow/check_abstract.tcl flow/check_abstract.py
 		$(VIEWS)/azimuthal_integrator.lef $(VIEWS_DEF)
 	@mkdir -p $(VIEWS)/logs $(ABSTRACT_FAULTS)
 	@sed -f tests/cases/abstract_faults.sed $(VIEWS)/azimuthal_integrator.lef > $(ABSTRACT_FAULTS)/azimuthal_integrator.lef
-	@if ABSTRACT=$(ABSTRACT_FAULTS)/azimuthal_integrator.lef PIN_LIST=$(ABSTRACT_FAULTS)/pins.txt \
+	@if LAYOUT_DIR=$(VIEWS_LAYOUT) ABSTRACT=$(ABSTRACT_FAULTS)/azimuthal_integrator.lef PIN_LIST=$(ABSTRACT_FAULTS)/pins.txt \
 		$(OPENROAD) flow/check_abstract.tcl > $(ABSTRACT_FAULTS)/openroad.log 2>&1; then \
 		echo "check_abstract.tcl passed $(ABSTRACT_FAULTS)/azimuthal_integrator.lef"; exit 1; fi
 	@for fault in 's_pix_tvalid: gate area' 'm_prof_tvalid: diffusion area' 'core_clk has the shapes'; do \
@@ -299,7 +299,7 @@ $(VIEWS)/logs/abstract_check.log: flow/check_abstract.tcl flow/check_abstract.py
 		> $(ABSTRACT_FAULTS)/klayout.log 2>&1; then \
 		echo "check_abstract.py passed $(ABSTRACT_FAULTS)/azimuthal_integrator.lef"; exit 1; fi
 	@grep -H 'fault: core_clk: no pin shape' $(ABSTRACT_FAULTS)/klayout.log || { tail -n 5 $(ABSTRACT_FAULTS)/klayout.log; exit 1; }
-	@ABSTRACT=$(VIEWS)/azimuthal_integrator.lef PIN_LIST=$(VIEWS)/work/abstract_pins.txt \
+	@LAYOUT_DIR=$(VIEWS_LAYOUT) ABSTRACT=$(VIEWS)/azimuthal_integrator.lef PIN_LIST=$(VIEWS)/work/abstract_pins.txt \
 		$(OPENROAD) flow/check_abstract.tcl > $(VIEWS)/logs/abstract_check_openroad.log 2>&1 \
 		|| { grep -E '^(fault|ABSTRACT)' $(VIEWS)/logs/abstract_check_openroad.log | tail -n 20; exit 1; }
 	@python3 flow/check_abstract.py --lef $(VIEWS)/azimuthal_integrator.lef --pins $(VIEWS)/work/abstract_pins.txt \

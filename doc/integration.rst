@@ -8,8 +8,10 @@ correction pipeline on its west edge, table records from the memory controller
 on its north edge, and sends profiles to the link framer on its east edge. Its
 registers are reached over AXI4-Lite on the south edge. The ports, registers
 and behaviour at the ports are given in the interface description, and the port
-budgets in the specification, section Port budgets. Figures below come from the
-release run (run 11) unless another run is named.
+budgets in the specification, section Port budgets. These notes describe
+release 1.1, an ECO on the routed layout of release 1.0, and the section
+Changes in release 1.1 lists what differs for the chip. Figures below come from
+the release 1.1 sign-off (run 12) unless another run is named.
 
 Pins
 ====
@@ -127,8 +129,9 @@ Scan
      - held at 1
      - both at 25 MHz, in phase
 
-Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``: six of 631
-flip-flops and two of 630, 5,046 in all. No chain inverts. Chain 0 shifts the
+Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``: chain 1 of
+634 flip-flops, chains 0 and 2 to 5 of 631 and chains 6 and 7 of 630, 5,049 in
+all. A shift of the longest chain takes 634 cycles. No chain inverts. Chain 0 shifts the
 ``reg_clk`` registers first and passes to the ``core_clk`` tree through the
 lockup latch ``scan_lockup_0_0``, which is clocked by ``reg_clk`` and holds the
 bit for half a cycle. The latch adds no shift cycle. The clock gates take
@@ -286,8 +289,10 @@ Metal4, and keep at least 0.5 um from wires on their own layer.
 Hand-off views
 ==============
 
-``make views`` builds every view from a clean checkout into ``build/views``, and
-``make signoff`` builds them on the way to the whole sign-off run. The corners
+``make views`` builds every view of release 1.1 from a clean checkout into
+``build/views``, and ``make views RELEASE=1.0`` those of release 1.0 into
+``build/views-1.0``. ``make signoff`` builds both on the way to the whole
+sign-off run. The corners
 are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
@@ -358,10 +363,10 @@ The difference is on the safe side. Worst model slack against the budgets:
      - 3.837
      - 0.120
    * - ``m_prof_*``
-     - 3.250
+     - 2.598
      - 0.442
-     - 4.324
-     - 0.130
+     - 4.156
+     - 0.167
    * - ``s_axil_*``
      - 7.873
      - 0.333
@@ -373,9 +378,48 @@ The difference is on the safe side. Worst model slack against the budgets:
      - 3.896
      - 0.105
 
+Changes in release 1.1
+======================
+
+Release 1.1 drives the frame number on bits ``[63:61]`` of every profile beat,
+which release 1.0 drives at zero (interface description, section Profile beat).
+The change was made on the routed 1.0 layout. Every cell of 1.0 kept its place,
+size and connections except where listed below, and no cell was removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - Outline, pins, LEF
+     - unchanged: the 1.1 abstract equals the 1.0 abstract byte for byte, and
+       the pin order and shapes pass sign-off's frozen check
+   * - Ports and registers
+     - unchanged in name and address; ``FRAME_COUNT`` behaves as before
+   * - ``m_prof_tdata[63:61]``
+     - now driven by three new flip-flops through the 1.0 output buffers, with
+       timing arcs from ``core_clk`` in every timing model (slow corner:
+       setup slack 4.131 ns and hold slack 0.717 ns against the budgets at
+       ``m_prof_tdata[63]``, the worst of the three)
+   * - ``m_prof_tready``
+     - three more loads: its model setup slack at the slow corner falls from
+       3.244 to 2.592 ns, hold stays above 0.17 ns at every corner
+   * - Cells
+     - 12 added (three scan flip-flops and nine gates), 30 filler cells gave
+       way to them, 23 nets rerouted
+   * - Scan
+     - the three flip-flops join chain 1, which grows from 631 to 634
+   * - Power and drop
+     - within the record of 1.0 (see the README for the 1.1 figures)
+
+A chip that integrated release 1.0 takes the 1.1 GDS, netlist, timing models,
+SPEF and chain description in place of the old ones. The LEF and the
+constraints of both modes need no change.
+
 Status
 ======
 
-Release 1.0 of the block passed the whole sign-off and the sign-off command's
-release bars. The README names the release commit and gives the results against
-the targets, each with its run.
+Release 1.1 of the block passed the whole sign-off of both levels, and the
+sign-off command's release bars in its ECO configuration. The README names the
+release commits and gives the results against the targets, each with its run.
