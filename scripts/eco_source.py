@@ -50,6 +50,13 @@ def main():
     design["inc"] = prefixed(design["inc"], args.out)
     design["model"] = os.path.join(args.out, design["model"])
     bench = design["bench"]
+    # a bench define that names a data folder in quotes moves with it
+    folders = {folder.rstrip("/") for folder in bench["data"]}
+    defines = bench.get("defines") or {}
+    for name, value in defines.items():
+        folder = str(value).strip('"')
+        if folder.rstrip("/") in folders:
+            defines[name] = '"%s"' % os.path.join(args.out, folder)
     for key in ("files", "inc", "data"):
         bench[key] = prefixed(bench[key], args.out)
     with open(os.path.join(args.out, "design.json"), "w") as handle:
