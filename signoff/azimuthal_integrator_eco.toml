@@ -122,7 +122,7 @@ fails = "bench:run/test=wrap,seed=1"
 [[fault]]
 patch = "tests/faults/pixel_tuser_ignored.patch"
 build = "make eco-source"
-fails = "bench:run/test=mismatch,seed=1"
+fails = "bench:run/test=saturation+mismatch,seed=1"
 
 [[fault]]
 patch = "tests/faults/empty_sector_kept.patch"
