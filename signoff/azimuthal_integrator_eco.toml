@@ -128,3 +128,16 @@ fails = "bench:run/test=saturation+mismatch,seed=1"
 patch = "tests/faults/empty_sector_kept.patch"
 build = "make eco-source"
 fails = "bench:run/test=edges,seed=1"
+
+# frame number faults, planted in the patched copy of the sources
+[[fault]]
+patch = "tests/faults/frame_number_skips_error_frames.patch"
+fails = "bench:run/test=frame_number,seed=1"
+
+[[fault]]
+patch = "tests/faults/frame_number_kept_by_reset.patch"
+fails = "bench:run/test=frame_number,seed=1"
+
+[[fault]]
+patch = "tests/faults/frame_number_ignores_ready.patch"
+fails = "bench:run/test=frame_number,seed=1"
