@@ -321,12 +321,17 @@ Profile beat
      - error flag, the frame closed with a length mismatch
      -
    * - ``[63:61]``
-     - zero
-     -
+     - frame number modulo 8 (release 1.1, zero in release 1.0)
+     - 0 to 7
 
 A frame gives 128 beats in radial order 0 to 127, with ``m_prof_tlast`` on bin
 127, and frames follow in the order in which they were merged. The values are
 computed as in the specification, section Statistics.
+
+The frame number counts profiles. The first profile after a core reset carries
+0 and each later one carries one more, wrapping from 7 to 0. All 128 beats of a
+profile carry the same number, and a profile with the error flag counts like
+any other.
 
 Handshakes
 ==========

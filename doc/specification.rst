@@ -429,6 +429,14 @@ A division by n (1 to 8) may be made as ``(x * R(n)) >> 30`` with
 every sum above because ``8 * (2^24 - 1) < 2^27``. The divisions of step 2 go
 through one shared iterative divider.
 
+From release 1.1, bits ``[63:61]`` of every beat carry the frame number, which
+release 1.0 drives as zero. The profile output keeps a three-bit count of
+profiles that the core reset clears and that advances when the beat with
+``m_prof_tlast`` is taken at the port. A last beat that waits for
+``m_prof_tready`` while the next frame is merged therefore keeps its number. The
+rules seen at the port are given in the interface description, section Profile
+beat.
+
 Resets
 ======
 
@@ -830,6 +838,70 @@ Two figures are measured at the ports by the testbench workload.
        clipping passes removes a sector, and the profile stream is stalled for
        2,048 cycles.
      - at most 1,040
+
+Testbench runs
+==============
+
+The testbench drives the ports from case files that the reference model writes,
+and compares every profile beat, all 64 bits, with the model's. It also checks
+the frame number of every beat against its own count of the profiles taken
+since the core reset. Each run is named after its plusargs (for example
+``test=frame_number,seed=1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Throughput windows and holdoff under the turnaround condition, as in the
+       section Throughput, and the rise of ``WAIT_COUNT`` after a short frame.
+   * - ``bursts``
+     - Same-bin bursts and repeats one to four cycles apart in each lane, with
+       no input stall.
+   * - ``edges``
+     - Empty, masked and single-sector radial bins, neighbors of radial bins
+       126 and 127, split weights summing to 256 and 257, and bin 1023 at the
+       end of each frame.
+   * - ``saturation+mismatch``
+     - Saturating sums in the lanes and the merge, then frames whose streams
+       disagree in length or are cut by ``tuser``.
+   * - ``wrap``
+     - Each lane alone past its count, weight and signal limits.
+   * - ``clipping``
+     - A different ``CLIP`` for each of six frames, each frame ending with one
+       lane alone busy.
+   * - ``registers``
+     - Register defaults, byte strobes, channel orders, read-only and unmapped
+       addresses, and counters read while frames run.
+   * - ``core_reset``
+     - A core reset in mid-frame while a profile leaves, and beats offered in
+       the first cycle after it.
+   * - ``reg_reset``
+     - Register resets with a write response, a write address, write data or a
+       read response held, each followed by an access in the first cycle.
+   * - ``backpressure``
+     - Long and random profile stalls, and the holdoff at boundaries where the
+       merge does not wait.
+   * - ``short``
+     - Back-to-back short frames that make the merge wait, and a profile stall
+       with radial bin 127 still in the statistics unit.
+   * - ``frame_number``
+     - Eleven profiles before a core reset, which cuts the last of them, and two
+       after it. The frame number wraps from 7 to 0, frames 5 and 6 close with
+       the error flag, and ``m_prof_tready`` is held low for 3,000 cycles at
+       the last beat of profile 2 while frame 3 is merged (``FRAME_COUNT`` must
+       rise from 3 to 4 meanwhile). The core reset falls at beat 64 of profile
+       10 while frame 11 is received, and the two profiles after it carry 0
+       and 1.
+
+The sign-off allows twelve runs. The frame number run of release 1.1 took the
+place of a run of its own for the mismatch case, which now follows the
+saturation case in one run. Before the second case the testbench applies both
+resets again and restarts the random sequences of the seed on the same edge,
+so the second case sees the gaps and stalls of a run of its own and keeps all
+of its checks.
 
 Size
 ====
