@@ -248,11 +248,92 @@ document named in its row.
      - this review, the README and the integration notes
      - closed (run 7)
 
+Review of the release 1.1 change
+================================
+
+Release 1.1 drives the frame number on bits ``[63:61]`` of every profile beat,
+as an ECO on the routed 1.0 layout. The change was worked through the cases
+below before its RTL patch was written and again on the routed result. Each row
+is closed by the test or run that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 18 12
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The last beat of profile n is held at the port by ``m_prof_tready``
+       while frame n + 1 is merged and its first beat waits in the skid entry.
+       A number advanced when the statistics unit starts a profile would change
+       under the held beat.
+     - high
+     - The number advances on the transfer of the last beat at the port
+       (``m_prof_tvalid``, ``m_prof_tready`` and ``m_prof_tlast`` high), from
+       the output register's own state.
+     - frame_number (3,000-cycle hold across the next merge), planted fault
+       ``frame_number_ignores_ready``
+     - closed (run 12)
+   * - E2
+     - A core reset arrives at beat 64 of a profile. A number that survives
+       the reset gives the first profile after it a number other than 0.
+     - medium
+     - The number is cleared by the synchronized core reset that clears the
+       output register.
+     - frame_number (reset in mid-profile), planted fault
+       ``frame_number_kept_by_reset``
+     - closed (run 12)
+   * - E3
+     - A frame closes with the error flag. A number that counts only clean
+       frames makes the framer report a lost profile that was delivered.
+     - medium
+     - Every last-beat transfer counts, whatever bit 60 holds.
+     - frame_number (frames 5 and 6 close with the error flag), planted fault
+       ``frame_number_skips_error_frames``
+     - closed (run 12)
+   * - E4
+     - A framer that compares the number with ``FRAME_COUNT`` modulo 8 sees a
+       mismatch while a profile waits at the port, since ``FRAME_COUNT`` counts
+       at the merge.
+     - low
+     - The interface description states that the two differ while a profile
+       waits, and that ``reg_rst_n`` leaves the number unchanged.
+     - interface description, section Profile beat
+     - closed
+   * - E5
+     - Bits ``[63:61]`` become outputs against the east edge's 4.4 ns budget,
+       but their pins lie at y = 516 um, 300 to 450 um north of the profile
+       output register. Flip-flops placed by that register would drive the
+       long wire on the output path.
+     - medium
+     - The new flip-flops stand beside the output buffers of bits ``[63:61]``,
+       so the long wire lies on the enable path, whose budget is internal.
+     - ECO run: output setup slack 4.131 ns at the slow corner, and the
+       sign-off timing of both modes at every corner
+     - closed (run 12)
+   * - E6
+     - A new flip-flop left out of the chains cannot be tested, and one
+       stitched between flip-flops of the two clocks would need a lockup
+       latch.
+     - low
+     - They join chain 1 between two ``core_clk`` flip-flops of the profile
+       output register (631 to 634), and the chain description is traced from
+       the routed ECO database.
+     - scan shift on the ECO netlist, chain description of the 1.1 views
+     - closed (run 12)
+
 Equivalent mutants
 ------------------
 
 Three mutants of the draw with seed 1 change no port under any input
-sequence that the interface allows.
+sequence that the interface allows. They survive in the ECO configuration too,
+which leaves their modules unchanged, and the draw with seed 2 leaves none
+there. A hand mutation of the new register was also run: its enable without
+``m_prof_tvalid`` survives every run, and is listed last.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +353,7 @@ sequence that the interface allows.
    * - ``valid_deviation`` in the clipping unit loses its reset
      - The state machine is in IDLE from the first reset edge, so nothing is
        issued from the second edge on, and the gated clock runs during reset.
+   * - the frame number's enable without ``m_prof_tvalid`` (release 1.1)
+     - ``out_last`` is only loaded together with ``m_prof_tvalid`` and set
+       only when ``m_prof_tvalid`` is set, and both are cleared by the reset,
+       so ``m_prof_tlast`` is never high while ``m_prof_tvalid`` is low.

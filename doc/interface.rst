@@ -331,7 +331,10 @@ computed as in the specification, section Statistics.
 The frame number counts profiles. The first profile after a core reset carries
 0 and each later one carries one more, wrapping from 7 to 0. All 128 beats of a
 profile carry the same number, and a profile with the error flag counts like
-any other.
+any other. The number advances when the last beat of a profile is transferred,
+while ``FRAME_COUNT`` counts a frame when its merge has written the bins, so the
+two differ while a profile waits at the port. ``reg_rst_n`` leaves the frame
+number unchanged.
 
 Handshakes
 ==========
