@@ -370,6 +370,48 @@ $(VIEWS)/chip_read.txt: flow/chip_read.tcl scripts/chip_top.py $(SIGNOFF_CONFIG)
 	@mv $@.new $@
 	@cat $@
 
+# The parasitics as a chip timer reads them: the chip's own nets at the block pins first, then each
+# corner's SPEF of the block with read_spef -path, held to the block alone, after a SPEF without the
+# net of one port and the reverse read order have failed.
+CHIP_SPEF_WORK := $(VIEWS)/work/chip_spef
+CHIP_SPEF_RUN = NETLIST=$(VIEWS)/azimuthal_integrator.v CHIP_TOP=$(CHIP_SPEF_WORK)/chip_top.v $(CHIP_STA) flow/chip_spef.tcl
+CHIP_SPEF_FAULTS := port_cut:chip_first:$(VIEWS)/faults/port_cut.spef \
+	block_first:block_first:$(VIEWS)/azimuthal_integrator_slow_1p08V_125C.spef
+
+views: $(VIEWS)/chip_spef.txt
+
+$(VIEWS)/chip_spef.txt: flow/chip_spef.tcl scripts/chip_top.py tests/cases/spef_port_cut.awk \
+		$(filter %.spef,$(VIEW_TIMING)) $(VIEWS)/azimuthal_integrator.v
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/faults $(CHIP_SPEF_WORK)
+	@python3 scripts/chip_top.py --netlist $(VIEWS)/azimuthal_integrator.v --out $(CHIP_SPEF_WORK)/chip_top.v
+	@for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner SPEF_ORDER=alone BLOCK_SPEF=$(VIEWS)/azimuthal_integrator_$$corner.spef \
+			REFERENCE=$(CHIP_SPEF_WORK)/alone_$$corner.txt $(CHIP_SPEF_RUN) > $(VIEWS)/logs/chip_spef_alone_$$corner.log 2>&1 \
+			|| { tail -n 20 $(VIEWS)/logs/chip_spef_alone_$$corner.log; exit 1; }; \
+	done
+	@awk -f tests/cases/spef_port_cut.awk $(VIEWS)/azimuthal_integrator_slow_1p08V_125C.spef > $(VIEWS)/faults/port_cut.spef
+	@for case in $(CHIP_SPEF_FAULTS); do \
+		fault=$${case%%:*}; rest=$${case#*:}; order=$${rest%%:*}; spef=$${rest#*:}; \
+		if CORNER=slow_1p08V_125C SPEF_ORDER=$$order BLOCK_SPEF=$$spef \
+			REFERENCE=$(CHIP_SPEF_WORK)/alone_slow_1p08V_125C.txt CHIP_SPEF=$(CHIP_SPEF_WORK)/$$fault.spef \
+			$(CHIP_SPEF_RUN) > $(VIEWS)/logs/chip_spef_$$fault.log 2>&1; then \
+			echo "chip_spef.tcl passed $$fault"; exit 1; fi; \
+		grep -H 'CHIP SPEF FAILED: drivers at slow_1p08V_125C whose parasitics miss a pin of their net: [0-9]' \
+			$(VIEWS)/logs/chip_spef_$$fault.log \
+			|| { tail -n 5 $(VIEWS)/logs/chip_spef_$$fault.log; exit 1; }; \
+	done
+	@rm -f $@.new; for corner in $(VIEW_CORNERS); do \
+		CORNER=$$corner SPEF_ORDER=chip_first BLOCK_SPEF=$(VIEWS)/azimuthal_integrator_$$corner.spef \
+			REFERENCE=$(CHIP_SPEF_WORK)/alone_$$corner.txt CHIP_SPEF=$(CHIP_SPEF_WORK)/chip_$$corner.spef \
+			$(CHIP_SPEF_RUN) > $(VIEWS)/logs/chip_spef_$$corner.log 2>&1 \
+			|| { tail -n 20 $(VIEWS)/logs/chip_spef_$$corner.log; exit 1; }; \
+		test $$(grep -c -E "^$$corner: " $(VIEWS)/logs/chip_spef_$$corner.log) -eq 2 \
+			|| { echo "$(VIEWS)/logs/chip_spef_$$corner.log lacks its result lines"; exit 1; }; \
+		grep -E "^$$corner: " $(VIEWS)/logs/chip_spef_$$corner.log >> $@.new; \
+	done
+	@mv $@.new $@
+	@cat $@
+
 # the ECO's sources: a copy with the patches applied and the cases written by the patched model
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/design.json
