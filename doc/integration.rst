@@ -323,6 +323,9 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - each timing model read by OpenSTA under a chip top whose registers
        drive and sample every port on ideal clocks, with the worst setup and
        hold slack at the chip registers
+   * - ``chip_spef.txt``
+     - each corner's SPEF read by OpenSTA under the same chip top in the order
+       of section Parasitics under a chip, against the block alone
 
 The SPEF of each corner comes from the same RC set that sign-off times with.
 The routed DEF is read with the platform's technology and cell LEF and the SRAM
@@ -372,6 +375,88 @@ The difference is on the safe side. Worst model slack against the budgets:
      - 0.409
      - 3.896
      - 0.105
+
+Parasitics under a chip
+-----------------------
+
+A chip that times the block's netlist under its own top, as instance
+``u_block`` in this example, reads the parasitics in this order:
+
+1. ``read_verilog`` of ``azimuthal_integrator.v`` and of the chip netlist, and
+   ``link_design`` of the chip top.
+2. ``read_spef`` of the chip's own SPEF, without ``-path``. Each chip net at a
+   block pin must name the pin ``u_block:PIN``, as an extraction of the chip
+   with the block as a macro writes it.
+3. ``read_spef -keep_capacitive_coupling -path u_block
+   azimuthal_integrator_CORNER.spef``.
+
+In the block's SPEF each port net ends on a node named after the port (its
+``*P`` entry), which the read with ``-path`` takes for the block pin
+``u_block/PIN``. OpenSTA (version 3.1.0) files each net of that read under the
+highest net connected to it, which for a port net is the chip net, and adds it
+to whatever that net already holds. The block's part of a port net therefore
+joins the chip's part at the block pin. When the block's SPEF is read alone,
+its part of a port net reaches neither the chip driver nor the chip loads.
+``report_parasitic_annotation`` then lists the driver as partially annotated,
+and ``report_dcalc`` shows that the delay calculator uses no network for most
+such drivers and sees pin capacitance only. A chip SPEF read after the block's
+replaces each chip net whole, so the order must not be reversed.
+
+The block's extraction puts the coupling of 36 port nets on the port node
+itself. Without ``-keep_capacitive_coupling`` the read under the chip takes
+that node for another net's and drops its grounded coupling, which leaves those
+drivers with up to 1.30 fF too little load (``s_axil_rdata[5]`` at the slow
+corner, 0.82 fF against 2.12 fF).
+
+.. list-table:: Slow corner, release 1.0 views
+   :header-rows: 1
+
+   * - Read
+     - Drivers partially annotated
+     - Port nets against the block alone
+   * - block alone, without ``-path``
+     - 0
+     - \-
+   * - ``-path`` only
+     - 307
+     - 268 drivers timed from pin capacitance alone, 37 from part of the
+       block's network
+   * - ``-path``, then the chip's SPEF
+     - 307
+     - all 305 cell drivers timed from pin capacitance alone
+   * - the chip's SPEF, then ``-path``
+     - 0
+     - 36 nets short of their coupling, by up to 1.30 fF
+   * - the chip's SPEF, then ``-path`` with coupling kept
+     - 0
+     - equal
+
+With the block's SPEF alone under the chip, the output buffer of
+``scan_out[7]`` sees 1.4 fF instead of 2.4 fF and is 4.4 ps fast, and the chip
+register that drives ``core_rst_n`` sees 2.1 fF instead of 4.1 fF.
+
+Drivers whose net reaches no load carry no parasitics in any read. These are
+the 192 ``B_DOUT`` pins of the lane SRAMs, which nothing reads, the 48 unread
+inputs of the block alone, and under the chip top the open outputs of the 117
+chip registers that sample the block's outputs.
+
+``make views`` checks the order at every corner in ``chip_spef.txt``. A chip
+top that registers every port is written, with the chip's SPEF for its 355 nets
+at the block pins, whose resistance and capacitance are zero because the top
+has no wires. The check fails if a driver with a load is left without
+parasitics or partially annotated. It then holds the chip to a session of the
+block alone whose inputs are driven by the chip's register: the wire
+capacitance of the 353 data port nets, the three worst setup and hold register
+paths of each clock, and the slews at the 190 loads of the block's inputs.
+The clock nets are held by those slews and paths, because the sum over the
+chip registers' clock pins rounds their wire capacitance by up to 0.001 fF. It
+was seen to fail on a SPEF without the net of ``m_prof_tvalid`` (one driver
+partially annotated) and on the reverse order (307). In run 12 (commit
+56cea9b, release 1.0 views) every figure equalled the block alone at all three
+corners,
+within 0.000001 fF and 0.0001 ps. Output port timing with the chip's load was
+compared only through the wire capacitance, and a chip top with wires was not
+tried.
 
 Status
 ======
