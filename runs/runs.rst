@@ -129,3 +129,13 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 558,995
      - `Release 1.0 <2026-12-22_11_release_1_0.rst>`_
+   * - 12
+     - 56cea9b
+     - run 11's views read under a chip top with ``read_spef -path``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 558,995
+     - `Block parasitics under a chip top <2026-12-22_12_chip_parasitics.rst>`_
