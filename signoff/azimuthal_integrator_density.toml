@@ -2,10 +2,14 @@
 include = "signoff/azimuthal_integrator.limits.toml"
 design = "design.json"
 
+# -D layout=build/eco/layout runs it on the release 1.1 layout
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/azimuthal_integrator.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
