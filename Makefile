@@ -149,7 +149,7 @@ early: $(LAYOUT)/placed.def
 
 # continuous integration: every step runs, and the summary counts the steps that failed
 # The function checks of both releases come first. The whole sign-off of both levels (make signoff)
-# takes about 40 minutes and runs before each release, outside CI.
+# takes about 30 minutes and runs before each release, outside CI.
 CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats
 
 ci:

@@ -16,3 +16,20 @@ azimuthal_integrator,setup_slack_ns,1.54237
 azimuthal_integrator,synth_cells,25702
 azimuthal_integrator,timed_endpoints,21260
 azimuthal_integrator,wire_length_um,1.81198e+06
+azimuthal_integrator_eco,bench_contributions_per_cycle,2.9871
+azimuthal_integrator_eco,bench_cycles,67010
+azimuthal_integrator_eco,bench_holdoff_cycles,1017
+azimuthal_integrator_eco,bench_stall_cycles,0
+azimuthal_integrator_eco,cell_area_um2,559274
+azimuthal_integrator_eco,core_area_um2,4.2197e+06
+azimuthal_integrator_eco,die_area_um2,4.28047e+06
+azimuthal_integrator_eco,excepted_endpoints,8
+azimuthal_integrator_eco,exceptions,6
+azimuthal_integrator_eco,hold_slack_ns,0.091454
+azimuthal_integrator_eco,max_delays_ns,4.85
+azimuthal_integrator_eco,period_ns,9.7087
+azimuthal_integrator_eco,power_mw,64.4401
+azimuthal_integrator_eco,setup_slack_ns,1.54237
+azimuthal_integrator_eco,synth_cells,25643
+azimuthal_integrator_eco,timed_endpoints,21278
+azimuthal_integrator_eco,wire_length_um,1.81675e+06
