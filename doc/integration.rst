@@ -227,7 +227,9 @@ The GDS carries the kit's filler shapes (datatype 22) on Activ, Metal1 to
 Metal5 and TopMetal1, drawn as plain boxes in the block's top cell and
 connected to nothing. They are added after the merge and are not in the
 database, the DEF, the LEF or the SPEF. With them the block meets the kit's
-global and 800 um window density rules on every layer that it draws (run 11).
+global and 800 um window density rules on every layer that it draws (run 12 on
+the 1.1 GDS, run 11 on the 1.0 GDS). The densities without fill are those of
+the 1.0 layout (run 9).
 
 .. list-table::
    :header-rows: 1
@@ -246,23 +248,23 @@ global and 800 um window density rules on every layer that it draws (run 11).
      - 15 or more
    * - Metal1
      - 26.12
-     - 36.92
+     - 36.87
      - 35 to 60
    * - Metal2
      - 19.86
-     - 41.60
+     - 41.59
      - 35 to 60
    * - Metal3
      - 22.67
-     - 43.04
+     - 43.00
      - 35 to 60
    * - Metal4
      - 22.30
-     - 45.99
+     - 45.90
      - 35 to 60
    * - Metal5
      - 10.59
-     - 38.65
+     - 38.62
      - 35 to 60
    * - TopMetal1
      - 2.28
@@ -412,7 +414,7 @@ size and connections except where listed below, and no cell was removed.
    * - Scan
      - the three flip-flops join chain 1, which grows from 631 to 634
    * - Power and drop
-     - within the record of 1.0 (see the README for the 1.1 figures)
+     - 64.4 mW and 3.42 mV on the worst rail in the workload run, as in 1.0
 
 A chip that integrated release 1.0 takes the 1.1 GDS, netlist, timing models,
 SPEF and chain description in place of the old ones. The LEF and the

@@ -129,6 +129,16 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 558,995
      - `Release 1.0 <2026-12-22_11_release_1_0.rst>`_
+   * - 12
+     - RELEASE_ROW
+     - release 1.1: frame number ECO on the routed 1.0 layout, both levels signed off, release run
+     - +1.542
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 559,274
+     - `Release 1.1 <2026-12-22_12_release_1_1_eco.rst>`_
    * - 13
      - 56cea9b
      - run 11's views read under a chip top with ``read_spef -path``
