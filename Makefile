@@ -472,7 +472,7 @@ ECO_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 
 .PHONY: eco eco-changes
-eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.png
+eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/eco_detail.png
 eco-changes: $(ECO_LAYOUT)/eco_changes.tcl
 
 $(ECO_LAYOUT)/changes.inputs: scripts/eco_patch.py $(ECO_SYNTH_NETLIST) $(LAYOUT)/route.inputs FORCE | $(LAYOUT)/final.def
@@ -514,4 +514,10 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.inputs
 $(ECO_LAYOUT)/final.png: flow/picture.tcl $(ECO_LAYOUT)/final.def
 	LAYOUT_DIR=$(ECO_LAYOUT) STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \
 		> $(ECO_LAYOUT)/picture_final.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/picture_final.log; exit 1; }
+	@test -s $@
+
+# the region of the new cells, to the east edge
+$(ECO_LAYOUT)/eco_detail.png: flow/eco_picture.tcl $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco_changes.txt
+	LAYOUT_DIR=$(ECO_LAYOUT) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/eco_picture.tcl \
+		> $(ECO_LAYOUT)/picture_eco.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/picture_eco.log; exit 1; }
 	@test -s $@
