@@ -148,9 +148,11 @@ early: $(LAYOUT)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/placed.def --out build/signoff/early
 
 # continuous integration: every step runs, and the summary counts the steps that failed
-# The function checks of both releases come first. The whole sign-off of both levels (make signoff)
-# takes about 30 minutes and runs before each release, outside CI.
-CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats
+# The function checks of both releases come first. The 1.0 layout is then routed so that the ECO
+# stage runs on it, and its netlist is proved equal to the patched RTL and shifted through its
+# chains. The whole sign-off of both levels (make signoff) takes about 30 minutes and runs before
+# each release, outside CI.
+CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift
 
 ci:
 	@passed=0; failed=0; \
