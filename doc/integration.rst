@@ -384,42 +384,6 @@ The difference is on the safe side. Worst model slack against the budgets:
      - 0.105
 
 
-Release 1.1 drives the frame number on bits ``[63:61]`` of every profile beat,
-which release 1.0 drives at zero (interface description, section Profile beat).
-The change was made on the routed 1.0 layout. Every cell of 1.0 kept its place,
-size and connections except where listed below, and no cell was removed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Release 1.1 against 1.0
-   * - Outline, pins, LEF
-     - unchanged: the 1.1 abstract equals the 1.0 abstract byte for byte, and
-       the pin order and shapes pass sign-off's frozen check
-   * - Ports and registers
-     - unchanged in name and address; ``FRAME_COUNT`` behaves as before
-   * - ``m_prof_tdata[63:61]``
-     - now driven by three new flip-flops through the 1.0 output buffers, with
-       timing arcs from ``core_clk`` in every timing model (slow corner:
-       setup slack 4.131 ns and hold slack 0.717 ns against the budgets at
-       ``m_prof_tdata[63]``, the worst of the three)
-   * - ``m_prof_tready``
-     - three more loads: its model setup slack at the slow corner falls from
-       3.244 to 2.592 ns, hold stays above 0.17 ns at every corner
-   * - Cells
-     - 12 added (three scan flip-flops and nine gates), 30 filler cells gave
-       way to them, 23 nets rerouted
-   * - Scan
-     - the three flip-flops join chain 1, which grows from 631 to 634
-   * - Power and drop
-     - 64.4 mW and 3.42 mV on the worst rail in the workload run, as in 1.0
-
-A chip that integrated release 1.0 takes the 1.1 GDS, netlist, timing models,
-SPEF and chain description in place of the old ones. The LEF and the
-constraints of both modes need no change.
-=======
 Parasitics under a chip
 -----------------------
 
@@ -502,7 +466,44 @@ compared only through the wire capacitance, and a chip top with wires was not
 tried.
 
 Changes in release 1.1
-===============
+======================
+
+Release 1.1 drives the frame number on bits ``[63:61]`` of every profile beat,
+which release 1.0 drives at zero (interface description, section Profile beat).
+The change was made on the routed 1.0 layout. Every cell of 1.0 kept its place,
+size and connections except where listed below, and no cell was removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - Outline, pins, LEF
+     - unchanged: the 1.1 abstract equals the 1.0 abstract byte for byte, and
+       the pin order and shapes pass sign-off's frozen check
+   * - Ports and registers
+     - unchanged in name and address; ``FRAME_COUNT`` behaves as before
+   * - ``m_prof_tdata[63:61]``
+     - now driven by three new flip-flops through the 1.0 output buffers, with
+       timing arcs from ``core_clk`` in every timing model (slow corner:
+       setup slack 4.131 ns and hold slack 0.717 ns against the budgets at
+       ``m_prof_tdata[63]``, the worst of the three)
+   * - ``m_prof_tready``
+     - three more loads: its model setup slack at the slow corner falls from
+       3.244 to 2.592 ns, hold stays above 0.17 ns at every corner
+   * - Cells
+     - 12 added (three scan flip-flops and nine gates), 30 filler cells gave
+       way to them, 23 nets rerouted
+   * - Scan
+     - the three flip-flops join chain 1, which grows from 631 to 634
+   * - Power and drop
+     - 64.4 mW and 3.42 mV on the worst rail in the workload run, as in 1.0
+
+A chip that integrated release 1.0 takes the 1.1 GDS, netlist, timing models,
+SPEF and chain description in place of the old ones. The LEF and the
+constraints of both modes need no change.
+
 Status
 ======
 
