@@ -88,16 +88,20 @@ $(ROUTED) &: $(LAYOUT)/route.inputs
 $(LAYOUT)/gds.inputs: flow/gds.py flow/fill.py $(LAYOUT)/route.inputs FORCE | $(LAYOUT)/final.def
 	$(hash_inputs)
 
-# the merged layout, then the filler shapes in its top cell
-$(LAYOUT)/final.gds: $(LAYOUT)/gds.inputs
+# the merged layout of a layout folder, then the filler shapes in its top cell
+define merge_gds
 	@start=$$(date +%s); \
-	python3 flow/gds.py --def $(LAYOUT)/final.def --out $(LAYOUT)/merged.gds > $(LAYOUT)/gds.log 2>&1 \
-		|| { tail -n 20 $(LAYOUT)/gds.log; rm -f $@; exit 1; }; \
-	python3 flow/fill.py --gds $(LAYOUT)/merged.gds --out $@ > $(LAYOUT)/fill.log 2>&1 \
-		|| { tail -n 20 $(LAYOUT)/fill.log; rm -f $@; exit 1; }; \
-	echo "gds: $$(( $$(date +%s) - start )) s"
-	@grep -E '^gds' $(LAYOUT)/gds.log
-	@grep -E '^fill' $(LAYOUT)/fill.log
+	python3 flow/gds.py --def $(1)/final.def --out $(1)/merged.gds > $(1)/gds.log 2>&1 \
+		|| { tail -n 20 $(1)/gds.log; rm -f $@; exit 1; }; \
+	python3 flow/fill.py --gds $(1)/merged.gds --out $@ > $(1)/fill.log 2>&1 \
+		|| { tail -n 20 $(1)/fill.log; rm -f $@; exit 1; }; \
+	echo "gds of $(1): $$(( $$(date +%s) - start )) s"
+	@grep -E '^gds' $(1)/gds.log
+	@grep -E '^fill' $(1)/fill.log
+endef
+
+$(LAYOUT)/final.gds: $(LAYOUT)/gds.inputs
+	$(call merge_gds,$(LAYOUT))
 
 $(LAYOUT)/%.png: flow/picture.tcl $(LAYOUT)/%.def
 	STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT)/picture_$*.log 2>&1 \
@@ -504,14 +508,7 @@ $(ECO_LAYOUT)/gds.inputs: flow/gds.py flow/fill.py $(ECO_LAYOUT)/eco.inputs FORC
 	$(hash_inputs)
 
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.inputs
-	@start=$$(date +%s); \
-	python3 flow/gds.py --def $(ECO_LAYOUT)/final.def --out $(ECO_LAYOUT)/merged.gds > $(ECO_LAYOUT)/gds.log 2>&1 \
-		|| { tail -n 20 $(ECO_LAYOUT)/gds.log; rm -f $@; exit 1; }; \
-	python3 flow/fill.py --gds $(ECO_LAYOUT)/merged.gds --out $@ > $(ECO_LAYOUT)/fill.log 2>&1 \
-		|| { tail -n 20 $(ECO_LAYOUT)/fill.log; rm -f $@; exit 1; }; \
-	echo "eco gds: $$(( $$(date +%s) - start )) s"
-	@grep -E '^gds' $(ECO_LAYOUT)/gds.log
-	@grep -E '^fill' $(ECO_LAYOUT)/fill.log
+	$(call merge_gds,$(ECO_LAYOUT))
 
 $(ECO_LAYOUT)/final.png: flow/picture.tcl $(ECO_LAYOUT)/final.def
 	LAYOUT_DIR=$(ECO_LAYOUT) STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Derive a functional ECO from a resynthesized netlist and write it as database edits.
-
-The registers and ports of the new netlist that differ from the routed layout are rebuilt from
-their fan-in cones. A gate of a cone whose function and inputs already exist in the layout is
-not built again: its output is taken from the layout, from the copy (behind buffers) nearest to
-where it is needed. New flip-flops become scan flip-flops in the nearest chain and take their
-clock from the nearest leaf of the existing tree.
-"""
+"""Derive a functional ECO from a resynthesized netlist and write it as database edits."""
 
 import argparse
 import math
@@ -215,7 +208,11 @@ class Patch:
             self.gates.setdefault(key, pins[outputs[0]])
 
     def resolve(self, net):
-        """('old', source, parity) for a signal that the layout has, else ('new', source, parity)."""
+        """('old', source, parity) for a signal that the layout has, else ('new', source, parity).
+
+        A gate whose function and inputs the layout already has is not built again, so the cones of
+        the new registers stop at the layout's own copies of signals such as the synchronized reset.
+        """
         source, parity = self.new.source(net)
         if source in self.mapped:
             kind, old_source, old_parity = self.mapped[source]
