@@ -120,27 +120,29 @@ placement check.
 Results
 -------
 
-``make signoff`` ran on a clean clone of commit 8f198d9 in an empty build folder. It rebuilt
-1.0 from the committed RTL and scripts, signed it off, applied the ECO and signed that off::
+``make signoff`` ran on a clean clone of commit 2567de1 in an empty build folder. It rebuilt
+1.0 from the committed RTL and scripts, signed it off, applied the ECO and signed that off, each
+level's figures held to ``runs/signoff.csv`` by the record check::
 
-    layout       passed      149 s
-    views-1.0    passed      204 s
-    signoff      passed      554 s  SIGNOFF PASS azimuthal_integrator: 30 passed; not applicable: frozen, rebuilt, levels, record
+    layout       passed      146 s
+    views-1.0    passed      205 s
+    signoff      passed      531 s  SIGNOFF PASS azimuthal_integrator: 31 passed; not applicable: frozen, rebuilt, levels
     loop-slack-1.0 passed        3 s  slow loop worst 2.912; slow block worst 1.542; fast loop worst 6.818; fast block worst 3.833
-    scan-shift-final passed        2 s
+    scan-shift-final passed        1 s
     four-state   passed        0 s
     make signoff: 6 passed, 0 open, 0 failed
-    eco          passed      115 s
-    views        passed      227 s
-    signoff      passed      614 s  SIGNOFF PASS azimuthal_integrator_eco: 31 passed; not applicable: rebuilt, levels, record
-    loop-slack   passed        3 s  slow loop worst 2.912; slow block worst 1.542; fast loop worst 6.818; fast block worst 3.833
+    eco          passed      109 s
+    views        passed      192 s
+    signoff      passed      571 s  SIGNOFF PASS azimuthal_integrator_eco: 32 passed; not applicable: rebuilt, levels
+    loop-slack   passed        4 s  slow loop worst 2.912; slow block worst 1.542; fast loop worst 6.818; fast block worst 3.833
     eco-scan-shift passed        8 s
     eco-four-state passed        0 s
     eco-equiv    passed        6 s
     make signoff: 7 passed, 0 open, 0 failed
 
-An earlier run of the same steps at commit 6a7e9b9 gave the same verdicts and figures, and
-the recorded figures of both configurations in ``runs/signoff.csv`` came from it.
+Two earlier runs of the same steps, at commits 6a7e9b9 (which recorded the figures of both
+configurations in ``runs/signoff.csv``) and 8f198d9, gave the same verdicts and figures. The
+commits between them change documents, the CI step list, one make macro and a comment.
 
 The sign-off command's release run then read the same build::
 
@@ -160,7 +162,7 @@ Its report gives ``release: true``. Nothing is pending. In the ECO configuration
 with ``cells_added`` 12, ``cells_removed`` 0, ``cells_moved`` 0, ``cells_resized`` 0 and
 ``nets_rerouted`` 23. The equivalence step of the project proved the routed ECO netlist equal to
 the patched RTL (``Verdict: EQUIVALENT (exit 0)``), as sign-off's equiv and rtl did. The whole
-``make signoff`` took 31 minutes, which no longer fits CI's 20 together with its other steps, so
+``make signoff`` took 30 minutes, which no longer fits CI's 20 together with its other steps, so
 CI now runs the function checks of both configurations, the flow through placement with its
 checks, and the ECO stage on the routed 1.0 layout with its equivalence and scan shift (4
 minutes on a clean clone, 9 steps passed), and ``make signoff`` runs before each release.

@@ -130,7 +130,7 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 558,995
      - `Release 1.0 <2026-12-22_11_release_1_0.rst>`_
    * - 12
-     - 8f198d9
+     - 2567de1
      - release 1.1: frame number ECO on the routed 1.0 layout, both levels signed off, release run
      - +1.542
      - 0
