@@ -147,8 +147,9 @@ commits between them change documents, the CI step list, one make macro and a co
 The sign-off command's release run then read the same build::
 
     signoff run signoff/azimuthal_integrator_eco.toml --release -j 8 --out build/signoff/release
+    PASS  drc          3 of 3 items passed, 513 s
     PASS  goals        9 of 9 items passed, 0 s
-    PASS  faults       8 of 8 items passed, 40 s
+    PASS  faults       8 of 8 items passed, 38 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS azimuthal_integrator_eco: 32 passed; not applicable: rebuilt, levels
 
