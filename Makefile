@@ -358,6 +358,30 @@ signoff:
 	echo "== make signoff"; tail -n 1 build/signoff/make_signoff/1.0/summary.txt build/signoff/make_signoff/1.1/summary.txt; \
 	exit $$status
 
+# Where the power of a sign-off run goes, by cell group, unit, flip-flop loading and clock tree level,
+# after the script has failed on the kept bad inputs. POWER_RUN names the run's output folder.
+POWER_RUN ?= build/signoff/azimuthal_integrator_eco
+POWER_DEF ?= $(POWER_RUN)/layout/final.def
+POWER_SPEF ?= $(POWER_RUN)/parasitics/typ_1p20V_25C.spef
+POWER_FAULTS := unparsed:'unparsed line' absent:'not in the DEF' no_clock:'no clock net u_unit.gated_clk'
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p build/power_breakdown
+	@for case in $(POWER_FAULTS); do \
+		fault=$${case%%:*}; cases=tests/cases/power_breakdown; \
+		tsv=$$cases.tsv; test -f $${cases}_$$fault.tsv && tsv=$${cases}_$$fault.tsv; \
+		spef=$$cases.spef; test -f $${cases}_$$fault.spef && spef=$${cases}_$$fault.spef; \
+		if python3 scripts/power_breakdown.py --instances $$tsv --def $$cases.def --spef $$spef \
+			> build/power_breakdown/$$fault.log 2>&1; then echo "power_breakdown.py passed the $$fault case"; exit 1; fi; \
+		grep -H "POWER BREAKDOWN FAILED: .*$${case#*:}" build/power_breakdown/$$fault.log \
+			|| { tail -n 5 build/power_breakdown/$$fault.log; exit 1; }; \
+	done
+	python3 scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --def $(POWER_DEF) \
+		--spef $(POWER_SPEF) --out $(POWER_RUN)/power_breakdown.txt > build/power_breakdown/run.log 2>&1 \
+		|| { tail -n 5 build/power_breakdown/run.log; exit 1; }
+	@sed -n '/^total power/,/^Columns/{/^Columns/!p}' $(POWER_RUN)/power_breakdown.txt
+
 # the views and the loop slack of the 1.0 layout
 .PHONY: views-1.0 loop-slack-1.0
 views-1.0:
