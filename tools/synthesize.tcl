@@ -20,6 +20,15 @@ set_dont_use -quiet {
     sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_sdf* sg13g2_fill* sg13g2_decap*
 }
 
+# With SYNTH_CLOCK_GATING, registers that load under an enable get the wrapper's gate too, with
+# at least SYNTH_CLOCK_GATE_MIN_BITS and at most SYNTH_CLOCK_GATE_MAX_BITS bits behind each.
+set gating [expr {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)}]
+if {$gating} {
+    unset_dont_use sg13g2_slgcp_1
+    set_clock_gating -cells sg13g2_slgcp_1 \
+        -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+}
+
 # sources as the design description lists them
 set handle [open [expr {[info exists ::env(SYNTH_DESIGN)] ? $::env(SYNTH_DESIGN) : "design.json"}]]
 set design [read $handle]
@@ -45,6 +54,9 @@ synthesize -stages $out/stages
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 write_netlist -flat -paths $out/$top.v
+if {$gating} {
+    write_hints $out/hints
+}
 report_results > $out/results.txt
 report_cell_usage > $out/cell_usage.txt
 

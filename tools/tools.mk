@@ -12,9 +12,10 @@ PNR = laypnr -exit -no_init -no_splash -threads $(TOOL_THREADS)
 STA = $(PNR)
 
 # synthesis
-SYNTH_NETLIST := build/synth/azimuthal_integrator.v
+BASE_SYNTH_NETLIST := build/synth/azimuthal_integrator.v
+SYNTH_NETLIST ?= $(BASE_SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synthesize.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
+$(BASE_SYNTH_NETLIST): tools/synthesize.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
 	rm -rf build/synth
 	mkdir -p build/synth
 	gatesyn --run-record build/synth/synthesize.run.json tools/synthesize.tcl > build/synth/synthesize.log 2>&1 \
@@ -23,7 +24,7 @@ $(SYNTH_NETLIST): tools/synthesize.tcl design.json $(RTL_FILES) $(wildcard const
 	cat build/synth/cells_per_unit.txt
 
 .PHONY: synth equiv
-synth: $(SYNTH_NETLIST)
+synth: $(BASE_SYNTH_NETLIST)
 
 # Equivalence of a netlist with the RTL, by default the placed one. The scan chains drive scan_out
 # there, so the port leaves both sides and scan_en is held at 0.
@@ -32,6 +33,9 @@ EQUIV_BUDGET_S ?= 3600
 EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_SYNTH ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= build/equiv
+# the synthesis folder whose hints guide the proof: its stages, or the hints of inferred clock gates
+EQUIV_HINTS ?= stages
+EQUIV_KEYS ?=
 
 equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 	rm -rf $(EQUIV_DIR)
@@ -40,7 +44,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 		--findings $(EQUIV_DIR)/in/findings.txt --threads $(TOOL_THREADS) -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/^(\s*)output\s+(\[7:0\]\s*)?scan_out\s*;/$$1wire $$2scan_out;/m' \
 		$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
-	cp -r $(dir $(EQUIV_SYNTH))stages $(EQUIV_DIR)/in/stages
+	cp -r $(dir $(EQUIV_SYNTH))$(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -57,6 +61,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 		"hints: ['in/stages']" \
 		"budget_wall_s: $(EQUIV_BUDGET_S)" \
 		"threads: $(TOOL_THREADS)" \
+		$(if $(EQUIV_KEYS),"$(EQUIV_KEYS)") \
 		> $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; grep -E 'Verdict' eqcheck.log; exit $$status
@@ -81,3 +86,36 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 eco-equiv: $(ECO_SOURCE)/design.json $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/final.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_LAYOUT)/final.v EQUIV_SYNTH=$(ECO_SYNTH_NETLIST) \
 		EQUIV_DIR=build/eco/equiv EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')"
+
+# synthesis of release 1.2: the 1.1 sources with clock gates inferred on the registers that load
+# under an enable, and the hints that equivalence needs for them
+POWER_SYNTH := build/power/synth
+POWER_SYNTH_NETLIST := $(POWER_SYNTH)/azimuthal_integrator.v
+POWER_SYNTH_SETTINGS := build/power/synth_settings.txt
+
+$(POWER_SYNTH_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "clock gates of $(CLOCK_GATE_MIN_BITS) to $(CLOCK_GATE_MAX_BITS) bits" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_SYNTH_NETLIST): tools/synthesize.tcl $(ECO_SOURCE)/design.json $(POWER_SYNTH_SETTINGS) $(wildcard constraints/*.sdc)
+	rm -rf $(POWER_SYNTH)
+	mkdir -p $(POWER_SYNTH)
+	SYNTH_DESIGN=$(ECO_SOURCE)/design.json SYNTH_OUT=$(POWER_SYNTH) SYNTH_CLOCK_GATING=1 \
+		SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
+		gatesyn --run-record $(POWER_SYNTH)/synthesize.run.json tools/synthesize.tcl > $(POWER_SYNTH)/synthesize.log 2>&1 \
+		|| { grep -E '^(ERROR|Warning)' $(POWER_SYNTH)/synthesize.log; rm -f $@; exit 1; }
+	grep -E 'FLOW-040|SEQ-011|OUT-0|SDC-' $(POWER_SYNTH)/synthesize.log || true
+	cat $(POWER_SYNTH)/cells_per_unit.txt
+
+.PHONY: power-synth
+power-synth: $(POWER_SYNTH_NETLIST)
+
+# the placed or routed netlist of release 1.2 against the 1.1 sources, with the hints of its gates
+POWER_EQUIV_NETLIST ?= build/power/layout/placed.v
+
+.PHONY: power-equiv
+power-equiv: $(ECO_SOURCE)/design.json $(POWER_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(POWER_EQUIV_NETLIST) EQUIV_SYNTH=$(POWER_SYNTH_NETLIST) \
+		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/power/equiv \
+		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')"
