@@ -7,7 +7,8 @@ ECO_CONFIG := signoff/azimuthal_integrator_eco.toml
 
 include tools/tools.mk
 
-LAYOUT := build/layout
+BASE_LAYOUT := build/layout
+LAYOUT ?= $(BASE_LAYOUT)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 .PHONY: floorplan pdn place cts route gds layout picture check-floorplan ci-flow flow-faults FORCE
@@ -35,11 +36,12 @@ endef
 
 define run_stage
 	@start=$$(date +%s); \
-	$(PNR) flow/$(1).tcl > $(LAYOUT)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT)/$(1).log; exit 1; }; \
+	LAYOUT_DIR=$(LAYOUT) NETLIST=$(SYNTH_NETLIST) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(PNR) flow/$(1).tcl > $(LAYOUT)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-$(LAYOUT)/floorplan.inputs: flow/setup.tcl flow/floorplan.tcl $(SYNTH_NETLIST) $(CONSTRAINTS) FORCE
+$(LAYOUT)/floorplan.inputs: flow/setup.tcl flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 
 $(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan.def &: $(LAYOUT)/floorplan.inputs
@@ -104,19 +106,29 @@ $(LAYOUT)/final.gds: $(LAYOUT)/gds.inputs
 	$(call merge_gds,$(LAYOUT))
 
 $(LAYOUT)/%.png: flow/picture.tcl $(LAYOUT)/%.def
-	STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT)/picture_$*.log 2>&1 \
+	LAYOUT_DIR=$(LAYOUT) STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT)/picture_$*.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT)/picture_$*.log; exit 1; }
 	@test -s $@
 
-# the checker must still find the faults of the kept bad layout before it judges the real one
+# the checker must still find the faults of the kept bad layouts before it judges the real one
+# (floorplan_gate_faults.def is floorplan_faults.def with a clock gate whose test enable is tied low)
+# A later release keeps the frozen core of FROZEN_OUTLINE in place of the utilization target.
+FROZEN_OUTLINE ?=
+FROZEN_OUTLINE_OPTION = $(if $(FROZEN_OUTLINE),--outline $(FROZEN_OUTLINE))
 check-floorplan: $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_faults.def \
-		--floorplan tests/cases/floorplan_faults.def --settings tests/cases/floorplan_faults.tcl \
+		--floorplan tests/cases/floorplan_faults.def --settings tests/cases/floorplan_faults.tcl $(FROZEN_OUTLINE_OPTION) \
 		> $(LAYOUT)/check_floorplan_faults.log 2>&1; then \
 		echo "check_floorplan.py passed tests/cases/floorplan_faults.def"; exit 1; fi
 	@grep -q 'placed E, not R0 or MX' $(LAYOUT)/check_floorplan_faults.log
 	@grep -q 'pins are not on the west edge' $(LAYOUT)/check_floorplan_faults.log
-	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --floorplan $(LAYOUT)/floorplan.def
+	$(if $(FROZEN_OUTLINE),@grep -q 'is not the frozen' $(LAYOUT)/check_floorplan_faults.log)
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_gate_faults.def \
+		--floorplan tests/cases/floorplan_gate_faults.def --settings tests/cases/floorplan_faults.tcl \
+		> $(LAYOUT)/check_floorplan_gate_faults.log 2>&1; then \
+		echo "check_floorplan.py passed tests/cases/floorplan_gate_faults.def"; exit 1; fi
+	@grep -q '1 clock gates do not take scan_en' $(LAYOUT)/check_floorplan_gate_faults.log
+	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --floorplan $(LAYOUT)/floorplan.def $(FROZEN_OUTLINE_OPTION)
 
 # each kept fault must stop the flow before global placement, with its own message
 LAYOUT_FAULTS := rotated:turned overlap:overlaps supply:unconnected
@@ -152,11 +164,13 @@ early: $(LAYOUT)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/placed.def --out build/signoff/early
 
 # continuous integration: every step runs, and the summary counts the steps that failed
-# The function checks of both releases come first. The 1.0 layout is then routed so that the ECO
-# stage runs on it, and its netlist is proved equal to the patched RTL and shifted through its
-# chains. The whole sign-off of both levels (make signoff) takes about 30 minutes and runs before
-# each release, outside CI.
-CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift
+# The function checks of both configurations come first. The 1.0 layout is then routed so that
+# the ECO stage runs on it, and its netlist is proved equal to the patched RTL and shifted through
+# its chains. Release 1.2 runs through global placement with its floorplan and scan check, the
+# equivalence of its placed netlist and its early check. The whole sign-off of the three levels
+# (make signoff) runs before each release, outside CI.
+CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift \
+	power-ci-flow power-equiv power-early
 
 ci:
 	@passed=0; failed=0; \
@@ -180,15 +194,19 @@ scan-shift-final: $(LAYOUT)/final.v
 	python3 tools/scan_shift.py --netlist $(LAYOUT)/final.v --chains $(LAYOUT)/scan_chains.txt
 
 # hand-off views of the routed block, each timing view from a session that loads its corner alone
-# They are those of release 1.1, the ECO layout, unless RELEASE=1.0 asks for the 1.0 layout's.
-RELEASE ?= 1.1
+# They are those of release 1.2 unless RELEASE=1.1 or RELEASE=1.0 asks for an earlier layout's.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
-VIEWS_LAYOUT := $(LAYOUT)
+VIEWS_LAYOUT := $(BASE_LAYOUT)
 VIEWS_CONFIG := $(SIGNOFF_CONFIG)
 VIEWS := build/views-1.0
-else
+else ifeq ($(RELEASE),1.1)
 VIEWS_LAYOUT := $(ECO_LAYOUT)
 VIEWS_CONFIG := $(ECO_CONFIG)
+VIEWS := build/views-1.1
+else
+VIEWS_LAYOUT := build/power/layout
+VIEWS_CONFIG := signoff/azimuthal_integrator_power.toml
 VIEWS := build/views
 endif
 export VIEWS
@@ -334,28 +352,41 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 		for corner in $(LOOP_CORNERS); do cat $(VIEWS)/loop_slack_$$corner.txt; done; } > $@
 	@cat $@
 
-# whole sign-off from a clean checkout, 1.0 and then the ECO of release 1.1: each level's layout to
-# GDS, its views, the sign-off command, then the project's own scripts, with a summary of each
+# whole sign-off from a clean checkout: the layouts of 1.0, of the 1.1 ECO and of 1.2 to GDS with
+# their views, one after the other, then the sign-off command and the project's own scripts on the
+# three levels side by side, with a summary of each
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
+SIGNOFF_BUILDS := layout views-1.0 eco views-1.1 power-layout views
 SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
-ECO_SIGNOFF_SCRIPTS := loop-slack eco-scan-shift eco-four-state eco-equiv
-SIGNOFF_CORES ?= 8
+ECO_SIGNOFF_SCRIPTS := loop-slack-1.1 eco-scan-shift eco-four-state eco-equiv
+POWER_SIGNOFF_SCRIPTS := loop-slack power-scan-shift power-four-state power-equiv-final
+# three runs of five cores fill the machine's fifteen
+SIGNOFF_CORES ?= 5
 # SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
-HELD_1_0 := $(LAYOUT)/final.odb $(LAYOUT)/final.def $(LAYOUT)/final.v $(LAYOUT)/placed.v
+HELD_1_0 := $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.v $(BASE_LAYOUT)/placed.v
 HELD_1_1 := $(HELD_1_0) $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
+HELD_1_2 := $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.def $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/placed.v
+SIGNOFF_LOGS := build/signoff/make_signoff
+RUN_SIGNOFF = python3 scripts/run_signoff.py --make "$(MAKE)" --cores $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
 
 signoff:
-	@status=0; \
-	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(SIGNOFF_CONFIG) --cores $(SIGNOFF_CORES) \
-		--out build/signoff/azimuthal_integrator --logs build/signoff/make_signoff/1.0 \
-		--loop-slack build/views-1.0/loop_slack.txt --build layout views-1.0 --scripts $(SIGNOFF_SCRIPTS) \
-		$(if $(SIGNOFF_RECORD),--record) --hold $(HELD_1_0) || status=1; \
-	python3 scripts/run_signoff.py --make "$(MAKE)" --config $(ECO_CONFIG) --cores $(SIGNOFF_CORES) \
-		--out build/signoff/azimuthal_integrator_eco --logs build/signoff/make_signoff/1.1 \
-		--loop-slack build/views/loop_slack.txt --build eco views --scripts $(ECO_SIGNOFF_SCRIPTS) \
-		$(if $(SIGNOFF_RECORD),--record) --hold $(HELD_1_1) || status=1; \
-	echo "== make signoff"; tail -n 1 build/signoff/make_signoff/1.0/summary.txt build/signoff/make_signoff/1.1/summary.txt; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@$(RUN_SIGNOFF) --logs $(SIGNOFF_LOGS)/build --build $(SIGNOFF_BUILDS)
+	@start=$$(date +%s); \
+	$(RUN_SIGNOFF) --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator --logs $(SIGNOFF_LOGS)/1.0 \
+		--loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) --hold $(HELD_1_0) \
+		> $(SIGNOFF_LOGS)/1.0.out 2>&1 & first=$$!; \
+	$(RUN_SIGNOFF) --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco --logs $(SIGNOFF_LOGS)/1.1 \
+		--loop-slack build/views-1.1/loop_slack.txt --scripts $(ECO_SIGNOFF_SCRIPTS) --hold $(HELD_1_1) \
+		> $(SIGNOFF_LOGS)/1.1.out 2>&1 & second=$$!; \
+	$(RUN_SIGNOFF) --config $(POWER_CONFIG) --out build/signoff/azimuthal_integrator_power --logs $(SIGNOFF_LOGS)/1.2 \
+		--loop-slack build/views/loop_slack.txt --scripts $(POWER_SIGNOFF_SCRIPTS) --hold $(HELD_1_2) \
+		> $(SIGNOFF_LOGS)/1.2.out 2>&1 & third=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	for level in 1.0 1.1 1.2; do echo "== $$level"; sed -n '/^== summary/,$$p' $(SIGNOFF_LOGS)/$$level.out; done; \
+	echo "== make signoff: the three levels took $$(( $$(date +%s) - start )) s side by side"; \
+	tail -n 1 $(SIGNOFF_LOGS)/1.0/summary.txt $(SIGNOFF_LOGS)/1.1/summary.txt $(SIGNOFF_LOGS)/1.2/summary.txt; \
 	exit $$status
 
 # Where the power of a sign-off run goes, by cell group, unit, flip-flop loading and clock tree level,
@@ -382,13 +413,19 @@ power-breakdown:
 		|| { tail -n 5 build/power_breakdown/run.log; exit 1; }
 	@sed -n '/^total power/,/^Columns/{/^Columns/!p}' $(POWER_RUN)/power_breakdown.txt
 
-# the views and the loop slack of the 1.0 layout
-.PHONY: views-1.0 loop-slack-1.0
+# the views and the loop slack of the 1.0 and 1.1 layouts
+.PHONY: views-1.0 loop-slack-1.0 views-1.1 loop-slack-1.1
 views-1.0:
 	$(MAKE) --no-print-directory views RELEASE=1.0
 
 loop-slack-1.0:
 	$(MAKE) --no-print-directory loop-slack RELEASE=1.0
+
+views-1.1:
+	$(MAKE) --no-print-directory views RELEASE=1.1
+
+loop-slack-1.1:
+	$(MAKE) --no-print-directory loop-slack RELEASE=1.1
 
 # the project's scripts on the ECO: scan shift through the ECO netlist's chains and the four-state
 # simulation of the patched RTL
@@ -505,12 +542,12 @@ ECO_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_1024
 eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/eco_detail.png
 eco-changes: $(ECO_LAYOUT)/eco_changes.tcl
 
-$(ECO_LAYOUT)/changes.inputs: scripts/eco_patch.py $(ECO_SYNTH_NETLIST) $(LAYOUT)/route.inputs FORCE | $(LAYOUT)/final.def
+$(ECO_LAYOUT)/changes.inputs: scripts/eco_patch.py $(ECO_SYNTH_NETLIST) $(BASE_LAYOUT)/route.inputs FORCE | $(BASE_LAYOUT)/final.def
 	$(hash_inputs)
 
 $(ECO_LAYOUT)/eco_changes.tcl $(ECO_LAYOUT)/eco_changes.txt $(ECO_LAYOUT)/scan_chains.txt &: $(ECO_LAYOUT)/changes.inputs
-	python3 scripts/eco_patch.py --def $(LAYOUT)/final.def --netlist $(ECO_SYNTH_NETLIST) --lef $(ECO_LEF) \
-		--chains $(LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt \
+	python3 scripts/eco_patch.py --def $(BASE_LAYOUT)/final.def --netlist $(ECO_SYNTH_NETLIST) --lef $(ECO_LEF) \
+		--chains $(BASE_LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/scan_chains.txt \
 		--tcl $(ECO_LAYOUT)/eco_changes.tcl --report $(ECO_LAYOUT)/eco_changes.txt > $(ECO_LAYOUT)/eco_patch.log 2>&1 \
 		|| { tail -n 5 $(ECO_LAYOUT)/eco_patch.log; rm -f $(ECO_LAYOUT)/eco_changes.tcl; exit 1; }
 	@grep -E '^(new cells|changed ports|moved connections|removed cells|scan chain)' $(ECO_LAYOUT)/eco_changes.txt
@@ -522,7 +559,7 @@ $(ECO_LAYOUT)/eco.inputs: flow/setup.tcl flow/clocks.tcl flow/eco.tcl $(HOOKS) $
 ECO_ROUTED := $(addprefix $(ECO_LAYOUT)/,eco_placed.odb final.odb final.def final.v final_summary.txt eco_timing.txt)
 $(ECO_ROUTED) &: $(ECO_LAYOUT)/eco.inputs
 	@start=$$(date +%s); \
-	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(LAYOUT)/final.odb ECO_CHANGES=$(ECO_LAYOUT)/eco_changes.tcl \
+	LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(BASE_LAYOUT)/final.odb ECO_CHANGES=$(ECO_LAYOUT)/eco_changes.tcl \
 		$(PNR) flow/eco.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -n 30 $(ECO_LAYOUT)/eco.log; exit 1; }; \
 	echo "eco: $$(( $$(date +%s) - start )) s"
 	@grep -E '^(netlist change|eco placement|global route|detailed route)' $(ECO_LAYOUT)/eco.log
@@ -544,3 +581,58 @@ $(ECO_LAYOUT)/eco_detail.png: flow/eco_picture.tcl $(ECO_LAYOUT)/final.def $(ECO
 	LAYOUT_DIR=$(ECO_LAYOUT) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/eco_picture.tcl \
 		> $(ECO_LAYOUT)/picture_eco.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/picture_eco.log; exit 1; }
 	@test -s $@
+
+# Release 1.2 implements the 1.1 sources again for power: synthesis infers clock gates, and the
+# layout stages read flow/power_settings.tcl, in the outline, pins and grid of 1.0. Its stages
+# are those of 1.0 in a folder of their own.
+POWER := build/power
+POWER_LAYOUT := $(POWER)/layout
+POWER_SETTINGS := flow/power_settings.tcl
+POWER_CONFIG := signoff/azimuthal_integrator_power.toml
+POWER_FLOW = $(MAKE) --no-print-directory LAYOUT=$(POWER_LAYOUT) SYNTH_NETLIST=$(POWER_SYNTH_NETLIST) \
+	FLOW_SETTINGS=$(POWER_SETTINGS) FROZEN_OUTLINE=2514.24x1678.32
+
+# A gate pays once it holds two flip-flops: an enabled flip-flop draws about 4.3 uW in the workload
+# and a gated one 1.0 to 1.6 uW, against some 3 uW for the gate. Eight is Liberty's fanout limit,
+# so that no gate needs a tree of its own.
+CLOCK_GATE_MIN_BITS := 2
+CLOCK_GATE_MAX_BITS := 8
+
+.PHONY: power-place power-layout power-check-floorplan power-ci-flow
+power-place: $(POWER_SYNTH_NETLIST)
+	$(POWER_FLOW) place
+
+power-ci-flow: $(POWER_SYNTH_NETLIST)
+	$(POWER_FLOW) place check-floorplan
+
+power-layout: $(POWER_SYNTH_NETLIST)
+	$(POWER_FLOW) layout
+
+power-check-floorplan: $(POWER_SYNTH_NETLIST)
+	$(POWER_FLOW) check-floorplan
+
+# The project's scripts on release 1.2: the scan shift through every chain of its routed netlist,
+# after the simulation has failed on a copy in which one inferred clock gate's test enable is tied
+# low; the four-state simulation of its sources; its routed netlist proved equal to the RTL.
+POWER_SCAN_FAULT := build/power/faults/scan_gate_untied.v
+
+.PHONY: power-scan-shift power-four-state power-equiv-final power-early
+power-scan-shift: $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
+	@mkdir -p $(dir $(POWER_SCAN_FAULT))
+	@awk -f tests/cases/scan_gate_untied.awk $(POWER_LAYOUT)/final.v > $(POWER_SCAN_FAULT) \
+		|| { echo "no inferred clock gate in $(POWER_LAYOUT)/final.v"; exit 1; }
+	@if python3 tools/scan_shift.py --netlist $(POWER_SCAN_FAULT) --chains $(POWER_LAYOUT)/scan_chains.txt \
+		--out build/scan_shift/power_fault > build/power/faults/scan_shift.log 2>&1; then \
+		echo "the scan shift passed $(POWER_SCAN_FAULT)"; exit 1; fi
+	@grep -H -m 1 -E '^chain [0-7]: length [0-9]+, [0-9]+ bits compared, [1-9][0-9]* mismatches' build/power/faults/scan_shift.log \
+		|| { tail -n 5 build/power/faults/scan_shift.log; exit 1; }
+	python3 tools/scan_shift.py --netlist $(POWER_LAYOUT)/final.v --chains $(POWER_LAYOUT)/scan_chains.txt --out build/scan_shift/power
+
+power-four-state: $(ECO_SOURCE)/design.json
+	tools/four_state_check.sh --rtl $(ECO_SOURCE)/rtl --out build/power/four_state
+
+power-equiv-final:
+	$(MAKE) --no-print-directory power-equiv POWER_EQUIV_NETLIST=$(POWER_LAYOUT)/final.v
+
+power-early: $(POWER_LAYOUT)/placed.def
+	signoff run $(POWER_CONFIG) --early $(POWER_LAYOUT)/placed.def --out build/signoff/power_early

@@ -51,6 +51,11 @@ read_constraints $constraints
 # setup repair
 repair_timing -setup
 
+# A later release gives the setup slack beyond a margin to smaller cells, for power.
+if {[info exists power_recovery_margin]} {
+    repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+}
+
 # The register clock tree is far smaller than the core one. Buffers at its root bring its mean
 # register arrival to that of the core tree at both corners, as the paths between the clocks are
 # timed without synchronizers. Setup repair resizes the tree's cells, so this comes after it, and

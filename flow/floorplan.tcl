@@ -52,6 +52,61 @@ foreach inst [$block getInsts] {
 }
 puts "scan replacement: $replaced flip-flops"
 
+# Clock gates that synthesis inferred come with their test enable tied low, through buffers where
+# the tie has many loads. Each takes scan_en, as the RTL's own gates do, so that shift clocks every
+# flip-flop, and the ties and buffers left without a load go.
+proc test_enable_source {net} {
+    global scan_enable
+    set inverted 0
+    while {$net ne "NULL"} {
+        if {$net eq $scan_enable} { return [expr {$inverted ? "other" : "scan_en"}] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tielo* $master]} { return [expr {$inverted ? "other" : "tie_low"}] }
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return other
+}
+
+set rewired 0
+set dangling {}
+foreach inst [$block getInsts] {
+    set test_enable [$inst findITerm SCE]
+    if {$test_enable eq "NULL" || [$inst findITerm GCLK] eq "NULL"} continue
+    set net [$test_enable getNet]
+    set source [test_enable_source $net]
+    if {$source eq "scan_en"} continue
+    if {$source ne "tie_low"} {
+        stop "clock gate [$inst getName] has a test enable that is neither scan_en nor tied low"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    lappend dangling [$net getName]
+    incr rewired
+}
+set removed 0
+foreach name [lsort -unique $dangling] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[$net getFirstOutput] getInst]
+        set input [$driver findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        if {$next eq "NULL"} break
+        set net $next
+    }
+}
+puts "scan replacement: $rewired inferred clock gates take scan_en, $removed ties and buffers removed"
+
 # outline
 set utilization 0.56
 set aspect 1.5

@@ -52,6 +52,13 @@ proc read_constraints {file} {
 set hook_file [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
 if {[file exists $hook_file]} { source $hook_file }
 proc tool_options {command} {
-    if {[info exists ::tool_options($command)]} { return $::tool_options($command) }
-    return {}
+    set options {}
+    if {[info exists ::tool_options($command)]} { set options $::tool_options($command) }
+    if {[llength [info procs ::release_tool_options]]} { lappend options {*}[::release_tool_options $command] }
+    return $options
+}
+
+# settings of a later release, which the stages read where they differ from those of 1.0
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

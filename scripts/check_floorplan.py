@@ -326,7 +326,7 @@ def covers(outer, inner):
     return inside(inner, outer)
 
 
-def check_outline(floorplan, failures):
+def check_outline(floorplan, failures, frozen=None):
     core = floorplan.core
     width = floorplan.microns(core[2] - core[0])
     height = floorplan.microns(core[3] - core[1])
@@ -334,6 +334,11 @@ def check_outline(floorplan, failures):
     utilization = 100.0 * occupied / (width * height)
     aspect = width / height
     print(f"outline: core {width:.2f} x {height:.2f} um, starting utilization {utilization:.2f}%, aspect {aspect:.4f}")
+    # a later netlist keeps the frozen core, whatever utilization its cells give
+    if frozen:
+        failures.check((round(width, 2), round(height, 2)) == frozen,
+                       f"core {width:.2f} x {height:.2f} um is not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+        return
     failures.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                    f"starting utilization {utilization:.2f}% is not {TARGET_UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
     failures.check(abs(aspect / TARGET_ASPECT - 1) <= ASPECT_TOLERANCE,
@@ -489,6 +494,10 @@ def check_scan(design, failures):
     unenabled = [name for name in scan_flops
                  if design.source_port(design.terminal_net.get((name, "SCE"), "")) != "scan_en"]
     failures.check(not unenabled, f"{len(unenabled)} scan flops do not take scan_en, such as {unenabled[:3]}")
+    gates = [name for name in design.components if design.kind(name) == "clock_gate"]
+    open_gates = [name for name in gates
+                  if design.source_port(design.terminal_net.get((name, "SCE"), "")) != "scan_en"]
+    failures.check(not open_gates, f"{len(open_gates)} clock gates do not take scan_en, such as {open_gates[:3]}")
     failures.check(f"scan_out[{CHAIN_COUNT}]" not in design.pins, f"more than {CHAIN_COUNT} scan outputs")
     first_stages = {name for name in scan_flops
                     if design.source_port(design.terminal_net.get((name, "D"), "")) in RESET_PORTS}
@@ -529,6 +538,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan DEF, from which the starting utilization is taken")
     parser.add_argument("--settings", nargs="+", help="the flow's Tcl scripts (default: flow/*.tcl)")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
+    parser.add_argument("--outline", help="frozen core, WIDTHxHEIGHT in um, held in place of the utilization target")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -546,7 +556,12 @@ def main():
             raise ParseError(f"{TOP_SIGNAL_LAYER} is not in the technology LEF")
         floorplan = Design(arguments.floorplan, masters)
         design = Design(arguments.design, masters)
-        check_outline(floorplan, failures)
+        frozen = None
+        if arguments.outline:
+            frozen = tuple(round(float(value), 2) for value in arguments.outline.split("x"))
+            if len(frozen) != 2:
+                raise ParseError(f"--outline {arguments.outline} is not WIDTHxHEIGHT")
+        check_outline(floorplan, failures, frozen)
         boxes = check_macros(design, failures)
         check_pins(design, boxes, failures)
         scripts = arguments.settings or sorted(glob.glob("flow/*.tcl"))

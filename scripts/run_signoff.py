@@ -44,12 +44,12 @@ def failing_items(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--make", default="make")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", help="sign-off configuration; without it the run only builds")
     parser.add_argument("--cores", type=int, default=4)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
     parser.add_argument("--logs", required=True)
-    parser.add_argument("--build", nargs="+", required=True)
-    parser.add_argument("--scripts", nargs="+", required=True)
+    parser.add_argument("--build", nargs="*", default=[])
+    parser.add_argument("--scripts", nargs="*", default=[])
     parser.add_argument("--hold", nargs="*", default=[])
     parser.add_argument("--record", action="store_true")
     parser.add_argument("--pending", default="signoff/pending")
@@ -76,6 +76,12 @@ def main():
             print("\n".join(lines))
             (logs / "summary.txt").write_text("\n".join(lines) + "\n")
             return 1
+
+    if not arguments.config:
+        lines = ["== summary", *summary, f"make signoff: {len(arguments.build)} built"]
+        print("\n".join(lines))
+        (logs / "summary.txt").write_text("\n".join(lines) + "\n")
+        return 0
 
     # the sign-off command
     print("== signoff run", flush=True)
