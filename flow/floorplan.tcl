@@ -107,6 +107,50 @@ foreach name [lsort -unique $dangling] {
 }
 puts "scan replacement: $rewired inferred clock gates take scan_en, $removed ties and buffers removed"
 
+# Synthesis splits the registers of one enable over gates of at most eight, Liberty's fanout. A
+# release that sets merge_clock_gates gives each enable one gate, and the tree builder puts the
+# buffers behind it, which switch only while the enable is on. Gates are matched by clock, test
+# enable and the source of their enable through buffers.
+proc enable_source {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+if {[info exists merge_clock_gates] && $merge_clock_gates} {
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm GCLK] eq "NULL" || ![string match {*clockgate$*} [$inst getName]]} continue
+        set key {}
+        foreach pin {CLK SCE} {
+            lappend key [[[$inst findITerm $pin] getNet] getName]
+        }
+        lappend key [[enable_source [[$inst findITerm GATE] getNet]] getName]
+        dict lappend groups $key $inst
+    }
+    set merged 0
+    foreach {key gates} $groups {
+        set clock [[[lindex $gates 0] findITerm GCLK] getNet]
+        foreach gate [lrange $gates 1 end] {
+            set net [[$gate findITerm GCLK] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $gate} continue
+                $iterm disconnect
+                $iterm connect $clock
+            }
+            odb::dbInst_destroy $gate
+            odb::dbNet_destroy $net
+            incr merged
+        }
+    }
+    puts "scan replacement: $merged inferred clock gates merged into [dict size $groups] with their enables"
+}
+
 # outline
 set utilization 0.56
 set aspect 1.5

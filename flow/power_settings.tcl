@@ -1,7 +1,14 @@
 # release 1.2
 
+# clock gates
+# Each enable keeps one of the gates that synthesis made for it, and the buffers that the tree
+# builder puts behind it switch only while the enable is on. This took 236 gates to 36 and the
+# workload power from 59.30 to 58.09 mW (run 14).
+set merge_clock_gates 1
+
 # clock trees
 # The leaves aim at 0.2 ns of slew at the register pins at the slow corner, in place of the
 # libraries' 84 ps, so that a leaf is a smaller buffer and the trunk has fewer levels. Sign-off
-# allows 150 ps at the typical corner, where this gives about 123 ps.
+# allows 150 ps at the typical corner, where this gives about 123 ps. It took the workload power
+# from 60.38 to 59.30 mW (run 14).
 set clock_pin_slew 0.2
