@@ -41,7 +41,7 @@ define run_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-$(LAYOUT)/floorplan.inputs: flow/setup.tcl flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST) $(CONSTRAINTS) FORCE
+$(LAYOUT)/floorplan.inputs: flow/setup.tcl flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS) $(SYNTH_NETLIST) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 
 $(LAYOUT)/floorplan.odb $(LAYOUT)/floorplan.def &: $(LAYOUT)/floorplan.inputs
@@ -589,8 +589,9 @@ POWER := build/power
 POWER_LAYOUT := $(POWER)/layout
 POWER_SETTINGS := flow/power_settings.tcl
 POWER_CONFIG := signoff/azimuthal_integrator_power.toml
+POWER_PINS := $(BASE_LAYOUT)/floorplan.def
 POWER_FLOW = $(MAKE) --no-print-directory LAYOUT=$(POWER_LAYOUT) SYNTH_NETLIST=$(POWER_SYNTH_NETLIST) \
-	FLOW_SETTINGS=$(POWER_SETTINGS) FROZEN_OUTLINE=2514.24x1678.32
+	FLOW_SETTINGS=$(POWER_SETTINGS) FLOW_INPUTS=$(POWER_PINS) FROZEN_OUTLINE=2514.24x1678.32
 
 # A gate pays once it holds two flip-flops: an enabled flip-flop draws about 4.3 uW in the workload
 # and a gated one 1.0 to 1.6 uW, against some 3 uW for the gate. Eight is Liberty's fanout limit,
@@ -599,16 +600,16 @@ CLOCK_GATE_MIN_BITS := 2
 CLOCK_GATE_MAX_BITS := 8
 
 .PHONY: power-place power-layout power-check-floorplan power-ci-flow
-power-place: $(POWER_SYNTH_NETLIST)
+power-place: $(POWER_SYNTH_NETLIST) $(POWER_PINS)
 	$(POWER_FLOW) place
 
-power-ci-flow: $(POWER_SYNTH_NETLIST)
+power-ci-flow: $(POWER_SYNTH_NETLIST) $(POWER_PINS)
 	$(POWER_FLOW) place check-floorplan
 
-power-layout: $(POWER_SYNTH_NETLIST)
+power-layout: $(POWER_SYNTH_NETLIST) $(POWER_PINS)
 	$(POWER_FLOW) layout
 
-power-check-floorplan: $(POWER_SYNTH_NETLIST)
+power-check-floorplan: $(POWER_SYNTH_NETLIST) $(POWER_PINS)
 	$(POWER_FLOW) check-floorplan
 
 # The project's scripts on release 1.2: the scan shift through every chain of its routed netlist,

@@ -84,8 +84,9 @@ puts [format "register tree: %d root buffers, %+.3f ns from the core tree at the
 
 # hold repair
 # Hold is repaired with a margin, since the macros' hold requirement is large and the slack at
-# their pins changes most from here to sign-off.
-repair_timing -hold -hold_margin 0.1
+# their pins changes most from here to sign-off. A release may set another.
+if {![info exists hold_repair_margin]} { set hold_repair_margin 0.1 }
+repair_timing -hold -hold_margin $hold_repair_margin
 
 # In scan shift the reset synchronizers pass their pins straight through, so the shift mode times
 # each reset pin as data into the first synchronizer stage, a path whose hold the functional

@@ -306,33 +306,66 @@ for {set lane 1} {$lane < $lane_count} {incr lane} {
 set mouth [expr {40 * $dbu}]
 keep_out [expr {$lane_left - $mouth}] $band_bottom $lane_left $band_top -max_density 50
 
-# pins by interface and edge
-set groups {
-    pixel {^s_pix_}
-    table {^s_tab_}
-    profile {^m_prof_}
-    register {^s_axil_}
-    control {^(core_clk|reg_clk|core_rst_n|reg_rst_n|scan_en|scan_mode|scan_in|scan_out)(\[|$)}
-}
-set names {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set group ""
-    dict for {candidate pattern} $groups {
-        if {[regexp $pattern $name]} { set group $candidate }
+# pins
+# A later release takes every signal pin from the floorplan DEF of pin_source, so that the chip
+# sees the pins of 1.0. Without it the pins are placed by interface and edge.
+proc copy_pins {path} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} { stop "$path has no PINS section" }
+    set copied 0
+    foreach entry [regexp -all -inline {\n\s*- [^;]*;} $section] {
+        if {[regexp {\+ SPECIAL} $entry]} continue
+        if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ PLACED \( (\d+) (\d+) \) N ;$} \
+            $entry -> name layer x1 y1 x2 y2 x y]} {
+            stop "pin entry not understood in $path: [string trim $entry]"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { stop "$path has pin $name, which the netlist lacks" }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $pin setPlacementStatus PLACED
+        incr copied
     }
-    if {$group eq ""} { stop "port $name belongs to no interface" }
-    dict lappend names $group $name
+    foreach bterm [$block getBTerms] {
+        if {![llength [$bterm getBPins]]} { stop "port [$bterm getName] has no pin in $path" }
+    }
+    puts "pins: $copied copied from $path"
 }
-set die_centre [expr {$die_width / 2}]
-set control_span [expr {60 * $dbu}]
-set_io_pin_constraint -pin_names [dict get $names pixel] -region left:[um $band_bottom]-[um $band_top]
-set_io_pin_constraint -pin_names [dict get $names table] -region top:[um $core_left]-[um [expr {$lane_left - $halo}]]
-set_io_pin_constraint -pin_names [dict get $names profile] -region right:[um $core_bottom]-[um [expr {$sandwich_bottom - $halo}]]
-set_io_pin_constraint -pin_names [dict get $names register] -region bottom:[um $core_left]-[um [expr {$die_width / 3}]]
-set_io_pin_constraint -pin_names [dict get $names control] \
-    -region bottom:[um [expr {$die_centre - $control_span}]]-[um [expr {$die_centre + $control_span}]]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+
+if {[info exists pin_source]} {
+    copy_pins $pin_source
+} else {
+    set groups {
+        pixel {^s_pix_}
+        table {^s_tab_}
+        profile {^m_prof_}
+        register {^s_axil_}
+        control {^(core_clk|reg_clk|core_rst_n|reg_rst_n|scan_en|scan_mode|scan_in|scan_out)(\[|$)}
+    }
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set group ""
+        dict for {candidate pattern} $groups {
+            if {[regexp $pattern $name]} { set group $candidate }
+        }
+        if {$group eq ""} { stop "port $name belongs to no interface" }
+        dict lappend names $group $name
+    }
+    set die_centre [expr {$die_width / 2}]
+    set control_span [expr {60 * $dbu}]
+    set_io_pin_constraint -pin_names [dict get $names pixel] -region left:[um $band_bottom]-[um $band_top]
+    set_io_pin_constraint -pin_names [dict get $names table] -region top:[um $core_left]-[um [expr {$lane_left - $halo}]]
+    set_io_pin_constraint -pin_names [dict get $names profile] -region right:[um $core_bottom]-[um [expr {$sandwich_bottom - $halo}]]
+    set_io_pin_constraint -pin_names [dict get $names register] -region bottom:[um $core_left]-[um [expr {$die_width / 3}]]
+    set_io_pin_constraint -pin_names [dict get $names control] \
+        -region bottom:[um [expr {$die_centre - $control_span}]]-[um [expr {$die_centre + $control_span}]]
+    place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+}
 
 # record
 foreach inst [$block getInsts] {

@@ -100,6 +100,19 @@ report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_c
 report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $timing
 report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $timing
 
+# enables of the clock gates, checked against the clock at the gate's own pin
+set gate_enables {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]] {
+    if {[get_property $pin lib_pin_name] eq "GATE"} { lappend gate_enables $pin }
+}
+set timing $layout/final_gate_timing.txt
+report_checks -corner slow -path_delay max -to $gate_enables -group_path_count 20 -endpoint_path_count 1 \
+    -sort_by_slack -format end > $timing
+report_checks -corner slow -path_delay max -to $gate_enables -format full_clock_expanded -digits 3 >> $timing
+report_checks -corner fast -path_delay min -to $gate_enables -group_path_count 20 -endpoint_path_count 1 \
+    -sort_by_slack -format end >> $timing
+report_checks -corner fast -path_delay min -to $gate_enables -format full_clock_expanded -digits 3 >> $timing
+
 # clock report
 write_clock_report $layout/final_clocks.txt
 
