@@ -360,7 +360,7 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 SIGNOFF_BUILDS := layout views-1.0 eco views-1.1 power-layout views
 SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
 ECO_SIGNOFF_SCRIPTS := loop-slack-1.1 eco-scan-shift eco-four-state eco-equiv
-POWER_SIGNOFF_SCRIPTS := loop-slack power-scan-shift power-four-state power-equiv-final
+POWER_SIGNOFF_SCRIPTS := loop-slack power-scan-shift power-four-state power-equiv-final lef-compare
 # three runs of five cores fill the machine's fifteen
 SIGNOFF_CORES ?= 5
 # SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
@@ -637,3 +637,21 @@ power-equiv-final:
 
 power-early: $(POWER_LAYOUT)/placed.def
 	signoff run $(POWER_CONFIG) --early $(POWER_LAYOUT)/placed.def --out build/signoff/power_early
+
+# The 1.2 abstract against the 1.1 one: outline, obstructions and every pin's shapes must agree,
+# and the pins whose antenna figures differ are listed, after the comparison has failed on a
+# copy of the 1.1 abstract with the core_clk pin on another layer.
+LEF_EARLIER := build/views-1.1/azimuthal_integrator.lef
+
+.PHONY: lef-compare
+lef-compare: scripts/compare_lef.py tests/cases/lef_compare_moved_pin.sed
+	@mkdir -p build/views/faults build/views/logs
+	@sed -f tests/cases/lef_compare_moved_pin.sed $(LEF_EARLIER) > build/views/faults/moved_pin.lef
+	@if python3 scripts/compare_lef.py --earlier $(LEF_EARLIER) --later build/views/faults/moved_pin.lef \
+		> build/views/logs/lef_compare_fault.log 2>&1; then echo "compare_lef.py passed a moved pin"; exit 1; fi
+	@grep -H 'fault: pin core_clk: shapes' build/views/logs/lef_compare_fault.log \
+		|| { tail -n 5 build/views/logs/lef_compare_fault.log; exit 1; }
+	@python3 scripts/compare_lef.py --earlier $(LEF_EARLIER) --later build/views/azimuthal_integrator.lef \
+		--out build/views/lef_compare.txt > build/views/logs/lef_compare.log 2>&1 \
+		|| { grep -E '^(fault|lef compare|LEF COMPARE)' build/views/logs/lef_compare.log | tail -n 20; exit 1; }
+	@grep -E '^(size|pins whose|lef compare)' build/views/lef_compare.txt

@@ -3,7 +3,9 @@ Weald-AZI design review
 =========================
 
 The table lists the faults found in the plan before design work (R1 to R8) and
-in the revised plan (C1 to C4). Each was shown with a concrete failing case, and
+in the revised plan (C1 to C4), and those found in the plans of later changes
+(E1 to E6 for the frame number of release 1.1, G1 to G9 for the power recovery
+of release 1.2). Each was shown with a concrete failing case, and
 the plan was fixed for every one of them. The specification describes the
 design as fixed. A row stays open until the named test or run has passed.
 
@@ -325,6 +327,103 @@ is closed by the test or run that it names.
        the routed ECO database.
      - scan shift on the ECO netlist, chain description of the 1.1 views
      - closed (run 12)
+   * - G1
+     - The tree of release 1.2 reached the registers about 0.3 ns later than
+       that of 1.1 in its first layout. A chip that keeps the balance it made
+       for 1.1 sees every port path move by that much, and a root cell of
+       another size changes the load on the chip's clock net.
+     - high
+     - The port budgets count from the mean arrival at the port registers, so
+       the block's own paths keep their budgets. The 1.2 timing models carry
+       the new insertion delay in their arcs and are checked against the
+       budgets and the routed timing at every corner. The integration notes
+       give the insertion delay of both releases, and the chip must rebalance
+       to the 1.2 models. The root cell on ``core_clk`` is an ``sg13g2_inv_4``,
+       whose input the LEF and the models state.
+     - views of 1.2 (timing models against the budgets, models under a chip
+       top), integration notes, section Changes in release 1.2
+     - closed (run 15): the chip rebalances to the 1.2 models
+   * - G2
+     - With the 1,785 gated flip-flops on gates of eight, the first 1.2 tree
+       had 1,339 buffers against 938 in 1.1, where the gates' 3,521 sinks
+       would need about 650. The extra buffers pad the free-running branches
+       to the gates' delay and switch on every edge.
+     - high
+     - Each enable keeps one gate (236 gates to 36), so the tree behind a gate
+       switches only with its enable, and the leaves aim at a slew of 0.2 ns.
+       The buffers of the free-running part fell, and the tree's power with
+       the gates fell from 7.40 to 5.35 mW. The buffer budget of about 650 was
+       not taken: 1,067 buffers stand, many of them behind gates.
+     - workload power and the tree report by level in the run record
+     - closed (run 15)
+   * - G3
+     - From 60.38 mW the goal needs 1.38 mW more, and only the tree and the
+       gates can give it.
+     - medium
+     - The two tree changes of G2 gave 2.2 mW. The goal stays the
+       specification's 59.0 mW.
+     - sign-off power and goals
+     - closed (run 15)
+   * - G4
+     - A gate costs about 2.2 + 1.5 d uW for an enable on a share d of the
+       cycles, and saves about 2.6 (1 - d) uW a flip-flop. The dispatcher's
+       enables are on most cycles, so its gates may cost more than they save.
+     - medium
+     - Measured on the workload: the dispatcher drew 4.04 mW in 1.1 and
+       3.70 mW in 1.2, so its gates stay.
+     - power by unit in the run record
+     - closed (run 15)
+   * - G5
+     - A ``sg13g2_slgcp_1`` driving eight flip-flops and 100 um of wire gives
+       about 163 ps of slew at the typical corner, over the 150 ps limit of
+       sign-off, and the cell has no larger size.
+     - medium
+     - After one gate per enable every inferred gate drives a tree of buffers
+       or a few flip-flops nearby. Sign-off's worst clock-pin slew is 128 ps
+       at the typical corner.
+     - sign-off clocks and electrical
+     - closed (run 15)
+   * - G6
+     - Setup fell from 1.542 to 0.96 ns in the first layout although the gates
+       take the enable muxes off the data paths. The loss must come from the
+       clock, and the plan spends margin without naming the cause.
+     - medium
+     - The worst paths of 1.2 are listed with their clock arrivals in the run
+       record, and the loop slack is reported apart at both corners.
+     - run record, ``make loop-slack``
+     - closed (run 15)
+   * - G7
+     - The abstract's pin antenna figures are only compared. A pin whose
+       first gate became smaller lets a chip wire that passed against 1.1
+       break the antenna ratio.
+     - medium
+     - The 1.2 LEF is compared with 1.1's pin by pin, and every pin whose
+       gate area fell or whose metal area rose is listed in the integration
+       notes with its figures.
+     - LEF comparison, integration notes
+     - closed (run 15)
+   * - G8
+     - A gate whose enable comes from a chain flip-flop can stay open through
+       a shift pattern of ones, so a test enable left low may not break the
+       shift.
+     - low
+     - The floorplan and scan check fails on any clock gate whose test enable
+       is not ``scan_en`` (kept bad layout ``floorplan_gate_faults.def``), and
+       the shift of pseudo-random data through the chains fails on the kept
+       copy with one gate's test enable tied low.
+     - ``make power-ci-flow``, ``make power-scan-shift``
+     - closed (run 15)
+   * - G9
+     - The plan's counts do not add up (1,785 + 4 + 144 is not 1,926), and its
+       hold of +0.075 ns is below 1.1's +0.091 ns.
+     - low
+     - 1.1 has 1,929 flip-flops that load under an enable (1,926 of 1.0 and
+       the three of the frame number): 1,785 gated, 4 in sets of one, and 140
+       counters and one-bit control flags (``u_merge.wait_count`` and
+       ``frame_count`` among them) whose enable synthesis kept in their logic. The hold margin after the
+       tree is 0.13 ns in 1.2, and sign-off's worst hold is +0.092 ns.
+     - synthesis log, sign-off slack
+     - closed (run 15)
 
 Equivalent mutants
 ------------------

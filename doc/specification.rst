@@ -518,6 +518,21 @@ Clock gates on ``sg13g2_slgcp_1``, behind the ``clock_gate`` wrapper, stop the
 registers of the statistics and merge datapaths while they are idle. Their test
 enable is ``scan_en``.
 
+Release 1.2 implements the 1.1 RTL again for lower power. Synthesis turns the
+enable of every set of at least two register bits into a clock gate on the same
+cell, which replaces the set's feedback multiplexers: 1,785 bits in all, among
+them the lane queues and input registers, the dispatcher's buffers and the
+register bank's settings. It splits each set into gates of at most eight
+flip-flops, the fanout limit, and the floorplan stage joins the gates of one
+enable again, so that 36 gates remain and the buffers behind each switch only
+while its enable is on. Each of these gates takes ``scan_en`` on its test
+enable, as the wrapper's gates do. The leaves of both trees aim at 0.2 ns of
+slew at the slow corner, in place of the library's 84 ps, which the 150 ps limit
+at the typical corner allows. The lead of the SRAM clock pins, the skew bound
+and the balance of the two trees are those of release 1.0. The enable of a gate
+is checked for setup and hold at the gate's own clock pin, which the tree
+reaches earlier than the registers behind the gate.
+
 In ``shift`` mode both clock ports run at 25 MHz (40 ns) in phase, with
 ``scan_en`` and ``scan_mode`` at 1. In ``func`` mode both are 0.
 
