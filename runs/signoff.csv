@@ -33,3 +33,20 @@ azimuthal_integrator_eco,setup_slack_ns,1.54237
 azimuthal_integrator_eco,synth_cells,25643
 azimuthal_integrator_eco,timed_endpoints,21278
 azimuthal_integrator_eco,wire_length_um,1.81675e+06
+azimuthal_integrator_power,bench_contributions_per_cycle,2.9871
+azimuthal_integrator_power,bench_cycles,67010
+azimuthal_integrator_power,bench_holdoff_cycles,1017
+azimuthal_integrator_power,bench_stall_cycles,0
+azimuthal_integrator_power,cell_area_um2,538801
+azimuthal_integrator_power,core_area_um2,4.2197e+06
+azimuthal_integrator_power,die_area_um2,4.28047e+06
+azimuthal_integrator_power,excepted_endpoints,8
+azimuthal_integrator_power,exceptions,6
+azimuthal_integrator_power,hold_slack_ns,0.091913
+azimuthal_integrator_power,max_delays_ns,4.85
+azimuthal_integrator_power,period_ns,9.7087
+azimuthal_integrator_power,power_mw,58.182
+azimuthal_integrator_power,setup_slack_ns,1.1213
+azimuthal_integrator_power,synth_cells,22251
+azimuthal_integrator_power,timed_endpoints,21348
+azimuthal_integrator_power,wire_length_um,1.68624e+06
