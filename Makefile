@@ -605,6 +605,27 @@ power-place: $(POWER_SYNTH_NETLIST) $(POWER_PINS)
 
 power-ci-flow: $(POWER_SYNTH_NETLIST) $(POWER_PINS)
 	$(POWER_FLOW) place check-floorplan
+	$(MAKE) --no-print-directory power-flow-faults
+
+# The floorplan stage of 1.2 must stop on a clock gate whose test enable is a logic net and on a
+# pin source that names a pin the netlist lacks.
+POWER_FAULTS_DIR := $(POWER)/faults/flow
+
+.PHONY: power-flow-faults
+power-flow-faults: $(POWER_SYNTH_NETLIST) $(POWER_PINS) tests/cases/gate_enable_on_logic.awk tests/cases/pin_source_fault.tcl
+	@mkdir -p $(POWER_FAULTS_DIR)/gate $(POWER_FAULTS_DIR)/pins
+	@awk -f tests/cases/gate_enable_on_logic.awk $(POWER_SYNTH_NETLIST) > $(POWER_FAULTS_DIR)/gate/netlist.v
+	@if LAYOUT_DIR=$(POWER_FAULTS_DIR)/gate NETLIST=$(POWER_FAULTS_DIR)/gate/netlist.v FLOW_SETTINGS=$(POWER_SETTINGS) \
+		$(PNR) flow/floorplan.tcl > $(POWER_FAULTS_DIR)/gate/floorplan.log 2>&1; then \
+		echo "the floorplan stage went on with a gate's test enable on a logic net"; exit 1; fi
+	@grep -H 'FLOW FAILED: clock gate .* has a test enable that is neither scan_en nor tied low' \
+		$(POWER_FAULTS_DIR)/gate/floorplan.log || { tail -n 5 $(POWER_FAULTS_DIR)/gate/floorplan.log; exit 1; }
+	@sed 's/- core_clk + NET core_clk /- core_clock + NET core_clock /' $(POWER_PINS) > $(POWER_FAULTS_DIR)/pins/pins.def
+	@if LAYOUT_DIR=$(POWER_FAULTS_DIR)/pins NETLIST=$(POWER_SYNTH_NETLIST) FLOW_SETTINGS=tests/cases/pin_source_fault.tcl \
+		PIN_FAULT_DEF=$(POWER_FAULTS_DIR)/pins/pins.def $(PNR) flow/floorplan.tcl > $(POWER_FAULTS_DIR)/pins/floorplan.log 2>&1; then \
+		echo "the floorplan stage went on with a pin that the netlist lacks"; exit 1; fi
+	@grep -H 'FLOW FAILED: .* has pin core_clock, which the netlist lacks' $(POWER_FAULTS_DIR)/pins/floorplan.log \
+		|| { tail -n 5 $(POWER_FAULTS_DIR)/pins/floorplan.log; exit 1; }
 
 power-layout: $(POWER_SYNTH_NETLIST) $(POWER_PINS)
 	$(POWER_FLOW) layout
