@@ -9,9 +9,10 @@ on its north edge, and sends profiles to the link framer on its east edge. Its
 registers are reached over AXI4-Lite on the south edge. The ports, registers
 and behaviour at the ports are given in the interface description, and the port
 budgets in the specification, section Port budgets. These notes describe
-release 1.1, an ECO on the routed layout of release 1.0, and the section
-Changes in release 1.1 lists what differs for the chip. Figures below come from
-the release 1.1 sign-off (run 12) unless another run is named.
+release 1.2, the RTL of release 1.1 laid out again for lower power in the
+outline and pins of 1.0. The sections Changes in release 1.2 and Changes in
+release 1.1 list what differs for the chip. Figures below come from the release
+1.2 sign-off (run 15) unless another run is named.
 
 Pins
 ====
@@ -77,9 +78,9 @@ paths between the two clocks (0.39 ns setup, 0.15 ns hold), and a larger skew
 is not covered. Both clocks must run while either reset is low, because the
 resets act synchronously.
 
-Inside the block the clock reaches the registers 1.55 ns after the
-``core_clk`` pin and 1.44 ns after the ``reg_clk`` pin at the slow corner (0.68
-and 0.63 ns at the fast corner). The port budgets count from the mean arrival at
+Inside the block the clock reaches the registers 2.18 ns after the
+``core_clk`` pin and 2.05 ns after the ``reg_clk`` pin at the slow corner (0.92
+and 0.85 ns at the fast corner), on average over the registers. The port budgets count from the mean arrival at
 the block's port registers, so this insertion delay is not charged to the
 chip's paths, and the timing models carry it in their arcs. The block was timed
 with its inputs driven by a ``sg13g2_buf_4`` and a load of 20 fF on each output.
@@ -129,13 +130,14 @@ Scan
      - held at 1
      - both at 25 MHz, in phase
 
-Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``: chain 1 of
-634 flip-flops, chains 0 and 2 to 5 of 631 and chains 6 and 7 of 630, 5,049 in
-all. A shift of the longest chain takes 634 cycles. No chain inverts. Chain 0 shifts the
+Full scan uses eight chains from ``scan_in[i]`` to ``scan_out[i]``: chain 0 of
+632 flip-flops and chains 1 to 7 of 631, 5,049 in all. A shift of the longest
+chain takes 632 cycles. No chain inverts. Chain 0 shifts the
 ``reg_clk`` registers first and passes to the ``core_clk`` tree through the
 lockup latch ``scan_lockup_0_0``, which is clocked by ``reg_clk`` and holds the
-bit for half a cycle. The latch adds no shift cycle. The clock gates take
-``scan_en`` on their test enable, so every register is clocked during shift.
+bit for half a cycle. The latch adds no shift cycle. Every clock gate, the
+RTL's own and those that synthesis inferred, takes ``scan_en`` on its test
+enable, so every register is clocked during shift.
 With ``scan_mode`` at 1 the reset synchronizers are bypassed and the reset pins
 act directly, so the tester holds them at 1 in shift and capture. In shift mode
 each port is timed with 10 ns of external delay each way.
@@ -180,12 +182,12 @@ over the full height, 2.2 um wide, with a pitch of 200 um for each net. Six
 shorter straps of the macro grid stand beside the lane SRAMs of lanes 1 and 2
 and are pin shapes too. The SRAMs' array supply is joined to VDD inside the
 block. The chip's TopMetal2 straps must cross the block and connect to the
-straps below them.
+straps below them. Release 1.2 keeps the grid of 1.0.
 
 The static drop limit of 3% on each rail (32.4 mV at 1.08 V) applies from the
 chip's supply to any cell or macro pin in the block. The sign-off drop analysis
 of the routed block, fed over all its TopMetal1 straps at the workload's
-64.4 mW, gives 3.42 mV (0.29%) on the worst rail. The block takes 5 mV (0.46%)
+58.2 mW, gives 3.65 mV (0.30%) on the worst rail. The block takes 5 mV (0.46%)
 of the limit, which covers that drop with margin, and leaves 27.4 mV to the chip
 down to the block's pins. The drop along the TopMetal1 straps between the chip's
 TopMetal2 crossings falls in the chip's share, because the analysis feeds every
@@ -212,10 +214,11 @@ the pin reaches (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, on the layer
 where the gate joins), the diffusion of the driver (``ANTENNADIFFAREA``), the
 block's own metal and cuts on each layer before the gate joins
 (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``), and the largest
-cumulative ratios reached inside. Every input ends on a port buffer with
-0.18 um2 of gate, and ``core_clk`` on 1.93 um2. Every output is driven by a
-buffer with 0.71 um2 of diffusion. The 48 unread inputs reach no gate and carry
-no figure. The chip router must repair any chip-level wire to an input that
+cumulative ratios reached inside. The inputs end on 0.11 to 0.97 um2 of gate:
+156 of them on a port buffer with 0.18 um2, 27 on 0.11 um2, and ``core_clk`` on
+the 0.97 um2 of its root inverter. Every output is driven by a buffer with 0.68
+or 0.71 um2 of diffusion. The 48 unread inputs reach no gate and carry no
+figure. The chip router must repair any chip-level wire to an input that
 breaks the kit's ratio with these figures. ``make views`` checks the gate and
 diffusion areas of every pin against the routed layout and fails if one is
 missing or different.
@@ -227,50 +230,60 @@ The GDS carries the kit's filler shapes (datatype 22) on Activ, Metal1 to
 Metal5 and TopMetal1, drawn as plain boxes in the block's top cell and
 connected to nothing. They are added after the merge and are not in the
 database, the DEF, the LEF or the SPEF. With them the block meets the kit's
-global and 800 um window density rules on every layer that it draws (run 12 on
-the 1.1 GDS, run 11 on the 1.0 GDS). The densities without fill are those of
-the 1.0 layout (run 9).
+global and 800 um window density rules on every layer that it draws (run 15 on
+the 1.2 GDS, run 12 on the 1.1 GDS, run 11 on the 1.0 GDS). The densities
+without fill are those of the 1.0 layout (run 9).
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Density without fill (%)
-     - Density with fill (%)
+     - Without fill, 1.0 (%)
+     - With fill, 1.1 (%)
+     - With fill, 1.2 (%)
      - Rule (%)
    * - Activ
      - 33.31
      - 35.26
+     - 35.18
      - 35 to 55
    * - GatPoly
      - 24.18
      - 24.18
+     - 24.29
      - 15 or more
    * - Metal1
      - 26.12
      - 36.87
+     - 37.56
      - 35 to 60
    * - Metal2
      - 19.86
      - 41.59
+     - 42.07
      - 35 to 60
    * - Metal3
      - 22.67
      - 43.00
+     - 43.80
      - 35 to 60
    * - Metal4
      - 22.30
      - 45.90
+     - 46.32
      - 35 to 60
    * - Metal5
      - 10.59
      - 38.62
+     - 38.72
      - 35 to 60
    * - TopMetal1
      - 2.28
      - 48.15
+     - 48.15
      - 25 to 70
    * - TopMetal2
+     - 0
      - 0
      - 0
      - 25 to 70, the chip's
@@ -279,7 +292,8 @@ The block draws nothing on TopMetal2, so the global TopMetal2 density rule
 (TM2.c) must be met by the chip's straps and fill over the block. Activ fill
 lies only outside the cell and macro outlines, in the macro channels and along
 the core's edge, and keeps 1.18 um from every outline. Its margin over the
-minimum is small, so a change of the floorplan must be checked against it.
+minimum is small (0.18 points in 1.2), so a change of the floorplan or of the
+cells' placement must be checked against it.
 Filler shapes keep 0.6 um from the outline on Metal1 to Metal5, 1 um on Activ
 and 3 um on TopMetal1, the kit's spacings between filler shapes, so chip fill
 may reach the outline.
@@ -291,9 +305,10 @@ Metal4, and keep at least 0.5 um from wires on their own layer.
 Hand-off views
 ==============
 
-``make views`` builds every view of release 1.1 from a clean checkout into
-``build/views``, and ``make views RELEASE=1.0`` those of release 1.0 into
-``build/views-1.0``. ``make signoff`` builds both on the way to the whole
+``make power-layout views`` builds every view of release 1.2 from a clean
+checkout into ``build/views``, ``make views RELEASE=1.1`` those of release 1.1 into
+``build/views-1.1`` and ``make views RELEASE=1.0`` those of release 1.0 into
+``build/views-1.0``. ``make signoff`` builds all three on the way to the whole
 sign-off run. The corners
 are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
@@ -333,6 +348,10 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
    * - ``chip_spef.txt``
      - each corner's SPEF read by OpenSTA under the same chip top in the order
        of section Parasitics under a chip, against the block alone
+   * - ``lef_compare.txt``
+     - the 1.2 abstract against the 1.1 one (``make lef-compare``): outline,
+       obstructions and pin shapes, which must agree, and every pin whose
+       antenna figures differ
 
 The SPEF of each corner comes from the same RC set that sign-off times with.
 The routed DEF is read with the platform's technology and cell LEF and the SRAM
@@ -344,10 +363,10 @@ kit's ``IHP_rcx_patterns.rules``. The slow file is that extraction with a
 own but for its date line (run 5).
 
 The timing models agree with the routed timing within 20 ps at every port and
-corner but one. At the slow corner the model asks 24 ps more hold on
-``s_axil_wvalid`` than the routed block needs, because the timer that writes the
-model takes a faster state-dependent arc of one AOI cell than sign-off's timer.
-The difference is on the safe side. Worst model slack against the budgets:
+corner. In release 1.1 the slow model asked 24 ps more hold on
+``s_axil_wvalid`` than the routed block needed, because the timer that writes
+the model took a faster state-dependent arc of one AOI cell than sign-off's
+timer. Worst model slack against the budgets:
 
 .. list-table::
    :header-rows: 1
@@ -358,30 +377,30 @@ The difference is on the safe side. Worst model slack against the budgets:
      - Setup fast
      - Hold fast
    * - ``s_pix_*``
-     - 3.830
-     - 0.386
-     - 4.910
-     - 0.114
+     - 4.058
+     - 0.343
+     - 4.908
+     - 0.125
    * - ``s_tab_*``
-     - 2.552
-     - 0.404
-     - 3.837
-     - 0.120
+     - 2.337
+     - 0.337
+     - 3.768
+     - 0.112
    * - ``m_prof_*``
-     - 2.598
-     - 0.442
-     - 4.156
-     - 0.167
+     - 3.125
+     - 0.502
+     - 4.226
+     - 0.188
    * - ``s_axil_*``
-     - 7.873
-     - 0.333
-     - 8.798
-     - 0.099
+     - 7.828
+     - 0.420
+     - 8.791
+     - 0.143
    * - ``scan_*``
-     - 2.710
-     - 0.409
-     - 3.896
-     - 0.105
+     - 2.783
+     - 0.283
+     - 3.839
+     - 0.092
 
 
 Parasitics under a chip
@@ -465,6 +484,60 @@ corners, within 0.000001 fF and 0.0001 ps. Output port timing with the chip's lo
 compared only through the wire capacitance, and a chip top with wires was not
 tried.
 
+Changes in release 1.2
+======================
+
+Release 1.2 has the RTL, ports, registers and behaviour of release 1.1. It was
+synthesized and laid out again for lower power: synthesis turns the enables of
+1,785 register bits into clock gates, each enable keeps one gate, and the clock
+trees' leaves aim at a slower edge (specification, section Clocking). The
+floorplan, macro places, power grid and pins are those of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2 against 1.1
+   * - Outline, pins, pin order, supply straps
+     - unchanged: sign-off's frozen check of ports, pins, pin order and outline
+       against the routed 1.1 layout passes, and the 1.2 abstract has the
+       outline, obstructions and pin shapes of 1.1 (``lef_compare.txt``)
+   * - Pin antenna figures
+     - 204 pins differ, because the port buffers and the wiring behind the
+       pins were placed anew: 31 have less gate area, 58 less diffusion area
+       and 90 more metal of the block's own than in 1.1. 27 inputs end on
+       0.11 um2 of gate (0.18 um2 in 1.1), ``core_clk`` on 0.97 um2 (1.93 um2,
+       its root is now an ``sg13g2_inv_4``), and 58 outputs have 0.68 um2 of
+       diffusion (0.71 um2). The chip router must check its wires to the block
+       with the 1.2 figures (``lef_compare.txt`` lists every pin).
+   * - Workload power and drop
+     - 58.18 mW (64.44 mW), 3.65 mV on the worst rail (3.42 mV). The worst
+       point lies in the strip between the west core edge and lane 0's signal
+       SRAM in both releases, and the average drop fell from 0.65 to 0.52 mV.
+   * - Clock insertion delay
+     - mean register arrival 2.18 ns after the ``core_clk`` pin and 2.05 ns
+       after the ``reg_clk`` pin at the slow corner (1.55 and 1.44 ns), 0.92 and
+       0.85 ns at the fast corner (0.69 and 0.63 ns). The ``core_clk`` pin loads
+       0.0159 pF at the slow corner (0.0240 pF). A chip that balanced its clock
+       to the 1.1 models must balance it again to the 1.2 models.
+   * - Port timing against the budgets
+     - met at every port and corner by the timing models and the routed block
+       (table in section Hand-off views). The worst setup slack at the slow
+       corner is on ``s_tab_*``, 2.337 ns (2.552 ns), and the worst hold at the
+       fast corner on ``scan_*``, 0.092 ns (0.105 ns).
+   * - Scan
+     - chain 0 of 632 flip-flops and chains 1 to 7 of 631 (630 to 634 in 1.1),
+       so a shift takes 632 cycles; the lockup latch stays on chain 0
+   * - Cells
+     - 22,251 synthesized (25,643), 28,491 placed with the clock trees and
+       repairs (31,243), 50 clock gates (14)
+
+A chip that integrated release 1.1 takes the 1.2 GDS, LEF, netlist, timing
+models, SPEF and chain description in place of the old ones, rebalances its
+clock to the new insertion delay and checks the antennas of its wires to the
+block's pins again. The constraints of both modes are unchanged.
+
 Changes in release 1.1
 ======================
 
@@ -507,6 +580,7 @@ constraints of both modes need no change.
 Status
 ======
 
-Release 1.1 of the block passed the whole sign-off of both levels, and the
-sign-off command's release bars in its ECO configuration. The README names the
-release commits and gives the results against the targets, each with its run.
+Release 1.2 of the block passed the whole sign-off of all three levels, and
+the sign-off command's release bars in its own configuration. The README names
+the release commits and gives the results against the targets, each with its
+run.

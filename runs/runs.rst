@@ -149,3 +149,35 @@ area without the macros. A dash means that the stage was not reached or the figu
      - \-
      - 558,995
      - `Block parasitics under a chip top <2026-12-22_13_chip_parasitics.rst>`_
+   * - 14
+     - 13bc289 to b88ad44
+     - release 1.2 trial layouts A to N to detailed route, each judged by sign-off's power,
+       slack and clocks checks (N: 58.18 mW)
+     - +1.121
+     - 0
+     - +0.092
+     - 0
+     - \-
+     - 538,801
+     - `Release 1.2 <2026-12-23_14_release_1_2_power.rst>`_
+   * - 15
+     - 1f17157
+     - release 1.2: the three levels signed off with the record written, release run, whole
+       DRC deck and density rules on the 1.2 GDS
+     - +1.121
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 538,801
+     - `Release 1.2 <2026-12-23_14_release_1_2_power.rst>`_
+   * - 16
+     - 5642f05
+     - release 1.2: the three levels signed off and held to the record, CI
+     - +1.121
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 538,801
+     - `Release 1.2 <2026-12-23_14_release_1_2_power.rst>`_
