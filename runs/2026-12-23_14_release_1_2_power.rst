@@ -217,6 +217,42 @@ since the flip-flops' share fell by the expected amount while the tree's did not
      - +0.092
      - taken, the release 1.2 settings
 
+After the release runs, three layouts tried a stronger root for the trunk, the open item of the
+trees. They take layout N with ``sg13g2_buf_16`` at the root of each tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Power (mW)
+     - Tree and gates (mW)
+     - Setup (ns)
+     - Hold (ns)
+     - Decision
+   * - O
+     - N, with an ``sg13g2_buf_16`` at the root
+     - 58.107
+     - 5.290
+     - +1.083
+     - +0.089
+     - 10 levels in place of 14, 991 buffers, mean arrival 1.964 ns at the slow corner and
+       0.845 ns at the fast one (N: 2.182 and 0.920); hold below 1.1's +0.0915 ns
+   * - P
+     - O, with a hold margin of 0.15 ns
+     - 58.161
+     - 5.291
+     - +1.138
+     - +0.087
+     - hold below 1.1's
+   * - Q
+     - O, with a hold margin of 0.17 ns
+     - 58.273
+     - 5.287
+     - +1.122
+     - +0.0906
+     - hold below 1.1's; not taken into release 1.2
+
 Layouts E, F, G and a fourth at 0.22 ns (59.378 mW) show that the aim of the leaf slew is the
 lever of the tree alone, up to what the 150 ps limit allows. Synthesis with at most 16 or 32 bits
 a gate gave the same 236 gates as at most 8, since the tool splits sets at the fanout limit, so
@@ -445,7 +481,9 @@ What failed or was not checked
   block's share of the limit (5 mV).
 - The trunk of the clock trees was left to the tree builder. Its levels stayed at 14 and the
   insertion delay rose by 0.63 ns at the slow corner, so the chip must rebalance its clock.
-  An own trunk of fewer levels was not built.
+  An own trunk of fewer levels was not built. A root of ``sg13g2_buf_16`` (layouts O to Q)
+  gave 10 levels and 0.22 ns less insertion delay for 58.11 mW, but its worst hold stayed 1 to
+  4 ps under 1.1's with hold margins of 0.13 to 0.17 ns, so it was left for a later release.
 - Leaf slews were tried at four values, which is a sweep. Above 0.2 ns the gain shrank (0.22)
   or the typical slew broke the 150 ps limit (0.25).
 - Setup repair that gives slack to smaller cells (layout J) and power-priced repair with the

@@ -150,9 +150,9 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 558,995
      - `Block parasitics under a chip top <2026-12-22_13_chip_parasitics.rst>`_
    * - 14
-     - 13bc289 to b88ad44
-     - release 1.2 trial layouts A to N to detailed route, each judged by sign-off's power,
-       slack and clocks checks (N: 58.18 mW)
+     - 13bc289 to e1bffce
+     - release 1.2 trial layouts A to Q to detailed route, each judged by sign-off's power,
+       slack and clocks checks (N, the release: 58.18 mW)
      - +1.121
      - 0
      - +0.092
