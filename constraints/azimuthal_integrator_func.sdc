@@ -1,5 +1,10 @@
-create_clock -name core_clk -period 9.7087 [get_ports core_clk]
-create_clock -name reg_clk -period 19.4174 [get_ports reg_clk]
+# The core clock runs at 103 MHz, or at the period of a speed grade that its flow and sign-off
+# give in CORE_CLK_PERIOD_NS (release 1.3: 8.3333 ns, 120 MHz). reg_clk runs at half its rate, in
+# phase, so that every path between the two has a whole number of core periods.
+set core_clk_period 9.7087
+if {[info exists ::env(CORE_CLK_PERIOD_NS)]} { set core_clk_period $::env(CORE_CLK_PERIOD_NS) }
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
+create_clock -name reg_clk -period [expr {2 * $core_clk_period}] [get_ports reg_clk]
 
 # Scan shift and the reset bypass of the synchronizers are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]
@@ -41,8 +46,8 @@ set_input_delay {*}$reg_reference -min 0.0 $register_inputs
 set_output_delay {*}$reg_reference -max 9.7 $register_outputs
 set_output_delay {*}$reg_reference -min 0.0 $register_outputs
 
-# Scan ports carry nothing in this mode. Half a core period each way keeps the registers at the
-# ends of the chains timed once the chains are stitched.
+# Scan ports carry nothing in this mode. Half the 103 MHz core period each way keeps the registers
+# at the ends of the chains timed once the chains are stitched.
 set_input_delay {*}$core_reference -max 4.85 [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_reference -max 4.85 [get_ports scan_out*]
@@ -50,7 +55,7 @@ set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
 
 # Both reset pins are asynchronous and reach only the first stage of their own synchronizer
 # while scan_mode is 0. Each gets a zero delay on its own clock so that the synchronizer's first
-# stage is an endpoint, and the wire is bound to half a core period in place of a budget.
+# stage is an endpoint, and the wire is bound to half the 103 MHz core period in place of a budget.
 set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 4.85 -from [get_ports {core_rst_n reg_rst_n}]
