@@ -119,3 +119,37 @@ power-equiv: $(ECO_SOURCE)/design.json $(POWER_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(POWER_EQUIV_NETLIST) EQUIV_SYNTH=$(POWER_SYNTH_NETLIST) \
 		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/power/equiv \
 		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')"
+
+# synthesis of release 1.3, the 120 MHz grade: the sources and clock gating of 1.2, with the
+# functional constraints at the grade's core period
+GRADE_SYNTH := build/grade/synth
+GRADE_SYNTH_NETLIST := $(GRADE_SYNTH)/azimuthal_integrator.v
+GRADE_SYNTH_SETTINGS := build/grade/synth_settings.txt
+
+$(GRADE_SYNTH_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "clock gates of $(CLOCK_GATE_MIN_BITS) to $(CLOCK_GATE_MAX_BITS) bits, core period $(GRADE_PERIOD) ns" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_SYNTH_NETLIST): tools/synthesize.tcl $(GRADE_SOURCE)/design.json $(GRADE_SYNTH_SETTINGS) $(wildcard constraints/*.sdc)
+	rm -rf $(GRADE_SYNTH)
+	mkdir -p $(GRADE_SYNTH)
+	SYNTH_DESIGN=$(GRADE_SOURCE)/design.json SYNTH_OUT=$(GRADE_SYNTH) SYNTH_CLOCK_GATING=1 \
+		SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
+		CORE_CLK_PERIOD_NS=$(GRADE_PERIOD) \
+		gatesyn --run-record $(GRADE_SYNTH)/synthesize.run.json tools/synthesize.tcl > $(GRADE_SYNTH)/synthesize.log 2>&1 \
+		|| { grep -E '^(ERROR|Warning)' $(GRADE_SYNTH)/synthesize.log; rm -f $@; exit 1; }
+	grep -E 'FLOW-040|SEQ-011|OUT-0|SDC-' $(GRADE_SYNTH)/synthesize.log || true
+	cat $(GRADE_SYNTH)/cells_per_unit.txt
+
+.PHONY: grade-synth
+grade-synth: $(GRADE_SYNTH_NETLIST)
+
+# the placed or routed netlist of release 1.3 against its sources, with the hints of its gates
+GRADE_EQUIV_NETLIST ?= build/grade/layout/placed.v
+
+.PHONY: grade-equiv
+grade-equiv: $(GRADE_SOURCE)/design.json $(GRADE_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(GRADE_EQUIV_NETLIST) EQUIV_SYNTH=$(GRADE_SYNTH_NETLIST) \
+		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/grade/equiv \
+		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_SOURCE)/design.json"))["files"]))')"
