@@ -4,6 +4,13 @@ ECO_SOURCE := build/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_LAYOUT := build/eco/layout
 ECO_CONFIG := signoff/azimuthal_integrator_eco.toml
+# release 1.3, the 120 MHz grade, implements the sources of 1.1 and 1.2 at a shorter core period
+# The functional constraints take the grade's period from CORE_CLK_PERIOD_NS, which only the 1.3
+# synthesis, layout settings, views and sign-off set. A value left in the shell must not reach
+# the other releases.
+GRADE_SOURCE := $(ECO_SOURCE)
+GRADE_PERIOD := 8.3333
+unexport CORE_CLK_PERIOD_NS
 
 include tools/tools.mk
 
@@ -166,11 +173,11 @@ early: $(LAYOUT)/placed.def
 # continuous integration: every step runs, and the summary counts the steps that failed
 # The function checks of both configurations come first. The 1.0 layout is then routed so that
 # the ECO stage runs on it, and its netlist is proved equal to the patched RTL and shifted through
-# its chains. Release 1.2 runs through global placement with its floorplan and scan check, the
-# equivalence of its placed netlist and its early check. The whole sign-off of the three levels
-# (make signoff) runs before each release, outside CI.
+# its chains. Releases 1.2 and 1.3 each run through global placement with their floorplan and scan
+# check, the equivalence of their placed netlist and their early check. The whole sign-off of the
+# four levels (make signoff) runs before each release, outside CI.
 CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift \
-	power-ci-flow power-equiv power-early
+	power-ci-flow power-equiv power-early grade-ci-flow grade-equiv grade-early
 
 ci:
 	@passed=0; failed=0; \
@@ -194,8 +201,9 @@ scan-shift-final: $(LAYOUT)/final.v
 	python3 tools/scan_shift.py --netlist $(LAYOUT)/final.v --chains $(LAYOUT)/scan_chains.txt
 
 # hand-off views of the routed block, each timing view from a session that loads its corner alone
-# They are those of release 1.2 unless RELEASE=1.1 or RELEASE=1.0 asks for an earlier layout's.
-RELEASE ?= 1.2
+# They are those of release 1.3 unless RELEASE=1.2, 1.1 or 1.0 asks for an earlier layout's. The
+# views of 1.3 read the functional constraints at the grade's core period.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
 VIEWS_LAYOUT := $(BASE_LAYOUT)
 VIEWS_CONFIG := $(SIGNOFF_CONFIG)
@@ -204,10 +212,17 @@ else ifeq ($(RELEASE),1.1)
 VIEWS_LAYOUT := $(ECO_LAYOUT)
 VIEWS_CONFIG := $(ECO_CONFIG)
 VIEWS := build/views-1.1
-else
+else ifeq ($(RELEASE),1.2)
 VIEWS_LAYOUT := build/power/layout
 VIEWS_CONFIG := signoff/azimuthal_integrator_power.toml
+VIEWS := build/views-1.2
+else ifeq ($(RELEASE),1.3)
+VIEWS_LAYOUT := build/grade/layout
+VIEWS_CONFIG := signoff/azimuthal_integrator_120.toml
 VIEWS := build/views
+VIEWS_PERIOD := CORE_CLK_PERIOD_NS=$(GRADE_PERIOD)
+else
+$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2 and 1.3)
 endif
 export VIEWS
 VIEWS_DB ?= $(VIEWS_LAYOUT)/final.odb
@@ -221,7 +236,7 @@ views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/liberty_budgets.txt $(VIEWS)/azimu
 define run_view
 	@mkdir -p $(VIEWS)/logs
 	@start=$$(date +%s); \
-	VIEW=$(1) VIEWS_DB=$(VIEWS_DB) $(PNR) flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
+	VIEW=$(1) VIEWS_DB=$(VIEWS_DB) $(VIEWS_PERIOD) $(PNR) flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
 		|| { tail -n 20 $(VIEWS)/logs/$(1).log; exit 1; }; \
 	echo "views $(1): $$(( $$(date +%s) - start )) s"
 endef
@@ -257,7 +272,7 @@ VIEW_PORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ports_$(corner).tsv)
 LIBERTY_FAULTS := liberty_missing_arc:'s_pix_tvalid has no hold arc' liberty_unparsed_line:'unparsed line: area'
 
 $(VIEWS)/ports_%.tsv: flow/port_timing.tcl $(CONSTRAINTS) $(VIEWS)/parasitics.inputs $(VIEWS)/azimuthal_integrator_%.spef
-	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/logs/ports_$*.log 2>&1 \
+	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(VIEWS_PERIOD) $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/logs/ports_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/ports_$*.log; exit 1; }
 
 $(VIEWS)/liberty_budgets.txt: scripts/liberty_budgets.py $(wildcard signoff/*.toml) $(CONSTRAINTS) \
@@ -268,7 +283,7 @@ $(VIEWS)/liberty_budgets.txt: scripts/liberty_budgets.py $(wildcard signoff/*.to
 			> $(VIEWS)/logs/$$fault.log 2>&1; then echo "liberty_budgets.py passed tests/cases/$$fault.lib"; exit 1; fi; \
 		grep -H "$${case#*:}" $(VIEWS)/logs/$$fault.log || { tail -n 5 $(VIEWS)/logs/$$fault.log; exit 1; }; \
 	done
-	@python3 scripts/liberty_budgets.py $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
+	@python3 scripts/liberty_budgets.py --config $(VIEWS_CONFIG) $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
 		$(VIEWS)/azimuthal_integrator_$(corner).lib $(VIEWS)/ports_$(corner).tsv) --out $@.new > $(VIEWS)/logs/liberty_budgets.log 2>&1 \
 		|| { rm -f $@.new; tail -n 30 $(VIEWS)/logs/liberty_budgets.log; exit 1; }
 	@mv $@.new $@
@@ -285,9 +300,9 @@ views: $(VIEW_CONSTRAINTS) $(VIEWS)/azimuthal_integrator_scan.json $(VIEWS)/logs
 
 $(VIEW_CONSTRAINTS): $(VIEWS)/azimuthal_integrator_%.sdc: flow/view_constraints.tcl $(VIEWS)/views.inputs
 	@mkdir -p $(VIEWS)/logs
-	@MODE=$* VIEWS_DB=$(VIEWS_DB) $(PNR) flow/view_constraints.tcl > $(VIEWS)/logs/constraints_$*.log 2>&1 \
+	@MODE=$* VIEWS_DB=$(VIEWS_DB) $(VIEWS_PERIOD) $(PNR) flow/view_constraints.tcl > $(VIEWS)/logs/constraints_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/constraints_$*.log; exit 1; }
-	@MODE=$* READ_BACK=1 VIEWS_DB=$(VIEWS_DB) $(PNR) flow/view_constraints.tcl > $(VIEWS)/logs/constraints_$*_read_back.log 2>&1 \
+	@MODE=$* READ_BACK=1 VIEWS_DB=$(VIEWS_DB) $(VIEWS_PERIOD) $(PNR) flow/view_constraints.tcl > $(VIEWS)/logs/constraints_$*_read_back.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/constraints_$*_read_back.log; exit 1; }
 	@grep -E '^$* constraints' $(VIEWS)/logs/constraints_$*_read_back.log
 
@@ -339,54 +354,69 @@ LOOP_CORNERS := slow fast
 $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.spef,$(VIEW_TIMING))
 	@mkdir -p $(VIEWS)/logs
 	@if LOOP_CORNER=slow VIEWS_DB=$(VIEWS_DB) LOOP_REGISTER=delayed2_word LOOP_REPORT=$(VIEWS)/logs/loop_fault_paths.txt \
-		$(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_fault.log 2>&1; then \
+		$(VIEWS_PERIOD) $(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_fault.log 2>&1; then \
 		echo "loop_slack.tcl found a loop through delayed2_word"; exit 1; fi
 	@grep -H 'LOOP SLACK FAILED: no accumulate loop path' $(VIEWS)/logs/loop_fault.log \
 		|| { tail -n 5 $(VIEWS)/logs/loop_fault.log; exit 1; }
 	@for corner in $(LOOP_CORNERS); do \
 		LOOP_CORNER=$$corner VIEWS_DB=$(VIEWS_DB) LOOP_REPORT=$(VIEWS)/loop_paths_$$corner.txt \
-			$(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_slack_$$corner.log 2>&1 \
+			$(VIEWS_PERIOD) $(PNR) flow/loop_slack.tcl > $(VIEWS)/logs/loop_slack_$$corner.log 2>&1 \
 			|| { rm -f $@; tail -n 20 $(VIEWS)/logs/loop_slack_$$corner.log; exit 1; }; \
 	done
 	@{ printf '%-6s %-12s %s\n' corner path "setup slack (ns)"; \
 		for corner in $(LOOP_CORNERS); do cat $(VIEWS)/loop_slack_$$corner.txt; done; } > $@
 	@cat $@
 
-# whole sign-off from a clean checkout: the layouts of 1.0, of the 1.1 ECO and of 1.2 to GDS with
-# their views, one after the other, then the sign-off command and the project's own scripts on the
-# three levels side by side, with a summary of each
+# whole sign-off from a clean checkout: the layouts of 1.0, of the 1.1 ECO, of 1.2 and of 1.3 to
+# GDS with their views, then the sign-off command and the project's own scripts on the four levels
+# side by side, with a summary of each
+# The 1.0 floorplan, whose pins 1.2 and 1.3 copy, and the patched sources of 1.1, which 1.2 and 1.3
+# synthesize, come first. Three chains then build side by side: 1.0 and the ECO on it, 1.2, and
+# 1.3, each stage with the thread count of TOOL_THREADS, so that the layouts are those of a lone
+# build.
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
-SIGNOFF_BUILDS := layout views-1.0 eco views-1.1 power-layout views
+SIGNOFF_BUILDS := floorplan eco-source
+SIGNOFF_CHAINS := layout,views-1.0,eco,views-1.1 power-layout,views-1.2 grade-layout,views
+SIGNOFF_SHARED := $(BASE_LAYOUT)/floorplan.odb $(BASE_LAYOUT)/floorplan.def $(ECO_SOURCE)/design.json
 SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
 ECO_SIGNOFF_SCRIPTS := loop-slack-1.1 eco-scan-shift eco-four-state eco-equiv
-POWER_SIGNOFF_SCRIPTS := loop-slack power-scan-shift power-four-state power-equiv-final lef-compare
-# three runs of five cores fill the machine's fifteen
-SIGNOFF_CORES ?= 5
+POWER_SIGNOFF_SCRIPTS := loop-slack-1.2 power-scan-shift power-four-state power-equiv-final lef-compare-1.2
+GRADE_SIGNOFF_SCRIPTS := loop-slack path-classes grade-scan-shift grade-four-state grade-equiv-final lef-compare
+# four runs on the machine's fifteen cores: three for 1.0, whose run is the shortest, four for each
+# of the others
+SIGNOFF_CORES ?= 4
+SIGNOFF_CORES_1_0 ?= 3
 # SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
 HELD_1_0 := $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.v $(BASE_LAYOUT)/placed.v
 HELD_1_1 := $(HELD_1_0) $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
 HELD_1_2 := $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.def $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/placed.v
+HELD_1_3 := $(GRADE_LAYOUT)/final.odb $(GRADE_LAYOUT)/final.def $(GRADE_LAYOUT)/final.v $(GRADE_LAYOUT)/placed.v
 SIGNOFF_LOGS := build/signoff/make_signoff
-RUN_SIGNOFF = python3 scripts/run_signoff.py --make "$(MAKE)" --cores $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record)
+RUN_SIGNOFF = python3 scripts/run_signoff.py --make "$(MAKE)" $(if $(SIGNOFF_RECORD),--record)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
-	@$(RUN_SIGNOFF) --logs $(SIGNOFF_LOGS)/build --build $(SIGNOFF_BUILDS)
+	@$(RUN_SIGNOFF) --logs $(SIGNOFF_LOGS)/build --build $(SIGNOFF_BUILDS) --chains $(SIGNOFF_CHAINS) \
+		--shared $(SIGNOFF_SHARED)
 	@start=$$(date +%s); \
-	$(RUN_SIGNOFF) --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator --logs $(SIGNOFF_LOGS)/1.0 \
-		--loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) --hold $(HELD_1_0) \
-		> $(SIGNOFF_LOGS)/1.0.out 2>&1 & first=$$!; \
-	$(RUN_SIGNOFF) --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco --logs $(SIGNOFF_LOGS)/1.1 \
-		--loop-slack build/views-1.1/loop_slack.txt --scripts $(ECO_SIGNOFF_SCRIPTS) --hold $(HELD_1_1) \
-		> $(SIGNOFF_LOGS)/1.1.out 2>&1 & second=$$!; \
-	$(RUN_SIGNOFF) --config $(POWER_CONFIG) --out build/signoff/azimuthal_integrator_power --logs $(SIGNOFF_LOGS)/1.2 \
-		--loop-slack build/views/loop_slack.txt --scripts $(POWER_SIGNOFF_SCRIPTS) --hold $(HELD_1_2) \
-		> $(SIGNOFF_LOGS)/1.2.out 2>&1 & third=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
-	for level in 1.0 1.1 1.2; do echo "== $$level"; sed -n '/^== summary/,$$p' $(SIGNOFF_LOGS)/$$level.out; done; \
-	echo "== make signoff: the three levels took $$(( $$(date +%s) - start )) s side by side"; \
-	tail -n 1 $(SIGNOFF_LOGS)/1.0/summary.txt $(SIGNOFF_LOGS)/1.1/summary.txt $(SIGNOFF_LOGS)/1.2/summary.txt; \
+	$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES_1_0) --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator \
+		--logs $(SIGNOFF_LOGS)/1.0 --loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) \
+		--hold $(HELD_1_0) > $(SIGNOFF_LOGS)/1.0.out 2>&1 & first=$$!; \
+	$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco \
+		--logs $(SIGNOFF_LOGS)/1.1 --loop-slack build/views-1.1/loop_slack.txt --scripts $(ECO_SIGNOFF_SCRIPTS) \
+		--hold $(HELD_1_1) > $(SIGNOFF_LOGS)/1.1.out 2>&1 & second=$$!; \
+	$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) --config $(POWER_CONFIG) --out build/signoff/azimuthal_integrator_power \
+		--logs $(SIGNOFF_LOGS)/1.2 --loop-slack build/views-1.2/loop_slack.txt --scripts $(POWER_SIGNOFF_SCRIPTS) \
+		--hold $(HELD_1_2) > $(SIGNOFF_LOGS)/1.2.out 2>&1 & third=$$!; \
+	$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) --config $(GRADE_CONFIG) --out build/signoff/azimuthal_integrator_120 \
+		--logs $(SIGNOFF_LOGS)/1.3 --loop-slack build/views/loop_slack.txt --scripts $(GRADE_SIGNOFF_SCRIPTS) \
+		--hold $(HELD_1_3) > $(SIGNOFF_LOGS)/1.3.out 2>&1 & fourth=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; wait $$fourth || status=1; \
+	for level in 1.0 1.1 1.2 1.3; do echo "== $$level"; sed -n '/^== summary/,$$p' $(SIGNOFF_LOGS)/$$level.out; done; \
+	echo "== make signoff: the four levels took $$(( $$(date +%s) - start )) s side by side"; \
+	tail -n 1 $(SIGNOFF_LOGS)/build/summary.txt $(SIGNOFF_LOGS)/1.0/summary.txt $(SIGNOFF_LOGS)/1.1/summary.txt \
+		$(SIGNOFF_LOGS)/1.2/summary.txt $(SIGNOFF_LOGS)/1.3/summary.txt; \
 	exit $$status
 
 # Where the power of a sign-off run goes, by cell group, unit, flip-flop loading and clock tree level,
@@ -413,8 +443,8 @@ power-breakdown:
 		|| { tail -n 5 build/power_breakdown/run.log; exit 1; }
 	@sed -n '/^total power/,/^Columns/{/^Columns/!p}' $(POWER_RUN)/power_breakdown.txt
 
-# the views and the loop slack of the 1.0 and 1.1 layouts
-.PHONY: views-1.0 loop-slack-1.0 views-1.1 loop-slack-1.1
+# the views and the loop slack of the 1.0, 1.1 and 1.2 layouts
+.PHONY: views-1.0 loop-slack-1.0 views-1.1 loop-slack-1.1 views-1.2 loop-slack-1.2
 views-1.0:
 	$(MAKE) --no-print-directory views RELEASE=1.0
 
@@ -426,6 +456,12 @@ views-1.1:
 
 loop-slack-1.1:
 	$(MAKE) --no-print-directory loop-slack RELEASE=1.1
+
+views-1.2:
+	$(MAKE) --no-print-directory views RELEASE=1.2
+
+loop-slack-1.2:
+	$(MAKE) --no-print-directory loop-slack RELEASE=1.2
 
 # the project's scripts on the ECO: scan shift through the ECO netlist's chains and the four-state
 # simulation of the patched RTL
@@ -639,16 +675,21 @@ power-check-floorplan: $(POWER_SYNTH_NETLIST) $(POWER_PINS)
 POWER_SCAN_FAULT := build/power/faults/scan_gate_untied.v
 
 .PHONY: power-scan-shift power-four-state power-equiv-final power-early
+# the scan shift through a routed netlist with inferred clock gates, after it has failed on the
+# copy with one gate's test enable tied low: layout folder, fault netlist, output name
+define routed_scan_shift
+	@mkdir -p $(dir $(2))
+	@awk -f tests/cases/scan_gate_untied.awk $(1)/final.v > $(2) || { echo "no inferred clock gate in $(1)/final.v"; exit 1; }
+	@if python3 tools/scan_shift.py --netlist $(2) --chains $(1)/scan_chains.txt \
+		--out build/scan_shift/$(3)_fault > $(dir $(2))scan_shift.log 2>&1; then \
+		echo "the scan shift passed $(2)"; exit 1; fi
+	@grep -H -m 1 -E '^chain [0-7]: length [0-9]+, [0-9]+ bits compared, [1-9][0-9]* mismatches' $(dir $(2))scan_shift.log \
+		|| { tail -n 5 $(dir $(2))scan_shift.log; exit 1; }
+	python3 tools/scan_shift.py --netlist $(1)/final.v --chains $(1)/scan_chains.txt --out build/scan_shift/$(3)
+endef
+
 power-scan-shift: $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
-	@mkdir -p $(dir $(POWER_SCAN_FAULT))
-	@awk -f tests/cases/scan_gate_untied.awk $(POWER_LAYOUT)/final.v > $(POWER_SCAN_FAULT) \
-		|| { echo "no inferred clock gate in $(POWER_LAYOUT)/final.v"; exit 1; }
-	@if python3 tools/scan_shift.py --netlist $(POWER_SCAN_FAULT) --chains $(POWER_LAYOUT)/scan_chains.txt \
-		--out build/scan_shift/power_fault > build/power/faults/scan_shift.log 2>&1; then \
-		echo "the scan shift passed $(POWER_SCAN_FAULT)"; exit 1; fi
-	@grep -H -m 1 -E '^chain [0-7]: length [0-9]+, [0-9]+ bits compared, [1-9][0-9]* mismatches' build/power/faults/scan_shift.log \
-		|| { tail -n 5 build/power/faults/scan_shift.log; exit 1; }
-	python3 tools/scan_shift.py --netlist $(POWER_LAYOUT)/final.v --chains $(POWER_LAYOUT)/scan_chains.txt --out build/scan_shift/power
+	$(call routed_scan_shift,$(POWER_LAYOUT),$(POWER_SCAN_FAULT),power)
 
 power-four-state: $(ECO_SOURCE)/design.json
 	tools/four_state_check.sh --rtl $(ECO_SOURCE)/rtl --out build/power/four_state
@@ -659,20 +700,105 @@ power-equiv-final:
 power-early: $(POWER_LAYOUT)/placed.def
 	signoff run $(POWER_CONFIG) --early $(POWER_LAYOUT)/placed.def --out build/signoff/power_early
 
-# The 1.2 abstract against the 1.1 one: outline, obstructions and every pin's shapes must agree,
-# and the pins whose antenna figures differ are listed, after the comparison has failed on a
-# copy of the 1.1 abstract with the core_clk pin on another layer.
+# A release's abstract against the one before it (1.3 against 1.2, 1.2 against 1.1): outline,
+# obstructions and every pin's shapes must agree, and the pins whose antenna figures differ are
+# listed, after the comparison has failed on a copy of the earlier abstract with the core_clk pin
+# on another layer.
+ifeq ($(RELEASE),1.3)
+LEF_EARLIER := build/views-1.2/azimuthal_integrator.lef
+else
 LEF_EARLIER := build/views-1.1/azimuthal_integrator.lef
+endif
 
-.PHONY: lef-compare
+.PHONY: lef-compare lef-compare-1.2
 lef-compare: scripts/compare_lef.py tests/cases/lef_compare_moved_pin.sed
-	@mkdir -p build/views/faults build/views/logs
-	@sed -f tests/cases/lef_compare_moved_pin.sed $(LEF_EARLIER) > build/views/faults/moved_pin.lef
-	@if python3 scripts/compare_lef.py --earlier $(LEF_EARLIER) --later build/views/faults/moved_pin.lef \
-		> build/views/logs/lef_compare_fault.log 2>&1; then echo "compare_lef.py passed a moved pin"; exit 1; fi
-	@grep -H 'fault: pin core_clk: shapes' build/views/logs/lef_compare_fault.log \
-		|| { tail -n 5 build/views/logs/lef_compare_fault.log; exit 1; }
-	@python3 scripts/compare_lef.py --earlier $(LEF_EARLIER) --later build/views/azimuthal_integrator.lef \
-		--out build/views/lef_compare.txt > build/views/logs/lef_compare.log 2>&1 \
-		|| { grep -E '^(fault|lef compare|LEF COMPARE)' build/views/logs/lef_compare.log | tail -n 20; exit 1; }
-	@grep -E '^(size|pins whose|lef compare)' build/views/lef_compare.txt
+	@mkdir -p $(VIEWS)/faults $(VIEWS)/logs
+	@sed -f tests/cases/lef_compare_moved_pin.sed $(LEF_EARLIER) > $(VIEWS)/faults/moved_pin.lef
+	@if python3 scripts/compare_lef.py --earlier $(LEF_EARLIER) --later $(VIEWS)/faults/moved_pin.lef \
+		> $(VIEWS)/logs/lef_compare_fault.log 2>&1; then echo "compare_lef.py passed a moved pin"; exit 1; fi
+	@grep -H 'fault: pin core_clk: shapes' $(VIEWS)/logs/lef_compare_fault.log \
+		|| { tail -n 5 $(VIEWS)/logs/lef_compare_fault.log; exit 1; }
+	@python3 scripts/compare_lef.py --earlier $(LEF_EARLIER) --later $(VIEWS)/azimuthal_integrator.lef \
+		--out $(VIEWS)/lef_compare.txt > $(VIEWS)/logs/lef_compare.log 2>&1 \
+		|| { grep -E '^(fault|lef compare|LEF COMPARE)' $(VIEWS)/logs/lef_compare.log | tail -n 20; exit 1; }
+	@grep -E '^(size|pins whose|lef compare)' $(VIEWS)/lef_compare.txt
+
+lef-compare-1.2:
+	$(MAKE) --no-print-directory lef-compare RELEASE=1.2
+
+# Release 1.3 is the 120 MHz grade of release 1.2: the same sources and clock gating, synthesized
+# and laid out again at the grade's core period in the outline, pins and grid of 1.0 to 1.2. The
+# layout stages read flow/grade_settings.tcl, which also sets the period for the constraints.
+GRADE := build/grade
+GRADE_LAYOUT := $(GRADE)/layout
+GRADE_SETTINGS := flow/grade_settings.tcl
+GRADE_CONFIG := signoff/azimuthal_integrator_120.toml
+GRADE_FLOW = $(MAKE) --no-print-directory LAYOUT=$(GRADE_LAYOUT) SYNTH_NETLIST=$(GRADE_SYNTH_NETLIST) \
+	FLOW_SETTINGS=$(GRADE_SETTINGS) FLOW_INPUTS=$(POWER_PINS) FROZEN_OUTLINE=2514.24x1678.32
+
+.PHONY: grade-place grade-layout grade-check-floorplan grade-ci-flow grade-early
+grade-place: $(GRADE_SYNTH_NETLIST) $(POWER_PINS)
+	$(GRADE_FLOW) place
+
+grade-layout: $(GRADE_SYNTH_NETLIST) $(POWER_PINS)
+	$(GRADE_FLOW) layout
+
+grade-check-floorplan: $(GRADE_SYNTH_NETLIST) $(POWER_PINS)
+	$(GRADE_FLOW) check-floorplan
+
+grade-ci-flow: $(GRADE_SYNTH_NETLIST) $(POWER_PINS)
+	$(GRADE_FLOW) place check-floorplan
+
+grade-early: $(GRADE_LAYOUT)/placed.def
+	signoff run $(GRADE_CONFIG) --early $(GRADE_LAYOUT)/placed.def --out build/signoff/grade_early
+
+# The project's scripts on release 1.3: the scan shift through every chain of its routed netlist,
+# after the simulation has failed on a copy in which one inferred clock gate's test enable is tied
+# low; the four-state simulation of its sources; its routed netlist proved equal to the RTL.
+GRADE_SCAN_FAULT := build/grade/faults/scan_gate_untied.v
+
+.PHONY: grade-scan-shift grade-four-state grade-equiv-final
+grade-scan-shift: $(GRADE_LAYOUT)/final.v $(GRADE_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
+	$(call routed_scan_shift,$(GRADE_LAYOUT),$(GRADE_SCAN_FAULT),grade)
+
+grade-four-state: $(GRADE_SOURCE)/design.json
+	tools/four_state_check.sh --rtl $(GRADE_SOURCE)/rtl --out build/grade/four_state
+
+grade-equiv-final:
+	$(MAKE) --no-print-directory grade-equiv GRADE_EQUIV_NETLIST=$(GRADE_LAYOUT)/final.v
+
+# Endpoints near or below zero slack by class of path, setup at the slow corner and hold at the
+# fast one, and the worst read path of each SRAM for setup at the slow corner and for hold at the
+# fast one with the clock arrivals at both ends, from the views' database and parasitics, after
+# the SRAM report has failed on a copy in which one macro's data outputs are cut.
+PATH_CLASSES := $(VIEWS)/path_classes_slow.txt $(VIEWS)/path_classes_fast.txt $(VIEWS)/sram_reads.txt
+
+.PHONY: path-classes
+path-classes: $(PATH_CLASSES)
+
+$(VIEWS)/path_classes_%.txt: flow/path_classes.tcl $(VIEWS)/views.inputs $(filter %.spef,$(VIEW_TIMING))
+	@mkdir -p $(VIEWS)/logs
+	@CLASS_CORNER=$* CLASS_DB=$(VIEWS_DB) CLASS_SPEF=$(VIEWS)/azimuthal_integrator_$(if $(filter slow,$*),slow_1p08V_125C,fast_1p32V_m40C).spef \
+		CLASS_REPORT=$@ $(VIEWS_PERIOD) $(PNR) flow/path_classes.tcl > $(VIEWS)/logs/path_classes_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/path_classes_$*.log; exit 1; }
+	@cat $@
+
+$(VIEWS)/sram_reads.txt: flow/path_classes.tcl tests/cases/sram_read_cut.tcl $(VIEWS)/views.inputs $(filter %.spef,$(VIEW_TIMING))
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/faults
+	@SOURCE_DB=$(VIEWS_DB) FAULT_DB=$(VIEWS)/faults/sram_read_cut.odb $(PNR) tests/cases/sram_read_cut.tcl \
+		> $(VIEWS)/logs/sram_read_cut.log 2>&1 || { tail -n 5 $(VIEWS)/logs/sram_read_cut.log; exit 1; }
+	@if CLASS_SRAM_READS=1 CLASS_CORNER=slow CLASS_DB=$(VIEWS)/faults/sram_read_cut.odb \
+		CLASS_SPEF=$(VIEWS)/azimuthal_integrator_slow_1p08V_125C.spef CLASS_REPORT=$(VIEWS)/faults/sram_reads.txt \
+		$(VIEWS_PERIOD) $(PNR) flow/path_classes.tcl > $(VIEWS)/logs/sram_reads_fault.log 2>&1; then \
+		echo "path_classes.tcl reported a macro whose outputs are cut"; exit 1; fi
+	@grep -H 'PATH CLASSES FAILED: macro .* has no read path' $(VIEWS)/logs/sram_reads_fault.log \
+		|| { tail -n 5 $(VIEWS)/logs/sram_reads_fault.log; exit 1; }
+	@rm -f $(VIEWS)/faults/sram_read_cut.odb
+	@CLASS_SRAM_READS=1 CLASS_CORNER=slow CLASS_DB=$(VIEWS_DB) CLASS_SPEF=$(VIEWS)/azimuthal_integrator_slow_1p08V_125C.spef \
+		CLASS_REPORT=$(VIEWS)/sram_reads_slow.txt $(VIEWS_PERIOD) $(PNR) flow/path_classes.tcl > $(VIEWS)/logs/sram_reads.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/sram_reads.log; exit 1; }
+	@CLASS_SRAM_READS=1 CLASS_CORNER=fast CLASS_DB=$(VIEWS_DB) CLASS_SPEF=$(VIEWS)/azimuthal_integrator_fast_1p32V_m40C.spef \
+		CLASS_REPORT=$(VIEWS)/sram_reads_fast.txt $(VIEWS_PERIOD) $(PNR) flow/path_classes.tcl > $(VIEWS)/logs/sram_reads_fast.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/sram_reads_fast.log; exit 1; }
+	@cat $(VIEWS)/sram_reads_slow.txt $(VIEWS)/sram_reads_fast.txt > $@
+	@cat $@

@@ -18,8 +18,11 @@ set_clock_latency -$macro_lead $macro_clock_pins
 # Liberty limits every fanout to 8, the clock too, so leaf clusters hold 8 sinks at most. No
 # buffer distance is given. The builder buffers the long root wire from the port on its own, and
 # with a distance it spaces buffers along every branch (160 um took the latency from 1.8 to 3.7 ns).
+# A release may name the buffer at the root of each tree (clock_root_buffer).
+set tree_options [tool_options clock_tree_synthesis]
+if {[info exists clock_root_buffer]} { lappend tree_options -root_buf $clock_root_buffer }
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 {*}[tool_options clock_tree_synthesis]
+clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
 unset_clock_latency $macro_clock_pins
 report_cts -out_file $layout/cts_tree.txt
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import json
 import re
 import subprocess
@@ -8,14 +9,17 @@ import time
 from pathlib import Path
 
 
-def run(command, log):
+def run(command, log, echo=True):
     start = time.time()
     with open(log, "w") as handle:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
-            sys.stdout.write(line)
+            if echo:
+                sys.stdout.write(line)
             handle.write(line)
         process.wait()
+    if not echo:
+        sys.stdout.write("".join(open(log).readlines()[-3:]) if process.returncode else "")
     return process.returncode, time.time() - start
 
 
@@ -49,6 +53,10 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--logs", required=True)
     parser.add_argument("--build", nargs="*", default=[])
+    parser.add_argument("--chains", nargs="*", default=[],
+                        help="after --build, chains of targets (comma-separated) that build side by side")
+    parser.add_argument("--shared", nargs="*", default=[],
+                        help="files that --build made and that the chains read but must not remake")
     parser.add_argument("--scripts", nargs="*", default=[])
     parser.add_argument("--hold", nargs="*", default=[])
     parser.add_argument("--record", action="store_true")
@@ -77,8 +85,41 @@ def main():
             (logs / "summary.txt").write_text("\n".join(lines) + "\n")
             return 1
 
+    # Chains build side by side, each target after the one before it in its chain. The files that
+    # several chains read were built above and are held, so that no two makes rebuild one file.
+    if arguments.chains:
+        shared = [option for path in arguments.shared for option in ("-o", path)]
+
+        def build_chain(chain):
+            results = []
+            for target in chain.split(","):
+                print(f"== {target} (chain {chain})", flush=True)
+                code, seconds = run([arguments.make, "--no-print-directory", *shared, target],
+                                    logs / f"{target}.log", echo=False)
+                results.append((target, code, seconds))
+                if code:
+                    break
+            return results
+
+        start = time.time()
+        with concurrent.futures.ThreadPoolExecutor(len(arguments.chains)) as pool:
+            chains = list(pool.map(build_chain, arguments.chains))
+        failed = None
+        for results in chains:
+            for target, code, seconds in results:
+                record(target, "passed" if code == 0 else "failed", seconds)
+                if code and failed is None:
+                    failed = target
+        summary.append(f"{'chains':<12} {len(arguments.chains)} side by side in {time.time() - start:.0f} s")
+        if failed:
+            lines = ["== summary", *summary, f"make signoff: stopped, {failed} failed"]
+            print("\n".join(lines))
+            (logs / "summary.txt").write_text("\n".join(lines) + "\n")
+            return 1
+
     if not arguments.config:
-        lines = ["== summary", *summary, f"make signoff: {len(arguments.build)} built"]
+        built = len(arguments.build) + sum(len(chain.split(",")) for chain in arguments.chains)
+        lines = ["== summary", *summary, f"make signoff: {built} built"]
         print("\n".join(lines))
         (logs / "summary.txt").write_text("\n".join(lines) + "\n")
         return 0
