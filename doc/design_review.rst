@@ -5,7 +5,8 @@ Weald-AZI design review
 The table lists the faults found in the plan before design work (R1 to R8) and
 in the revised plan (C1 to C4), and those found in the plans of later changes
 (E1 to E6 for the frame number of release 1.1, G1 to G9 for the power recovery
-of release 1.2). Each was shown with a concrete failing case, and
+of release 1.2, H1 to H8 for the 120 MHz grade of release 1.3). Each was shown
+with a concrete failing case, and
 the plan was fixed for every one of them. The specification describes the
 design as fixed. A row stays open until the named test or run has passed.
 
@@ -424,6 +425,106 @@ is closed by the test or run that it names.
        tree is 0.13 ns in 1.2, and sign-off's worst hold is +0.092 ns.
      - synthesis log, sign-off slack
      - closed (run 15)
+   * - H1
+     - The SRAM reads of the 1.2 layout keep +0.17 to +0.56 ns at 120 MHz
+       only because the macro clocks run ahead of the read registers. A new
+       tree with 0.26 ns of skew may keep less of the lead, and an early macro
+       clock takes the same time off the hold of the read registers and off
+       the setup of the macro inputs.
+     - high
+     - The 0.5 ns lead stays a target of the tree stage and is measured after
+       it: the macro clock pins switch 0.40 to 0.53 ns ahead of the mean
+       register arrival at the slow corner, 0.24 to 0.34 ns ahead of their
+       read registers. Read setup keeps +0.186 ns, read hold +2.356 ns at the
+       fast corner, the macro inputs more than 0.3 ns of setup. The worst hold,
+       +0.083 ns at a macro address pin, comes from the macro's own 0.295 ns
+       hold requirement. Larger leads were tried and cost insertion delay.
+     - ``make path-classes`` (``sram_reads.txt``), run record 17
+     - closed (run 17)
+   * - H2
+     - The insertion delay of 1.2 (2.18 ns) and of the trial (1.49 ns) are not
+       given as the same measure, nor at the fast corner, nor for ``reg_clk``,
+       and the chip sees every port path move when the insertion delay moves.
+     - medium
+     - Both figures are sign-off's mean register arrival at the slow corner.
+       The run record gives the mean, earliest and latest arrival of each tree
+       at both corners for 1.2 and 1.3, and the register tree stays within
+       0.03 ns of the core tree. The integration notes give the new insertion
+       delay at both corners and the ``core_clk`` pin load, and the timing
+       models carry them.
+     - run record 17, integration notes (Changes in release 1.3)
+     - closed (run 17)
+   * - H3
+     - Without an RTL change the divider (-0.101 ns) and a lane multiply stage
+       (-0.057 ns) rest on where one tree puts their clock gates, and the loop's
+       slack at 120 MHz is not given.
+     - high
+     - Measured on the routed 1.2 layout at 120 MHz first (34 endpoints, worst
+       -0.254 ns, statistics and lane multiply). Laid out at the grade's
+       period, no statistics or lane path comes within 0.3 ns of failing, in
+       every layout with the tree builder's trunk the worst setup is +0.17 ns
+       or more, and the loop
+       keeps 1.806 ns at the slow corner and 5.516 ns at the fast one. No
+       report showed a path that the layout cannot close, so the RTL stays that
+       of 1.1.
+     - sign-off slack, ``make path-classes``, ``make loop-slack``, run record 17
+     - closed (run 17)
+   * - H4
+     - A period taken from the environment times 1.3 at 103 MHz where a step
+       does not set it, and a value left in the shell times 1.0 to 1.2 at
+       120 MHz.
+     - high
+     - The period is set by the 1.3 synthesis rule, the 1.3 layout settings,
+       the 1.3 view recipes and the 1.3 configuration, and make removes the
+       variable from every other recipe's environment. One such leak synthesized
+       the 1.0 netlist at 8.33 ns during the work and was found by the moved
+       pins. The handed-off SDC is written from the routed layout with the
+       periods as numbers. Sign-off's period limit fails a 1.3 step at
+       103 MHz. 1.0 to 1.2 rebuild byte for byte, and the record check holds
+       their figures.
+     - sign-off sdc and timing, ``make signoff`` record checks, run record 17
+     - closed (run 17)
+   * - H5
+     - A hold margin equal to one trial's loss from the tree stage to sign-off
+       leaves no hold at sign-off.
+     - medium
+     - The margin stays 0.13 ns. A trial at 0.08 ns gave +0.069 ns and saved
+       0.013 mW, since the routing stage repairs hold on the global routes
+       anyway. Hold is +0.083 ns in both modes.
+     - sign-off slack, run record 17 (layouts B and C)
+     - closed (run 17)
+   * - H6
+     - The pins come from the 1.0 floorplan while the frozen check is against
+       a rebuilt 1.2 layout, and the straps and antenna figures are not
+       compared.
+     - medium
+     - The 1.0 and 1.2 pins are the same (1.2 passed frozen against 1.1), and
+       the rebuilt 1.2 DEF equals run 16's. The 1.3 LEF is compared with 1.2's
+       pin by pin, the TopMetal1 supply pins included: outline, obstructions
+       and shapes agree, and the 197 pins whose antenna figures differ are
+       listed.
+     - sign-off frozen, ``make lef-compare``, integration notes
+     - closed (run 17)
+   * - H7
+     - Power rises by 15% through the same straps, no drop figure is given, and
+       a goal scaled by the clock passes by construction.
+     - medium
+     - The static drop of 1.3 is 3.55 mV on VDD (0.30%) and 1.92 mV on VSS, at
+       55.9 mA. The goal is that of the specification for the grade, and 1.3
+       draws 0.559 nJ a cycle against 0.565 nJ for 1.2. The integration notes
+       give the current and the drop.
+     - sign-off power, ir and goals
+     - closed (run 17)
+   * - H8
+     - The loop and SRAM reports name no corner, and nothing shows that 1.0 to
+       1.2 rebuild as released.
+     - low
+     - The loop is reported at both corners, the SRAM reads for setup at the
+       slow corner and for hold at the fast one. The 1.0 netlist and floorplan
+       and the 1.2 netlist and routed DEF were compared with run 16's byte for
+       byte, and ``make signoff`` holds every level to its recorded figures.
+     - ``make loop-slack``, ``make path-classes``, ``make signoff``
+     - closed (run 17)
 
 Equivalent mutants
 ------------------

@@ -9,10 +9,11 @@ on its north edge, and sends profiles to the link framer on its east edge. Its
 registers are reached over AXI4-Lite on the south edge. The ports, registers
 and behaviour at the ports are given in the interface description, and the port
 budgets in the specification, section Port budgets. These notes describe
-release 1.2, the RTL of release 1.1 laid out again for lower power in the
-outline and pins of 1.0. The sections Changes in release 1.2 and Changes in
-release 1.1 list what differs for the chip. Figures below come from the release
-1.2 sign-off (run 15) unless another run is named.
+release 1.3, the 120 MHz grade of release 1.2, which has the RTL of release 1.1
+and the outline and pins of 1.0. Release 1.2 is the same block at 103 MHz. The
+sections Changes in release 1.3, 1.2 and 1.1 list what differs for the chip.
+Figures below come from the release 1.3 sign-off (run 17) unless another run or
+release is named.
 
 Pins
 ====
@@ -63,10 +64,10 @@ Clocks
      - Frequency
      - Requirement
    * - ``core_clk``
-     - 103 MHz
+     - 120 MHz (release 1.3), 103 MHz (1.0 to 1.2)
      - Clocks the three stream interfaces and their partners.
    * - ``reg_clk``
-     - 51.5 MHz
+     - 60 MHz (release 1.3), 51.5 MHz (1.0 to 1.2)
      - Derived from the same source, with every rising edge on every other
        rising edge of ``core_clk``. Clocks the AXI4-Lite interface, and the
        partner on that interface must run on ``reg_clk`` or on a clock in its
@@ -78,9 +79,10 @@ paths between the two clocks (0.39 ns setup, 0.15 ns hold), and a larger skew
 is not covered. Both clocks must run while either reset is low, because the
 resets act synchronously.
 
-Inside the block the clock reaches the registers 2.18 ns after the
-``core_clk`` pin and 2.05 ns after the ``reg_clk`` pin at the slow corner (0.92
-and 0.85 ns at the fast corner), on average over the registers. The port budgets count from the mean arrival at
+Inside the block of release 1.3 the clock reaches the registers 1.49 ns after
+the ``core_clk`` pin at the slow corner and 0.62 ns at the fast corner, on
+average over the registers, and the ``reg_clk`` tree is balanced to within
+0.03 ns of it (release 1.2: 2.18 and 0.92 ns). The port budgets count from the mean arrival at
 the block's port registers, so this insertion delay is not charged to the
 chip's paths, and the timing models carry it in their arcs. The block was timed
 with its inputs driven by a ``sg13g2_buf_4`` and a load of 20 fF on each output.
@@ -95,8 +97,8 @@ master must be reset with it. The two resets need no order between them.
 
 Both reset pins may change at any time, since each is synchronized inside the
 block to its own clock. A reset pulse must last at least four cycles of its
-domain's clock, which is 38.8 ns for ``core_rst_n`` and 77.7 ns for
-``reg_rst_n``. After a core reset the block clears its lane memories for 1024
+domain's clock, which is 33.3 ns for ``core_rst_n`` and 66.7 ns for
+``reg_rst_n`` at 120 MHz (38.8 and 77.7 ns at 103 MHz). After a core reset the block clears its lane memories for 1024
 ``core_clk`` cycles before it takes input. The effect of each reset at the
 ports is given in the interface description, section Resets. Each reset pin is
 constrained to reach its synchronizer within 4.85 ns of the clock edge, as a
@@ -182,12 +184,13 @@ over the full height, 2.2 um wide, with a pitch of 200 um for each net. Six
 shorter straps of the macro grid stand beside the lane SRAMs of lanes 1 and 2
 and are pin shapes too. The SRAMs' array supply is joined to VDD inside the
 block. The chip's TopMetal2 straps must cross the block and connect to the
-straps below them. Release 1.2 keeps the grid of 1.0.
+straps below them. Releases 1.2 and 1.3 keep the grid of 1.0.
 
 The static drop limit of 3% on each rail (32.4 mV at 1.08 V) applies from the
 chip's supply to any cell or macro pin in the block. The sign-off drop analysis
 of the routed block, fed over all its TopMetal1 straps at the workload's
-58.2 mW, gives 3.65 mV (0.30%) on the worst rail. The block takes 5 mV (0.46%)
+67.06 mW at 120 MHz (55.9 mA), gives 3.55 mV (0.30%) on VDD and 1.92 mV on
+VSS (release 1.2: 3.65 mV at 58.2 mW). The block takes 5 mV (0.46%)
 of the limit, which covers that drop with margin, and leaves 27.4 mV to the chip
 down to the block's pins. The drop along the TopMetal1 straps between the chip's
 TopMetal2 crossings falls in the chip's share, because the analysis feeds every
@@ -214,10 +217,10 @@ the pin reaches (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, on the layer
 where the gate joins), the diffusion of the driver (``ANTENNADIFFAREA``), the
 block's own metal and cuts on each layer before the gate joins
 (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``), and the largest
-cumulative ratios reached inside. The inputs end on 0.11 to 0.97 um2 of gate:
-156 of them on a port buffer with 0.18 um2, 27 on 0.11 um2, and ``core_clk`` on
-the 0.97 um2 of its root inverter. Every output is driven by a buffer with 0.68
-or 0.71 um2 of diffusion. The 48 unread inputs reach no gate and carry no
+cumulative ratios reached inside. In release 1.3 the inputs end on 0.11 to
+1.45 um2 of gate: 155 of them on a port buffer with 0.18 um2, 29 on 0.11 um2,
+and ``core_clk`` on the 1.45 um2 of its root buffer. Every output is driven by a
+buffer with 0.71 um2 of diffusion. The 48 unread inputs reach no gate and carry no
 figure. The chip router must repair any chip-level wire to an input that
 breaks the kit's ratio with these figures. ``make views`` checks the gate and
 diffusion areas of every pin against the routed layout and fails if one is
@@ -305,11 +308,12 @@ Metal4, and keep at least 0.5 um from wires on their own layer.
 Hand-off views
 ==============
 
-``make power-layout views`` builds every view of release 1.2 from a clean
-checkout into ``build/views``, ``make views RELEASE=1.1`` those of release 1.1 into
-``build/views-1.1`` and ``make views RELEASE=1.0`` those of release 1.0 into
-``build/views-1.0``. ``make signoff`` builds all three on the way to the whole
-sign-off run. The corners
+``make grade-layout views`` builds every view of release 1.3 from a clean
+checkout into ``build/views``, at 120 MHz. ``make views`` with ``RELEASE=1.2``,
+``1.1`` or ``1.0`` builds those of an earlier release into ``build/views-1.2``,
+``build/views-1.1`` or ``build/views-1.0``, each after its own layout
+(``make power-layout``, ``make eco``, ``make layout``). ``make signoff`` builds
+all four on the way to the whole sign-off run. The corners
 are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
@@ -349,9 +353,15 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
      - each corner's SPEF read by OpenSTA under the same chip top in the order
        of section Parasitics under a chip, against the block alone
    * - ``lef_compare.txt``
-     - the 1.2 abstract against the 1.1 one (``make lef-compare``): outline,
-       obstructions and pin shapes, which must agree, and every pin whose
-       antenna figures differ
+     - the 1.3 abstract against the 1.2 one (``make lef-compare``; the 1.2
+       views hold 1.2 against 1.1): outline, obstructions and pin shapes,
+       which must agree, and every pin whose antenna figures differ
+   * - ``path_classes_slow.txt``, ``path_classes_fast.txt``,
+       ``sram_reads.txt``
+     - endpoints within 0.3 ns of failing by class of path, setup at the slow
+       corner and hold at the fast one, and the worst read path of each SRAM
+       with the clock arrivals at the macro and the read register
+       (``make path-classes``)
 
 The SPEF of each corner comes from the same RC set that sign-off times with.
 The routed DEF is read with the platform's technology and cell LEF and the SRAM
@@ -362,11 +372,16 @@ kit's ``IHP_rcx_patterns.rules``. The slow file is that extraction with a
 0.88 pF, and resistance is the same in all three. Each file equals sign-off's
 own but for its date line (run 5).
 
-The timing models agree with the routed timing within 20 ps at every port and
-corner. In release 1.1 the slow model asked 24 ps more hold on
-``s_axil_wvalid`` than the routed block needed, because the timer that writes
-the model took a faster state-dependent arc of one AOI cell than sign-off's
-timer. Worst model slack against the budgets:
+The timing models of release 1.3 agree with the routed timing within 20 ps at
+every functional port and corner. On 19 scan ports (``scan_in*`` for setup
+into the first flip-flop of a chain, ``scan_out*`` for setup at the tester)
+the model reads up to 0.110 ns more setup slack than the routed block, and on
+``m_prof_tdata[4]`` 0.020 ns more. The scan ports carry no data in functional
+operation, and in shift mode they have 40 ns. The models of release 1.2 agreed
+within 20 ps at every port. In release 1.1 the slow model asked 24 ps more hold
+on ``s_axil_wvalid`` than the routed block needed, because the timer that
+writes the model took a faster state-dependent arc of one AOI cell than
+sign-off's timer. Worst model slack against the budgets of release 1.3:
 
 .. list-table::
    :header-rows: 1
@@ -377,30 +392,30 @@ timer. Worst model slack against the budgets:
      - Setup fast
      - Hold fast
    * - ``s_pix_*``
-     - 4.058
-     - 0.343
-     - 4.908
-     - 0.125
+     - 2.198
+     - 0.386
+     - 3.399
+     - 0.115
    * - ``s_tab_*``
-     - 2.337
-     - 0.337
-     - 3.768
-     - 0.112
+     - 1.758
+     - 0.361
+     - 2.618
+     - 0.114
    * - ``m_prof_*``
-     - 3.125
-     - 0.502
-     - 4.226
-     - 0.188
+     - 1.924
+     - 0.495
+     - 2.953
+     - 0.169
    * - ``s_axil_*``
-     - 7.828
-     - 0.420
-     - 8.791
-     - 0.143
+     - 5.159
+     - 0.436
+     - 6.056
+     - 0.151
    * - ``scan_*``
-     - 2.783
-     - 0.283
-     - 3.839
-     - 0.092
+     - 1.346
+     - 0.345
+     - 2.508
+     - 0.085
 
 
 Parasitics under a chip
@@ -483,6 +498,72 @@ partially annotated) and on the reverse order (307). In run 13 (commit
 corners, within 0.000001 fF and 0.0001 ps. Output port timing with the chip's load was
 compared only through the wire capacitance, and a chip top with wires was not
 tried.
+
+Changes in release 1.3
+======================
+
+Release 1.3 is release 1.2 at 120 MHz. It has the RTL, ports, registers and
+behaviour of releases 1.1 and 1.2, cycle for cycle, and the clock gating of
+1.2. It was synthesized and laid out again with the functional constraints at
+a ``core_clk`` period of 8.3333 ns, and each clock tree starts from an
+``sg13g2_buf_16`` (specification, section Clocking). The floorplan, macro
+places, power grid and pins are those of 1.0 to 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3 against 1.2
+   * - Clocks
+     - ``core_clk`` at 8.3333 ns (9.7087 ns) and ``reg_clk`` at 16.6666 ns
+       (19.4174 ns), with the same uncertainties, derates and pin skew of
+       0.10 ns between them. The shift mode is unchanged.
+   * - Port budgets
+     - unchanged in ns, so every port has 1.375 ns less inside the block
+       (2.75 ns on ``s_axil_*``). Met at every port and corner by the timing
+       models and the routed block (table in section Hand-off views). The
+       worst setup slack of a functional port group at the slow corner is on
+       ``s_tab_*``, 1.758 ns (2.337 ns), and the worst hold at the fast corner
+       on ``scan_*``, 0.085 ns (0.092 ns).
+   * - Clock insertion delay
+     - mean register arrival 1.49 ns after the ``core_clk`` pin at the slow
+       corner (2.18 ns) and 0.62 ns at the fast corner (0.92 ns). The trees
+       have 7 to 10 levels (9 to 14). The ``core_clk`` pin drives the input of
+       an ``sg13g2_buf_16`` (an ``sg13g2_inv_4``), whose load the timing
+       models give. A chip that balanced its clock to the 1.2 models must
+       balance it again to the 1.3 models.
+   * - Outline, pins, pin order, supply straps
+     - unchanged: sign-off's frozen check of ports, pins, pin order and outline
+       against the routed 1.2 layout passes, and the 1.3 abstract has the
+       outline, obstructions and pin shapes of 1.2, the TopMetal1 supply pins
+       included (``lef_compare.txt``)
+   * - Pin antenna figures
+     - 197 pins differ, because the port buffers and the wiring behind the
+       pins were placed anew. ``core_clk`` ends on 1.45 um2 of gate (0.97 um2).
+       The chip router must check its wires to the block with the 1.3 figures
+       (``lef_compare.txt`` lists every pin and what changed).
+   * - Workload power and drop
+     - 67.06 mW at 120 MHz, 0.559 nJ a cycle (58.18 mW at 103 MHz, 0.565 nJ a
+       cycle), 55.9 mA on each rail. The worst static drop is 3.55 mV on VDD
+       (3.65 mV), in the strip between the west core edge and lane 0's signal
+       SRAM, where the rails end at the SRAM's halo 83 um past the last VDD
+       strap.
+   * - Latency at the ports
+     - unchanged in cycles: throughput 2.987 contributions a cycle, holdoff
+       1,017 cycles at the port, as in 1.1 and 1.2
+   * - Scan
+     - eight chains of 631 and 632 flip-flops with one lockup latch, every
+       clock gate on ``scan_en``, as in 1.2
+   * - Cells
+     - 22,552 synthesized (22,251), 28,181 placed with the clock trees and
+       repairs (28,491), 50 clock gates
+
+A chip that integrated release 1.2 takes the 1.3 GDS, LEF, netlist, timing
+models, SPEF, constraints and chain description in place of the old ones,
+runs its clocks at the grade's frequencies, rebalances its clock to the new
+insertion delay and checks the antennas of its wires to the block's pins
+again.
 
 Changes in release 1.2
 ======================
@@ -580,7 +661,7 @@ constraints of both modes need no change.
 Status
 ======
 
-Release 1.2 of the block passed the whole sign-off of all three levels, and
+Release 1.3 of the block passed the whole sign-off of all four levels, and
 the sign-off command's release bars in its own configuration. The README names
 the release commits and gives the results against the targets, each with its
 run.

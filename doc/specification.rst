@@ -31,7 +31,9 @@ half-rate clock holds the clip settings and reads the core's counters.
    * - Lane count
      - parameter ``LANES``, default 3, range 2 to 3
    * - Clocks
-     - ``core_clk`` 103 MHz (9.7087 ns), ``reg_clk`` 51.5 MHz (19.4174 ns)
+     - ``core_clk`` 103 MHz (9.7087 ns), ``reg_clk`` 51.5 MHz (19.4174 ns);
+       release 1.3, the 120 MHz grade: ``core_clk`` 8.3333 ns, ``reg_clk``
+       16.6666 ns
    * - Resets
      - ``core_rst_n``, ``reg_rst_n``, active low
    * - Modes
@@ -533,6 +535,16 @@ and the balance of the two trees are those of release 1.0. The enable of a gate
 is checked for setup and hold at the gate's own clock pin, which the tree
 reaches earlier than the registers behind the gate.
 
+Release 1.3 is release 1.2 at a ``core_clk`` period of 8.3333 ns and a
+``reg_clk`` period of 16.6666 ns, with the same uncertainties, derates and
+gates. The functional constraints take the period from ``CORE_CLK_PERIOD_NS``,
+which only the steps of release 1.3 set, and create ``reg_clk`` at twice it.
+Each tree starts from an ``sg13g2_buf_16``, where release 1.2 let the tree
+builder choose an inverter, and the trees then reach the flip-flops through 7 to
+10 levels in place of 9 to 14. The lead of the SRAM clock pins, the leaf slew,
+the skew bound and the hold margin of 0.13 ns after the tree are those of
+release 1.2.
+
 In ``shift`` mode both clock ports run at 25 MHz (40 ns) in phase, with
 ``scan_en`` and ``scan_mode`` at 1. In ``func`` mode both are 0.
 
@@ -654,6 +666,13 @@ clock adds about 0.5 ns to it. These figures come from the macros' slow-corner
 Liberty tables. On the routed and extracted block no path of any kind has less
 than 1.542 ns of setup slack at the slow corner (run 11).
 
+At 120 MHz (release 1.3) the same read path has 8.3333 - 0.29 = 8.04 ns. A
+read register at the pin loads the macro output with one flip-flop input, for
+which the tables give 7.44 ns on the worst two-port macro, 7.81 ns with the
+derate. The 0.23 ns left and the early clock pay for the register's setup of
+about 0.31 ns, and the routed block keeps +0.186 ns on its worst read path
+(run 17).
+
 Paths into the macros lose the 0.5 ns of early clock. They start at registers
 and reach the address, data and enable pins through little logic, with several
 nanoseconds to spare.
@@ -739,6 +758,10 @@ by a ``sg13g2_buf_4`` and outputs load 20 fF. The minimum external delay is 0.
      - 19.4174
      - 9.7
      - 19.4174 - 9.7 - 0.29 = 9.43
+
+At 120 MHz (release 1.3) the external delays stay in ns, so each interface has
+1.375 ns less inside the block: 4.14 ns for pixels, 3.19 ns for the table,
+3.64 ns for the profile and 6.68 ns for the registers.
 
 Each input reaches its first register through a few gates, and each output
 comes straight from a register. The time left inside covers a clock-to-output

@@ -181,3 +181,15 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 538,801
      - `Release 1.2 <2026-12-23_14_release_1_2_power.rst>`_
+   * - 17
+     - 9b2da59 to e26779a
+     - release 1.3: the 1.2 layout timed at 120 MHz, trial layouts A to J to GDS, each judged
+       by sign-off's power, slack and clocks checks (B, the release: 67.06 mW), whole sign-off
+       of B with the record written, whole DRC deck and density rules on the 1.3 GDS
+     - +0.186
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 531,585
+     - `Release 1.3 <2026-12-23_17_release_1_3_grade.rst>`_

@@ -16,6 +16,23 @@ azimuthal_integrator,setup_slack_ns,1.54237
 azimuthal_integrator,synth_cells,25702
 azimuthal_integrator,timed_endpoints,21260
 azimuthal_integrator,wire_length_um,1.81198e+06
+azimuthal_integrator_120,bench_contributions_per_cycle,2.9871
+azimuthal_integrator_120,bench_cycles,67010
+azimuthal_integrator_120,bench_holdoff_cycles,1017
+azimuthal_integrator_120,bench_stall_cycles,0
+azimuthal_integrator_120,cell_area_um2,531585
+azimuthal_integrator_120,core_area_um2,4.2197e+06
+azimuthal_integrator_120,die_area_um2,4.28047e+06
+azimuthal_integrator_120,excepted_endpoints,8
+azimuthal_integrator_120,exceptions,6
+azimuthal_integrator_120,hold_slack_ns,0.083157
+azimuthal_integrator_120,max_delays_ns,4.85
+azimuthal_integrator_120,period_ns,8.3333
+azimuthal_integrator_120,power_mw,67.0611
+azimuthal_integrator_120,setup_slack_ns,0.186052
+azimuthal_integrator_120,synth_cells,22552
+azimuthal_integrator_120,timed_endpoints,21348
+azimuthal_integrator_120,wire_length_um,1.66984e+06
 azimuthal_integrator_eco,bench_contributions_per_cycle,2.9871
 azimuthal_integrator_eco,bench_cycles,67010
 azimuthal_integrator_eco,bench_holdoff_cycles,1017
