@@ -233,8 +233,9 @@ The GDS carries the kit's filler shapes (datatype 22) on Activ, Metal1 to
 Metal5 and TopMetal1, drawn as plain boxes in the block's top cell and
 connected to nothing. They are added after the merge and are not in the
 database, the DEF, the LEF or the SPEF. With them the block meets the kit's
-global and 800 um window density rules on every layer that it draws (run 15 on
-the 1.2 GDS, run 12 on the 1.1 GDS, run 11 on the 1.0 GDS). The densities
+global and 800 um window density rules on every layer that it draws (run 17 on
+the 1.3 GDS, run 15 on the 1.2 GDS, run 12 on the 1.1 GDS, run 11 on the 1.0
+GDS). The densities
 without fill are those of the 1.0 layout (run 9).
 
 .. list-table::
@@ -244,48 +245,58 @@ without fill are those of the 1.0 layout (run 9).
      - Without fill, 1.0 (%)
      - With fill, 1.1 (%)
      - With fill, 1.2 (%)
+     - With fill, 1.3 (%)
      - Rule (%)
    * - Activ
      - 33.31
      - 35.26
      - 35.18
+     - 35.21
      - 35 to 55
    * - GatPoly
      - 24.18
      - 24.18
      - 24.29
+     - 24.33
      - 15 or more
    * - Metal1
      - 26.12
      - 36.87
      - 37.56
+     - 37.27
      - 35 to 60
    * - Metal2
      - 19.86
      - 41.59
      - 42.07
+     - 41.87
      - 35 to 60
    * - Metal3
      - 22.67
      - 43.00
      - 43.80
+     - 43.47
      - 35 to 60
    * - Metal4
      - 22.30
      - 45.90
      - 46.32
+     - 46.42
      - 35 to 60
    * - Metal5
      - 10.59
      - 38.62
      - 38.72
+     - 38.54
      - 35 to 60
    * - TopMetal1
      - 2.28
      - 48.15
      - 48.15
+     - 48.15
      - 25 to 70
    * - TopMetal2
+     - 0
      - 0
      - 0
      - 0
@@ -295,7 +306,7 @@ The block draws nothing on TopMetal2, so the global TopMetal2 density rule
 (TM2.c) must be met by the chip's straps and fill over the block. Activ fill
 lies only outside the cell and macro outlines, in the macro channels and along
 the core's edge, and keeps 1.18 um from every outline. Its margin over the
-minimum is small (0.18 points in 1.2), so a change of the floorplan or of the
+minimum is small (0.21 points in 1.3, 0.18 in 1.2), so a change of the floorplan or of the
 cells' placement must be checked against it.
 Filler shapes keep 0.6 um from the outline on Metal1 to Metal5, 1 um on Activ
 and 3 um on TopMetal1, the kit's spacings between filler shapes, so chip fill

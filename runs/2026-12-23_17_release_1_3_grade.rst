@@ -407,6 +407,42 @@ Power
 with 1.64 mW to spare. The static drop of 1.3 is 3.55 mV on VDD and 1.92 mV on VSS
 (1.2: 3.65 mV), with the worst point and its cause as given under H and J above.
 
+Decks
+-----
+
+The kit's whole DRC deck with its extra rules passed on the 1.3 GDS (1,184 s,
+``signoff/azimuthal_integrator_full_drc.toml -D layout=build/grade/layout``). The density rules
+(``signoff/azimuthal_integrator_density.toml``) passed on every layer that the block draws, and
+only the chip's TopMetal2 rule fails, as in 1.2:
+
+::
+
+    Activ      Density % = 35.21%  [Min = 35.00%,  Max = 55.00%]
+    Metal1     Density % = 37.27%  [Min = 35.00%,  Max = 60.00%]
+    fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+Sign-off of the four levels (run 18)
+------------------------------------
+
+``make signoff`` on a clean clone of commit f7dc051, with ``build`` linked to an empty folder:
+
+::
+
+    chains       3 side by side in 586 s
+    signoff      passed      997 s  SIGNOFF PASS azimuthal_integrator: 31 passed; not applicable: frozen, rebuilt, levels
+    signoff      passed      928 s  SIGNOFF PASS azimuthal_integrator_eco: 32 passed; not applicable: rebuilt, levels
+    signoff      passed      929 s  SIGNOFF PASS azimuthal_integrator_power: 32 passed; not applicable: rebuilt, levels
+    signoff      passed      899 s  SIGNOFF PASS azimuthal_integrator_120: 32 passed; not applicable: rebuilt, levels
+    loop-slack   passed        2 s  slow loop worst 1.806; slow block worst 0.186; fast loop worst 5.516; fast block worst 2.458
+    == make signoff: the four levels took 1001 s side by side
+
+Each level passed its record check, 1.3 against the row that run 17 wrote, and every project
+script passed on every level. The routed DEF and GDS of 1.0, 1.1 and 1.2 equal those of run 16
+byte for byte, and those of 1.3 equal layout B. The whole run took 26.6 minutes. The release run of the 1.3 configuration
+(``signoff run signoff/azimuthal_integrator_120.toml --release -j 8``) then passed with nothing
+open in 500 s, and ``.ci/run`` passed on another clean clone of the commit with an empty home:
+``ci: 15 passed, 0 failed`` in 261 s.
+
 What went wrong and what was not checked
 ----------------------------------------
 

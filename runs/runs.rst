@@ -193,3 +193,14 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 531,585
      - `Release 1.3 <2026-12-23_17_release_1_3_grade.rst>`_
+   * - 18
+     - f7dc051
+     - release 1.3: the four levels signed off from a clean clone and held to the record,
+       release run, CI
+     - +0.186
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 531,585
+     - `Release 1.3 <2026-12-23_17_release_1_3_grade.rst>`_
