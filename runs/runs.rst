@@ -182,7 +182,7 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 538,801
      - `Release 1.2 <2026-12-23_14_release_1_2_power.rst>`_
    * - 17
-     - 9b2da59 to e26779a
+     - 9b2da59 to f7dc051
      - release 1.3: the 1.2 layout timed at 120 MHz, trial layouts A to J to GDS, each judged
        by sign-off's power, slack and clocks checks (B, the release: 67.06 mW), whole sign-off
        of B with the record written, whole DRC deck and density rules on the 1.3 GDS
