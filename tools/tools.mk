@@ -153,3 +153,13 @@ grade-equiv: $(GRADE_SOURCE)/design.json $(GRADE_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(GRADE_EQUIV_NETLIST) EQUIV_SYNTH=$(GRADE_SYNTH_NETLIST) \
 		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/grade/equiv \
 		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_SOURCE)/design.json"))["files"]))')"
+
+# the placed or routed netlist of release 1.4 against the 1.1 sources, with the hints of the 1.2
+# synthesis, whose netlist 1.4 lays out again
+COMPACT_EQUIV_NETLIST ?= build/compact/layout/placed.v
+
+.PHONY: compact-equiv
+compact-equiv: $(ECO_SOURCE)/design.json $(POWER_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(COMPACT_EQUIV_NETLIST) EQUIV_SYNTH=$(POWER_SYNTH_NETLIST) \
+		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/compact/equiv \
+		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')"
