@@ -18,7 +18,7 @@ BASE_LAYOUT := build/layout
 LAYOUT ?= $(BASE_LAYOUT)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan pdn place cts route gds layout picture check-floorplan ci-flow flow-faults FORCE
+.PHONY: floorplan pdn place probe cts route gds layout picture check-floorplan ci-flow flow-faults FORCE
 
 floorplan: $(LAYOUT)/floorplan.odb
 pdn: $(LAYOUT)/pdn.odb
@@ -28,6 +28,14 @@ route: $(LAYOUT)/final.odb
 gds: $(LAYOUT)/final.gds
 layout: $(LAYOUT)/final.gds $(LAYOUT)/final.png
 picture: $(LAYOUT)/placed.png
+
+# global route of the placed layout before any tree, with the density of each channel, by which a
+# floorplan is judged
+probe: $(LAYOUT)/placed_route.txt
+
+$(LAYOUT)/placed_route.txt: flow/setup.tcl flow/placed_route.tcl $(LAYOUT)/place.inputs | $(LAYOUT)/placed.odb
+	$(call run_stage,placed_route)
+	@cat $@
 
 # synthesis through global placement, the floorplan and scan check, and the kept faults
 ci-flow: place check-floorplan flow-faults
@@ -121,7 +129,9 @@ $(LAYOUT)/%.png: flow/picture.tcl $(LAYOUT)/%.def
 # (floorplan_gate_faults.def is floorplan_faults.def with a clock gate whose test enable is tied low)
 # A later release keeps the frozen core of FROZEN_OUTLINE in place of the utilization target.
 FROZEN_OUTLINE ?=
-FROZEN_OUTLINE_OPTION = $(if $(FROZEN_OUTLINE),--outline $(FROZEN_OUTLINE))
+TARGET_UTILIZATION ?=
+FROZEN_OUTLINE_OPTION = $(if $(FROZEN_OUTLINE),--outline $(FROZEN_OUTLINE)) \
+	$(if $(TARGET_UTILIZATION),--utilization $(TARGET_UTILIZATION))
 check-floorplan: $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_faults.def \
 		--floorplan tests/cases/floorplan_faults.def --settings tests/cases/floorplan_faults.tcl $(FROZEN_OUTLINE_OPTION) \
@@ -130,6 +140,7 @@ check-floorplan: $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
 	@grep -q 'placed E, not R0 or MX' $(LAYOUT)/check_floorplan_faults.log
 	@grep -q 'pins are not on the west edge' $(LAYOUT)/check_floorplan_faults.log
 	$(if $(FROZEN_OUTLINE),@grep -q 'is not the frozen' $(LAYOUT)/check_floorplan_faults.log)
+	$(if $(TARGET_UTILIZATION),@grep -q 'starting utilization .* is not $(TARGET_UTILIZATION)' $(LAYOUT)/check_floorplan_faults.log)
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_gate_faults.def \
 		--floorplan tests/cases/floorplan_gate_faults.def --settings tests/cases/floorplan_faults.tcl \
 		> $(LAYOUT)/check_floorplan_gate_faults.log 2>&1; then \
@@ -173,11 +184,12 @@ early: $(LAYOUT)/placed.def
 # continuous integration: every step runs, and the summary counts the steps that failed
 # The function checks of both configurations come first. The 1.0 layout is then routed so that
 # the ECO stage runs on it, and its netlist is proved equal to the patched RTL and shifted through
-# its chains. Releases 1.2 and 1.3 each run through global placement with their floorplan and scan
-# check, the equivalence of their placed netlist and their early check. The whole sign-off of the
-# four levels (make signoff) runs before each release, outside CI.
+# its chains. Releases 1.2, 1.3 and 1.4 each run through global placement with their floorplan and
+# scan check, the equivalence of their placed netlist and their early check. The whole sign-off of
+# the five levels (make signoff) runs before each release, outside CI.
 CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift \
-	power-ci-flow power-equiv power-early grade-ci-flow grade-equiv grade-early
+	power-ci-flow power-equiv power-early grade-ci-flow grade-equiv grade-early \
+	compact-ci-flow compact-equiv compact-early
 
 ci:
 	@passed=0; failed=0; \
@@ -201,9 +213,9 @@ scan-shift-final: $(LAYOUT)/final.v
 	python3 tools/scan_shift.py --netlist $(LAYOUT)/final.v --chains $(LAYOUT)/scan_chains.txt
 
 # hand-off views of the routed block, each timing view from a session that loads its corner alone
-# They are those of release 1.3 unless RELEASE=1.2, 1.1 or 1.0 asks for an earlier layout's. The
-# views of 1.3 read the functional constraints at the grade's core period.
-RELEASE ?= 1.3
+# They are those of release 1.4 unless RELEASE=1.3, 1.2, 1.1 or 1.0 asks for an earlier layout's.
+# The views of 1.3 read the functional constraints at the grade's core period.
+RELEASE ?= 1.4
 ifeq ($(RELEASE),1.0)
 VIEWS_LAYOUT := $(BASE_LAYOUT)
 VIEWS_CONFIG := $(SIGNOFF_CONFIG)
@@ -219,10 +231,14 @@ VIEWS := build/views-1.2
 else ifeq ($(RELEASE),1.3)
 VIEWS_LAYOUT := build/grade/layout
 VIEWS_CONFIG := signoff/azimuthal_integrator_120.toml
-VIEWS := build/views
+VIEWS := build/views-1.3
 VIEWS_PERIOD := CORE_CLK_PERIOD_NS=$(GRADE_PERIOD)
+else ifeq ($(RELEASE),1.4)
+VIEWS_LAYOUT := build/compact/layout
+VIEWS_CONFIG := signoff/azimuthal_integrator_compact.toml
+VIEWS := build/views
 else
-$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2 and 1.3)
+$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3 and 1.4)
 endif
 export VIEWS
 VIEWS_DB ?= $(VIEWS_LAYOUT)/final.odb
@@ -367,56 +383,59 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 		for corner in $(LOOP_CORNERS); do cat $(VIEWS)/loop_slack_$$corner.txt; done; } > $@
 	@cat $@
 
-# whole sign-off from a clean checkout: the layouts of 1.0, of the 1.1 ECO, of 1.2 and of 1.3 to
-# GDS with their views, then the sign-off command and the project's own scripts on the four levels
-# side by side, with a summary of each
-# The 1.0 floorplan, whose pins 1.2 and 1.3 copy, and the patched sources of 1.1, which 1.2 and 1.3
-# synthesize, come first. Three chains then build side by side: 1.0 and the ECO on it, 1.2, and
-# 1.3, each stage with the thread count of TOOL_THREADS, so that the layouts are those of a lone
-# build.
+# whole sign-off from a clean checkout: the layouts of 1.0, of the 1.1 ECO, of 1.2, of 1.3 and of
+# 1.4 to GDS with their views, then the sign-off command and the project's own scripts on the five
+# levels side by side, with a summary of each
+# The 1.0 floorplan, whose pins 1.2 and 1.3 copy and whose pin order 1.4 takes, the patched sources
+# of 1.1, and the 1.2 synthesis, which 1.4 lays out again, come first. Four chains then build side
+# by side: 1.0 and the ECO on it, 1.2, 1.3 and 1.4, each stage with the thread count of
+# TOOL_THREADS, so that the layouts are those of a lone build.
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
-SIGNOFF_BUILDS := floorplan eco-source
-SIGNOFF_CHAINS := layout,views-1.0,eco,views-1.1 power-layout,views-1.2 grade-layout,views
-SIGNOFF_SHARED := $(BASE_LAYOUT)/floorplan.odb $(BASE_LAYOUT)/floorplan.def $(ECO_SOURCE)/design.json
+SIGNOFF_BUILDS = floorplan eco-source $(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
+SIGNOFF_CHAINS := layout,views-1.0,eco,views-1.1 power-layout,views-1.2 grade-layout,views-1.3 compact-layout,views
+SIGNOFF_SHARED = $(BASE_LAYOUT)/floorplan.odb $(BASE_LAYOUT)/floorplan.def $(ECO_SOURCE)/design.json \
+	$(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
 SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
 ECO_SIGNOFF_SCRIPTS := loop-slack-1.1 eco-scan-shift eco-four-state eco-equiv
 POWER_SIGNOFF_SCRIPTS := loop-slack-1.2 power-scan-shift power-four-state power-equiv-final lef-compare-1.2
-GRADE_SIGNOFF_SCRIPTS := loop-slack path-classes grade-scan-shift grade-four-state grade-equiv-final lef-compare
-# four runs on the machine's fifteen cores: three for 1.0, whose run is the shortest, four for each
-# of the others
-SIGNOFF_CORES ?= 4
-SIGNOFF_CORES_1_0 ?= 3
+GRADE_SIGNOFF_SCRIPTS := loop-slack-1.3 path-classes-1.3 grade-scan-shift grade-four-state grade-equiv-final lef-compare-1.3
+COMPACT_SIGNOFF_SCRIPTS := loop-slack path-classes compact-scan-shift compact-four-state compact-equiv-final
+# five runs on the machine's fifteen cores, three each
+SIGNOFF_CORES ?= 3
 # SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
-HELD_1_0 := $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.v $(BASE_LAYOUT)/placed.v
-HELD_1_1 := $(HELD_1_0) $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
-HELD_1_2 := $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.def $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/placed.v
-HELD_1_3 := $(GRADE_LAYOUT)/final.odb $(GRADE_LAYOUT)/final.def $(GRADE_LAYOUT)/final.v $(GRADE_LAYOUT)/placed.v
+# The lists below name layouts whose variables are set further down, so they expand when used.
+HELD_1_0 = $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.v $(BASE_LAYOUT)/placed.v
+HELD_1_1 = $(HELD_1_0) $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v
+HELD_1_2 = $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.def $(POWER_LAYOUT)/final.v $(POWER_LAYOUT)/placed.v
+HELD_1_3 = $(GRADE_LAYOUT)/final.odb $(GRADE_LAYOUT)/final.def $(GRADE_LAYOUT)/final.v $(GRADE_LAYOUT)/placed.v
+HELD_1_4 = $(COMPACT_LAYOUT)/final.odb $(COMPACT_LAYOUT)/final.def $(COMPACT_LAYOUT)/final.v $(COMPACT_LAYOUT)/placed.v \
+	$(HELD_1_2)
 SIGNOFF_LOGS := build/signoff/make_signoff
 RUN_SIGNOFF = python3 scripts/run_signoff.py --make "$(MAKE)" $(if $(SIGNOFF_RECORD),--record)
+SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4
+SIGNOFF_RUN_1.0 = --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator \
+	--loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) --hold $(HELD_1_0)
+SIGNOFF_RUN_1.1 = --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco \
+	--loop-slack build/views-1.1/loop_slack.txt --scripts $(ECO_SIGNOFF_SCRIPTS) --hold $(HELD_1_1)
+SIGNOFF_RUN_1.2 = --config $(POWER_CONFIG) --out build/signoff/azimuthal_integrator_power \
+	--loop-slack build/views-1.2/loop_slack.txt --scripts $(POWER_SIGNOFF_SCRIPTS) --hold $(HELD_1_2)
+SIGNOFF_RUN_1.3 = --config $(GRADE_CONFIG) --out build/signoff/azimuthal_integrator_120 \
+	--loop-slack build/views-1.3/loop_slack.txt --scripts $(GRADE_SIGNOFF_SCRIPTS) --hold $(HELD_1_3)
+SIGNOFF_RUN_1.4 = --config $(COMPACT_CONFIG) --out build/signoff/azimuthal_integrator_compact \
+	--loop-slack build/views/loop_slack.txt --scripts $(COMPACT_SIGNOFF_SCRIPTS) --hold $(HELD_1_4)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	@$(RUN_SIGNOFF) --logs $(SIGNOFF_LOGS)/build --build $(SIGNOFF_BUILDS) --chains $(SIGNOFF_CHAINS) \
 		--shared $(SIGNOFF_SHARED)
-	@start=$$(date +%s); \
-	$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES_1_0) --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator \
-		--logs $(SIGNOFF_LOGS)/1.0 --loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) \
-		--hold $(HELD_1_0) > $(SIGNOFF_LOGS)/1.0.out 2>&1 & first=$$!; \
-	$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco \
-		--logs $(SIGNOFF_LOGS)/1.1 --loop-slack build/views-1.1/loop_slack.txt --scripts $(ECO_SIGNOFF_SCRIPTS) \
-		--hold $(HELD_1_1) > $(SIGNOFF_LOGS)/1.1.out 2>&1 & second=$$!; \
-	$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) --config $(POWER_CONFIG) --out build/signoff/azimuthal_integrator_power \
-		--logs $(SIGNOFF_LOGS)/1.2 --loop-slack build/views-1.2/loop_slack.txt --scripts $(POWER_SIGNOFF_SCRIPTS) \
-		--hold $(HELD_1_2) > $(SIGNOFF_LOGS)/1.2.out 2>&1 & third=$$!; \
-	$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) --config $(GRADE_CONFIG) --out build/signoff/azimuthal_integrator_120 \
-		--logs $(SIGNOFF_LOGS)/1.3 --loop-slack build/views/loop_slack.txt --scripts $(GRADE_SIGNOFF_SCRIPTS) \
-		--hold $(HELD_1_3) > $(SIGNOFF_LOGS)/1.3.out 2>&1 & fourth=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; wait $$fourth || status=1; \
-	for level in 1.0 1.1 1.2 1.3; do echo "== $$level"; sed -n '/^== summary/,$$p' $(SIGNOFF_LOGS)/$$level.out; done; \
-	echo "== make signoff: the four levels took $$(( $$(date +%s) - start )) s side by side"; \
-	tail -n 1 $(SIGNOFF_LOGS)/build/summary.txt $(SIGNOFF_LOGS)/1.0/summary.txt $(SIGNOFF_LOGS)/1.1/summary.txt \
-		$(SIGNOFF_LOGS)/1.2/summary.txt $(SIGNOFF_LOGS)/1.3/summary.txt; \
+	@start=$$(date +%s); pids=""; \
+	$(foreach level,$(SIGNOFF_LEVELS),$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) $(SIGNOFF_RUN_$(level)) \
+		--logs $(SIGNOFF_LOGS)/$(level) > $(SIGNOFF_LOGS)/$(level).out 2>&1 & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; sed -n '/^== summary/,$$p' $(SIGNOFF_LOGS)/$$level.out; done; \
+	echo "== make signoff: the five levels took $$(( $$(date +%s) - start )) s side by side"; \
+	tail -n 1 $(SIGNOFF_LOGS)/build/summary.txt $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level)/summary.txt); \
 	exit $$status
 
 # Where the power of a sign-off run goes, by cell group, unit, flip-flop loading and clock tree level,
@@ -444,7 +463,8 @@ power-breakdown:
 	@sed -n '/^total power/,/^Columns/{/^Columns/!p}' $(POWER_RUN)/power_breakdown.txt
 
 # the views and the loop slack of the 1.0, 1.1 and 1.2 layouts
-.PHONY: views-1.0 loop-slack-1.0 views-1.1 loop-slack-1.1 views-1.2 loop-slack-1.2
+.PHONY: views-1.0 loop-slack-1.0 views-1.1 loop-slack-1.1 views-1.2 loop-slack-1.2 views-1.3 loop-slack-1.3 \
+	path-classes-1.3
 views-1.0:
 	$(MAKE) --no-print-directory views RELEASE=1.0
 
@@ -462,6 +482,15 @@ views-1.2:
 
 loop-slack-1.2:
 	$(MAKE) --no-print-directory loop-slack RELEASE=1.2
+
+views-1.3:
+	$(MAKE) --no-print-directory views RELEASE=1.3
+
+loop-slack-1.3:
+	$(MAKE) --no-print-directory loop-slack RELEASE=1.3
+
+path-classes-1.3:
+	$(MAKE) --no-print-directory path-classes RELEASE=1.3
 
 # the project's scripts on the ECO: scan shift through the ECO netlist's chains and the four-state
 # simulation of the patched RTL
@@ -703,15 +732,17 @@ power-early: $(POWER_LAYOUT)/placed.def
 # A release's abstract against the one before it (1.3 against 1.2, 1.2 against 1.1): outline,
 # obstructions and every pin's shapes must agree, and the pins whose antenna figures differ are
 # listed, after the comparison has failed on a copy of the earlier abstract with the core_clk pin
-# on another layer.
+# on another layer. The abstract of 1.4 is new, and only its ports are held to those of 1.2, by
+# sign-off.
 ifeq ($(RELEASE),1.3)
 LEF_EARLIER := build/views-1.2/azimuthal_integrator.lef
-else
+else ifeq ($(RELEASE),1.2)
 LEF_EARLIER := build/views-1.1/azimuthal_integrator.lef
 endif
 
-.PHONY: lef-compare lef-compare-1.2
+.PHONY: lef-compare lef-compare-1.2 lef-compare-1.3
 lef-compare: scripts/compare_lef.py tests/cases/lef_compare_moved_pin.sed
+	@test -n "$(LEF_EARLIER)" || { echo "release $(RELEASE) keeps no earlier abstract"; exit 1; }
 	@mkdir -p $(VIEWS)/faults $(VIEWS)/logs
 	@sed -f tests/cases/lef_compare_moved_pin.sed $(LEF_EARLIER) > $(VIEWS)/faults/moved_pin.lef
 	@if python3 scripts/compare_lef.py --earlier $(LEF_EARLIER) --later $(VIEWS)/faults/moved_pin.lef \
@@ -725,6 +756,9 @@ lef-compare: scripts/compare_lef.py tests/cases/lef_compare_moved_pin.sed
 
 lef-compare-1.2:
 	$(MAKE) --no-print-directory lef-compare RELEASE=1.2
+
+lef-compare-1.3:
+	$(MAKE) --no-print-directory lef-compare RELEASE=1.3
 
 # Release 1.3 is the 120 MHz grade of release 1.2: the same sources and clock gating, synthesized
 # and laid out again at the grade's core period in the outline, pins and grid of 1.0 to 1.2. The
@@ -802,3 +836,86 @@ $(VIEWS)/sram_reads.txt: flow/path_classes.tcl tests/cases/sram_read_cut.tcl $(V
 		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/sram_reads_fast.log; exit 1; }
 	@cat $(VIEWS)/sram_reads_slow.txt $(VIEWS)/sram_reads_fast.txt > $@
 	@cat $@
+
+# Release 1.4 is a compact derivative of release 1.2: the same netlist with its clock gating, in an
+# outline of its own at 65% starting utilization, with new macro places, pins and grid. The
+# layout stages read flow/compact_settings.tcl. Its pins keep the edge, order and layers of the
+# 1.0 floorplan's pins, which the pin order script finds there.
+COMPACT := build/compact
+COMPACT_LAYOUT := $(COMPACT)/layout
+COMPACT_SETTINGS := flow/compact_settings.tcl
+COMPACT_CONFIG := signoff/azimuthal_integrator_compact.toml
+COMPACT_PINS := $(COMPACT)/pin_order.tsv
+COMPACT_FLOW = $(MAKE) --no-print-directory LAYOUT=$(COMPACT_LAYOUT) SYNTH_NETLIST=$(POWER_SYNTH_NETLIST) \
+	FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_INPUTS=$(COMPACT_PINS) FROZEN_OUTLINE=2318.40x1546.02 TARGET_UTILIZATION=65
+
+$(COMPACT_PINS): flow/pin_order.tcl $(BASE_LAYOUT)/floorplan.odb
+	@mkdir -p $(@D)
+	@PIN_REFERENCE=$(BASE_LAYOUT)/floorplan.odb PIN_ORDER=$@ $(PNR) flow/pin_order.tcl > $(COMPACT)/pin_order.log 2>&1 \
+		|| { rm -f $@; tail -n 5 $(COMPACT)/pin_order.log; exit 1; }
+	@grep '^pin order' $(COMPACT)/pin_order.log
+
+.PHONY: compact-floorplan compact-place compact-layout compact-check-floorplan compact-ci-flow compact-early compact-pins
+compact-pins: $(COMPACT_PINS)
+
+compact-floorplan: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(COMPACT_FLOW) floorplan
+
+compact-place: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(COMPACT_FLOW) place probe picture
+
+compact-layout: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(COMPACT_FLOW) layout
+
+compact-check-floorplan: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(COMPACT_FLOW) check-floorplan
+
+compact-ci-flow: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(COMPACT_FLOW) place probe check-floorplan
+	$(MAKE) --no-print-directory compact-flow-faults
+
+compact-early: $(COMPACT_LAYOUT)/placed.def
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_LAYOUT)/placed.def --out build/signoff/compact_early
+
+# The project's scripts on release 1.4: the scan shift through every chain of its routed netlist,
+# after the simulation has failed on a copy in which one inferred clock gate's test enable is tied
+# low; the four-state simulation of its sources; its routed netlist proved equal to the RTL.
+COMPACT_SCAN_FAULT := build/compact/faults/scan_gate_untied.v
+
+.PHONY: compact-scan-shift compact-four-state compact-equiv-final
+compact-scan-shift: $(COMPACT_LAYOUT)/final.v $(COMPACT_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
+	$(call routed_scan_shift,$(COMPACT_LAYOUT),$(COMPACT_SCAN_FAULT),compact)
+
+compact-four-state: $(ECO_SOURCE)/design.json
+	tools/four_state_check.sh --rtl $(ECO_SOURCE)/rtl --out build/compact/four_state
+
+compact-equiv-final:
+	$(MAKE) --no-print-directory compact-equiv COMPACT_EQUIV_NETLIST=$(COMPACT_LAYOUT)/final.v
+
+# The pin order script must stop on a reference whose table interface spans two edges, the 1.4
+# floorplan stage on a span too short for its pins, and the grid stage on straps that the grid
+# generator leaves out.
+COMPACT_FAULTS_DIR := $(COMPACT)/faults/flow
+
+.PHONY: compact-flow-faults
+compact-flow-faults: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS) tests/cases/pin_order_fault.tcl tests/cases/pin_span_fault.tcl \
+		tests/cases/strap_apart_fault.tcl | $(COMPACT_LAYOUT)/floorplan.odb
+	@mkdir -p $(COMPACT_FAULTS_DIR)/order $(COMPACT_FAULTS_DIR)/span $(COMPACT_FAULTS_DIR)/straps
+	@SOURCE_DB=$(BASE_LAYOUT)/floorplan.odb FAULT_DB=$(COMPACT_FAULTS_DIR)/order/reference.odb $(PNR) tests/cases/pin_order_fault.tcl \
+		> $(COMPACT_FAULTS_DIR)/order/fault.log 2>&1 || { tail -n 5 $(COMPACT_FAULTS_DIR)/order/fault.log; exit 1; }
+	@if PIN_REFERENCE=$(COMPACT_FAULTS_DIR)/order/reference.odb PIN_ORDER=$(COMPACT_FAULTS_DIR)/order/pin_order.tsv \
+		$(PNR) flow/pin_order.tcl > $(COMPACT_FAULTS_DIR)/order/pin_order.log 2>&1; then \
+		echo "the pin order script went on with the table interface on two edges"; exit 1; fi
+	@grep -H 'PIN ORDER FAILED: interface table lies on the edges north west' $(COMPACT_FAULTS_DIR)/order/pin_order.log \
+		|| { tail -n 5 $(COMPACT_FAULTS_DIR)/order/pin_order.log; exit 1; }
+	@if LAYOUT_DIR=$(COMPACT_FAULTS_DIR)/span NETLIST=$(POWER_SYNTH_NETLIST) FLOW_SETTINGS=tests/cases/pin_span_fault.tcl \
+		$(PNR) flow/floorplan.tcl > $(COMPACT_FAULTS_DIR)/span/floorplan.log 2>&1; then \
+		echo "the floorplan stage went on with 92 table pin places in 60 um"; exit 1; fi
+	@grep -H 'FLOW FAILED: table: 92 places in 60 um' $(COMPACT_FAULTS_DIR)/span/floorplan.log \
+		|| { tail -n 5 $(COMPACT_FAULTS_DIR)/span/floorplan.log; exit 1; }
+	@cp $(COMPACT_LAYOUT)/floorplan.odb $(COMPACT_FAULTS_DIR)/straps/
+	@if LAYOUT_DIR=$(COMPACT_FAULTS_DIR)/straps FLOW_SETTINGS=tests/cases/strap_apart_fault.tcl \
+		$(PNR) flow/pdn.tcl > $(COMPACT_FAULTS_DIR)/straps/pdn.log 2>&1; then \
+		echo "the grid stage went on with straps 4 um apart"; exit 1; fi
+	@grep -H 'FLOW FAILED: the .* strap planned at .* um is not in the grid' $(COMPACT_FAULTS_DIR)/straps/pdn.log \
+		|| { tail -n 5 $(COMPACT_FAULTS_DIR)/straps/pdn.log; exit 1; }

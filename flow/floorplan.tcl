@@ -152,7 +152,15 @@ if {[info exists merge_clock_gates] && $merge_clock_gates} {
 }
 
 # outline
-set utilization 0.56
+# The core was fixed at RTL freeze: 5,238 sites by 444 rows, from the frozen RTL's scan netlist
+# (510,955 um2 of cells and 1,848,950 um2 of macros at 56% and 1.5:1). A release that sets
+# core_sites and core_rows fixes its own. The size that the current netlist would ask for is
+# logged beside it.
+if {![info exists core_utilization]} { set core_utilization 0.56 }
+if {![info exists core_sites]} {
+    set core_sites 5238
+    set core_rows 444
+}
 set aspect 1.5
 set cell_area 0
 set macro_area 0
@@ -170,16 +178,17 @@ foreach inst [$block getInsts] {
 set site [[$db findMaster sg13g2_inv_1] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-# The outline was fixed at RTL freeze: 5,238 sites by 444 rows, from the frozen RTL's scan netlist
-# (510,955 um2 of cells and 1,848,950 um2 of macros at 56% and 1.5:1). The size that the current
-# netlist would ask for is logged beside it.
-set core_target [expr {($cell_area + $macro_area) / $utilization * $dbu * $dbu}]
-set asked_width [expr {int(ceil(sqrt($core_target * $aspect) / $site_width)) * $site_width}]
-set asked_height [expr {int(ceil(sqrt($core_target / $aspect) / $row_height)) * $row_height}]
-set core_width [expr {5238 * $site_width}]
-set core_height [expr {444 * $row_height}]
+set core_target [expr {($cell_area + $macro_area) / $core_utilization * $dbu * $dbu}]
+set asked_sites [expr {int(ceil(sqrt($core_target * $aspect) / $site_width))}]
+set asked_rows [expr {int(ceil(sqrt($core_target / $aspect) / $row_height))}]
+set asked_width [expr {$asked_sites * $site_width}]
+set asked_height [expr {$asked_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 puts [format "outline: the netlist asks for %s x %s um, the frozen core is %s x %s um" \
     [um $asked_width] [um $asked_height] [um $core_width] [um $core_height]]
+puts [format "outline: at %.0f%% the netlist asks for %d sites by %d rows, the frozen core has %d by %d" \
+    [expr {100 * $core_utilization}] $asked_sites $asked_rows $core_sites $core_rows]
 
 # there is no power ring, as the grid is fed from above, so the margins only clear the pins. both
 # are whole tracks, and the bottom one whole rows, since rows count from the die's corner
@@ -245,17 +254,23 @@ proc place_on_grid {inst x y orientation} {
 
 # lane sandwiches along the north edge, the last one flush east
 # the signal macro sits on top with its pins down and the weight macro below it with its pins up,
-# facing each other across the lane channel
-set lane_channel [expr {int(350 * $dbu)}]
-set lane_gap [expr {int(60 * $dbu)}]
+# facing each other across the lane channel. A release may set its own channel and gaps.
+if {![info exists lane_channel]} { set lane_channel 350 }
+if {![info exists lane_gaps]} { set lane_gaps {60 60} }
+set lane_channel [expr {int($lane_channel * $dbu)}]
+set lane_gaps [lmap gap $lane_gaps { expr {int($gap * $dbu)} }]
 set lane_master [[dict get $lanes 0 signal] getMaster]
 set lane_width [$lane_master getWidth]
 set lane_height [$lane_master getHeight]
 set lane_count [dict size $lanes]
+if {[llength $lane_gaps] != $lane_count - 1} { stop "[llength $lane_gaps] lane gaps for $lane_count lanes" }
 set signal_y [expr {$core_top - $lane_height}]
 set weight_y [expr {$signal_y - $lane_channel - $lane_height}]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set x [expr {$core_right - ($lane_count - $lane) * $lane_width - ($lane_count - 1 - $lane) * $lane_gap}]
+    set x [expr {$core_right - ($lane_count - $lane) * $lane_width}]
+    foreach gap [lrange $lane_gaps $lane end] {
+        set x [expr {$x - $gap}]
+    }
     place_on_grid [dict get $lanes $lane signal] $x $signal_y R0
     place_on_grid [dict get $lanes $lane weight] $x $weight_y MX
 }
@@ -268,11 +283,25 @@ set sandwich_bottom [[[dict get $lanes 0 weight] getBBox] yMin]
 # its pins face up and it is centred on the gap before the last lane, which carries the merged word
 # down from the band. The channel above it carries that word and the statistics reads along the
 # pin edge, and 45 um left its routes over the global router's capacity there, so it is 20 rows.
-set merged_channel [expr {int(75.6 * $dbu)}]
+# A release that sets merged_east_space keeps that width east of the macro for the statistics
+# unit, with a gap still over the macro.
+if {![info exists merged_channel]} { set merged_channel 75.6 }
+set merged_channel [expr {int($merged_channel * $dbu)}]
 set merged_master [$merged getMaster]
-set last_gap_centre [expr {[[[dict get $lanes [expr {$lane_count - 1}] signal] getBBox] xMin] - $lane_gap / 2}]
-place_on_grid $merged [expr {$last_gap_centre - [$merged_master getWidth] / 2}] \
-    [expr {$sandwich_bottom - $merged_channel - [$merged_master getHeight]}] MX
+set last_gap_centre [expr {[[[dict get $lanes [expr {$lane_count - 1}] signal] getBBox] xMin] - [lindex $lane_gaps end] / 2}]
+if {[info exists merged_east_space]} {
+    set merged_x [expr {$core_right - int($merged_east_space * $dbu) - [$merged_master getWidth]}]
+    set over 0
+    for {set lane 1} {$lane < $lane_count} {incr lane} {
+        set gap_left [[[dict get $lanes [expr {$lane - 1}] signal] getBBox] xMax]
+        set gap_right [[[dict get $lanes $lane signal] getBBox] xMin]
+        if {$gap_right > $merged_x && $gap_left < $merged_x + [$merged_master getWidth]} { set over 1 }
+    }
+    if {!$over} { stop "no gap between lane sandwiches lies over the single-port macro" }
+} else {
+    set merged_x [expr {$last_gap_centre - [$merged_master getWidth] / 2}]
+}
+place_on_grid $merged $merged_x [expr {$sandwich_bottom - $merged_channel - [$merged_master getHeight]}] MX
 
 # keep-outs
 # halos of 5 um cut the rows around every macro, and a hard blockage widens that to 10 um along
@@ -306,6 +335,22 @@ for {set lane 1} {$lane < $lane_count} {incr lane} {
 set mouth [expr {40 * $dbu}]
 keep_out [expr {$lane_left - $mouth}] $band_bottom $lane_left $band_top -max_density 50
 
+# A gap that closed_gaps names (0 is the one after lane 0) carries no route north or south: its
+# vertical layers are blocked beside the macros and its rows hold no cell. The global router
+# otherwise takes part of the merged word down a narrow gap and overflows at its mouth.
+if {![info exists closed_gaps]} { set closed_gaps {} }
+set tech [$db getTech]
+foreach gap $closed_gaps {
+    set left [[[dict get $lanes $gap signal] getBBox] xMax]
+    set right [[[dict get $lanes [expr {$gap + 1}] signal] getBBox] xMin]
+    foreach {bottom top} [list $band_top $core_top $sandwich_bottom $band_bottom] {
+        keep_out $left $bottom $right $top
+        foreach layer {Metal2 Metal4} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top
+        }
+    }
+}
+
 # pins
 # A later release takes every signal pin from the floorplan DEF of pin_source, so that the chip
 # sees the pins of 1.0. Without it the pins are placed by interface and edge.
@@ -336,8 +381,72 @@ proc copy_pins {path} {
     puts "pins: $copied copied from $path"
 }
 
+# A release with an outline of its own places each interface's pins on the edge and in the order
+# and layers of pin_order, which an earlier release's pins give, spread evenly over the span that
+# pin_spans sets for the interface in um from the core's lower left corner. Pins that shared a
+# place share one again.
+proc place_ordered_pins {path spans} {
+    global core_left core_bottom die_width die_height dbu
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set handle [open $path]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {[lindex $lines 0] ne "interface\tedge\trank\tlayer\tpin"} { stop "$path has no header" }
+    set order {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        if {[llength $fields] != 5 || ![string is integer -strict [lindex $fields 2]]} {
+            stop "pin order line not understood in $path: $line"
+        }
+        dict lappend order [lindex $fields 0] [lrange $fields 1 end]
+    }
+    set pitches {Metal2 480 Metal4 480 Metal3 420 Metal5 420}
+    set depth 720
+    set half_width 100
+    set placed 0
+    dict for {group pins} $order {
+        if {![dict exists $spans $group]} { stop "pin_spans has no span for $group" }
+        lassign [dict get $spans $group] from to
+        set edge [lindex $pins 0 0]
+        set places [expr {[tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 1 }]] + 1}]
+        set origin [expr {$edge in {north south} ? $core_left : $core_bottom}]
+        set step [expr {$places > 1 ? ($to - $from) * $dbu / ($places - 1) : 0}]
+        if {$places > 1 && $step < 960} { stop "$group: $places places in [expr {$to - $from}] um" }
+        foreach pin $pins {
+            lassign $pin pin_edge rank layer name
+            if {$pin_edge ne $edge} { stop "$group lies on more than one edge" }
+            if {![dict exists $pitches $layer]} { stop "pin $name is on $layer" }
+            set pitch [dict get $pitches $layer]
+            set position [expr {$origin + int($from * $dbu + $rank * $step)}]
+            set position [expr {round(double($position) / $pitch) * $pitch}]
+            switch $edge {
+                north { set box [list [expr {$position - $half_width}] [expr {$die_height - $depth}] [expr {$position + $half_width}] $die_height] }
+                south { set box [list [expr {$position - $half_width}] 0 [expr {$position + $half_width}] $depth] }
+                west { set box [list 0 [expr {$position - $half_width}] $depth [expr {$position + $half_width}]] }
+                east { set box [list [expr {$die_width - $depth}] [expr {$position - $half_width}] $die_width [expr {$position + $half_width}]] }
+                default { stop "pin $name is on edge $edge" }
+            }
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { stop "$path has pin $name, which the netlist lacks" }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+            $bpin setPlacementStatus PLACED
+            incr placed
+        }
+        puts [format "pins: %-9s %-6s %3d pins in %3d places from %s to %s um, %.2f um apart" \
+            $group $edge [llength $pins] $places $from $to [expr {double($step) / $dbu}]]
+    }
+    foreach bterm [$block getBTerms] {
+        if {![llength [$bterm getBPins]]} { stop "port [$bterm getName] has no place in $path" }
+    }
+    puts "pins: $placed placed in the order of $path"
+}
+
 if {[info exists pin_source]} {
     copy_pins $pin_source
+} elseif {[info exists pin_order]} {
+    place_ordered_pins $pin_order $pin_spans
 } else {
     set groups {
         pixel {^s_pix_}

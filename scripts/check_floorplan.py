@@ -326,7 +326,7 @@ def covers(outer, inner):
     return inside(inner, outer)
 
 
-def check_outline(floorplan, failures, frozen=None):
+def check_outline(floorplan, failures, frozen=None, target=None):
     core = floorplan.core
     width = floorplan.microns(core[2] - core[0])
     height = floorplan.microns(core[3] - core[1])
@@ -334,13 +334,16 @@ def check_outline(floorplan, failures, frozen=None):
     utilization = 100.0 * occupied / (width * height)
     aspect = width / height
     print(f"outline: core {width:.2f} x {height:.2f} um, starting utilization {utilization:.2f}%, aspect {aspect:.4f}")
-    # a later netlist keeps the frozen core, whatever utilization its cells give
+    # a later netlist keeps the frozen core, whatever utilization its cells give, unless the
+    # release's target is also named
     if frozen:
         failures.check((round(width, 2), round(height, 2)) == frozen,
                        f"core {width:.2f} x {height:.2f} um is not the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
-        return
-    failures.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"starting utilization {utilization:.2f}% is not {TARGET_UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+        if target is None:
+            return
+    target = TARGET_UTILIZATION if target is None else target
+    failures.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                   f"starting utilization {utilization:.2f}% is not {target}% +- {UTILIZATION_TOLERANCE}")
     failures.check(abs(aspect / TARGET_ASPECT - 1) <= ASPECT_TOLERANCE,
                    f"aspect ratio {aspect:.4f} is not {TARGET_ASPECT} +- {ASPECT_TOLERANCE:.1%}")
 
@@ -539,6 +542,8 @@ def main():
     parser.add_argument("--settings", nargs="+", help="the flow's Tcl scripts (default: flow/*.tcl)")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
     parser.add_argument("--outline", help="frozen core, WIDTHxHEIGHT in um, held in place of the utilization target")
+    parser.add_argument("--utilization", type=float,
+                        help=f"starting utilization in percent (default {TARGET_UTILIZATION}), held beside --outline")
     arguments = parser.parse_args()
 
     lefs = arguments.lef
@@ -561,7 +566,7 @@ def main():
             frozen = tuple(round(float(value), 2) for value in arguments.outline.split("x"))
             if len(frozen) != 2:
                 raise ParseError(f"--outline {arguments.outline} is not WIDTHxHEIGHT")
-        check_outline(floorplan, failures, frozen)
+        check_outline(floorplan, failures, frozen, arguments.utilization)
         boxes = check_macros(design, failures)
         check_pins(design, boxes, failures)
         scripts = arguments.settings or sorted(glob.glob("flow/*.tcl"))
