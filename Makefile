@@ -126,7 +126,8 @@ $(LAYOUT)/%.png: flow/picture.tcl $(LAYOUT)/%.def
 	@test -s $@
 
 # the checker must still find the faults of the kept bad layouts before it judges the real one
-# (floorplan_gate_faults.def is floorplan_faults.def with a clock gate whose test enable is tied low)
+# (floorplan_gate_faults.def is floorplan_faults.def with a clock gate whose test enable is tied low,
+# and floorplan_lockup_fault.def has a chain from a reset synchronizer's first stage to a lockup latch)
 # A later release keeps the frozen core of FROZEN_OUTLINE in place of the utilization target.
 FROZEN_OUTLINE ?=
 TARGET_UTILIZATION ?=
@@ -146,6 +147,12 @@ check-floorplan: $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
 		> $(LAYOUT)/check_floorplan_gate_faults.log 2>&1; then \
 		echo "check_floorplan.py passed tests/cases/floorplan_gate_faults.def"; exit 1; fi
 	@grep -q '1 clock gates do not take scan_en' $(LAYOUT)/check_floorplan_gate_faults.log
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_lockup_fault.def \
+		--floorplan tests/cases/floorplan_lockup_fault.def --settings tests/cases/floorplan_faults.tcl \
+		> $(LAYOUT)/check_floorplan_lockup_faults.log 2>&1; then \
+		echo "check_floorplan.py passed tests/cases/floorplan_lockup_fault.def"; exit 1; fi
+	@grep -q 'passes from the reset synchronizer stage u_reg_reset.stage_n to the lockup latch' \
+		$(LAYOUT)/check_floorplan_lockup_faults.log
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --floorplan $(LAYOUT)/floorplan.def $(FROZEN_OUTLINE_OPTION)
 
 # each kept fault must stop the flow before global placement, with its own message
@@ -400,7 +407,7 @@ SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
 ECO_SIGNOFF_SCRIPTS := loop-slack-1.1 eco-scan-shift eco-four-state eco-equiv
 POWER_SIGNOFF_SCRIPTS := loop-slack-1.2 power-scan-shift power-four-state power-equiv-final lef-compare-1.2
 GRADE_SIGNOFF_SCRIPTS := loop-slack-1.3 path-classes-1.3 grade-scan-shift grade-four-state grade-equiv-final lef-compare-1.3
-COMPACT_SIGNOFF_SCRIPTS := loop-slack path-classes compact-scan-shift compact-four-state compact-equiv-final
+COMPACT_SIGNOFF_SCRIPTS := loop-slack path-classes compact-scan-shift compact-four-state compact-equiv-final compact-ir-worst
 # five runs on the machine's fifteen cores, three each
 SIGNOFF_CORES ?= 3
 # SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
@@ -461,6 +468,17 @@ power-breakdown:
 		--spef $(POWER_SPEF) --out $(POWER_RUN)/power_breakdown.txt > build/power_breakdown/run.log 2>&1 \
 		|| { tail -n 5 build/power_breakdown/run.log; exit 1; }
 	@sed -n '/^total power/,/^Columns/{/^Columns/!p}' $(POWER_RUN)/power_breakdown.txt
+
+# The worst static drop of each rail of a sign-off run, where it lies and how far its nearest
+# strap is, after the script has failed on a voltage file with an unparsed line. POWER_RUN names
+# the run's output folder.
+.PHONY: ir-worst
+ir-worst: scripts/ir_worst.py tests/cases/ir_unparsed/VDD.voltage.csv
+	@mkdir -p build/ir_worst
+	@if python3 scripts/ir_worst.py --ir tests/cases/ir_unparsed --def $(POWER_DEF) > build/ir_worst/fault.log 2>&1; then \
+		echo "ir_worst.py passed tests/cases/ir_unparsed"; exit 1; fi
+	@grep -H 'IR WORST FAILED: .*unparsed line 3' build/ir_worst/fault.log || { tail -n 5 build/ir_worst/fault.log; exit 1; }
+	python3 scripts/ir_worst.py --ir $(POWER_RUN)/ir --def $(POWER_DEF) --out $(POWER_RUN)/ir_worst.txt
 
 # the views and the loop slack of the 1.0, 1.1 and 1.2 layouts
 .PHONY: views-1.0 loop-slack-1.0 views-1.1 loop-slack-1.1 views-1.2 loop-slack-1.2 views-1.3 loop-slack-1.3 \
@@ -882,7 +900,7 @@ compact-early: $(COMPACT_LAYOUT)/placed.def
 # low; the four-state simulation of its sources; its routed netlist proved equal to the RTL.
 COMPACT_SCAN_FAULT := build/compact/faults/scan_gate_untied.v
 
-.PHONY: compact-scan-shift compact-four-state compact-equiv-final
+.PHONY: compact-scan-shift compact-four-state compact-equiv-final compact-ir-worst
 compact-scan-shift: $(COMPACT_LAYOUT)/final.v $(COMPACT_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
 	$(call routed_scan_shift,$(COMPACT_LAYOUT),$(COMPACT_SCAN_FAULT),compact)
 
@@ -891,6 +909,10 @@ compact-four-state: $(ECO_SOURCE)/design.json
 
 compact-equiv-final:
 	$(MAKE) --no-print-directory compact-equiv COMPACT_EQUIV_NETLIST=$(COMPACT_LAYOUT)/final.v
+
+# where the drop of each rail of the 1.4 sign-off run peaks
+compact-ir-worst:
+	$(MAKE) --no-print-directory ir-worst POWER_RUN=build/signoff/azimuthal_integrator_compact
 
 # The pin order script must stop on a reference whose table interface spans two edges, the 1.4
 # floorplan stage on a span too short for its pins, and the grid stage on straps that the grid

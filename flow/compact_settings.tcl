@@ -25,14 +25,16 @@ set merged_east_space 480
 # Each interface keeps its edge and the order and layers of its pins in release 1.2, whose pins
 # are those of the 1.0 floorplan. Spans count from the core's lower left corner: the table over
 # the west column, the pixels across the lane channel, the profile east of the statistics unit,
-# the registers and the controls west of the single-port macro.
+# the registers and the controls west of the single-port macro. The table and control spans
+# start and end clear of the strap pairs at the ends of the west column and in the closed gap,
+# and the floorplan stage moves any other pin off a strap.
 set pin_order build/compact/pin_order.tsv
 set pin_spans {
-    table {4 170}
+    table {13 163}
     pixel {900 1060}
     profile {10 400}
     register {20 820}
-    control {880 1020}
+    control {886 1020}
 }
 
 # clock gates

@@ -385,7 +385,7 @@ proc copy_pins {path} {
 # and layers of pin_order, which an earlier release's pins give, spread evenly over the span that
 # pin_spans sets for the interface in um from the core's lower left corner. Pins that shared a
 # place share one again.
-proc place_ordered_pins {path spans} {
+proc place_ordered_pins {path spans {straps {}}} {
     global core_left core_bottom die_width die_height dbu
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -405,6 +405,12 @@ proc place_ordered_pins {path spans} {
     set depth 720
     set half_width 100
     set placed 0
+
+    # A pin on the north or south edge must not enter the core under a TopMetal1 strap, whose via
+    # stacks block the vertical layers at every rail. It moves to the nearest track clear of the
+    # strap by 1 um, and must stay in order.
+    set clear [expr {1100 + 1000 + $half_width}]
+    set footprints [lmap {net offset} $straps { expr {$core_left + int($offset * $dbu)} }]
     dict for {group pins} $order {
         if {![dict exists $spans $group]} { stop "pin_spans has no span for $group" }
         lassign [dict get $spans $group] from to
@@ -413,6 +419,8 @@ proc place_ordered_pins {path spans} {
         set origin [expr {$edge in {north south} ? $core_left : $core_bottom}]
         set step [expr {$places > 1 ? ($to - $from) * $dbu / ($places - 1) : 0}]
         if {$places > 1 && $step < 960} { stop "$group: $places places in [expr {$to - $from}] um" }
+        set moved 0
+        set positions {}
         foreach pin $pins {
             lassign $pin pin_edge rank layer name
             if {$pin_edge ne $edge} { stop "$group lies on more than one edge" }
@@ -420,6 +428,17 @@ proc place_ordered_pins {path spans} {
             set pitch [dict get $pitches $layer]
             set position [expr {$origin + int($from * $dbu + $rank * $step)}]
             set position [expr {round(double($position) / $pitch) * $pitch}]
+            if {$edge in {north south}} {
+                foreach centre $footprints {
+                    if {abs($position - $centre) < $clear} {
+                        set below [expr {int(floor(double($centre - $clear) / $pitch)) * $pitch}]
+                        set above [expr {int(ceil(double($centre + $clear) / $pitch)) * $pitch}]
+                        set position [expr {$position - $below < $above - $position ? $below : $above}]
+                        incr moved
+                    }
+                }
+            }
+            dict lappend positions $rank $position
             switch $edge {
                 north { set box [list [expr {$position - $half_width}] [expr {$die_height - $depth}] [expr {$position + $half_width}] $die_height] }
                 south { set box [list [expr {$position - $half_width}] 0 [expr {$position + $half_width}] $depth] }
@@ -434,8 +453,15 @@ proc place_ordered_pins {path spans} {
             $bpin setPlacementStatus PLACED
             incr placed
         }
-        puts [format "pins: %-9s %-6s %3d pins in %3d places from %s to %s um, %.2f um apart" \
-            $group $edge [llength $pins] $places $from $to [expr {double($step) / $dbu}]]
+        set last ""
+        foreach rank [lsort -integer [dict keys $positions]] {
+            set here [lsort -unique [dict get $positions $rank]]
+            if {[llength $here] != 1} { stop "$group: the pins of place $rank were moved apart by a strap" }
+            if {$last ne "" && $here - $last < 960} { stop "$group: a strap moved place $rank within 0.96 um of the one before" }
+            set last $here
+        }
+        puts [format "pins: %-9s %-6s %3d pins in %3d places from %s to %s um, %.2f um apart, %d moved off straps" \
+            $group $edge [llength $pins] $places $from $to [expr {double($step) / $dbu}] $moved]
     }
     foreach bterm [$block getBTerms] {
         if {![llength [$bterm getBPins]]} { stop "port [$bterm getName] has no place in $path" }
@@ -446,7 +472,12 @@ proc place_ordered_pins {path spans} {
 if {[info exists pin_source]} {
     copy_pins $pin_source
 } elseif {[info exists pin_order]} {
-    place_ordered_pins $pin_order $pin_spans
+    set straps {}
+    if {[info exists strap_pitch]} {
+        source [file join [file dirname [info script]] straps.tcl]
+        set straps [strap_plan $strap_pitch $strap_edge 0]
+    }
+    place_ordered_pins $pin_order $pin_spans $straps
 } else {
     set groups {
         pixel {^s_pix_}

@@ -52,15 +52,28 @@ foreach inst [$block getInsts] {
     if {[source_port [[$inst findITerm D] getNet]] in {core_rst_n reg_rst_n}} { lappend first_stages $inst }
 }
 
+set total_flops [tcl::mathop::+ {*}[lmap clock [dict keys $domains] { llength [dict get $domains $clock] }]]
+
 # flops are taken strip by strip in a serpentine, each clock domain in one run with the smaller
 # (register) domain first, so the order crosses between the clocks once
 set sizes [lmap clock [dict keys $domains] { list [llength [dict get $domains $clock]] $clock }]
 set order {}
 foreach size [lsort -integer -index 0 $sizes] {
     set clock [lindex $size 1]
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $clock]]] {
-        lappend order [lindex $entry 2]
+    set run [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $clock]]] { lindex $entry 2 }]
+
+    # a clock's run does not end on the first stage of a reset synchronizer, which the lockup
+    # latch would then load, so the nearest flop before it takes its place
+    if {[llength $order] + [llength $run] < $total_flops && [lindex $run end] in $first_stages} {
+        for {set index [expr {[llength $run] - 2}]} {$index >= 0} {incr index -1} {
+            set candidate [lindex $run $index]
+            if {$candidate ni $first_stages} {
+                set run [concat [lreplace $run $index $index] [list $candidate]]
+                break
+            }
+        }
     }
+    lappend order {*}$run
 }
 
 # balanced chains

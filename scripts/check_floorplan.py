@@ -517,6 +517,10 @@ def check_scan(design, failures):
         if members:
             failures.check(members[-1] not in first_stages,
                            f"scan chain {index} ends on the reset synchronizer stage {members[-1]}")
+        for (inst, kind), (following, following_kind) in zip(chain, chain[1:]):
+            failures.check(not (inst in first_stages and following_kind == "latch"),
+                           f"scan chain {index} passes from the reset synchronizer stage {inst} "
+                           f"to the lockup latch {following}")
         previous = None
         for position, (inst, kind) in enumerate(chain):
             if kind != "scan_flop":
