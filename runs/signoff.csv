@@ -33,6 +33,23 @@ azimuthal_integrator_120,setup_slack_ns,0.186052
 azimuthal_integrator_120,synth_cells,22552
 azimuthal_integrator_120,timed_endpoints,21348
 azimuthal_integrator_120,wire_length_um,1.66984e+06
+azimuthal_integrator_compact,bench_contributions_per_cycle,2.9871
+azimuthal_integrator_compact,bench_cycles,67010
+azimuthal_integrator_compact,bench_holdoff_cycles,1017
+azimuthal_integrator_compact,bench_stall_cycles,0
+azimuthal_integrator_compact,cell_area_um2,533617
+azimuthal_integrator_compact,core_area_um2,3.58429e+06
+azimuthal_integrator_compact,die_area_um2,3.64033e+06
+azimuthal_integrator_compact,excepted_endpoints,8
+azimuthal_integrator_compact,exceptions,6
+azimuthal_integrator_compact,hold_slack_ns,0.069519
+azimuthal_integrator_compact,max_delays_ns,4.85
+azimuthal_integrator_compact,period_ns,9.7087
+azimuthal_integrator_compact,power_mw,58.0129
+azimuthal_integrator_compact,setup_slack_ns,1.55699
+azimuthal_integrator_compact,synth_cells,22251
+azimuthal_integrator_compact,timed_endpoints,21348
+azimuthal_integrator_compact,wire_length_um,1.67757e+06
 azimuthal_integrator_eco,bench_contributions_per_cycle,2.9871
 azimuthal_integrator_eco,bench_cycles,67010
 azimuthal_integrator_eco,bench_holdoff_cycles,1017
