@@ -5,7 +5,8 @@ Weald-AZI design review
 The table lists the faults found in the plan before design work (R1 to R8) and
 in the revised plan (C1 to C4), and those found in the plans of later changes
 (E1 to E6 for the frame number of release 1.1, G1 to G9 for the power recovery
-of release 1.2, H1 to H8 for the 120 MHz grade of release 1.3). Each was shown
+of release 1.2, H1 to H8 for the 120 MHz grade of release 1.3, J1 to J11 for the
+compact derivative of release 1.4). Each was shown
 with a concrete failing case, and
 the plan was fixed for every one of them. The specification describes the
 design as fixed. A row stays open until the named test or run has passed.
@@ -525,6 +526,135 @@ is closed by the test or run that it names.
        byte, and ``make signoff`` holds every level to its recorded figures.
      - ``make loop-slack``, ``make path-classes``, ``make signoff``
      - closed (run 17)
+   * - J1
+     - The outline is sized from the cell area of the synthesis report (about
+       485,800 um2, before the clock gates are joined), which the floorplan
+       stage does not measure. At 65% and 1.5:1 that asks for 4,836 sites by
+       410 rows, where the placed netlist (479,602 um2) asks for 4,830 by 409,
+       so the starting utilization would read 64.6% and fail the target.
+     - medium
+     - The outline is taken from the floorplan stage's own measure of the
+       first 1.4 netlist after scan replacement and the joining of the gates,
+       which the stage logs beside the fixed core: 4,830 sites by 409 rows,
+       2,318.40 x 1,546.02 um, 64.97%, aspect 1.4996.
+     - floorplan log, ``make compact-check-floorplan``
+     - closed (run 19)
+   * - J2
+     - If the outline were derived again for a later netlist, one whose cells
+       and macros measure 1.5% more (514,530 um2 of cells) would ask for
+       4,866 sites by 412 rows and 3,693,943 um2 of die, outside the
+       specification's window of 3,620,000 to 3,675,000 um2.
+     - medium
+     - The core is fixed at the first netlist, as 1.0 fixed its outline, and a
+       later netlist keeps it whatever its cell area. The floorplan check holds
+       the placed design to the fixed core as well as to 65%, and sign-off's
+       goal holds the die to the window (3,640,329 um2).
+     - ``make compact-check-floorplan``, sign-off goals
+     - closed (run 19)
+   * - J3
+     - A grid that passes 3% a rail (32.4 mV) can still break the block's
+       5 mV share of the chip's drop. With the straps of 1.0 at a fixed 200 um
+       pitch, the rows of a new west column or of a strip beside a macro end up
+       to 150 um from a strap, or with no strap of one net.
+     - high
+     - The straps are placed from the floorplan: every strip of rows has a VDD
+       and a VSS strap within 4 and 10 um of each end, each net's straps stand
+       at most 200 um apart, and every planned strap is looked for in the built
+       grid. The compact configuration has a goal of 5 mV on each rail. The
+       worst drop is 1.32 mV on VDD and 1.12 mV on VSS, each about 65 to 80 um
+       from its nearest strap.
+     - sign-off ir and goals, ``make compact-ir-worst``, ``make compact-flow-faults``
+     - closed (run 19)
+   * - J4
+     - The base block's requirements set the outline at 56% starting
+       utilization and freeze it at RTL freeze. A 1.4 outline at 65% that is
+       not backed by a specification of its own breaks that line, and the
+       limits of the base block would fail it.
+     - high
+     - Release 1.4 is judged by the specification of the derivative, whose
+       limits are those of the base block with a die area goal of 3,620,000
+       to 3,675,000 um2 for 65% at 1.5:1. The base block's 56% outline stays
+       that of releases 1.0 to 1.3. The README and the integration notes name
+       1.4 as a new block.
+     - sign-off lock and goals of the compact configuration
+     - closed (run 19)
+   * - J5
+     - The merge unit has no place in the plan. The SRAMs' clock-to-output of
+       7.41 to 7.55 ns at the slow corner leaves about 1.6 ns from a DOUT pin to
+       its first flip-flop. A merge placed near the gap that carries the merged
+       word is up to 1.4 mm from lane 0's read pins.
+     - medium
+     - The read registers stay at the DOUT pins as in every release, and the
+       adders follow them in the lane channel. The read paths are reported
+       apart with their clock arrivals, and sign-off's worst setup is +1.557 ns.
+     - ``make path-classes``, sign-off slack
+     - closed (run 19)
+   * - J6
+     - The statistics unit, about 120,000 um2, goes into 480 x 407 um east of
+       the single-port macro, 62% local density before any repair, and spills
+       into the macro's channel while the south-west band holds only the
+       register bank.
+     - medium
+     - Seen at global route: with a 76.6 um channel the spill overflowed 7
+       edges at the channel's west end, and moving the macro 120 um west made
+       it 11. A channel of 98 um (lane channel 340 um) routes with no overflow
+       before and after the trees, with 29% density in the channel and the
+       statistics east of the macro.
+     - placement probe of the trial floorplans, run record 19
+     - closed (run 19)
+   * - J7
+     - Sign-off takes every TopMetal1 strap as an ideal source, so the drop
+       along a strap (about 14.8 ohm from end to end, 3 mA each) is counted
+       neither in the block's figure nor in the chip's share unless the chip
+       feeds each strap along its length.
+     - medium
+     - The integration notes state what the figure assumes: the chip crosses
+       every strap with TopMetal2 at most 200 um apart with a via at each
+       crossing, as for releases 1.0 to 1.3, where the drop along a strap stays
+       near 0.1 mV. A drop from the chip's real bumps is left to the chip and
+       listed as open.
+     - integration notes, section Release 1.4
+     - open: the block's own figure stands on ideal straps
+   * - J8
+     - The floorplan check holds the placed design to 65% +- 0.25 on a core
+       fixed at 64.97%, and ties and buffers added by placement would push
+       the placed utilization over the tolerance.
+     - medium
+     - The check takes the starting utilization from the floorplan DEF, as the
+       floorplan stage measures it (64.97%), and holds the placed design to
+       the fixed core and die. The placed figure (65.81%) is reported apart.
+     - ``make compact-check-floorplan``
+     - closed (run 19)
+   * - J9
+     - The 59.0 mW goal leaves 0.82 mW over 1.2's 58.18 mW, which was measured
+       on another floorplan, and a longer lane feed of 1.5 mm could take it.
+     - medium
+     - Measured before the goal was judged: 58.25 mW on the first layout and
+       58.01 mW on the release layout, with the trees 0.20 mW lower than in 1.2
+       and the wires 0.5% shorter.
+     - sign-off power and goals, ``make power-breakdown``
+     - closed (run 19)
+   * - J10
+     - The macro stack does not close: 2 x 385.37 + 363.3 + 76.6 + 336.46 um is
+       1.08 um more than the core's 1,546.02 um.
+     - low
+     - The floorplan stage places the lane macros flush north and the
+       single-port macro flush south, where less than 14 um of rows would be
+       left, so the channels take what the rows give. The release has a lane
+       channel of 340.58 um and a merged channel of 98.24 um.
+     - floorplan log, placement's macro checks, ``make compact-check-floorplan``
+     - closed (run 19)
+   * - J11
+     - Pins at the ends of the table and control spans lie over strap pairs,
+       whose via stacks block Metal2 and Metal4 at every rail, so they cannot
+       enter the core straight.
+     - low
+     - The table and control spans start clear of the pairs at strip ends, and
+       the floorplan stage moves any other north or south pin to the nearest
+       track 1 um clear of a strap, keeping the order (5 register pins moved).
+       Detailed routing ends with no violation.
+     - floorplan log, sign-off routing and drc
+     - closed (run 19)
 
 Equivalent mutants
 ------------------

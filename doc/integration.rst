@@ -3,7 +3,8 @@ Weald-AZI integration notes
 =================================
 
 The azimuthal integrator is a flat hard macro of 2,527.68 x 1,693.44 um in IHP
-SG13G2, with a core of 2,514.24 x 1,678.32 um. It takes pixels from the
+SG13G2, with a core of 2,514.24 x 1,678.32 um, and, as release 1.4, of
+2,331.84 x 1,561.14 um. It takes pixels from the
 correction pipeline on its west edge, table records from the memory controller
 on its north edge, and sends profiles to the link framer on its east edge. Its
 registers are reached over AXI4-Lite on the south edge. The ports, registers
@@ -12,8 +13,10 @@ budgets in the specification, section Port budgets. These notes describe
 release 1.3, the 120 MHz grade of release 1.2, which has the RTL of release 1.1
 and the outline and pins of 1.0. Release 1.2 is the same block at 103 MHz. The
 sections Changes in release 1.3, 1.2 and 1.1 list what differs for the chip.
-Figures below come from the release 1.3 sign-off (run 17) unless another run or
-release is named.
+Release 1.4 is release 1.2 in a smaller outline with new pins, grid and
+abstract, which the chip integrates as a new block. The section Release 1.4
+gives everything of it that differs from 1.2. Figures below come from the
+release 1.3 sign-off (run 17) unless another run or release is named.
 
 Pins
 ====
@@ -509,6 +512,92 @@ partially annotated) and on the reverse order (307). In run 13 (commit
 corners, within 0.000001 fF and 0.0001 ps. Output port timing with the chip's load was
 compared only through the wire capacitance, and a chip top with wires was not
 tried.
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.2 in an outline 15% smaller. Its netlist is that of
+1.2, so its function, ports, registers, clocks, port budgets, modes, scan
+chains and behaviour at the ports are those of 1.2, cycle for cycle, at
+103 MHz. Its outline, pins, macro places, power grid and abstract are new, so
+the chip integrates it as a new block with its own views (``make views``,
+which builds release 1.4 unless ``RELEASE`` names another). Figures in this
+section come from the sign-off of release 1.4 (run 19).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4
+   * - Die
+     - 2,331.84 x 1,561.14 um (3,640,329 um2), core 2,318.40 x 1,546.02 um from
+       (6.72, 7.56) um; release 1.2: 2,527.68 x 1,693.44 um
+   * - Ports
+     - those of 1.2, held by sign-off's frozen check against the routed 1.2
+       layout
+   * - Clocks and budgets
+     - ``core_clk`` at 103 MHz and ``reg_clk`` at 51.5 MHz with the pin skew,
+       uncertainties and port budgets of 1.2
+   * - Clock insertion delay
+     - mean register arrival 2.29 ns after the ``core_clk`` pin at the slow
+       corner and 0.93 ns at the fast corner (1.2: 2.18 and 0.92 ns), the
+       ``reg_clk`` tree 2.15 and 0.90 ns. The ``core_clk`` pin drives an
+       ``sg13g2_buf_16``.
+   * - Workload power
+     - 58.01 mW at 103 MHz (1.2: 58.18 mW), 48.3 mA on each rail
+   * - Static drop
+     - 1.32 mV on VDD and 1.12 mV on VSS, fed over the straps, within the
+       block's 5 mV share (1.2: 3.65 mV)
+
+Each interface keeps its edge, and the order and layers of its pins along the
+edge, from releases 1.0 to 1.2. The pins are spread over new spans, measured
+along the edge from the south-west corner of the die. North and south pins
+stand at least 1 um clear of the supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - Edge
+     - Interface
+     - Pins
+     - Span (um)
+   * - West
+     - pixel stream, ``s_pix_*``
+     - 36
+     - 907.6 to 1,067.6 from the south edge
+   * - North
+     - table stream, ``s_tab_*``
+     - 132
+     - 19.7 to 169.9 from the west edge
+   * - East
+     - profile stream, ``m_prof_*``
+     - 67
+     - 17.6 to 407.4 from the south edge
+   * - South
+     - AXI4-Lite, ``s_axil_*``
+     - 98
+     - 26.9 to 826.6 from the west edge
+   * - South
+     - clocks, resets, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 22
+     - 892.8 to 1,026.7 from the west edge (``core_clk`` at 912.0,
+       ``reg_clk`` at 892.8)
+
+The supply pins are 16 TopMetal1 straps of each net, 2.2 um wide over the full
+height, in pairs 6 um apart. Their centres, from the west edge of the die, are
+VDD at 10.72, 179.64, 355.03, 530.41, 705.80, 881.18, 1,051.80, 1,230.78,
+1,409.75, 1,588.73, 1,630.63, 1,742.46, 1,854.28, 2,009.89, 2,165.51 and
+2,321.12 um, and VSS 6 um from each of them (16.72, 173.64, 349.03, 536.41,
+711.80, 887.18, 1,045.80, 1,224.78, 1,415.75, 1,594.73, 1,624.63, 1,748.46,
+1,860.28, 2,015.89, 2,159.51 and 2,315.12 um). They follow the strips of rows
+between the macros, so the pitch varies from 42 to 179 um. The drop figure
+takes each strap as fed along its whole length, so the chip's TopMetal2 straps
+must cross every strap at most 200 um apart, with a via at each crossing, as
+for releases 1.0 to 1.3. The keep-out rules of section Keep-outs apply to the
+new outline.
 
 Changes in release 1.3
 ======================

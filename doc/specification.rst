@@ -651,6 +651,87 @@ The channel width is chosen for about 65% local density at lane 1. A 200 um
 channel would hold lane 1 at 115% and push the loop logic away from the macro
 pins.
 
+Floorplan of release 1.4
+------------------------
+
+Release 1.4 is a derivative of release 1.2 with the same netlist, ports,
+clocks, port budgets, modes and scan, in an outline of its own at 65% starting
+utilization and 1.5:1. The specification of the derivative bounds its die area
+to 3,620,000 to 3,675,000 um2, the window that the rule below gives for any
+netlist of this function with 470,000 to 500,000 um2 of scan cells. The outline
+was derived from the first 1.4 netlist as the floorplan stage measures it,
+after scan replacement and the joining of the clock gates, and is fixed from
+then on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Derivation
+   * - Cell area of the first 1.4 scan netlist
+     - 479,602 um2 (22,020 cells); the synthesis report, before the gates are
+       joined, gives about 485,800 um2
+   * - Core area
+     - (479,602 + 1,848,950) / 0.65 = 3,582,388 um2
+   * - Core outline at 1.5:1
+     - width 2,318.1 um, rounded up to 4,830 sites = 2,318.40 um; height
+       1,545.4 um, rounded up to 409 rows = 1,546.02 um
+   * - Starting utilization and aspect
+     - 64.97% and 1.4996
+   * - Die
+     - 2,331.84 x 1,561.14 um = 3,640,329 um2, with the margins of 1.0
+
+The lane pairs stay along the north edge with lane 2 flush east, and the
+single-port SRAM moves flush with the south edge, so that no strip is kept
+under it. The heights left beside the macros (438.8 um) are shared by the lane
+channel and the single-port SRAM's channel, and the widths (262 um) by the
+west column and two gaps.
+
+::
+
+   north: table pins over the west column
+   +------+----------+..+----------+    +----------+
+   |      | L0 signal|::| L1 signal|    | L2 signal|   R0, pins down
+   | west |==band====|::|==band=========|==band====|   lane logic, merge reads
+   | col. | L0 weight|::| L1 weight|    | L2 weight|   MX, pins up
+   | disp.+----------+..+----------+    +----------+
+   |      |  merged channel: merge write, statistics reads  |
+   |      | register bank  | 1P SRAM (pins north) | stats  |  east: profile pins
+   +------+----------------+----------------------+--------+
+     south: AXI4-Lite, clocks, resets, scan      (:: closed gap)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Derivation
+   * - Gaps
+     - 20.1 um between lanes 0 and 1, closed to vertical routes and to cells,
+       and 59.9 um between lanes 1 and 2, through which the merged word comes
+       down
+   * - West column
+     - 2,318.40 - 3 x 685.49 - 80.0 = 181.9 um, holding the dispatcher under
+       the table pins and beside the pixel pins
+   * - Lane channel
+     - 340.6 um (1.0: 348.1 um)
+   * - Single-port SRAM
+     - MX, flush with the south edge, with 480 um east of it for the statistics
+       unit and the profile pins, and the 59.9 um gap over it
+   * - Its channel
+     - 98.2 um. At 76.6 um the statistics cells that spill into it overflowed
+       the global routes at its west end
+   * - Cell density at placement
+     - 37.0% in the west column, 35.3% in the lane band, 29.0% in the
+       single-port SRAM's channel, 12.2% in the south band east of the
+       west column (run 19)
+
+Each interface keeps the edge of release 1.2 and the order and layers of its
+pins along that edge, spread evenly over a span of the new edge (integration
+notes, section Release 1.4). Pins on the north and south edges stay clear of
+the TopMetal1 straps.
+
 Timing budgets
 ==============
 
@@ -837,6 +918,17 @@ The TopMetal1 straps also carry current along their length from the chip's
 TopMetal2 straps, which is outside the block's sign-off. Any TopMetal2 strap
 across the block shortens that path, and the integration notes give the share
 of the limit that the block takes.
+
+In release 1.4 the straps are placed from the floorplan. The rows are cut into
+strips by the macros and their 5 um halos, and each strip gets a VDD and a VSS
+strap within 4 and 10 um of each of its ends, or one pair at its centre where
+it is narrower than about 24 um. The straps of each net are then filled in
+evenly wherever two stand more than 200 um apart. This gives 16 straps of each
+net, in pairs 6 um apart centre to centre. With the 1.0 straps, the rows of a
+strip that ends at a halo are fed from one side only, and the drop along a rail
+grows with the square of its unfed length. The compact specification holds the
+block to its 5 mV share on each rail. The sign-off drop of the routed 1.4 block
+is 1.32 mV on VDD and 1.12 mV on VSS at the workload's 58.01 mW (run 19).
 
 Throughput
 ==========
