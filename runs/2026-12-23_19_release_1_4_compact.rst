@@ -173,7 +173,8 @@ every second strap of a pair 4 um apart, and the drop rose to 3.57 mV on VDD and
 with rails 190 to 220 um from the nearest strap of their net. A test of pairs 4 to 10 um apart
 kept only those 6 um or more apart. The pairs now stand 6 um apart, and the grid stage stops if
 a planned strap is missing from the built grid (a copy of the settings with pairs 4 um apart
-fails it). The drop of each rail of the release layout (``make compact-ir-worst``):
+fails it). With all 32 straps, layout A dropped 1.41 mV on VDD and 1.32 mV on VSS. The drop of
+each rail of the release layout (``make compact-ir-worst``):
 
 ::
 
@@ -257,7 +258,8 @@ Not checked
 
 - The drop is taken with every TopMetal1 strap as an ideal source, as in 1.0 to 1.3, so the drop
   along a strap between the chip's TopMetal2 crossings is not in it.
-- Only layout B went through the whole sign-off. A went through it with the straps that the grid
-  generator had dropped. The other layouts were judged at placement and global route, and A1,
-  E600, M98 and E600M98 also at the route stage's global and detailed route.
+- Only layouts A and B went through the whole sign-off, A once with the straps that the grid
+  generator had dropped and once with all of them. The other layouts were judged at placement
+  and global route, and A1, E600, M98 and E600M98 also at the route stage's global and detailed
+  route.
 - The whole DRC deck with the kit's extra rules and the density rules were not run on the 1.4 GDS.
