@@ -102,7 +102,15 @@ $(ROUTED) &: $(LAYOUT)/route.inputs
 	@grep -E '^(global route|register tree|antenna repair|detailed route)' $(LAYOUT)/route.log
 	@cat $(LAYOUT)/final_summary.txt
 
-$(LAYOUT)/gds.inputs: flow/gds.py flow/fill.py $(LAYOUT)/route.inputs FORCE | $(LAYOUT)/final.def
+# options of the fill step that a release sets, kept in a file so that a change rebuilds the GDS
+FILL_OPTIONS ?=
+
+$(LAYOUT)/fill_options.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(FILL_OPTIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT)/gds.inputs: flow/gds.py flow/fill.py $(LAYOUT)/fill_options.txt $(LAYOUT)/route.inputs FORCE | $(LAYOUT)/final.def
 	$(hash_inputs)
 
 # the merged layout of a layout folder, then the filler shapes in its top cell
@@ -110,7 +118,7 @@ define merge_gds
 	@start=$$(date +%s); \
 	python3 flow/gds.py --def $(1)/final.def --out $(1)/merged.gds > $(1)/gds.log 2>&1 \
 		|| { tail -n 20 $(1)/gds.log; rm -f $@; exit 1; }; \
-	python3 flow/fill.py --gds $(1)/merged.gds --out $@ > $(1)/fill.log 2>&1 \
+	python3 flow/fill.py --gds $(1)/merged.gds --out $@ $(2) > $(1)/fill.log 2>&1 \
 		|| { tail -n 20 $(1)/fill.log; rm -f $@; exit 1; }; \
 	echo "gds of $(1): $$(( $$(date +%s) - start )) s"
 	@grep -E '^gds' $(1)/gds.log
@@ -118,7 +126,7 @@ define merge_gds
 endef
 
 $(LAYOUT)/final.gds: $(LAYOUT)/gds.inputs
-	$(call merge_gds,$(LAYOUT))
+	$(call merge_gds,$(LAYOUT),$(FILL_OPTIONS))
 
 $(LAYOUT)/%.png: flow/picture.tcl $(LAYOUT)/%.def
 	LAYOUT_DIR=$(LAYOUT) STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LAYOUT)/picture_$*.log 2>&1 \
@@ -864,8 +872,12 @@ COMPACT_LAYOUT := $(COMPACT)/layout
 COMPACT_SETTINGS := flow/compact_settings.tcl
 COMPACT_CONFIG := signoff/azimuthal_integrator_compact.toml
 COMPACT_PINS := $(COMPACT)/pin_order.tsv
+# The macros cover 51% of the 1.4 die, against 43% of the 1.0 die, and count as empty in the
+# global densities, so the large Metal1 fill squares stand at a 4.7 um pitch in place of 5.2 um.
+# At 5.2 um Metal1 came to 34.72% of the die against the kit's minimum of 35%.
 COMPACT_FLOW = $(MAKE) --no-print-directory LAYOUT=$(COMPACT_LAYOUT) SYNTH_NETLIST=$(POWER_SYNTH_NETLIST) \
-	FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_INPUTS=$(COMPACT_PINS) FROZEN_OUTLINE=2318.40x1546.02 TARGET_UTILIZATION=65
+	FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_INPUTS=$(COMPACT_PINS) FROZEN_OUTLINE=2318.40x1546.02 TARGET_UTILIZATION=65 \
+	FILL_OPTIONS="--metal1-pitch 4.7"
 
 $(COMPACT_PINS): flow/pin_order.tcl $(BASE_LAYOUT)/floorplan.odb
 	@mkdir -p $(@D)

@@ -127,6 +127,8 @@ def main():
     parser.add_argument("--gds", default="build/layout/merged.gds")
     parser.add_argument("--out", default="build/layout/final.gds")
     parser.add_argument("--tile", type=float, default=100.0)
+    parser.add_argument("--metal1-pitch", type=float, default=METALS[0][1][0][2],
+                        help="pitch of the large Metal1 fill squares, in um")
     arguments = parser.parse_args()
     start = time.time()
     rules = kit_rules()
@@ -168,7 +170,11 @@ def main():
     macro_layers = {layout.get_info(index).layer for index in layout.layer_indexes() for cell in macro_cells
                     if not cell.begin_shapes_rec(index).at_end()}
     plan = [("activ", ACTIV, rules["AFil_b"])]
-    plan += [(f"metal_{number}", (number, passes), rules["MFil_b"]) for number, passes in METALS]
+    # A block whose macros cover more of its die can ask for denser Metal1 fill, since the
+    # macros count as empty in the global density.
+    metals = [(number, [(4.0, 4.0, arguments.metal1_pitch, arguments.metal1_pitch)] + passes[1:])
+              if number == METALS[0][0] else (number, passes) for number, passes in METALS]
+    plan += [(f"metal_{number}", (number, passes), rules["MFil_b"]) for number, passes in metals]
     plan += [("top_metal1", TOP_METAL1, rules["TM1Fil_b"])]
     for name, (number, passes), spacing in plan:
         region = free[name]
