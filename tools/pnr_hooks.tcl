@@ -10,3 +10,11 @@ proc ::release_tool_options {command} {
     }
     return {}
 }
+
+# Timing models are written with every input of a gate timed on its own, as sign-off's timer
+# times them. With inputs that carry one signal timed as switching together, an AOI cell behind
+# m_prof_tready ran 0.033 ns faster than sign-off reads it, and the 1.3 slow model asked 0.046 ns
+# more hold at that port than the routed block needs.
+proc ::timing_model_settings {} {
+    set_joint_inputs 0
+}
