@@ -228,20 +228,22 @@ export VIEWS
 VIEWS_DB ?= $(VIEWS_LAYOUT)/final.odb
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS)/azimuthal_integrator_$(corner),.lib .spef))
+VIEW_SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/azimuthal_integrator_shift_$(corner).lib)
 VIEW_LAYOUT := $(addprefix $(VIEWS)/azimuthal_integrator,.lef .v)
 
 .PHONY: views loop-slack signoff
-views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/liberty_budgets.txt $(VIEWS)/azimuthal_integrator.gds
+views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEW_SHIFT_MODELS) $(VIEWS)/liberty_budgets.txt $(VIEWS)/azimuthal_integrator.gds
 
+# a view of the routed layout, in the functional mode unless a second argument names the mode
 define run_view
 	@mkdir -p $(VIEWS)/logs
 	@start=$$(date +%s); \
-	VIEW=$(1) VIEWS_DB=$(VIEWS_DB) $(VIEWS_PERIOD) $(PNR) flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
-		|| { tail -n 20 $(VIEWS)/logs/$(1).log; exit 1; }; \
-	echo "views $(1): $$(( $$(date +%s) - start )) s"
+	VIEW=$(1) MODE=$(or $(2),func) VIEWS_DB=$(VIEWS_DB) $(VIEWS_PERIOD) $(PNR) flow/views.tcl \
+		> $(VIEWS)/logs/$(if $(2),$(2)_)$(1).log 2>&1 || { tail -n 20 $(VIEWS)/logs/$(if $(2),$(2)_)$(1).log; exit 1; }; \
+	echo "views $(if $(2),$(2) )$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-$(VIEWS)/views.inputs: flow/views.tcl $(CONSTRAINTS) $(VIEWS_DB) FORCE
+$(VIEWS)/views.inputs: flow/views.tcl $(HOOKS) $(CONSTRAINTS) $(VIEWS_DB) FORCE
 	$(hash_inputs)
 
 $(VIEW_LAYOUT) &: $(VIEWS)/views.inputs
@@ -264,6 +266,11 @@ $(VIEWS)/azimuthal_integrator_%.spef: $(VIEWS)/parasitics.inputs
 $(VIEWS)/azimuthal_integrator_%.lib: $(VIEWS)/views.inputs $(VIEWS)/azimuthal_integrator_%.spef
 	$(call run_view,$(firstword $(subst _, ,$*)))
 	@grep -E '^$*: ' $(VIEWS)/logs/$(firstword $(subst _, ,$*)).log
+
+# the timing models of the shift mode, which a chip times its scan shift with
+$(VIEWS)/azimuthal_integrator_shift_%.lib: $(VIEWS)/views.inputs $(VIEWS)/azimuthal_integrator_%.spef
+	$(call run_view,$(firstword $(subst _, ,$*)),shift)
+	@grep -E '^shift $*: ' $(VIEWS)/logs/shift_$(firstword $(subst _, ,$*)).log
 
 # The timing models against the port budgets and against the routed timing of each port, after the
 # check has failed on the kept bad models. Port timing runs in sign-off's timer for the reason given

@@ -5,11 +5,13 @@ set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_
 set database $::env(VIEWS_DB)
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]
 set view $::env(VIEW)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 proc stop {message} {
     puts "VIEWS FAILED: $message"
     exit 1
 }
+if {$mode ni {func shift}} { stop "unknown mode $mode" }
 
 # corner libraries
 # Cells take the platform's Liberty, which sign-off times with, and macros the kit's, because the
@@ -33,7 +35,7 @@ set ::clock_tree_built 1
 # Timing models are written from a copy of the constraints without set_driving_cell, because the
 # model would else count the port driver into every arc and the top would add its own driver again.
 set constraints constraints
-set work $views/work/$view
+set work $views/work/$mode/$view
 file mkdir $work
 if {$view ne "abstract"} {
     foreach file [glob constraints/*.sdc] {
@@ -49,10 +51,10 @@ if {$view ne "abstract"} {
 
 # a constraint that matches nothing only warns, so any message stops the views
 redirect_string_begin
-read_sdc $constraints/${top}_func.sdc
+read_sdc $constraints/${top}_$mode.sdc
 set messages [redirect_string_end]
 puts -nonewline $messages
-if {[regexp -nocase {warning|error} $messages]} { stop "$constraints/${top}_func.sdc raised the messages above" }
+if {[regexp -nocase {warning|error} $messages]} { stop "$constraints/${top}_$mode.sdc raised the messages above" }
 
 # layout abstract and netlist
 # The netlist leaves out the cells that have supply pins only (fill, and decap or taps where
@@ -79,6 +81,13 @@ if {![file exists $spef]} { stop "$spef is missing" }
 read_spef $spef
 
 # timing model
+# The functional model keeps the name that chips already read, and the shift model carries its mode.
+# The layout tool's own timing settings for a model, where it has any, are kept in tools/, so that
+# the model is timed as sign-off times the block.
+set hook_file [file join [file dirname [info script]] .. tools pnr_hooks.tcl]
+if {[file exists $hook_file]} { source $hook_file }
+if {[llength [info procs ::timing_model_settings]]} { ::timing_model_settings }
 set name [dict get $libraries name]
-write_timing_model -library_name ${top}_$name -cell_name $top $views/${top}_$name.lib
-puts [format "%s: setup %.3f ns, hold %.3f ns" $name [worst_slack -max] [worst_slack -min]]
+set model [expr {$mode eq "func" ? "${top}_$name" : "${top}_${mode}_$name"}]
+write_timing_model -library_name $model -cell_name $top $views/$model.lib
+puts [format "%s: setup %.3f ns, hold %.3f ns" [expr {$mode eq "func" ? $name : "$mode $name"}] [worst_slack -max] [worst_slack -min]]
