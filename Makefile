@@ -272,29 +272,36 @@ $(VIEWS)/azimuthal_integrator_shift_%.lib: $(VIEWS)/views.inputs $(VIEWS)/azimut
 	$(call run_view,$(firstword $(subst _, ,$*)),shift)
 	@grep -E '^shift $*: ' $(VIEWS)/logs/shift_$(firstword $(subst _, ,$*)).log
 
-# The timing models against the port budgets and against the routed timing of each port, after the
-# check has failed on the kept bad models. Port timing runs in sign-off's timer for the reason given
-# in flow/port_timing.tcl.
-VIEW_PORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ports_$(corner).tsv)
+# The timing models of both modes against the port budgets and against the routed timing of each
+# port, after the check has failed on the kept bad models. Port timing runs in sign-off's timer for
+# the reason given in flow/port_timing.tcl. The cell libraries hold the port driver of the budgets.
+VIEW_PORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ports_$(corner).tsv $(VIEWS)/ports_shift_$(corner).tsv)
+VIEW_CELLS = $(foreach corner,$(VIEW_CORNERS),--cells $(corner) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib)
 LIBERTY_FAULTS := liberty_missing_arc:'s_pix_tvalid has no hold arc' liberty_unparsed_line:'unparsed line: area'
 
 $(VIEWS)/ports_%.tsv: flow/port_timing.tcl $(CONSTRAINTS) $(VIEWS)/parasitics.inputs $(VIEWS)/azimuthal_integrator_%.spef
 	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(VIEWS_PERIOD) $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/logs/ports_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/ports_$*.log; exit 1; }
 
+$(VIEWS)/ports_shift_%.tsv: flow/port_timing.tcl $(CONSTRAINTS) $(VIEWS)/parasitics.inputs $(VIEWS)/azimuthal_integrator_%.spef
+	@MODE=shift CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/logs/ports_shift_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/ports_shift_$*.log; exit 1; }
+
 $(VIEWS)/liberty_budgets.txt: scripts/liberty_budgets.py $(wildcard signoff/*.toml) $(CONSTRAINTS) \
-		$(filter %.lib,$(VIEW_TIMING)) $(VIEW_PORTS) $(wildcard tests/cases/liberty_*)
+		$(filter %.lib,$(VIEW_TIMING)) $(VIEW_SHIFT_MODELS) $(VIEW_PORTS) $(wildcard tests/cases/liberty_*)
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/faults
 	@for case in $(LIBERTY_FAULTS); do \
 		fault=$${case%%:*}; \
-		if python3 scripts/liberty_budgets.py --corner case tests/cases/$$fault.lib tests/cases/liberty_ports.tsv \
-			> $(VIEWS)/logs/$$fault.log 2>&1; then echo "liberty_budgets.py passed tests/cases/$$fault.lib"; exit 1; fi; \
+		if python3 scripts/liberty_budgets.py --corner func slow_1p08V_125C tests/cases/$$fault.lib tests/cases/liberty_ports.tsv \
+			$(VIEW_CELLS) > $(VIEWS)/logs/$$fault.log 2>&1; then echo "liberty_budgets.py passed tests/cases/$$fault.lib"; exit 1; fi; \
 		grep -H "$${case#*:}" $(VIEWS)/logs/$$fault.log || { tail -n 5 $(VIEWS)/logs/$$fault.log; exit 1; }; \
 	done
-	@python3 scripts/liberty_budgets.py --config $(VIEWS_CONFIG) $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
-		$(VIEWS)/azimuthal_integrator_$(corner).lib $(VIEWS)/ports_$(corner).tsv) --out $@.new > $(VIEWS)/logs/liberty_budgets.log 2>&1 \
-		|| { rm -f $@.new; tail -n 30 $(VIEWS)/logs/liberty_budgets.log; exit 1; }
+	@python3 scripts/liberty_budgets.py --config $(VIEWS_CONFIG) $(VIEW_CELLS) \
+		$(foreach corner,$(VIEW_CORNERS),--corner func $(corner) $(VIEWS)/azimuthal_integrator_$(corner).lib $(VIEWS)/ports_$(corner).tsv) \
+		$(foreach corner,$(VIEW_CORNERS),--corner shift $(corner) $(VIEWS)/azimuthal_integrator_shift_$(corner).lib $(VIEWS)/ports_shift_$(corner).tsv) \
+		--out $@.new > $(VIEWS)/logs/liberty_budgets.log 2>&1 || { rm -f $@.new; tail -n 30 $(VIEWS)/logs/liberty_budgets.log; exit 1; }
 	@mv $@.new $@
-	@grep -A 40 '^ports whose model' $@
+	@grep -A 40 '^largest difference where the model is kinder' $@
 
 $(VIEWS)/azimuthal_integrator.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(VIEWS)

@@ -4,6 +4,7 @@ set top azimuthal_integrator
 set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 proc stop {message} {
     puts "PORT TIMING FAILED: $message"
@@ -13,6 +14,7 @@ proc stop {message} {
 # corner libraries
 set macro_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
 if {![dict exists $macro_corners $corner]} { stop "unknown corner $corner" }
+if {$mode ni {func shift}} { stop "unknown mode $mode" }
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $macro_corners $corner].lib
@@ -27,10 +29,11 @@ set spef $views/${top}_$corner.spef
 if {![file exists $spef]} { stop "$spef is missing" }
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc constraints/${top}_func.sdc
+read_sdc constraints/${top}_$mode.sdc
 read_spef $spef
 
-set handle [open $views/ports_$corner.tsv w]
+set table [expr {$mode eq "func" ? "$views/ports_$corner.tsv" : "$views/ports_${mode}_$corner.tsv"}]
+set handle [open $table w]
 
 # clock pins, the delay of their outside driver and the registers that the port budgets count from
 # The driver's delay is the arrival at the first cell of the tree, which the model counts from.
@@ -73,4 +76,4 @@ foreach port [get_ports *] {
     puts $handle [join [list port [get_full_name $port] $direction $clock {*}$slacks {*}$slews] \t]
 }
 close $handle
-puts "$corner: [llength [get_ports *]] ports"
+puts "$mode $corner: [llength [get_ports *]] ports"

@@ -12,8 +12,9 @@ CLOSE = re.compile(r"^\s*\}\s*$")
 SIMPLE = re.compile(r"^\s*(\w+)\s*:\s*(.*?)\s*;\s*$")
 COMPLEX = re.compile(r"^\s*(\w+)\s*\((.*)\)\s*;\s*$")
 COMMENT = re.compile(r"^\s*/\*.*\*/\s*$")
+COMMENT_START = re.compile(r"^\s*/\*")
 
-# a port differing from the routed timing by more than this is listed
+# a port whose model differs from the routed timing by more than this fails
 LIMIT_NS = 0.020
 
 
@@ -37,7 +38,16 @@ def read_liberty(path):
     stack = [root]
     pending = ""
     start = 0
+    comment = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
+        if comment:
+            comment = "*/" not in line
+            if not comment and not line.rstrip().endswith("*/"):
+                raise Fault(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
+            continue
+        if not pending and COMMENT_START.match(line) and "*/" not in line:
+            comment = True
+            continue
         if not pending:
             start = number
         if line.rstrip().endswith("\\"):
@@ -61,8 +71,8 @@ def read_liberty(path):
             stack[-1].attributes[match[1]] = match[2]
         else:
             raise Fault(f"{path}:{start}: unparsed line: {line.strip()[:80]}")
-    if pending or len(stack) != 1:
-        raise Fault(f"{path}: ends inside a group or a continued line")
+    if pending or comment or len(stack) != 1:
+        raise Fault(f"{path}: ends inside a group, a comment or a continued line")
     return root
 
 
@@ -134,8 +144,31 @@ def model_arcs(path):
                 "early": "sdf_cond" in timing.attributes,
                 "tables": tables,
             })
-        pins[pin.name] = {"direction": pin.attributes.get("direction"), "arcs": arcs}
+        capacitance = {edge: pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance"))
+                       for edge in ("rise", "fall")}
+        pins[pin.name] = {"direction": pin.attributes.get("direction"), "arcs": arcs,
+                          "capacitance": {edge: None if value is None else float(value)
+                                          for edge, value in capacitance.items()}}
     return pins
+
+
+def driver_tables(path, cell_name):
+    library = read_liberty(path).find("library")
+    if len(library) != 1:
+        raise Fault(f"{path}: holds {len(library)} libraries, not one")
+    templates = {group.name: group for group in library[0].find("lu_table_template")}
+    cells = [cell for cell in library[0].find("cell") if cell.name == cell_name]
+    if len(cells) != 1:
+        raise Fault(f"{path}: holds {len(cells)} cells {cell_name}, not one")
+    outputs = [pin for pin in cells[0].find("pin") if pin.attributes.get("direction") == "output"]
+    timings = [timing for pin in outputs for timing in pin.find("timing")]
+    if len(timings) != 1:
+        raise Fault(f"{path}: {cell_name} has {len(timings)} output arcs, not one")
+    tables = {table.kind: Table(table, templates) for table in timings[0].children}
+    for kind in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
+        if kind not in tables:
+            raise Fault(f"{path}: {cell_name} has no {kind} table")
+    return tables
 
 
 def read_ports(path):
@@ -155,8 +188,8 @@ def read_ports(path):
     return clocks, ports
 
 
-def read_budgets(configuration, constraints):
-    entries, clocks, derate = [], {}, None
+def read_budgets(configuration, constraints, mode):
+    entries, clocks, derate, drive = [], [], None, {}
     files = [configuration]
     text = tomllib.loads(configuration.read_text())
     if "include" in text:
@@ -167,12 +200,14 @@ def read_budgets(configuration, constraints):
             derate = settings["limits"]["derate_percent"] / 100
         timing = settings.get("timing", {})
         for entry in timing.get("port", []):
-            if "func" in entry.get("modes", ["func"]) and ("input_ns" in entry or "output_ns" in entry):
+            if mode in entry.get("modes", ["func"]) and ("input_ns" in entry or "output_ns" in entry):
                 entries.append(entry)
+            if entry.get("name") == "*" and "modes" not in entry:
+                drive.update({key: entry[key] for key in ("driver", "load_ff") if key in entry})
         for entry in timing.get("clock", []):
-            if "func" in entry.get("modes", ["func"]):
-                clocks[entry["name"]] = {"period": entry["period_ns"], "hold": entry["uncertainty_ns"][0],
-                                         "setup": entry["uncertainty_ns"][1]}
+            if mode in entry.get("modes", ["func"]):
+                clocks.append((entry["name"], {"period": entry["period_ns"], "hold": entry["uncertainty_ns"][0],
+                                               "setup": entry["uncertainty_ns"][1]}))
     between = {}
     pattern = re.compile(r"set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s+-from\s+\[get_clocks\s+(\w+)\]\s+-to\s+\[get_clocks\s+(\w+)\]")
     for file in constraints:
@@ -180,7 +215,22 @@ def read_budgets(configuration, constraints):
             between[(match[3], match[4], match[1])] = float(match[2])
     if derate is None:
         raise Fault(f"{configuration} and its include give no derate_percent")
-    return entries, clocks, between, derate
+    if set(drive) != {"driver", "load_ff"}:
+        raise Fault(f"{configuration} and its include give no port driver and load for every mode")
+    if not clocks:
+        raise Fault(f"{configuration} and its include give no clock of mode {mode}")
+    return entries, Clocks(clocks), between, derate, drive
+
+
+class Clocks:
+    def __init__(self, entries):
+        self.entries = entries
+
+    def __getitem__(self, name):
+        for pattern, clock in self.entries:
+            if fnmatch.fnmatchcase(name, pattern):
+                return clock
+        raise Fault(f"clock {name} has no period in this mode")
 
 
 def budget_of(port, entries):
@@ -196,7 +246,11 @@ def fnmatchcase_bus(port, pattern):
 
 def group_name(port, entries):
     entry = budget_of(port, entries)
-    return entry["name"] if entry else port.split("[")[0]
+    base = port.split("[")[0]
+    if entry and entry["name"] == "*":
+        parts = base.split("_")
+        return "_".join(parts[:2]) + ("_*" if len(parts) > 2 else "")
+    return entry["name"] if entry else base
 
 
 def relation(outside, inside, clocks, between, check):
@@ -206,12 +260,22 @@ def relation(outside, inside, clocks, between, check):
     return period, between.get((outside, inside, check), clocks[outside][check])
 
 
-def judge(corner, library, ports_file, entries, clocks, between, derate, load):
+def driven(tables, edge, capacitance, derate_factor):
+    # The budget's driver into the pin's capacitance, as a chip's timer reads the model: its delay
+    # beyond the one into no load, which the external delay already holds, and its slew at the pin.
+    point = {"input_net_transition": 0.0, "total_output_net_capacitance": capacitance}
+    empty = dict(point, total_output_net_capacitance=0.0)
+    delay = tables[f"cell_{edge}"].value(point) - tables[f"cell_{edge}"].value(empty)
+    return delay * derate_factor, tables[f"{edge}_transition"].value(point)
+
+
+def judge(corner, library, ports_file, entries, clocks, between, derate, drive, driver):
     model = model_arcs(library)
     references, routed = read_ports(ports_file)
+    load = drive["load_ff"] / 1000
     faults, rows, differences = [], [], []
     for name, port in sorted(routed.items()):
-        if port["direction"] not in ("input", "output") or name in clocks:
+        if port["direction"] not in ("input", "output") or name in references:
             continue
         pin = model.get(name)
         if pin is None:
@@ -235,6 +299,9 @@ def judge(corner, library, ports_file, entries, clocks, between, derate, load):
                 faults.append(f"{corner}: {name} has no {check} arc ({kinds[check]}) in the model")
         if any(port[check] is not None and not found[check] for check in kinds):
             continue
+        if None in pin["capacitance"].values():
+            faults.append(f"{corner}: {name} has no capacitance in the model")
+            continue
 
         entry = budget_of(name, entries)
         outside = port["clock"]
@@ -242,29 +309,33 @@ def judge(corner, library, ports_file, entries, clocks, between, derate, load):
         for check, arcs in found.items():
             if port[check] is None:
                 continue
+            late = check == "setup"
+            derate_factor = 1 + derate if late else 1 - derate
             values = []
             for arc in arcs:
                 inside = arc["clock"]
                 reference = references[outside]
-                pin = references[inside]
-                point = {"related_pin_transition": references[inside]["slew"],
-                         "input_net_transition": references[inside]["slew"],
-                         "total_output_net_capacitance": load}
+                clock_pin = references[inside]
+                point = {"related_pin_transition": clock_pin["slew"],
+                         "input_net_transition": clock_pin["slew"]}
                 if port["direction"] == "input":
-                    point["constrained_pin_transition"] = port["rise"]
-                    rise = arc["tables"]["rise_constraint"].value(point)
-                    point["constrained_pin_transition"] = port["fall"]
-                    fall = arc["tables"]["fall_constraint"].value(point)
-                    value = max(rise, fall)
+                    # The outside driver's extra delay into the pin adds to the arrival, so it
+                    # counts against setup and for hold.
+                    constraints = []
+                    for edge in ("rise", "fall"):
+                        delay, slew = driven(driver, edge, pin["capacitance"][edge], derate_factor)
+                        constraint = arc["tables"][f"{edge}_constraint"].value(dict(point, constrained_pin_transition=slew))
+                        constraints.append(constraint + delay if late else constraint - delay)
+                    value = max(constraints)
                 else:
                     # The model's delay arcs carry no derate, since the chip's timer derates them as
-                    # it derates a cell, while its checks already hold the block's own.
-                    rise = arc["tables"]["cell_rise"].value(point)
-                    fall = arc["tables"]["cell_fall"].value(point)
-                    if check == "hold":
-                        value = min(rise, fall) * (1 - derate)
-                    else:
-                        value = max(rise, fall) * (1 + derate)
+                    # it derates a cell, while its checks already hold the block's own. The pin's own
+                    # capacitance, the wire inside the block, adds to the load as a chip's timer adds it.
+                    rise = arc["tables"]["cell_rise"].value(
+                        dict(point, total_output_net_capacitance=load + pin["capacitance"]["rise"]))
+                    fall = arc["tables"]["cell_fall"].value(
+                        dict(point, total_output_net_capacitance=load + pin["capacitance"]["fall"]))
+                    value = (max(rise, fall) if late else min(rise, fall)) * derate_factor
                 if entry is None:
                     values.append((value, None))
                     continue
@@ -273,16 +344,16 @@ def judge(corner, library, ports_file, entries, clocks, between, derate, load):
                 period, uncertainty = relation(outside, inside, clocks, between, check)
                 if port["direction"] == "input":
                     low, high = entry["input_ns"]
-                    if check == "setup":
-                        slack = period - uncertainty - high - reference["late"] - value + pin["pin_early"]
+                    if late:
+                        slack = period - uncertainty - high - reference["late"] - value + clock_pin["pin_early"]
                     else:
-                        slack = reference["early"] + low - value - pin["pin_late"] - uncertainty
+                        slack = reference["early"] + low - value - clock_pin["pin_late"] - uncertainty
                 else:
                     low, high = entry["output_ns"]
-                    if check == "setup":
-                        slack = period + reference["late"] - high - uncertainty - value - pin["pin_late"]
+                    if late:
+                        slack = period + reference["late"] - high - uncertainty - value - clock_pin["pin_late"]
                     else:
-                        slack = value + pin["pin_early"] + low - reference["early"] - uncertainty
+                        slack = value + clock_pin["pin_early"] + low - reference["early"] - uncertainty
                 values.append((value, slack))
             if entry is None:
                 result["arc"][check] = max(value for value, _ in values)
@@ -291,9 +362,7 @@ def judge(corner, library, ports_file, entries, clocks, between, derate, load):
             result["arc"][check] = value
             result["model"][check] = slack
             result["routed"][check] = port[check]
-            if abs(slack - port[check]) > LIMIT_NS:
-                differences.append(f"{corner}: {name} {check}: model {slack:+.3f} ns, routed {port[check]:+.3f} ns, "
-                                   f"difference {slack - port[check]:+.3f} ns")
+            differences.append((corner, name, check, slack, port[check]))
         if entry is not None:
             side = "input_ns" if port["direction"] == "input" else "output_ns"
             period, uncertainty = relation(outside, outside, clocks, between, "setup")
@@ -337,35 +406,55 @@ def table(corner, references, rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIBERTY", "PORTS"))
+    parser.add_argument("--corner", nargs=4, action="append", required=True, metavar=("MODE", "NAME", "LIBERTY", "PORTS"))
+    parser.add_argument("--cells", nargs=2, action="append", default=[], metavar=("NAME", "LIBERTY"),
+                        help="the cell library of a corner, which holds the port driver of the budgets")
     parser.add_argument("--config", type=Path, default=Path("signoff/azimuthal_integrator.toml"))
     parser.add_argument("--constraints", type=Path, nargs="+", default=[Path("constraints/azimuthal_integrator_common.sdc")])
-    parser.add_argument("--load-pf", type=float, default=0.020)
     parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
 
-    entries, clocks, between, derate = read_budgets(arguments.config, arguments.constraints)
+    cells = dict(arguments.cells)
     lines = ["Setup and hold of the timing model at each port group, against the port budgets.",
              "left: the budget's time inside the block (period - external delay - uncertainty).",
-             "arc: the model's worst setup or hold constraint (inputs) or clock-to-output delay (outputs, derated),",
+             "arc: the model's worst setup or hold constraint (inputs, with the budget's driver into the pin)",
+             "or clock-to-output delay (outputs, into the budget's load and the pin's own capacitance, derated),",
              "from the clock pin. model and routed: worst slack against the budget, from the model's arcs",
              "and from the routed block with the same parasitics. Times in ns.", ""]
     differences, faults = [], []
-    for corner, library, ports in arguments.corner:
+    for mode, corner, library, ports in arguments.corner:
+        label = f"{mode} {corner}"
         try:
+            entries, clocks, between, derate, drive = read_budgets(arguments.config, arguments.constraints, mode)
+            if corner not in cells:
+                raise Fault(f"no cell library holds the port driver {drive['driver']}")
+            driver = driver_tables(Path(cells[corner]), drive["driver"])
             references, rows, corner_differences, corner_faults = judge(
-                corner, Path(library), Path(ports), entries, clocks, between, derate, arguments.load_pf)
+                label, Path(library), Path(ports), entries, clocks, between, derate, drive, driver)
         except Fault as error:
-            faults.append(f"{corner}: {error}")
+            faults.append(f"{label}: {error}")
             continue
-        except (OSError, KeyError, ValueError, IndexError) as error:
-            faults.append(f"{corner}: {type(error).__name__}: {error}")
+        except (OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
+            faults.append(f"{label}: {type(error).__name__}: {error}")
             continue
-        lines += table(corner, references, rows) + [""]
+        lines += table(label, references, rows) + [""]
         differences += corner_differences
         faults += corner_faults
+
+    # A model kinder than the routed block fails, and so does one more pessimistic than it by more
+    # than the same bound.
+    for side, pick in (("kinder", max), ("more pessimistic", min)):
+        if differences:
+            label, name, check, model, routed = pick(differences, key=lambda item: item[3] - item[4])
+            lines.append(f"largest difference where the model is {side}: {model - routed:+.3f} ns, {label} {name} {check}")
+    differences = [item for item in differences if abs(item[3] - item[4]) > LIMIT_NS]
     lines.append(f"ports whose model differs from the routed timing by more than {LIMIT_NS * 1000:.0f} ps: {len(differences)}")
-    lines += [f"  {line}" for line in differences]
+    for label, name, check, model, routed in differences:
+        side = "kinder" if model > routed else "more pessimistic"
+        line = (f"{label}: {name} {check}: model {model:+.3f} ns, routed {routed:+.3f} ns, "
+                f"difference {model - routed:+.3f} ns, {side} than the routed block")
+        lines.append(f"  {line}")
+        faults.append(line)
     if faults:
         lines.append(f"LIBERTY BUDGETS FAILED: {len(faults)} faults")
         lines += [f"  {line}" for line in faults]
