@@ -273,11 +273,13 @@ $(VIEWS)/azimuthal_integrator_shift_%.lib: $(VIEWS)/views.inputs $(VIEWS)/azimut
 	@grep -E '^shift $*: ' $(VIEWS)/logs/shift_$(firstword $(subst _, ,$*)).log
 
 # The timing models of both modes against the port budgets and against the routed timing of each
-# port, after the check has failed on the kept bad models. Port timing runs in sign-off's timer for
-# the reason given in flow/port_timing.tcl. The cell libraries hold the port driver of the budgets.
+# port, after the check has failed on the kept bad models and on a copy of the slow model with one
+# arc made kinder than the block. Port timing runs in sign-off's timer for the reason given in
+# flow/port_timing.tcl. The cell libraries hold the port driver of the budgets.
 VIEW_PORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ports_$(corner).tsv $(VIEWS)/ports_shift_$(corner).tsv)
 VIEW_CELLS = $(foreach corner,$(VIEW_CORNERS),--cells $(corner) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib)
 LIBERTY_FAULTS := liberty_missing_arc:'s_pix_tvalid has no hold arc' liberty_unparsed_line:'unparsed line: area'
+LIBERTY_MODEL_FAULTS := liberty_kind_arc:'s_pix_tvalid setup: .* kinder than the routed block'
 
 $(VIEWS)/ports_%.tsv: flow/port_timing.tcl $(CONSTRAINTS) $(VIEWS)/parasitics.inputs $(VIEWS)/azimuthal_integrator_%.spef
 	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(VIEWS_PERIOD) $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/logs/ports_$*.log 2>&1 \
@@ -295,6 +297,14 @@ $(VIEWS)/liberty_budgets.txt: scripts/liberty_budgets.py $(wildcard signoff/*.to
 		if python3 scripts/liberty_budgets.py --corner func slow_1p08V_125C tests/cases/$$fault.lib tests/cases/liberty_ports.tsv \
 			$(VIEW_CELLS) > $(VIEWS)/logs/$$fault.log 2>&1; then echo "liberty_budgets.py passed tests/cases/$$fault.lib"; exit 1; fi; \
 		grep -H "$${case#*:}" $(VIEWS)/logs/$$fault.log || { tail -n 5 $(VIEWS)/logs/$$fault.log; exit 1; }; \
+	done
+	@for case in $(LIBERTY_MODEL_FAULTS); do \
+		fault=$${case%%:*}; \
+		awk -f tests/cases/$$fault.awk $(VIEWS)/azimuthal_integrator_slow_1p08V_125C.lib > $(VIEWS)/faults/$$fault.lib || exit 1; \
+		if python3 scripts/liberty_budgets.py --config $(VIEWS_CONFIG) --corner func slow_1p08V_125C $(VIEWS)/faults/$$fault.lib \
+			$(VIEWS)/ports_slow_1p08V_125C.tsv $(VIEW_CELLS) > $(VIEWS)/logs/$$fault.log 2>&1; then \
+			echo "liberty_budgets.py passed $(VIEWS)/faults/$$fault.lib"; exit 1; fi; \
+		grep -H -m 1 "$${case#*:}" $(VIEWS)/logs/$$fault.log || { tail -n 5 $(VIEWS)/logs/$$fault.log; exit 1; }; \
 	done
 	@python3 scripts/liberty_budgets.py --config $(VIEWS_CONFIG) $(VIEW_CELLS) \
 		$(foreach corner,$(VIEW_CORNERS),--corner func $(corner) $(VIEWS)/azimuthal_integrator_$(corner).lib $(VIEWS)/ports_$(corner).tsv) \
