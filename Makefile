@@ -259,20 +259,22 @@ export VIEWS
 VIEWS_DB ?= $(VIEWS_LAYOUT)/final.odb
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_TIMING := $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS)/azimuthal_integrator_$(corner),.lib .spef))
+VIEW_SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/azimuthal_integrator_shift_$(corner).lib)
 VIEW_LAYOUT := $(addprefix $(VIEWS)/azimuthal_integrator,.lef .v)
 
 .PHONY: views loop-slack signoff
-views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEWS)/liberty_budgets.txt $(VIEWS)/azimuthal_integrator.gds
+views: $(VIEW_LAYOUT) $(VIEW_TIMING) $(VIEW_SHIFT_MODELS) $(VIEWS)/liberty_budgets.txt $(VIEWS)/azimuthal_integrator.gds
 
+# a view of the routed layout, in the functional mode unless a second argument names the mode
 define run_view
 	@mkdir -p $(VIEWS)/logs
 	@start=$$(date +%s); \
-	VIEW=$(1) VIEWS_DB=$(VIEWS_DB) $(VIEWS_PERIOD) $(PNR) flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
-		|| { tail -n 20 $(VIEWS)/logs/$(1).log; exit 1; }; \
-	echo "views $(1): $$(( $$(date +%s) - start )) s"
+	VIEW=$(1) MODE=$(or $(2),func) VIEWS_DB=$(VIEWS_DB) $(VIEWS_PERIOD) $(PNR) flow/views.tcl \
+		> $(VIEWS)/logs/$(if $(2),$(2)_)$(1).log 2>&1 || { tail -n 20 $(VIEWS)/logs/$(if $(2),$(2)_)$(1).log; exit 1; }; \
+	echo "views $(if $(2),$(2) )$(1): $$(( $$(date +%s) - start )) s"
 endef
 
-$(VIEWS)/views.inputs: flow/views.tcl $(CONSTRAINTS) $(VIEWS_DB) FORCE
+$(VIEWS)/views.inputs: flow/views.tcl $(HOOKS) $(CONSTRAINTS) $(VIEWS_DB) FORCE
 	$(hash_inputs)
 
 $(VIEW_LAYOUT) &: $(VIEWS)/views.inputs
@@ -296,29 +298,51 @@ $(VIEWS)/azimuthal_integrator_%.lib: $(VIEWS)/views.inputs $(VIEWS)/azimuthal_in
 	$(call run_view,$(firstword $(subst _, ,$*)))
 	@grep -E '^$*: ' $(VIEWS)/logs/$(firstword $(subst _, ,$*)).log
 
-# The timing models against the port budgets and against the routed timing of each port, after the
-# check has failed on the kept bad models. Port timing runs in sign-off's timer for the reason given
-# in flow/port_timing.tcl.
-VIEW_PORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ports_$(corner).tsv)
+# the timing models of the shift mode, which a chip times its scan shift with
+$(VIEWS)/azimuthal_integrator_shift_%.lib: $(VIEWS)/views.inputs $(VIEWS)/azimuthal_integrator_%.spef
+	$(call run_view,$(firstword $(subst _, ,$*)),shift)
+	@grep -E '^shift $*: ' $(VIEWS)/logs/shift_$(firstword $(subst _, ,$*)).log
+
+# The timing models of both modes against the port budgets and against the routed timing of each
+# port, after the check has failed on the kept bad models and on a copy of the slow model with one
+# arc made kinder than the block. Port timing runs in sign-off's timer for the reason given in
+# flow/port_timing.tcl. The cell libraries hold the port driver of the budgets.
+VIEW_PORTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ports_$(corner).tsv $(VIEWS)/ports_shift_$(corner).tsv)
+VIEW_CELLS = $(foreach corner,$(VIEW_CORNERS),--cells $(corner) $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib)
 LIBERTY_FAULTS := liberty_missing_arc:'s_pix_tvalid has no hold arc' liberty_unparsed_line:'unparsed line: area'
+LIBERTY_MODEL_FAULTS := liberty_kind_arc:'s_pix_tvalid setup: .* kinder than the routed block'
 
 $(VIEWS)/ports_%.tsv: flow/port_timing.tcl $(CONSTRAINTS) $(VIEWS)/parasitics.inputs $(VIEWS)/azimuthal_integrator_%.spef
 	@CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(VIEWS_PERIOD) $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/logs/ports_$*.log 2>&1 \
 		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/ports_$*.log; exit 1; }
 
+$(VIEWS)/ports_shift_%.tsv: flow/port_timing.tcl $(CONSTRAINTS) $(VIEWS)/parasitics.inputs $(VIEWS)/azimuthal_integrator_%.spef
+	@MODE=shift CORNER=$* VIEWS_DEF=$(VIEWS_DEF) $(OPENROAD) flow/port_timing.tcl > $(VIEWS)/logs/ports_shift_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(VIEWS)/logs/ports_shift_$*.log; exit 1; }
+
 $(VIEWS)/liberty_budgets.txt: scripts/liberty_budgets.py $(wildcard signoff/*.toml) $(CONSTRAINTS) \
-		$(filter %.lib,$(VIEW_TIMING)) $(VIEW_PORTS) $(wildcard tests/cases/liberty_*)
+		$(filter %.lib,$(VIEW_TIMING)) $(VIEW_SHIFT_MODELS) $(VIEW_PORTS) $(wildcard tests/cases/liberty_*)
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/faults
 	@for case in $(LIBERTY_FAULTS); do \
 		fault=$${case%%:*}; \
-		if python3 scripts/liberty_budgets.py --corner case tests/cases/$$fault.lib tests/cases/liberty_ports.tsv \
-			> $(VIEWS)/logs/$$fault.log 2>&1; then echo "liberty_budgets.py passed tests/cases/$$fault.lib"; exit 1; fi; \
+		if python3 scripts/liberty_budgets.py --corner func slow_1p08V_125C tests/cases/$$fault.lib tests/cases/liberty_ports.tsv \
+			$(VIEW_CELLS) > $(VIEWS)/logs/$$fault.log 2>&1; then echo "liberty_budgets.py passed tests/cases/$$fault.lib"; exit 1; fi; \
 		grep -H "$${case#*:}" $(VIEWS)/logs/$$fault.log || { tail -n 5 $(VIEWS)/logs/$$fault.log; exit 1; }; \
 	done
-	@python3 scripts/liberty_budgets.py --config $(VIEWS_CONFIG) $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
-		$(VIEWS)/azimuthal_integrator_$(corner).lib $(VIEWS)/ports_$(corner).tsv) --out $@.new > $(VIEWS)/logs/liberty_budgets.log 2>&1 \
-		|| { rm -f $@.new; tail -n 30 $(VIEWS)/logs/liberty_budgets.log; exit 1; }
+	@for case in $(LIBERTY_MODEL_FAULTS); do \
+		fault=$${case%%:*}; \
+		awk -f tests/cases/$$fault.awk $(VIEWS)/azimuthal_integrator_slow_1p08V_125C.lib > $(VIEWS)/faults/$$fault.lib || exit 1; \
+		if python3 scripts/liberty_budgets.py --config $(VIEWS_CONFIG) --corner func slow_1p08V_125C $(VIEWS)/faults/$$fault.lib \
+			$(VIEWS)/ports_slow_1p08V_125C.tsv $(VIEW_CELLS) > $(VIEWS)/logs/$$fault.log 2>&1; then \
+			echo "liberty_budgets.py passed $(VIEWS)/faults/$$fault.lib"; exit 1; fi; \
+		grep -H -m 1 "$${case#*:}" $(VIEWS)/logs/$$fault.log || { tail -n 5 $(VIEWS)/logs/$$fault.log; exit 1; }; \
+	done
+	@python3 scripts/liberty_budgets.py --config $(VIEWS_CONFIG) $(VIEW_CELLS) \
+		$(foreach corner,$(VIEW_CORNERS),--corner func $(corner) $(VIEWS)/azimuthal_integrator_$(corner).lib $(VIEWS)/ports_$(corner).tsv) \
+		$(foreach corner,$(VIEW_CORNERS),--corner shift $(corner) $(VIEWS)/azimuthal_integrator_shift_$(corner).lib $(VIEWS)/ports_shift_$(corner).tsv) \
+		--out $@.new > $(VIEWS)/logs/liberty_budgets.log 2>&1 || { rm -f $@.new; tail -n 30 $(VIEWS)/logs/liberty_budgets.log; exit 1; }
 	@mv $@.new $@
-	@grep -A 40 '^ports whose model' $@
+	@grep -A 40 '^largest difference where the model is kinder' $@
 
 $(VIEWS)/azimuthal_integrator.gds: $(VIEWS_LAYOUT)/final.gds
 	@mkdir -p $(VIEWS)
