@@ -899,7 +899,10 @@ COMPACT_PINS := $(COMPACT)/pin_order.tsv
 # The macros cover 51% of the 1.4 die, against 43% of the 1.0 die, and count as empty in the
 # global densities, so the large Metal1 fill squares stand at a 4.7 um pitch in place of 5.2 um.
 # At 5.2 um Metal1 came to 34.72% of the die against the kit's minimum of 35%.
-COMPACT_FLOW = $(MAKE) --no-print-directory LAYOUT=$(COMPACT_LAYOUT) SYNTH_NETLIST=$(POWER_SYNTH_NETLIST) \
+# The stages hold the 1.2 netlist and the pin order as they are, which the target that calls them
+# has made, so that a 1.2 build beside it never sees its synthesis rule run twice at once.
+COMPACT_FLOW = $(MAKE) --no-print-directory -o $(POWER_SYNTH_NETLIST) -o $(COMPACT_PINS) \
+	LAYOUT=$(COMPACT_LAYOUT) SYNTH_NETLIST=$(POWER_SYNTH_NETLIST) \
 	FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_INPUTS=$(COMPACT_PINS) FROZEN_OUTLINE=2318.40x1546.02 TARGET_UTILIZATION=65 \
 	FILL_OPTIONS="--metal1-pitch 4.7"
 

@@ -599,6 +599,49 @@ must cross every strap at most 200 um apart, with a via at each crossing, as
 for releases 1.0 to 1.3. The keep-out rules of section Keep-outs apply to the
 new outline.
 
+The inputs of release 1.4 end on 0.11 to 1.45 um2 of gate (162 on a port
+buffer with 0.18 um2, 22 on 0.11 um2, ``core_clk`` on the 1.45 um2 of its root
+buffer), and every output is driven by a buffer with 0.71 um2 of diffusion. The
+48 unread inputs reach no gate and carry no figure.
+
+The timing models of release 1.4, of both modes, agree with the routed block
+within 8 ps at every port and corner. Worst model slack of a functional port
+group against the port budgets, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - ``s_pix_*``
+     - 3.973
+     - 0.431
+     - 4.961
+     - 0.124
+   * - ``s_tab_*``
+     - 2.548
+     - 0.398
+     - 3.861
+     - 0.107
+   * - ``m_prof_*``
+     - 3.296
+     - 0.470
+     - 4.330
+     - 0.172
+   * - ``s_axil_*``
+     - 7.387
+     - 0.406
+     - 8.650
+     - 0.136
+   * - ``scan_*``
+     - 2.727
+     - 0.323
+     - 3.833
+     - 0.143
+
 Changes in release 1.3
 ======================
 

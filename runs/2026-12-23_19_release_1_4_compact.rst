@@ -253,6 +253,26 @@ EQUIVALENT), the floorplan and scan check (``make compact-check-floorplan``) and
 faults (``make compact-flow-faults``: a table interface over two edges, a span too short for its
 pins, straps 4 um apart).
 
+Loop, SRAM reads and views
+--------------------------
+
+From the 1.4 views' database and parasitics (``make loop-slack``, ``make path-classes``):
+
+::
+
+    slow   loop worst   2.496     block worst  1.557
+    fast   loop worst   6.596     block worst  3.833
+    macro                                            slack    launch   capture
+    g_lane[0].u_lane.u_weight_sram.u_macro           1.644     1.880     2.140   (worst read, slow)
+    u_merge.u_merged_sram.u_macro                    1.849     1.850     2.160
+    hold at the fast corner: sram_write 369 endpoints within 0.3 ns, worst +0.070 at u_merge.u_merged_sram.u_macro/A_DIN[43]
+
+No setup endpoint lies within 0.3 ns of failing. ``make views`` built every view of 1.4 and
+passed each of its checks. The timing models of both modes agree with the routed block within
+8 ps at every port (largest kinder difference +0.008 ns, shift mode, fast corner,
+``core_rst_n``), and the worst model slack of a functional port group is +2.548 ns for setup
+(``s_tab_*``, slow) and +0.107 ns for hold (``s_tab_*``, fast).
+
 Not checked
 -----------
 
