@@ -431,7 +431,7 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 # TOOL_THREADS, so that the layouts are those of a lone build.
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
-SIGNOFF_BUILDS = floorplan eco-source $(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
+SIGNOFF_BUILDS = floorplan eco-source power-synth compact-pins
 SIGNOFF_CHAINS := layout,views-1.0,eco,views-1.1 power-layout,views-1.2 grade-layout,views-1.3 compact-layout,views
 SIGNOFF_SHARED = $(BASE_LAYOUT)/floorplan.odb $(BASE_LAYOUT)/floorplan.def $(ECO_SOURCE)/design.json \
 	$(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
