@@ -322,13 +322,14 @@ Metal4, and keep at least 0.5 um from wires on their own layer.
 Hand-off views
 ==============
 
-``make grade-layout views`` builds every view of release 1.3 from a clean
-checkout into ``build/views``, at 120 MHz. ``make views`` with ``RELEASE=1.2``,
-``1.1`` or ``1.0`` builds those of an earlier release into ``build/views-1.2``,
-``build/views-1.1`` or ``build/views-1.0``, each after its own layout
-(``make power-layout``, ``make eco``, ``make layout``). ``make signoff`` builds
-all four on the way to the whole sign-off run. The corners
-are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
+``make compact-layout views`` builds every view of release 1.4 from a clean
+checkout into ``build/views``. ``make views`` with ``RELEASE=1.3``, ``1.2``,
+``1.1`` or ``1.0`` builds those of an earlier release into ``build/views-1.3``
+to ``build/views-1.0``, each after its own layout (``make grade-layout``,
+``make power-layout``, ``make eco``, ``make layout``), those of 1.3 at 120 MHz.
+``make signoff`` builds all five on the way to the whole sign-off run. The
+corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
+-40 C).
 
 .. list-table::
    :header-rows: 1
@@ -346,6 +347,8 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
    * - ``azimuthal_integrator_CORNER.lib``
      - one timing model per corner, each written in a session with only its
        corner loaded and from constraints without the driving cells
+   * - ``azimuthal_integrator_shift_CORNER.lib``
+     - the same for the shift mode, for the chip's scan shift timing
    * - ``azimuthal_integrator.v``
      - the routed gate-level netlist with the scan chains stitched, without
        fill cells
@@ -357,8 +360,8 @@ are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C).
    * - ``azimuthal_integrator_scan.json``
      - the chain description of the Scan section
    * - ``liberty_budgets.txt``
-     - each timing model's arcs at every port group against the port budgets
-       and against the routed timing
+     - each timing model's arcs at every port group, in both modes, against
+       the port budgets and against the routed timing
    * - ``chip_read.txt``
      - each timing model read by OpenSTA under a chip top whose registers
        drive and sample every port on ideal clocks, with the worst setup and
@@ -386,16 +389,25 @@ kit's ``IHP_rcx_patterns.rules``. The slow file is that extraction with a
 0.88 pF, and resistance is the same in all three. Each file equals sign-off's
 own but for its date line (run 5).
 
-The timing models of release 1.3 agree with the routed timing within 20 ps at
-every functional port and corner. On 19 scan ports (``scan_in*`` for setup
-into the first flip-flop of a chain, ``scan_out*`` for setup at the tester)
-the model reads up to 0.110 ns more setup slack than the routed block, and on
-``m_prof_tdata[4]`` 0.020 ns more. The scan ports carry no data in functional
-operation, and in shift mode they have 40 ns. The models of release 1.2 agreed
-within 20 ps at every port. In release 1.1 the slow model asked 24 ps more hold
-on ``s_axil_wvalid`` than the routed block needed, because the timer that
-writes the model took a faster state-dependent arc of one AOI cell than
-sign-off's timer. Worst model slack against the budgets of release 1.3:
+The check of the timing models reads each model as a chip's timer reads it:
+an output arc into the budget's 20 fF load plus the pin's own capacitance,
+which carries the block's wire to the pin, and an input constraint with the
+delay and slew of the budget's ``sg13g2_buf_4`` into the pin. It fails if the
+model and the routed block differ by more than 20 ps at any port, corner and
+mode, either way. Read so, the models of every release agree within 11 ps, and
+those of release 1.4 within 8 ps. Up to release 1.3 the check read output arcs
+at the bare 20 fF and inputs without the driver's delay, and so found the 1.3
+models up to 0.110 ns kinder than the block on 19 scan ports, where the wires
+to the pins are longest, and 0.020 ns kinder on ``m_prof_tdata[4]``. The models
+themselves differed from sign-off's timing in one way: they were written with
+the inputs of a gate that carry one signal timed as switching together, where
+sign-off times each input on its own. An ``sg13g2_a22oi_1`` behind
+``m_prof_tready`` then read 0.034 ns faster, and the 1.3 models asked 46 ps
+(slow) and 29 ps (typical) more hold at that pin than the block needs, as the
+1.1 slow model did at ``s_axil_wvalid`` (24 ps). The models are now written
+with each input timed on its own, and those of 1.0 to 1.3 changed only there.
+Worst model slack against the budgets of release 1.3, from the models rebuilt
+in run 20:
 
 .. list-table::
    :header-rows: 1
@@ -406,30 +418,30 @@ sign-off's timer. Worst model slack against the budgets of release 1.3:
      - Setup fast
      - Hold fast
    * - ``s_pix_*``
-     - 2.198
-     - 0.386
-     - 3.399
-     - 0.115
+     - 2.194
+     - 0.390
+     - 3.397
+     - 0.117
    * - ``s_tab_*``
-     - 1.758
-     - 0.361
-     - 2.618
-     - 0.114
+     - 1.742
+     - 0.365
+     - 2.613
+     - 0.116
    * - ``m_prof_*``
-     - 1.924
-     - 0.495
-     - 2.953
-     - 0.169
+     - 1.920
+     - 0.501
+     - 2.951
+     - 0.178
    * - ``s_axil_*``
-     - 5.159
-     - 0.436
-     - 6.056
-     - 0.151
+     - 5.155
+     - 0.440
+     - 6.055
+     - 0.153
    * - ``scan_*``
-     - 1.346
-     - 0.345
-     - 2.508
-     - 0.085
+     - 1.260
+     - 0.350
+     - 2.502
+     - 0.087
 
 
 Parasitics under a chip
@@ -667,8 +679,8 @@ places, power grid and pins are those of 1.0 to 1.2.
        (2.75 ns on ``s_axil_*``). Met at every port and corner by the timing
        models and the routed block (table in section Hand-off views). The
        worst setup slack of a functional port group at the slow corner is on
-       ``s_tab_*``, 1.758 ns (2.337 ns), and the worst hold at the fast corner
-       on ``scan_*``, 0.085 ns (0.092 ns).
+       ``s_tab_*``, 1.742 ns (2.337 ns), and the worst hold at the fast corner
+       on ``scan_*``, 0.087 ns (0.092 ns), by the models rebuilt in run 20.
    * - Clock insertion delay
      - mean register arrival 1.49 ns after the ``core_clk`` pin at the slow
        corner (2.18 ns) and 0.62 ns at the fast corner (0.92 ns). The trees

@@ -273,6 +273,85 @@ passed each of its checks. The timing models of both modes agree with the routed
 ``core_rst_n``), and the worst model slack of a functional port group is +2.548 ns for setup
 (``s_tab_*``, slow) and +0.107 ns for hold (``s_tab_*``, fast).
 
+Timing models of every release
+------------------------------
+
+The 1.3 models had read up to 0.110 ns more setup slack than the routed block on 19 scan ports
+and 0.020 ns more on ``m_prof_tdata[4]``. The cause was the comparison
+(``scripts/liberty_budgets.py``), which read each output arc at the budget's bare 20 fF, where a
+chip's timer adds the pin's own capacitance that the model gives (the block's wire to the pin,
+longest on the scan ports), and each input constraint without the budget driver's delay into the
+pin. It now reads them as a chip's timer does, covers the shift mode with a model of its own per
+corner, and fails at any port where model and block differ by more than 20 ps either way. It is
+seen to fail on a copy of the slow model whose setup arc at ``s_pix_tvalid`` asks 30 ps less
+than the block needs:
+
+::
+
+    func slow_1p08V_125C: s_pix_tvalid setup: model +4.235 ns, routed +4.202 ns, difference +0.034 ns, kinder than the routed block
+
+The view recipe was wrong in one place: the models were written with the inputs of a gate that
+carry one signal timed together, where sign-off times each input on its own, so an
+``sg13g2_a22oi_1`` behind ``m_prof_tready`` read 0.034 ns faster and the 1.3 models asked 46 ps
+(slow) and 29 ps (typical) more hold there than the block needs, and the 1.1 slow model 24 ps more
+at ``s_axil_wvalid``. The models are now written with each input timed on its own. The models of
+1.0 to 1.3 were rebuilt, changed only there, and agree within 11 ps at every port with a budget.
+
+Decks
+-----
+
+The density rules (``signoff/azimuthal_integrator_density.toml -D layout=build/compact/layout``)
+first failed Metal1 on the 1.4 GDS, since the macros, which count as empty, cover 51% of its die
+against 43% of the 1.0 die:
+
+::
+
+    fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+    Metal1     Density % = 34.72%  [Min = 35.00%,  Max = 60.00%]
+
+The large Metal1 fill squares of 1.4 now stand at a 4.7 um pitch in place of 5.2 um (Metal1 fill
+from 6.26 to 8.01% of the die), and every layer that the block draws passes. Only the chip's
+TopMetal2 rule fails, as for 1.0 to 1.3:
+
+::
+
+    Activ      Density % = 36.00%  [Min = 35.00%,  Max = 55.00%]
+    Metal1     Density % = 36.47%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 35.50%  [Min = 35.00%,  Max = 60.00%]
+    fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+Sign-off of the five levels (run 20)
+------------------------------------
+
+``make signoff`` on a clean clone of commit d088bea, with ``build`` linked to an empty folder and
+the machine otherwise idle but for the whole DRC deck on the 1.4 GDS (four cores) during the
+first minutes:
+
+::
+
+    chains       4 side by side in 756 s
+    signoff      passed      937 s  SIGNOFF PASS azimuthal_integrator: 31 passed; not applicable: frozen, rebuilt, levels
+    signoff      passed      964 s  SIGNOFF PASS azimuthal_integrator_eco: 32 passed; not applicable: rebuilt, levels
+    signoff      passed     1022 s  SIGNOFF PASS azimuthal_integrator_power: 32 passed; not applicable: rebuilt, levels
+    signoff      passed      940 s  SIGNOFF PASS azimuthal_integrator_120: 32 passed; not applicable: rebuilt, levels
+    signoff      passed      948 s  SIGNOFF PASS azimuthal_integrator_compact: 32 passed; not applicable: rebuilt, levels
+    loop-slack   passed        2 s  slow loop worst 2.496; slow block worst 1.557; fast loop worst 6.596; fast block worst 3.833
+    == make signoff: the five levels took 1033 s side by side
+    make signoff: 4, 5, 6, 7 and 7 passed, 0 open, 0 failed (1.0 to 1.4)
+
+It took 1,801 s in all. Every level was held to its recorded figures, and every project script
+passed: loop slack on each level, scan shift, four-state, equivalence of the 1.1 to 1.4 routed
+netlists, path classes of 1.3 and 1.4, the drop report of 1.4 and the LEF comparisons of 1.2 and
+1.3. The 1.0, 1.1 and 1.2 DEF and GDS equal those of run 16 byte for byte, the 1.3 DEF and GDS
+those of run 18, and the 1.4 DEF and GDS those of run 19. The timing models of every release were
+rebuilt and agree with the routed block within 11 ps at every port, corner and mode (1.0 and 1.1:
+3 ps, 1.2: 11 ps, 1.3: 6 ps, 1.4: 8 ps). The whole DRC deck with the kit's extra rules passed on
+the 1.4 GDS (744 s, ``signoff/azimuthal_integrator_full_drc.toml -D layout=build/compact/layout``).
+
+The release run of the compact configuration on the same clone
+(``signoff run signoff/azimuthal_integrator_compact.toml --release -j 8``) ended with
+``SIGNOFF PASS azimuthal_integrator_compact: 32 passed`` and nothing open, in 496 s.
+
 Not checked
 -----------
 
@@ -282,4 +361,3 @@ Not checked
   generator had dropped and once with all of them. The other layouts were judged at placement
   and global route, and A1, E600, M98 and E600M98 also at the route stage's global and detailed
   route.
-- The whole DRC deck with the kit's extra rules and the density rules were not run on the 1.4 GDS.

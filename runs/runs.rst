@@ -205,10 +205,23 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 531,585
      - `Release 1.3 <2026-12-23_17_release_1_3_grade.rst>`_
    * - 19
-     - 9c73d92 to 3ce2c28
+     - 9c73d92 to d088bea
      - release 1.4: outline from the first netlist, arrangements A, A0 and C and channel trials
        A1, E600, M98 and E600M98 judged at placement and global route, layout B to GDS, whole
-       sign-off of A (with and without the dropped straps) and of B with the record written
+       sign-off of A (with and without the dropped straps) and of B with the record written,
+       density rules and the whole DRC deck on the 1.4 GDS, timing models of 1.0 to 1.4 in
+       both modes
+     - +1.557
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 533,617
+     - `Release 1.4 <2026-12-23_19_release_1_4_compact.rst>`_
+   * - 20
+     - d088bea
+     - release 1.4: the five levels signed off from a clean clone and held to the record,
+       release run, CI
      - +1.557
      - 0
      - +0.070
