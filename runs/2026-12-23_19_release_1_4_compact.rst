@@ -351,6 +351,8 @@ the 1.4 GDS (744 s, ``signoff/azimuthal_integrator_full_drc.toml -D layout=build
 The release run of the compact configuration on the same clone
 (``signoff run signoff/azimuthal_integrator_compact.toml --release -j 8``) ended with
 ``SIGNOFF PASS azimuthal_integrator_compact: 32 passed`` and nothing open, in 496 s.
+CI (``.ci/run``, 18 steps with the 1.4 flow through the probe, its equivalence and early check)
+passed on a clean clone of commit 1add591 with an empty home in 272 s.
 
 Not checked
 -----------
