@@ -561,7 +561,7 @@ is closed by the test or run that it names.
        and a VSS strap within 4 and 10 um of each end, each net's straps stand
        at most 200 um apart, and every planned strap is looked for in the built
        grid. The compact configuration has a goal of 5 mV on each rail. The
-       worst drop is 1.32 mV on VDD and 1.12 mV on VSS, each about 65 to 80 um
+       worst drop is 1.32 mV on VDD and 1.12 mV on VSS, each 63 to 78 um
        from its nearest strap.
      - sign-off ir and goals, ``make compact-ir-worst``, ``make compact-flow-faults``
      - closed (run 19)
