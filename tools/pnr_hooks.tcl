@@ -3,12 +3,17 @@
 set ::tool_options(clock_tree_synthesis) {-max_skew 0.15 -latency_as_skew}
 
 # A release that sets clock_pin_slew has the tree's leaves aim at that slew at the register pins,
-# in place of the one that the libraries give.
+# in place of the one that the libraries give. One that sets clock_tree_buffers builds the tree
+# above its leaves from those cells alone, without inverters.
 proc ::release_tool_options {command} {
+    set options {}
     if {$command eq "clock_tree_synthesis" && [info exists ::clock_pin_slew]} {
-        return [list -max_slew $::clock_pin_slew]
+        lappend options -max_slew $::clock_pin_slew
     }
-    return {}
+    if {$command eq "clock_tree_synthesis" && [info exists ::clock_tree_buffers]} {
+        lappend options -tree_buf $::clock_tree_buffers -no_inverters
+    }
+    return $options
 }
 
 # Timing models are written with every input of a gate timed on its own, as sign-off's timer

@@ -163,3 +163,13 @@ compact-equiv: $(ECO_SOURCE)/design.json $(POWER_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(COMPACT_EQUIV_NETLIST) EQUIV_SYNTH=$(POWER_SYNTH_NETLIST) \
 		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/compact/equiv \
 		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')"
+
+# the placed or routed netlist of release 1.5 against the 1.1 sources, with the hints of the 1.2
+# synthesis, which 1.5 lays out again with its spare cells
+SPARES_EQUIV_NETLIST ?= build/spares/layout/placed.v
+
+.PHONY: spares-equiv
+spares-equiv: $(ECO_SOURCE)/design.json $(POWER_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SPARES_EQUIV_NETLIST) EQUIV_SYNTH=$(POWER_SYNTH_NETLIST) \
+		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/spares/equiv \
+		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')"
