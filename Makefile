@@ -69,7 +69,7 @@ $(LAYOUT)/pdn.inputs: flow/setup.tcl flow/pdn.tcl $(LAYOUT)/floorplan.inputs FOR
 $(LAYOUT)/pdn.odb $(LAYOUT)/pdn.def &: $(LAYOUT)/pdn.inputs
 	$(call run_stage,pdn)
 
-$(LAYOUT)/place.inputs: flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS) \
+$(LAYOUT)/place.inputs: flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS) $(PLACE_INPUTS) \
 		$(LAYOUT)/pdn.inputs FORCE | $(LAYOUT)/pdn.odb
 	$(hash_inputs)
 
@@ -137,11 +137,16 @@ $(LAYOUT)/%.png: flow/picture.tcl $(LAYOUT)/%.def
 # (floorplan_gate_faults.def is floorplan_faults.def with a clock gate whose test enable is tied low,
 # and floorplan_lockup_fault.def has a chain from a reset synchronizer's first stage to a lockup latch)
 # A later release keeps the frozen core of FROZEN_OUTLINE in place of the utilization target.
+# A release that keeps an earlier one's macro places and straps names that release's grid DEF in
+# FLOORPLAN_REFERENCE, and the check must first fail on a copy of it with one macro and one strap
+# moved.
 FROZEN_OUTLINE ?=
 TARGET_UTILIZATION ?=
+FLOORPLAN_REFERENCE ?=
 FROZEN_OUTLINE_OPTION = $(if $(FROZEN_OUTLINE),--outline $(FROZEN_OUTLINE)) \
-	$(if $(TARGET_UTILIZATION),--utilization $(TARGET_UTILIZATION))
-check-floorplan: $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
+	$(if $(TARGET_UTILIZATION),--utilization $(TARGET_UTILIZATION)) \
+	$(if $(FLOORPLAN_REFERENCE),--reference $(FLOORPLAN_REFERENCE))
+check-floorplan: $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def $(FLOORPLAN_REFERENCE)
 	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_faults.def \
 		--floorplan tests/cases/floorplan_faults.def --settings tests/cases/floorplan_faults.tcl $(FROZEN_OUTLINE_OPTION) \
 		> $(LAYOUT)/check_floorplan_faults.log 2>&1; then \
@@ -161,6 +166,12 @@ check-floorplan: $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
 		echo "check_floorplan.py passed tests/cases/floorplan_lockup_fault.def"; exit 1; fi
 	@grep -q 'passes from the reset synchronizer stage u_reg_reset.stage_n to the lockup latch' \
 		$(LAYOUT)/check_floorplan_lockup_faults.log
+	$(if $(FLOORPLAN_REFERENCE),@sed -f tests/cases/reference_moved.sed $(FLOORPLAN_REFERENCE) > $(LAYOUT)/reference_moved.def)
+	$(if $(FLOORPLAN_REFERENCE),@if python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --floorplan $(LAYOUT)/floorplan.def \
+		$(FROZEN_OUTLINE_OPTION:$(FLOORPLAN_REFERENCE)=$(LAYOUT)/reference_moved.def) > $(LAYOUT)/check_floorplan_reference.log 2>&1; then \
+		echo "check_floorplan.py passed $(LAYOUT)/reference_moved.def"; exit 1; fi)
+	$(if $(FLOORPLAN_REFERENCE),@grep -q 'u_signal_sram.u_macro is .* not at the reference' $(LAYOUT)/check_floorplan_reference.log)
+	$(if $(FLOORPLAN_REFERENCE),@grep -q 'strap VDD .* is not in the reference' $(LAYOUT)/check_floorplan_reference.log)
 	python3 scripts/check_floorplan.py --def $(LAYOUT)/placed.def --floorplan $(LAYOUT)/floorplan.def $(FROZEN_OUTLINE_OPTION)
 
 # each kept fault must stop the flow before global placement, with its own message
@@ -199,12 +210,13 @@ early: $(LAYOUT)/placed.def
 # continuous integration: every step runs, and the summary counts the steps that failed
 # The function checks of both configurations come first. The 1.0 layout is then routed so that
 # the ECO stage runs on it, and its netlist is proved equal to the patched RTL and shifted through
-# its chains. Releases 1.2, 1.3 and 1.4 each run through global placement with their floorplan and
-# scan check, the equivalence of their placed netlist and their early check. The whole sign-off of
-# the five levels (make signoff) runs before each release, outside CI.
+# its chains. Releases 1.2, 1.3, 1.4 and 1.5 each run through global placement with their floorplan
+# and scan check, the equivalence of their placed netlist and their early check, and 1.5 with its
+# spare check. The whole sign-off of the six levels (make signoff) runs before each release,
+# outside CI.
 CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift \
 	power-ci-flow power-equiv power-early grade-ci-flow grade-equiv grade-early \
-	compact-ci-flow compact-equiv compact-early
+	compact-ci-flow compact-equiv compact-early spares-ci-flow spares-equiv spares-early
 
 ci:
 	@passed=0; failed=0; \
@@ -228,9 +240,9 @@ scan-shift-final: $(LAYOUT)/final.v
 	python3 tools/scan_shift.py --netlist $(LAYOUT)/final.v --chains $(LAYOUT)/scan_chains.txt
 
 # hand-off views of the routed block, each timing view from a session that loads its corner alone
-# They are those of release 1.4 unless RELEASE=1.3, 1.2, 1.1 or 1.0 asks for an earlier layout's.
-# The views of 1.3 read the functional constraints at the grade's core period.
-RELEASE ?= 1.4
+# They are those of release 1.5 unless RELEASE=1.4, 1.3, 1.2, 1.1 or 1.0 asks for an earlier
+# layout's. The views of 1.3 read the functional constraints at the grade's core period.
+RELEASE ?= 1.5
 ifeq ($(RELEASE),1.0)
 VIEWS_LAYOUT := $(BASE_LAYOUT)
 VIEWS_CONFIG := $(SIGNOFF_CONFIG)
@@ -251,9 +263,13 @@ VIEWS_PERIOD := CORE_CLK_PERIOD_NS=$(GRADE_PERIOD)
 else ifeq ($(RELEASE),1.4)
 VIEWS_LAYOUT := build/compact/layout
 VIEWS_CONFIG := signoff/azimuthal_integrator_compact.toml
+VIEWS := build/views-1.4
+else ifeq ($(RELEASE),1.5)
+VIEWS_LAYOUT := build/spares/layout
+VIEWS_CONFIG := signoff/azimuthal_integrator_spares.toml
 VIEWS := build/views
 else
-$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3 and 1.4)
+$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5)
 endif
 export VIEWS
 VIEWS_DB ?= $(VIEWS_LAYOUT)/final.odb
@@ -422,26 +438,31 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 		for corner in $(LOOP_CORNERS); do cat $(VIEWS)/loop_slack_$$corner.txt; done; } > $@
 	@cat $@
 
-# whole sign-off from a clean checkout: the layouts of 1.0, of the 1.1 ECO, of 1.2, of 1.3 and of
-# 1.4 to GDS with their views, then the sign-off command and the project's own scripts on the five
-# levels side by side, with a summary of each
+# whole sign-off from a clean checkout: the layouts of 1.0, of the 1.1 ECO, of 1.2, of 1.3, of 1.4
+# and of 1.5 to GDS with their views, then the sign-off command and the project's own scripts on the
+# six levels side by side, with a summary of each
 # The 1.0 floorplan, whose pins 1.2 and 1.3 copy and whose pin order 1.4 takes, the patched sources
-# of 1.1, and the 1.2 synthesis, which 1.4 lays out again, come first. Four chains then build side
-# by side: 1.0 and the ECO on it, 1.2, 1.3 and 1.4, each stage with the thread count of
-# TOOL_THREADS, so that the layouts are those of a lone build.
+# of 1.1, the 1.2 synthesis, which 1.4 and 1.5 lay out again, and the 1.4 grid, whose macro places
+# and straps 1.5 keeps, come first. Five chains then build side by side: 1.0 and the ECO on it,
+# 1.2, 1.3, 1.4 and 1.5 with the dry run of its metal-only change, each stage with the thread count
+# of TOOL_THREADS, so that the layouts are those of a lone build.
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
-SIGNOFF_BUILDS = floorplan eco-source power-synth compact-pins
-SIGNOFF_CHAINS := layout,views-1.0,eco,views-1.1 power-layout,views-1.2 grade-layout,views-1.3 compact-layout,views
+SIGNOFF_BUILDS = floorplan eco-source power-synth compact-pins compact-pdn
+SIGNOFF_CHAINS := layout,views-1.0,eco,views-1.1 power-layout,views-1.2 grade-layout,views-1.3 \
+	compact-layout,views-1.4 spares-layout,views,metal-eco
 SIGNOFF_SHARED = $(BASE_LAYOUT)/floorplan.odb $(BASE_LAYOUT)/floorplan.def $(ECO_SOURCE)/design.json \
-	$(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(COMPACT_LAYOUT)/pdn.odb $(COMPACT_LAYOUT)/pdn.def
 SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
 ECO_SIGNOFF_SCRIPTS := loop-slack-1.1 eco-scan-shift eco-four-state eco-equiv
 POWER_SIGNOFF_SCRIPTS := loop-slack-1.2 power-scan-shift power-four-state power-equiv-final lef-compare-1.2
 GRADE_SIGNOFF_SCRIPTS := loop-slack-1.3 path-classes-1.3 grade-scan-shift grade-four-state grade-equiv-final lef-compare-1.3
-COMPACT_SIGNOFF_SCRIPTS := loop-slack path-classes compact-scan-shift compact-four-state compact-equiv-final compact-ir-worst
-# five runs on the machine's fifteen cores, three each
-SIGNOFF_CORES ?= 3
+COMPACT_SIGNOFF_SCRIPTS := loop-slack-1.4 path-classes-1.4 compact-scan-shift compact-four-state compact-equiv-final \
+	compact-ir-worst
+SPARES_SIGNOFF_SCRIPTS := loop-slack path-classes spares-scan-shift spares-four-state spares-equiv-final spares-ir-worst \
+	spares-check lef-compare metal-eco-signoff
+# six runs on the machine's fifteen cores, two each
+SIGNOFF_CORES ?= 2
 # SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
 # The lists below name layouts whose variables are set further down, so they expand when used.
 HELD_1_0 = $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.v $(BASE_LAYOUT)/placed.v
@@ -450,9 +471,11 @@ HELD_1_2 = $(POWER_LAYOUT)/final.odb $(POWER_LAYOUT)/final.def $(POWER_LAYOUT)/f
 HELD_1_3 = $(GRADE_LAYOUT)/final.odb $(GRADE_LAYOUT)/final.def $(GRADE_LAYOUT)/final.v $(GRADE_LAYOUT)/placed.v
 HELD_1_4 = $(COMPACT_LAYOUT)/final.odb $(COMPACT_LAYOUT)/final.def $(COMPACT_LAYOUT)/final.v $(COMPACT_LAYOUT)/placed.v \
 	$(HELD_1_2)
+HELD_1_5 = $(SPARES_LAYOUT)/final.odb $(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/final.v $(SPARES_LAYOUT)/placed.v \
+	$(METAL_ECO)/final.odb $(METAL_ECO)/final.def $(METAL_ECO)/final.gds $(HELD_1_4)
 SIGNOFF_LOGS := build/signoff/make_signoff
 RUN_SIGNOFF = python3 scripts/run_signoff.py --make "$(MAKE)" $(if $(SIGNOFF_RECORD),--record)
-SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4
+SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4 1.5
 SIGNOFF_RUN_1.0 = --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator \
 	--loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) --hold $(HELD_1_0)
 SIGNOFF_RUN_1.1 = --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco \
@@ -462,7 +485,9 @@ SIGNOFF_RUN_1.2 = --config $(POWER_CONFIG) --out build/signoff/azimuthal_integra
 SIGNOFF_RUN_1.3 = --config $(GRADE_CONFIG) --out build/signoff/azimuthal_integrator_120 \
 	--loop-slack build/views-1.3/loop_slack.txt --scripts $(GRADE_SIGNOFF_SCRIPTS) --hold $(HELD_1_3)
 SIGNOFF_RUN_1.4 = --config $(COMPACT_CONFIG) --out build/signoff/azimuthal_integrator_compact \
-	--loop-slack build/views/loop_slack.txt --scripts $(COMPACT_SIGNOFF_SCRIPTS) --hold $(HELD_1_4)
+	--loop-slack build/views-1.4/loop_slack.txt --scripts $(COMPACT_SIGNOFF_SCRIPTS) --hold $(HELD_1_4)
+SIGNOFF_RUN_1.5 = --config $(SPARES_CONFIG) --out build/signoff/azimuthal_integrator_spares \
+	--loop-slack build/views/loop_slack.txt --scripts $(SPARES_SIGNOFF_SCRIPTS) --hold $(HELD_1_5)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
@@ -473,7 +498,7 @@ signoff:
 		--logs $(SIGNOFF_LOGS)/$(level) > $(SIGNOFF_LOGS)/$(level).out 2>&1 & pids="$$pids $$!";) \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; sed -n '/^== summary/,$$p' $(SIGNOFF_LOGS)/$$level.out; done; \
-	echo "== make signoff: the five levels took $$(( $$(date +%s) - start )) s side by side"; \
+	echo "== make signoff: the six levels took $$(( $$(date +%s) - start )) s side by side"; \
 	tail -n 1 $(SIGNOFF_LOGS)/build/summary.txt $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level)/summary.txt); \
 	exit $$status
 
@@ -512,9 +537,9 @@ ir-worst: scripts/ir_worst.py tests/cases/ir_unparsed/VDD.voltage.csv
 	@grep -H 'IR WORST FAILED: .*unparsed line 3' build/ir_worst/fault.log || { tail -n 5 build/ir_worst/fault.log; exit 1; }
 	python3 scripts/ir_worst.py --ir $(POWER_RUN)/ir --def $(POWER_DEF) --out $(POWER_RUN)/ir_worst.txt
 
-# the views and the loop slack of the 1.0, 1.1 and 1.2 layouts
+# the views and the loop slack of the earlier layouts
 .PHONY: views-1.0 loop-slack-1.0 views-1.1 loop-slack-1.1 views-1.2 loop-slack-1.2 views-1.3 loop-slack-1.3 \
-	path-classes-1.3
+	path-classes-1.3 views-1.4 loop-slack-1.4 path-classes-1.4
 views-1.0:
 	$(MAKE) --no-print-directory views RELEASE=1.0
 
@@ -541,6 +566,15 @@ loop-slack-1.3:
 
 path-classes-1.3:
 	$(MAKE) --no-print-directory path-classes RELEASE=1.3
+
+views-1.4:
+	$(MAKE) --no-print-directory views RELEASE=1.4
+
+loop-slack-1.4:
+	$(MAKE) --no-print-directory loop-slack RELEASE=1.4
+
+path-classes-1.4:
+	$(MAKE) --no-print-directory path-classes RELEASE=1.4
 
 # the project's scripts on the ECO: scan shift through the ECO netlist's chains and the four-state
 # simulation of the patched RTL
@@ -784,13 +818,15 @@ power-early: $(POWER_LAYOUT)/placed.def
 # listed, after the comparison has failed on a copy of the earlier abstract with the core_clk pin
 # on another layer. The abstract of 1.4 is new, and only its ports are held to those of 1.2, by
 # sign-off.
-ifeq ($(RELEASE),1.3)
+ifeq ($(RELEASE),1.5)
+LEF_EARLIER := build/views-1.4/azimuthal_integrator.lef
+else ifeq ($(RELEASE),1.3)
 LEF_EARLIER := build/views-1.2/azimuthal_integrator.lef
 else ifeq ($(RELEASE),1.2)
 LEF_EARLIER := build/views-1.1/azimuthal_integrator.lef
 endif
 
-.PHONY: lef-compare lef-compare-1.2 lef-compare-1.3
+.PHONY: lef-compare lef-compare-1.2 lef-compare-1.3 lef-compare-1.5
 lef-compare: scripts/compare_lef.py tests/cases/lef_compare_moved_pin.sed
 	@test -n "$(LEF_EARLIER)" || { echo "release $(RELEASE) keeps no earlier abstract"; exit 1; }
 	@mkdir -p $(VIEWS)/faults $(VIEWS)/logs
@@ -809,6 +845,9 @@ lef-compare-1.2:
 
 lef-compare-1.3:
 	$(MAKE) --no-print-directory lef-compare RELEASE=1.3
+
+lef-compare-1.5:
+	$(MAKE) --no-print-directory lef-compare RELEASE=1.5
 
 # Release 1.3 is the 120 MHz grade of release 1.2: the same sources and clock gating, synthesized
 # and laid out again at the grade's core period in the outline, pins and grid of 1.0 to 1.2. The
@@ -980,3 +1019,120 @@ compact-flow-faults: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS) tests/cases/pin_orde
 		echo "the grid stage went on with straps 4 um apart"; exit 1; fi
 	@grep -H 'FLOW FAILED: the .* strap planned at .* um is not in the grid' $(COMPACT_FAULTS_DIR)/straps/pdn.log \
 		|| { tail -n 5 $(COMPACT_FAULTS_DIR)/straps/pdn.log; exit 1; }
+
+# Release 1.5 is the production base of release 1.4: the same netlist, outline, pins, macro places
+# and straps, with islands of spare cells placed after global placement and the core tree's trunk
+# mended. The layout stages read flow/spares_settings.tcl, which starts from the 1.4 settings. The
+# macro places and straps are held to the 1.4 grid stage's DEF.
+SPARES := build/spares
+SPARES_LAYOUT := $(SPARES)/layout
+SPARES_SETTINGS := flow/spares_settings.tcl
+SPARES_CONFIG := signoff/azimuthal_integrator_spares.toml
+SPARES_REFERENCE := $(COMPACT_LAYOUT)/pdn.def
+SPARES_FLOW = $(MAKE) --no-print-directory -o $(POWER_SYNTH_NETLIST) -o $(COMPACT_PINS) -o $(SPARES_REFERENCE) \
+	LAYOUT=$(SPARES_LAYOUT) SYNTH_NETLIST=$(POWER_SYNTH_NETLIST) FLOW_SETTINGS=$(SPARES_SETTINGS) \
+	FLOW_INPUTS="$(COMPACT_PINS) $(COMPACT_SETTINGS)" PLACE_INPUTS="flow/spares.tcl scripts/spare_plan.py" \
+	FROZEN_OUTLINE=2318.40x1546.02 TARGET_UTILIZATION=65 FLOORPLAN_REFERENCE=$(SPARES_REFERENCE) \
+	FILL_OPTIONS="--metal1-pitch 4.7"
+
+.PHONY: compact-pdn spares-floorplan spares-place spares-layout spares-check-floorplan spares-ci-flow spares-early
+compact-pdn: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(COMPACT_FLOW) pdn
+
+spares-floorplan: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(SPARES_REFERENCE)
+	$(SPARES_FLOW) floorplan
+
+spares-place: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(SPARES_REFERENCE)
+	$(SPARES_FLOW) place probe picture
+
+spares-layout: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(SPARES_REFERENCE)
+	$(SPARES_FLOW) layout
+
+spares-check-floorplan: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(SPARES_REFERENCE)
+	$(SPARES_FLOW) check-floorplan
+
+spares-ci-flow: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(SPARES_REFERENCE)
+	$(SPARES_FLOW) place probe check-floorplan
+	$(MAKE) --no-print-directory spares-check-placed
+
+spares-early: $(SPARES_LAYOUT)/placed.def
+	signoff run $(SPARES_CONFIG) --early $(SPARES_LAYOUT)/placed.def --out build/signoff/spares_early
+
+# The project's scripts on release 1.5: the scan shift through every chain of its routed netlist,
+# after the simulation has failed on a copy in which one inferred clock gate's test enable is tied
+# low; the four-state simulation of its sources; its routed netlist proved equal to the RTL.
+SPARES_SCAN_FAULT := build/spares/faults/scan_gate_untied.v
+
+.PHONY: spares-scan-shift spares-four-state spares-equiv-final spares-ir-worst
+spares-scan-shift: $(SPARES_LAYOUT)/final.v $(SPARES_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
+	$(call routed_scan_shift,$(SPARES_LAYOUT),$(SPARES_SCAN_FAULT),spares)
+
+spares-four-state: $(ECO_SOURCE)/design.json
+	tools/four_state_check.sh --rtl $(ECO_SOURCE)/rtl --out build/spares/four_state
+
+spares-equiv-final:
+	$(MAKE) --no-print-directory spares-equiv SPARES_EQUIV_NETLIST=$(SPARES_LAYOUT)/final.v
+
+spares-ir-worst:
+	$(MAKE) --no-print-directory ir-worst POWER_RUN=build/signoff/azimuthal_integrator_spares POWER_DEF=$(SPARES_LAYOUT)/final.def
+
+# The metal-only change on a copy of the routed 1.5 database: by default the dry run, which puts two
+# spare inverters in series into a net of the lane band. ECO_CHANGES names the rewiring of a real
+# fix. Sign-off then holds the base layers and the function.
+METAL_ECO := $(SPARES)/metal_eco
+METAL_ECO_CONFIG := signoff/azimuthal_integrator_spares_dry_run.toml
+ECO_CHANGES ?=
+
+.PHONY: metal-eco metal-eco-signoff
+metal-eco: $(METAL_ECO)/final.gds
+
+$(METAL_ECO)/eco.inputs: flow/setup.tcl flow/clocks.tcl flow/metal_eco.tcl $(CONSTRAINTS) $(ECO_CHANGES) \
+		$(SPARES_LAYOUT)/route.inputs FORCE | $(SPARES_LAYOUT)/final.odb
+	$(hash_inputs)
+
+$(METAL_ECO)/final.odb $(METAL_ECO)/final.def $(METAL_ECO)/final.v &: $(METAL_ECO)/eco.inputs
+	@start=$$(date +%s); \
+	LAYOUT_DIR=$(METAL_ECO) ECO_START=$(SPARES_LAYOUT)/final.odb ECO_CHANGES=$(ECO_CHANGES) \
+		$(PNR) flow/metal_eco.tcl > $(METAL_ECO)/metal_eco.log 2>&1 || { tail -n 30 $(METAL_ECO)/metal_eco.log; exit 1; }; \
+	echo "metal eco: $$(( $$(date +%s) - start )) s"
+	@grep -E '^(metal change|global route|detailed route)' $(METAL_ECO)/metal_eco.log
+	@cat $(METAL_ECO)/final_summary.txt
+
+$(METAL_ECO)/gds.inputs: flow/gds.py flow/fill.py $(METAL_ECO)/eco.inputs FORCE | $(METAL_ECO)/final.def
+	$(hash_inputs)
+
+$(METAL_ECO)/final.gds: $(METAL_ECO)/gds.inputs
+	$(call merge_gds,$(METAL_ECO),--metal1-pitch 4.7)
+
+metal-eco-signoff: $(METAL_ECO)/final.gds
+	signoff run $(METAL_ECO_CONFIG) --only frozen,equiv -D layout=$(METAL_ECO) --out build/signoff/metal_eco
+
+# The spare check holds the 1.5 layout to the plan of its spare stage, after it has failed on a
+# copy of the layout in which one spare gate input is cut from its tie: the routed layout in
+# spares-check, which also writes the spare cell list for metal-only fixes and the check's
+# figures, and the placed one in CI. The limits are the specification's largest distances from
+# a logic cell to a spare gate and from a flip-flop of each clock to a spare flip-flop.
+SPARE_LIMITS := --limit gates=300 --limit core_clk=320 --limit reg_clk=250
+SPARES_CHECK = python3 scripts/check_spares.py --lef $(ECO_LEF) --plan $(SPARES_LAYOUT)/spare_plan.tsv \
+	--chains $(SPARES_LAYOUT)/scan_chains.txt $(SPARE_LIMITS)
+
+# the check on a layout folder's DEF after it has failed on the cut copy: DEF, output name
+define spare_check
+	@mkdir -p $(SPARES)/faults
+	@awk -f tests/cases/spare_tie_cut.awk $(1) > $(SPARES)/faults/$(2)_tie_cut.def 2> $(SPARES)/faults/$(2)_tie_cut.pin \
+		|| { echo "no spare gate input on a tie net in $(1)"; exit 1; }
+	@if $(SPARES_CHECK) --def $(SPARES)/faults/$(2)_tie_cut.def > $(SPARES)/faults/$(2)_tie_cut.log 2>&1; then \
+		echo "check_spares.py passed $(SPARES)/faults/$(2)_tie_cut.def"; exit 1; fi
+	@grep -H -F "SPARE CHECK FAILED: $$(cat $(SPARES)/faults/$(2)_tie_cut.pin) is on no net" $(SPARES)/faults/$(2)_tie_cut.log \
+		|| { tail -n 5 $(SPARES)/faults/$(2)_tie_cut.log; exit 1; }
+	$(SPARES_CHECK) --def $(1) $(3)
+endef
+
+.PHONY: spares-check spares-check-placed
+spares-check: $(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/scan_chains.txt scripts/check_spares.py \
+		tests/cases/spare_tie_cut.awk
+	$(call spare_check,$(SPARES_LAYOUT)/final.def,routed,--list $(SPARES)/spare_cells.tsv --report $(SPARES)/spare_check.txt)
+
+spares-check-placed: $(SPARES_LAYOUT)/placed.def $(SPARES_LAYOUT)/scan_chains.txt scripts/check_spares.py \
+		tests/cases/spare_tie_cut.awk
+	$(call spare_check,$(SPARES_LAYOUT)/placed.def,placed,--report $(SPARES)/spare_check_placed.txt)

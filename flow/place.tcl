@@ -54,6 +54,9 @@ set start [clock seconds]
 global_placement -timing_driven -density 0.65
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
+# a release with spare cells places them now, before the chains are stitched
+if {[info exists spare_rows]} { source [file join [file dirname [info script]] spares.tcl] }
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
@@ -69,13 +72,14 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # buffers that drive nothing
 # Repair can leave a buffer or inverter whose loads it has moved elsewhere. It is removed, and so
-# is a chain of them that then drives nothing.
+# is a chain of them that then drives nothing. Spare cells drive nothing on purpose and stay.
 set removed {}
 set found 1
 while {$found} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        if {[info exists spare_prefix] && [string match $spare_prefix* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
             set net [$iterm getNet]

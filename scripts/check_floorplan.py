@@ -221,6 +221,29 @@ class Design:
             self.nets[name] = connections
             self.routed_layers[name] = layers
 
+        # the grid's TopMetal1 straps, as (net, width, x0, y0, x1, y1)
+        self.straps = set()
+        for words in sections.get("SPECIALNETS", []):
+            name = words[0]
+            for index, word in enumerate(words):
+                if word not in {"ROUTED", "NEW", "FIXED", "COVER"} or index + 2 >= len(words):
+                    continue
+                if words[index + 1] != "TopMetal1":
+                    continue
+                points = []
+                position = index + 3
+                while position < len(words) and words[position] not in {"NEW", "ROUTED"}:
+                    if words[position] == "(":
+                        points.append(words[position + 1:position + 3])
+                        position += 4
+                    else:
+                        position += 1
+                if len(points) != 2:
+                    raise ParseError(f"special net {name}: TopMetal1 wire not understood")
+                (x0, y0), (x1, y1) = points
+                x1, y1 = (x0 if x1 == "*" else x1), (y0 if y1 == "*" else y1)
+                self.straps.add((name, int(words[index + 2]), int(x0), int(y0), int(x1), int(y1)))
+
         self.blockages = []
         for words in sections.get("BLOCKAGES", []):
             if words[0] != "PLACEMENT":
@@ -387,6 +410,28 @@ def check_macros(design, failures):
     return boxes
 
 
+def check_reference(design, reference, failures):
+    macros = [name for name, entry in reference.components.items()
+              if reference.masters[entry["master"]]["class"] == "BLOCK"]
+    failures.check(len(macros) > 0, "the reference has no macros")
+    for name in macros:
+        want = reference.components[name]
+        have = design.components.get(name)
+        if not failures.check(have is not None, f"macro {name} of the reference is missing"):
+            continue
+        failures.check((have["master"], have["location"], have["orient"]) == (want["master"], want["location"], want["orient"]),
+                       f"macro {name} is {have['master']} at {have['location']} {have['orient']}, "
+                       f"not at the reference's {want['location']} {want['orient']}")
+    failures.check(len(reference.straps) > 0, "the reference has no TopMetal1 straps")
+    for strap in sorted(reference.straps - design.straps):
+        failures.check(False, f"strap {strap[0]} of the reference at x {strap[2]} to {strap[4]}, y {strap[3]} to "
+                              f"{strap[5]} is missing")
+    for strap in sorted(design.straps - reference.straps):
+        failures.check(False, f"strap {strap[0]} at x {strap[2]} to {strap[4]}, y {strap[3]} to {strap[5]} "
+                              f"is not in the reference")
+    print(f"reference: {len(macros)} macros, {len(reference.straps)} TopMetal1 straps compared")
+
+
 def check_pins(design, boxes, failures):
     die = design.die
     west_column = min(box[0] for box in boxes.values()) if boxes else die[2]
@@ -546,6 +591,7 @@ def main():
     parser.add_argument("--settings", nargs="+", help="the flow's Tcl scripts (default: flow/*.tcl)")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's)")
     parser.add_argument("--outline", help="frozen core, WIDTHxHEIGHT in um, held in place of the utilization target")
+    parser.add_argument("--reference", help="DEF of an earlier release whose macro places and straps are held")
     parser.add_argument("--utilization", type=float,
                         help=f"starting utilization in percent (default {TARGET_UTILIZATION}), held beside --outline")
     arguments = parser.parse_args()
@@ -572,6 +618,8 @@ def main():
                 raise ParseError(f"--outline {arguments.outline} is not WIDTHxHEIGHT")
         check_outline(floorplan, failures, frozen, arguments.utilization)
         boxes = check_macros(design, failures)
+        if arguments.reference:
+            check_reference(design, Design(arguments.reference, masters), failures)
         check_pins(design, boxes, failures)
         scripts = arguments.settings or sorted(glob.glob("flow/*.tcl"))
         if not scripts:
