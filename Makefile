@@ -1105,7 +1105,7 @@ $(METAL_ECO)/final.gds: $(METAL_ECO)/gds.inputs
 	$(call merge_gds,$(METAL_ECO),--metal1-pitch 4.7)
 
 metal-eco-signoff: $(METAL_ECO)/final.gds
-	signoff run $(METAL_ECO_CONFIG) --only frozen,equiv -D layout=$(METAL_ECO) --out build/signoff/metal_eco
+	signoff run $(METAL_ECO_CONFIG) --only frozen,equiv --out build/signoff/metal_eco
 
 # The spare check holds the 1.5 layout to the plan of its spare stage, after it has failed on a
 # copy of the layout in which one spare gate input is cut from its tie: the routed layout in
