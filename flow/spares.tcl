@@ -1,18 +1,18 @@
 # Spare cells for metal-only fixes, placed after global placement and before the scan chains are
 # stitched, so that the logic is placed without them and the spare flip-flops join the chains.
 # A release sets spare_rows (the cells of an island, row by row), spare_reach, spare_max_islands,
-# spare_cells_per_island, spare_regions, spare_register_clock and spare_resets, and may set
-# spare_keep_out, spare_register_islands and spare_tie_fanout; flow/place.tcl sources this file
-# only where spare_rows is set.
+# spare_cells_per_island, spare_regions and spare_register_clock, and may set spare_keep_out,
+# spare_register_islands and spare_tie_fanout. flow/place.tcl sources this file only where
+# spare_rows is set.
 #
-# Every spare gate input is tied to a tie cell of its island, the ties taking them in turn and at
-# most spare_tie_fanout each, and every gate output is left open. An antenna diode's pin is left
-# open too. Each spare flip-flop takes its D from a tie low, its
-# clock from the clock port (reg_clk in the islands nearest the register bank's registers, core_clk
-# elsewhere), its reset from the reset net of that clock (spare_resets names each clock's
-# synchronizer), and scan_en; stitching then puts it into the nearest chain. The gates and ties are kept from every later repair by dont_touch; the
-# flip-flops are not, since the tree builder stops on a dont_touch sink, and the spare check holds
-# their cells and places instead. Every spare is FIXED where the plan puts it.
+# Every spare gate input is tied to a tie cell of its island, and every gate output is left open,
+# as is an antenna diode's pin. Each spare flip-flop takes its D from a tie low and its reset pin
+# from a tie high, as the design's own flip-flops reset through their D, its clock from the clock
+# port (reg_clk in the islands nearest the register bank's registers, core_clk elsewhere), and
+# scan_en. Stitching then puts it into the nearest chain. The gates and ties are kept from every
+# later repair by dont_touch. The flip-flops are not, since the tree builder stops on a dont_touch
+# sink, and the spare check holds their cells and places instead. Every spare is FIXED where the
+# plan puts it.
 
 set spare_prefix spare_
 if {![info exists spare_tie_fanout]} { set spare_tie_fanout 8 }
@@ -114,43 +114,7 @@ if {[catch {exec python3 [file join [file dirname [info script]] .. scripts spar
 }
 puts $output
 
-# The design's flip-flops reset synchronously, so their reset pins are tied high, and each clock's
-# reset is the net that its synchronizer's output reaches through the scan bypass gate and any
-# inverters or buffers after it: the first net on that way with more than one load. A spare
-# flip-flop's reset pin takes that net, or the nearest net of the buffers that repair later
-# builds on it, so that the reset clears it. An inverting cell on the way is counted, and an odd
-# count stops the stage, as the pin is active low.
-proc reset_net {synchronizer} {
-    set net [[ord::get_db_block] findNet $synchronizer]
-    if {$net eq "NULL"} { spare_stop "no net $synchronizer" }
-    set inversions 0
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getInst] findITerm SCD] ne "NULL"} continue
-            lappend loads $iterm
-        }
-        if {[llength $loads] != 1} break
-        set inst [[lindex $loads 0] getInst]
-        set output ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
-        }
-        if {$output eq ""} break
-        if {[regexp {^sg13g2_(inv|nand|nor|xnor|a\d+oi|o\d+ai)} [[$inst getMaster] getName]]} { incr inversions }
-        set net $output
-    }
-    if {$inversions % 2} { spare_stop "the reset from $synchronizer is inverted [format %d $inversions] times" }
-    return $net
-}
 set clock_nets [dict create core_clk [[$block findBTerm core_clk] getNet] reg_clk [[$block findBTerm reg_clk] getNet]]
-set reset_nets {}
-foreach {clock synchronizer} $spare_resets {
-    set net [reset_net $synchronizer]
-    dict set reset_nets $clock $net
-    puts "spares: $clock flip-flops reset from [$net getName], which $synchronizer drives through the scan bypass"
-}
 set register_flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
@@ -241,31 +205,39 @@ foreach island $islands {
         lappend tie_nets $net
         lappend dont_touch_nets [$net getName]
     }
+    # A flip-flop's D takes the first tie low and its reset pin the first tie high, as the design's
+    # own flip-flops reset through their D; every other input takes the ties in turn.
+    set low [lsearch -exact -index 1 $ties L_LO]
+    set high [lsearch -exact -index 1 $ties L_HI]
+    if {$low < 0 || $high < 0} { spare_stop "island $tag lacks a tie low or a tie high" }
+    set loads [lrepeat [llength $tie_nets] 0]
     set inputs {}
     foreach inst $members {
+        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
         if {[$inst findITerm SCD] ne "NULL"} {
-            lappend inputs [$inst findITerm D]
+            [$inst findITerm D] connect [lindex $tie_nets $low]
+            lset loads $low [expr {[lindex $loads $low] + 1}]
+            [$inst findITerm RESET_B] connect [lindex $tie_nets $high]
+            lset loads $high [expr {[lindex $loads $high] + 1}]
             continue
         }
-        if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} { lappend inputs $iterm }
         }
     }
-    if {[llength $inputs] > [llength $tie_nets] * $spare_tie_fanout} {
-        spare_stop "island $tag has [llength $inputs] inputs for [llength $tie_nets] ties of $spare_tie_fanout"
-    }
-    set slot 0
     foreach iterm $inputs {
-        $iterm connect [lindex $tie_nets [expr {$slot % [llength $tie_nets]}]]
-        incr slot
+        set slot [lsearch -exact $loads [tcl::mathfunc::min {*}$loads]]
+        $iterm connect [lindex $tie_nets $slot]
+        lset loads $slot [expr {[lindex $loads $slot] + 1}]
+    }
+    if {[tcl::mathfunc::max {*}$loads] > $spare_tie_fanout} {
+        spare_stop "island $tag puts [tcl::mathfunc::max {*}$loads] inputs on a tie, more than $spare_tie_fanout"
     }
 
-    # flip-flops on the island's clock, reset and scan enable
+    # flip-flops on the island's clock and scan enable
     foreach inst $members {
         if {[$inst findITerm SCD] eq "NULL"} continue
         [$inst findITerm CLK] connect [dict get $clock_nets $clock]
-        [$inst findITerm RESET_B] connect [dict get $reset_nets $clock]
         [$inst findITerm SCE] connect $scan_enable
     }
 

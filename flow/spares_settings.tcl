@@ -7,8 +7,9 @@ source [file join [file dirname [info script]] compact_settings.tcl]
 # the gates that a fix is most often built from. Two islands together hold four flip-flops and 26
 # gates. The frame number change of release 1.1 (three flip-flops and nine gates, its registers
 # behind a clock enable) maps onto them with a hold multiplexer for each new flip-flop. The
-# antenna diode lets a long fix wire meet the antenna rule without a new cell. The 30 inputs of an
-# island take six to a tie, which leaves each tie two loads for a fix.
+# antenna diode lets a long fix wire meet the antenna rule without a new cell. The 28 gate inputs
+# of an island and the flip-flops' D and reset pins take at most seven to a tie, which leaves each
+# tie a load or more for a fix.
 set spare_rows {
     {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_tielo sg13g2_tielo sg13g2_tielo sg13g2_tiehi sg13g2_tiehi}
     {sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_8 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nor2_1
@@ -35,13 +36,11 @@ set spare_regions {
 # global routing was one track over on one edge with an island at the band's west end. No island
 # stands within 60 um of that corner.
 set spare_keep_out {128.64 767.63 248.64 887.63}
-set spare_tie_fanout 6
+set spare_tie_fanout 7
 # The two islands nearest the register bank's flip-flops, which span 570 um of the south edge, are
 # clocked by reg_clk.
 set spare_register_clock reg_clk
 set spare_register_islands 2
-# each clock's reset synchronizer, whose output the spare flip-flops of that clock are reset from
-set spare_resets {core_clk u_core_reset.synced_n reg_clk u_reg_reset.synced_n}
 
 # clock trees
 # Below the sg13g2_buf_16 root of the 1.4 core tree, the long wire from the south pin to the first

@@ -22,7 +22,7 @@ TREE_NAME = re.compile(r"^(clkbuf_|clkload)")
 ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 DEF_ORIENTS = {value: key for key, value in ORIENTS.items()}
 TIE_FANOUT = 8
-RESETS = {"core_clk": "u_core_reset.synced_n", "reg_clk": "u_reg_reset.synced_n"}
+CLOCKS = ["core_clk", "reg_clk"]
 PLAN_LINE = re.compile(r"^(\d\d) (\S+) (\S+) (sg13g2_\w+) (-?\d+\.\d+) (-?\d+\.\d+) ([RM]\w*) (\S+) (\S+)$")
 CHAIN_LINE = re.compile(r"^chain (\d+) length (\d+) head (\S+) tail (\S+)$")
 LOCKUP_LINE = re.compile(r"^chain (\d+) lockup (\S+) from (\S+) to (\S+)$")
@@ -214,9 +214,7 @@ def main():
     parser.add_argument("--limit", action="append", default=[], metavar="KIND=UM",
                         help="largest distance from a logic cell to a spare: gates=UM for every kind but the "
                              "flip-flop, CLOCK=UM for the flip-flops of each clock; all are required")
-    parser.add_argument("--reset", action="append", default=[], metavar="CLOCK=NET",
-                        help="reset synchronizer output of a clock (default: "
-                             + ", ".join(f"{clock}={net}" for clock, net in RESETS.items()) + ")")
+    parser.add_argument("--clock", action="append", help=f"clock ports of the spare flip-flops (default: {' '.join(CLOCKS)})")
     parser.add_argument("--mix", help="cells of every island, KIND=COUNT,... (default: the mix of island 00 of the plan)")
     parser.add_argument("--tie-fanout", type=int, default=TIE_FANOUT, help="most loads of a tie")
     parser.add_argument("--scan-enable", default="scan_en")
@@ -224,12 +222,7 @@ def main():
     parser.add_argument("--report", help="figures to write")
     arguments = parser.parse_args()
 
-    resets = dict(RESETS)
-    for item in arguments.reset:
-        clock, _, net = item.partition("=")
-        if not clock or not net:
-            parser.error(f"--reset {item} is not CLOCK=NET")
-        resets[clock] = net
+    clocks = arguments.clock or CLOCKS
     limits = {}
     for item in arguments.limit:
         key, _, value = item.partition("=")
@@ -237,12 +230,12 @@ def main():
             limits[key] = float(value)
         except ValueError:
             parser.error(f"--limit {item} is not KIND=UM")
-    missing = [key for key in ["gates", *resets] if key not in limits]
+    missing = [key for key in ["gates", *clocks] if key not in limits]
     if missing:
         parser.error(f"no --limit for {', '.join(missing)}")
-    unknown = [key for key in limits if key not in ["gates", *resets]]
+    unknown = [key for key in limits if key not in ["gates", *clocks]]
     if unknown:
-        parser.error(f"--limit for {', '.join(unknown)}, which is neither gates nor a clock of --reset")
+        parser.error(f"--limit for {', '.join(unknown)}, which is neither gates nor a clock")
     expected_mix = None
     if arguments.mix:
         expected_mix = Counter()
@@ -458,22 +451,13 @@ def main():
         else:
             fault(f"{name} clock {net} reaches no clock port through buffers (stops at {end})")
 
-        clock = planned if planned in resets else spare_clock.get(name)
-        synchronizer = resets.get(clock)
+        # reset pin on a tie high of the island, as the design's flip-flops reset through D
         net = pin_net[name].get("RESET_B")
-        source, end, inversions = trace_back(net, BUFFER) if net else (None, None, 0)
-        if synchronizer is None:
-            fault(f"{name} has no reset synchronizer for clock {clock}")
-        elif source is None or source[0] == "PIN":
-            fault(f"{name} reset {net} reaches no cell behind the buffers (stops at {end})")
-        elif synchronizer not in [trace_back(pin_net[source[0]].get(pin), BUFFER)[1] for pin, kind in
-                                  masters[components[source[0]]["master"]]["pins"].items()
-                                  if kind == "INPUT" and pin_net[source[0]].get(pin)]:
-            fault(f"{name} reset is driven through {end} by {source[0]}, which has no input on {synchronizer}")
-        else:
-            inversions += bool(INVERTING.match(components[source[0]]["master"]))
-            if inversions % 2:
-                fault(f"{name} reset from {synchronizer} passes {inversions} inversions")
+        tie = tie_of(net) if net else None
+        if tie is None or components[tie]["master"] != "sg13g2_tiehi":
+            fault(f"{name} reset pin is on {net}, which no spare tie high drives")
+        elif island_of[tie] != island_of[name]:
+            fault(f"{name} reset pin is tied by {tie} of island {island_of[tie]}")
 
         net = pin_net[name].get("SCE")
         source, end, inversions = trace_back(net, BUFFER) if net else (None, None, 0)
@@ -612,7 +596,7 @@ def main():
             targets = [centre(spares[name]) for name in spares
                        if spares[name]["master"] == cell and spares[name]["location"]]
             measure(cell.removeprefix("sg13g2_"), everything, targets, limits["gates"])
-    for clock in resets:
+    for clock in clocks:
         targets = [centre(spares[name]) for name in spare_flops
                    if spare_clock.get(name) == clock and spares[name]["location"]]
         if not flops_by_clock[clock]:
@@ -629,7 +613,7 @@ def main():
     regions = Counter(region_of.get(island, "-") for island in islands)
     lines += [f"  {region:<20} {count:4d}" for region, count in sorted(regions.items())]
     lines.append(f"distance from a logic cell to the nearest spare, um ({len(logic)} logic cells, "
-                 f"flip-flops: {', '.join(f'{clock} {len(flops_by_clock[clock])}' for clock in resets)})")
+                 f"flip-flops: {', '.join(f'{clock} {len(flops_by_clock[clock])}' for clock in clocks)})")
     lines.append(f"  {'kind':<20} {'largest':>8} {'99%':>8} {'limit':>8}  farthest cell")
     lines += [f"  {kind:<20} {largest:8.1f} {percentile:8.1f} {limit:8.1f}  {farthest}"
               for kind, (largest, percentile, limit, farthest) in distances.items()]
