@@ -45,6 +45,7 @@ set spare_register_islands 2
 # clock trees
 # Below the sg13g2_buf_16 root of the 1.4 core tree, the long wire from the south pin to the first
 # branch was buffered with an sg13g2_inv_2, an sg13g2_inv_4 and an sg13g2_buf_2, the cells that the
-# tree builder picks by load from every buffer and inverter of the library. The cells above the
-# leaves are named here, and inverters are left out.
-set clock_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# tree builder picks by load. Naming the cells above the leaves (clock_tree_buffers
+# {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}) took those cells out, but on the release's placement
+# the builder then built a tree of 2.38 ns and 6.01 mW against 1.85 ns and 5.68 mW without, and
+# the block drew 59.34 mW against its 59.0 mW goal. The release keeps the tree settings of 1.4.

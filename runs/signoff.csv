@@ -84,3 +84,20 @@ azimuthal_integrator_power,setup_slack_ns,1.1213
 azimuthal_integrator_power,synth_cells,22251
 azimuthal_integrator_power,timed_endpoints,21348
 azimuthal_integrator_power,wire_length_um,1.68624e+06
+azimuthal_integrator_spares,bench_contributions_per_cycle,2.9871
+azimuthal_integrator_spares,bench_cycles,67010
+azimuthal_integrator_spares,bench_holdoff_cycles,1017
+azimuthal_integrator_spares,bench_stall_cycles,0
+azimuthal_integrator_spares,cell_area_um2,551518
+azimuthal_integrator_spares,core_area_um2,3.58429e+06
+azimuthal_integrator_spares,die_area_um2,3.64033e+06
+azimuthal_integrator_spares,excepted_endpoints,8
+azimuthal_integrator_spares,exceptions,6
+azimuthal_integrator_spares,hold_slack_ns,0.080749
+azimuthal_integrator_spares,max_delays_ns,4.85
+azimuthal_integrator_spares,period_ns,9.7087
+azimuthal_integrator_spares,power_mw,58.955
+azimuthal_integrator_spares,setup_slack_ns,1.50792
+azimuthal_integrator_spares,synth_cells,22251
+azimuthal_integrator_spares,timed_endpoints,21540
+azimuthal_integrator_spares,wire_length_um,1.7202e+06
