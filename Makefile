@@ -1136,3 +1136,12 @@ spares-check: $(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/scan_chains.txt script
 spares-check-placed: $(SPARES_LAYOUT)/placed.def $(SPARES_LAYOUT)/scan_chains.txt scripts/check_spares.py \
 		tests/cases/spare_tie_cut.awk
 	$(call spare_check,$(SPARES_LAYOUT)/placed.def,placed,--report $(SPARES)/spare_check_placed.txt)
+
+# the spare islands of a 1.5 layout stage with the macros alone
+.PHONY: spares-picture
+spares-picture: $(SPARES_LAYOUT)/final_spares.png
+
+$(SPARES_LAYOUT)/final_spares.png: flow/spares_picture.tcl $(SPARES_LAYOUT)/final.def
+	LAYOUT_DIR=$(SPARES_LAYOUT) STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/spares_picture.tcl \
+		> $(SPARES_LAYOUT)/picture_spares.log 2>&1 || { tail -n 20 $(SPARES_LAYOUT)/picture_spares.log; exit 1; }
+	@test -s $@
