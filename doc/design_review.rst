@@ -6,9 +6,11 @@ The table lists the faults found in the plan before design work (R1 to R8) and
 in the revised plan (C1 to C4), and those found in the plans of later changes
 (E1 to E6 for the frame number of release 1.1, G1 to G9 for the power recovery
 of release 1.2, H1 to H8 for the 120 MHz grade of release 1.3, J1 to J11 for the
-compact derivative of release 1.4). Each was shown
+compact derivative of release 1.4, K1 to K13 for the spare cells and core tree
+of release 1.5, of which K1 to K4 came from the plan's own review and K5 to K13
+from a reviewer given only the requirements and the plan). Each was shown
 with a concrete failing case, and
-the plan was fixed for every one of them. The specification describes the
+the plan was fixed for every one of them but K9. The specification describes the
 design as fixed. A row stays open until the named test or run has passed.
 
 .. list-table::
@@ -655,6 +657,131 @@ is closed by the test or run that it names.
        Detailed routing ends with no violation.
      - floorplan log, sign-off routing and drc
      - closed (run 19)
+   * - K1
+     - A spare flip-flop whose clock is tied has pins that are endpoints
+       without a clock, which the flow's timing check and sign-off's
+       constrained check fail, and it leaves the full scan: its 96 flip-flops
+       would be untested state in the base.
+     - high
+     - Each spare flip-flop takes its clock from the tree (no gate between),
+       ``scan_en``, and a place in the nearest chain. The spare check traces
+       the clock to its port and every chain from ``scan_in`` to
+       ``scan_out`` (eight chains of 644 and 643).
+     - ``make spares-check``, sign-off constrained and clocks,
+       ``make spares-scan-shift``
+     - closed (run 21)
+   * - K2
+     - A register-bank fix on a ``core_clk`` spare would be timed against the
+       AXI4-Lite budgets on ``reg_clk`` and miss them by about 0.3 to 0.4 ns,
+       and a register reset alone would not clear it.
+     - high
+     - The islands nearest the register bank's flip-flops put their spare
+       flip-flops on ``reg_clk``, which the spare check holds.
+     - ``make spares-check`` (reg_clk flip-flops within 221.6 um)
+     - closed (run 21)
+   * - K3
+     - Islands placed by each region's share of the cells alone leave the lane
+       band's edges and the single-port SRAM's channel more than 150 um from
+       any spare: one row in the 340 um band lies 170 um from both edges.
+     - medium
+     - Islands are placed for coverage first (farthest point, then each moved
+       to serve its own cells best), and only then by region. The band has
+       21 islands in two staggered rows and the channel four.
+     - spare stage log, ``make spares-check``
+     - closed (run 21)
+   * - K4
+     - A kept bad layout for the spare check would commit a routed DEF of
+       about 60 MB to the repository.
+     - low
+     - The bad layout is made by a test script (``tests/cases/spare_tie_cut.awk``)
+       from a copy of the build's own routed DEF, with one tie cut, and the
+       check must fail on it first.
+     - ``make spares-check``
+     - closed (run 21)
+   * - K5
+     - With one island on ``reg_clk``, the block has two ``reg_clk`` spare
+       flip-flops, too few for a register-bank change of three flip-flops,
+       and registers across the 570 um of the register bank lie far from
+       them.
+     - high
+     - The two islands nearest the register bank's flip-flops are on
+       ``reg_clk`` (four flip-flops).
+     - ``make spares-check``
+     - closed (run 21)
+   * - K6
+     - 96 spare flip-flops on the trees add about 0.19 mW of clock power to a
+       block 0.99 mW under its 59.0 mW goal, and a tree attempt with sharper
+       leaves already read 59.4 mW.
+     - high
+     - Power is taken with the spares in the layout and held to the goal;
+       the trial without spares is recorded beside it. A spare clock gate per
+       island was not added, since it would leave the spares untimed outside
+       shift.
+     - sign-off power and goals
+     - closed (run 21)
+   * - K7
+     - The frame number change needs a hold multiplexer for each of its
+       three flip-flops, since a spare flip-flop is clocked on every cycle,
+       and two islands of one multiplexer each run out.
+     - medium
+     - Each island has two ``sg13g2_mux2_1`` and an ``sg13g2_nand3_1`` in the
+       room left in its second row.
+     - spare plan in the specification
+     - closed (run 21); the change itself was not mapped as a dry run
+   * - K8
+     - The design's flip-flops reset through D. A spare on the reset net
+       clears a cycle before its synchronous counterpart would, so a fix
+       built from it differs from the patched RTL at reset, and ties at
+       their fanout limit leave no room to tie the pin high again.
+     - medium
+     - Each spare flip-flop's reset pin is on a tie high of its island, and
+       no tie carries more than seven loads. With the reset net, the shift
+       models of ``core_rst_n`` and ``reg_rst_n`` also read up to 0.51 ns
+       more pessimistic than the routed block (run 21).
+     - ``make spares-check``, ``make views`` (liberty budgets)
+     - closed (run 21)
+   * - K9
+     - The core tree's trial misses its targets (1.85 ns against 1.8, skew
+       0.25 against 0.183, port skew 0.125 against 0.105), and a tree worse
+       than 1.4's could be released after three attempts.
+     - medium
+     - Three attempts on different causes are recorded with their figures;
+       the release takes the tree that the fixed cells give, with the figures
+       in the README.
+     - sign-off clocks
+     - open (run 21)
+   * - K10
+     - A long fix wire can break the antenna rule, and a repair diode is a new
+       cell, which a metal-only change may not add.
+     - medium
+     - Each island has an ``sg13g2_antennanp`` with its pin open.
+     - spare plan, ``make spares-check``
+     - closed (run 21); no long-wire dry run
+   * - K11
+     - 48 islands of about 267 um2 are 2.4% of the cell area, above the 1 to
+       2% guide, and the additions raise it.
+     - low
+     - Kept: 314 um2 an island, 2.7% of the routed cell area, for the
+       distances of the specification. Over the logic cells alone, 36
+       islands left 194 um at placement where 48 left 163 um.
+     - spare plan in the specification
+     - closed (run 21), above the guide
+   * - K12
+     - The spare check reports distances but no limit, so it cannot fail on
+       them, and the distance to a second island is not measured.
+     - low
+     - Every distance has a limit of the specification, and a missing limit
+       stops the check. The second-nearest island is not measured.
+     - ``make spares-check``
+     - closed (run 21)
+   * - K13
+     - Islands placed after the stage that CI runs would leave CI's placed
+       check and early sign-off without spares.
+     - low
+     - The spare stage runs inside the placement stage, after global
+       placement, and CI runs the spare check on the placed layout.
+     - ``make spares-ci-flow``
+     - closed (run 21)
 
 Equivalent mutants
 ------------------

@@ -15,7 +15,9 @@ and the outline and pins of 1.0. Release 1.2 is the same block at 103 MHz. The
 sections Changes in release 1.3, 1.2 and 1.1 list what differs for the chip.
 Release 1.4 is release 1.2 in a smaller outline with new pins, grid and
 abstract, which the chip integrates as a new block. The section Release 1.4
-gives everything of it that differs from 1.2. Figures below come from the
+gives everything of it that differs from 1.2. Release 1.5 is release 1.4 with
+spare cells for metal-only fixes and the same outline and pins, and the
+section Release 1.5 gives what differs from 1.4 and how a fix is made. Figures below come from the
 release 1.3 sign-off (run 17) unless another run or release is named.
 
 Pins
@@ -525,6 +527,98 @@ corners, within 0.000001 fF and 0.0001 ps. Output port timing with the chip's lo
 compared only through the wire capacitance, and a chip top with wires was not
 tried.
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with islands of spare cells in its base layers,
+the base on which later fixes are made by changing metal alone. Its netlist
+is that of 1.4 plus the spares, so its function, ports, registers, clocks,
+port budgets, modes and behaviour at the ports are those of 1.4, cycle for
+cycle, at 103 MHz. A chip that has placed release 1.4 takes 1.5 without a
+change to its floorplan: sign-off's frozen check holds the ports, pin shapes,
+pin order and outline of 1.5 to the routed 1.4 layout, and the floorplan check
+holds the macro places and TopMetal1 straps to 1.4's. ``make views`` builds
+the views of 1.5 in ``build/views`` (``RELEASE=1.4`` for 1.4's in
+``build/views-1.4``). Figures in this section come from the sign-off of
+release 1.5 (run 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.5 against 1.4
+   * - Outline, pins, pin order, straps, obstructions
+     - unchanged; the LEF of 1.5 equals 1.4's in outline, obstructions and
+       every pin's shapes (``make lef-compare``)
+   * - Antenna figures
+     - 138 pins differ, since the port buffers and the wiring behind the pins
+       were placed anew (``build/views/lef_compare.txt``). The chip must check
+       its wires to the block with the 1.5 figures.
+   * - Clock insertion delay
+     - mean register arrival 1.853 ns after the ``core_clk`` pin at the slow
+       corner and 0.824 ns at the fast corner (1.4: 2.291 and 0.93 ns), the
+       ``reg_clk`` tree 1.735 and 0.735 ns; skew 0.323 ns and port skew
+       0.150 ns (1.4: 0.183 and 0.105 ns). The chip must balance its clocks
+       to the 1.5 models.
+   * - Workload power
+     - 58.95 mW at 103 MHz (1.4: 58.01 mW), 0.94 mW of it in the 96 spare
+       flip-flops and the tree that reaches them
+   * - Static drop
+     - 1.31 mV, fed over the straps (1.4: 1.32 mV)
+   * - Scan
+     - eight chains of 644 and 643 (1.4: 632 and 631), 96 of the flip-flops
+       spares; the chain description gives them
+   * - Fill and density
+     - the fill rule of 1.4; the kit's density rules pass on every layer
+       that the block draws (Activ 36.15%, Metal1 36.40%, Metal5 35.27%), and
+       TopMetal2 is the chip's (run 22). A metal-only fix redraws the metal
+       fill and none of the Activ fill.
+
+The spare cells are listed for the chip's ECO team in
+``build/spares/spare_cells.tsv`` (``make spares-check``): instance, cell,
+place, orientation, island, region, clock, and the tie net on each input.
+There are 48 islands of 21 cells, 1,008 cells in all, each island with two
+``sg13g2_sdfrbpq_1``, three ``sg13g2_tielo``, two ``sg13g2_tiehi``, two
+``sg13g2_inv_2``, an ``sg13g2_buf_8``, two ``sg13g2_nand2_1``, an
+``sg13g2_nand3_1``, two ``sg13g2_nor2_1``, an ``sg13g2_xnor2_1``, two
+``sg13g2_mux2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1`` and an
+``sg13g2_antennanp``. The specification, section Spare cells of release 1.5,
+gives the plan and the distances. Every spare gate input is on a tie of its
+island and every output is open. The spare flip-flops are clocked by the
+trees (four on ``reg_clk`` beside the register bank, 92 on ``core_clk``), never
+behind a gate, have their D on a tie low and their reset pin on a tie high,
+and are in the scan chains.
+
+A metal-only fix is made on a copy of the routed 1.5 database by
+``flow/metal_eco.tcl`` (``make metal-eco ECO_CHANGES=FILE``), where the file
+holds one ``metal_connect INSTANCE PIN NET`` line for each pin to move: spare
+inputs off their ties and onto the fix's nets, spare outputs onto new nets,
+and the fix's loads onto those. The stage refuses to move an output of the
+design's own cells, checks that no cell was added, moved, resized or removed,
+takes the wires off every net that it touched, and routes them again in
+Metal2 to Metal5 (Metal1 for pin access), then writes the DEF, netlist and GDS
+with the same fill. A fix that adds state also stitches nothing anew: the
+spare flip-flop keeps its place in its chain, with its scan input and output
+as they are, and takes its D from the fix. A fix is signed off with the
+sign-off configuration of 1.5 with a frozen table like that of
+``signoff/azimuthal_integrator_spares_dry_run.toml``: start at the routed 1.5
+DEF, keep ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``,
+and hold the layers ``TopVia1`` and ``TopMetal1``, so that every change stays in
+Metal1 to Metal5 and Via1 to Via4. Its equivalence is taken against the
+patched RTL's synthesis.
+
+The dry run of release 1.5 (``make metal-eco metal-eco-signoff``, run 22) put
+the two inverters of island 35, the lane band's island nearest its middle, in
+series into the net ``g_lane[1].u_lane._0199_`` ahead of ``rebuffer3051/A``,
+which changes no function. It rerouted five nets. The new nets took 18.1 um,
+the moved net 5.2 um less and the island's two tie nets 22.1 um less, 9.3 um
+less in all. The path through the change kept +7.772 ns of setup slack at the
+slow corner (+7.389 ns before) and +0.100 ns of hold at the fast one. Sign-off's frozen check
+found no change to the base layers, TopVia1, TopMetal1, the ports, pins, pin
+order or outline (cells added, removed, resized and moved 0, nets rerouted 6),
+and its equivalence passed.
+
 Release 1.4
 ===========
 
@@ -816,7 +910,8 @@ constraints of both modes need no change.
 Status
 ======
 
-Release 1.3 of the block passed the whole sign-off of all four levels, and
-the sign-off command's release bars in its own configuration. The README names
-the release commits and gives the results against the targets, each with its
-run.
+Releases 1.0 to 1.5 of the block passed the whole sign-off, each in its own
+configuration, and the README names the release commits and gives the results
+against the targets, each with its run. Release 1.5 misses the core tree's
+target of the change (a mean register arrival of at most 1.8 ns with the skew
+of 1.4), which the README lists as open.

@@ -732,6 +732,153 @@ pins along that edge, spread evenly over a span of the new edge (integration
 notes, section Release 1.4). Pins on the north and south edges stay clear of
 the TopMetal1 straps.
 
+Spare cells of release 1.5
+--------------------------
+
+Release 1.5 is the base that the chip takes: the netlist, outline, pins, pin
+order, macro places and strap plan of release 1.4, with islands of spare cells
+in the base layers, so that a functional fix found later can be made by
+changing metal alone. An island holds the cells that the block's fixes are
+built from, in two rows of 43.2 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Per island
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - new state, of the design's own scan kind
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 2
+     - ties of the island's inputs, with room for a fix
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_8``
+     - 2, 1
+     - inversions, and a strong driver for a long fix wire
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nand3_1``
+     - 2, 2, 1
+     - decodes and enables
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - a counter or compare bit
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a select, a register read-back, or the hold of a flip-flop on the
+       ungated tree
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1, 1
+     - AND-OR and OR-AND terms
+   * - ``sg13g2_antennanp``
+     - 1
+     - a diode for a long fix wire, so that no cell is added for the antenna
+       rule
+
+Two neighbouring islands hold four flip-flops and 26 gates. The frame number
+change of release 1.1 (three flip-flops and nine gates, its register behind a
+clock enable) needs them with a hold multiplexer on each new flip-flop, since
+a spare flip-flop is clocked on every cycle. An island has 314 um2 of cells, and
+the 48 islands 15,067 um2, 2.7% of the routed 1.5 cell area. That is above the
+1 to 2% that spare cells usually take, and buys the distances below. Counted
+over the logic cells alone, 36 islands (2.0%) left 194 um at placement where 48
+left 163 um.
+
+Islands are placed after global placement, before the chains are stitched and
+before any repair, so that the logic's placement does not see them. They are
+placed for coverage first: the fewest islands, up to 48, that bring every
+logic cell and pin of the global placement within 150 um of an island's
+centre, by farthest-point seeding and then by moving each island to the free
+place that serves its own cells best. 48 islands reach 175 um there, and 150 um
+would take about 60. Each region then has at least one island for every 900 of
+its logic cells, which the coverage already met. Each island then moves,
+within 10 um, to the free place with the fewest logic cells under it.
+Islands stand on whole rows, never in the closed gap, a macro's halo, the pin
+edge blockages, the gaps beside the macros, the half-density blockages at the
+band's mouths, or within 60 um of the corner where the west column's routes
+turn into the lane band (its global routes were one track over with an island
+there).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Region
+     - Islands
+     - Logic cells at global placement
+   * - West column
+     - 9
+     - 4,660
+   * - Lane band, 340 um high, in two staggered rows
+     - 21
+     - 12,018
+   * - Single-port SRAM's channel, about 785 x 98 um
+     - 4
+     - 1,590
+   * - Statistics unit
+     - 6
+     - 4,703
+   * - Register bank and control, west of the single-port SRAM
+     - 8
+     - 1,223
+
+The routed layout is held to these distances, each the largest Manhattan
+distance between cell centres from a logic cell to the nearest spare of a
+kind. For a flip-flop it is taken from each flip-flop of a clock to the
+nearest spare flip-flop of that clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Limit (um)
+     - Largest (um)
+     - 99% of cells within (um)
+   * - Every gate and tie
+     - 300
+     - 260.6 to 295.0
+     - 163.1 to 166.5
+   * - ``sg13g2_sdfrbpq_1`` on ``core_clk``
+     - 320
+     - 313.8
+     - 214.0
+   * - ``sg13g2_sdfrbpq_1`` on ``reg_clk``
+     - 250
+     - 221.6
+     - 218.3
+
+The largest distances come from a few repair buffers in the gap before lane 2
+and flip-flops of the merge at the south edge, about 280 um and 314 um from a
+spare. At about 0.2 fF/um, a fix wire of 300 um loads a drive-1 gate with some
+65 fF, which the slow library times at about 0.4 ns with a 0.4 ns slew, so a
+long fix wire is driven by the island's ``sg13g2_buf_8``. 99% of the logic
+has a spare of every gate kind within 167 um.
+
+Every spare gate input is tied to a tie cell of its own island, at most seven
+to a tie against the library's fanout limit of eight, and every gate output
+and the diode's pin are left open. Each spare flip-flop has its D on a tie low
+and its reset pin on a tie high of its island, as the design's own
+flip-flops reset through their D. Its clock comes from the clock tree, so that
+its pins are timed: the four flip-flops of the two islands nearest the
+register bank's flip-flops take ``reg_clk``, where a fix register on
+``core_clk`` would miss the AXI4-Lite budgets, and the other 92 take
+``core_clk``. None is behind a clock gate. Each takes ``scan_en`` and sits in
+the nearest chain, whose lengths the scan chain description gives (644 and
+643 in release 1.5). The gates and ties are kept from every repair. The
+flip-flops are not, since the tree builder refuses a kept sink, and the spare
+check holds their cells and places instead.
+
+A metal-only fix may change Metal1 to Metal5 and Via1 to Via4, with their
+wires, vias and fill. TopVia1 and TopMetal1 carry the power grid and stay, and
+every shape below Metal1 stays, filler cells included. The GDS fill follows
+that split: Activ fill is drawn from the cell and macro outlines alone, which
+a metal-only fix leaves as they are, and the fill of each metal layer from
+that layer's own shapes alone. A fix therefore redraws the metal fill and
+none of the base fill. The integration notes give the procedure, and the
+dry run of release 1.5 passed sign-off's frozen check with the base layers
+kept (runs 21 and 22).
+
 Timing budgets
 ==============
 

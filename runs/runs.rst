@@ -229,3 +229,26 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 533,617
      - `Release 1.4 <2026-12-23_19_release_1_4_compact.rst>`_
+   * - 21
+     - fe5316e to b2558e9
+     - release 1.5: spare plan and islands judged at placement and global route, the core tree's
+       trunk in three attempts, the reset pins of the spare flip-flops, the dry run of a
+       metal-only change, sign-off of the release layout with the record written
+     - +1.508
+     - 0
+     - +0.081
+     - 1
+     - 0
+     - 551,518
+     - `Release 1.5 <2026-12-23_21_release_1_5_spares.rst>`_
+   * - 22
+     - b2558e9
+     - release 1.5: the six levels signed off from a clean clone and held to the record, release
+       run, CI
+     - +1.508
+     - 0
+     - +0.081
+     - 1
+     - 0
+     - 551,518
+     - `Release 1.5 <2026-12-23_21_release_1_5_spares.rst>`_
