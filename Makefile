@@ -1145,3 +1145,15 @@ $(SPARES_LAYOUT)/final_spares.png: flow/spares_picture.tcl $(SPARES_LAYOUT)/fina
 	LAYOUT_DIR=$(SPARES_LAYOUT) STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/spares_picture.tcl \
 		> $(SPARES_LAYOUT)/picture_spares.log 2>&1 || { tail -n 20 $(SPARES_LAYOUT)/picture_spares.log; exit 1; }
 	@test -s $@
+
+# The views of release 1.5 carry the spare cell list for the chip's metal-only fixes, after the
+# spare check has failed on its cut copy and passed on the routed layout, and the comparison of
+# the abstract with release 1.4's.
+ifeq ($(RELEASE),1.5)
+views: $(VIEWS)/azimuthal_integrator_spares.tsv lef-compare
+
+$(VIEWS)/azimuthal_integrator_spares.tsv: $(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/scan_chains.txt \
+		scripts/check_spares.py tests/cases/spare_tie_cut.awk
+	@mkdir -p $(VIEWS)
+	$(call spare_check,$(SPARES_LAYOUT)/final.def,views,--list $@)
+endif

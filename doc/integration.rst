@@ -576,7 +576,7 @@ release 1.5 (run 21).
        fill and none of the Activ fill.
 
 The spare cells are listed for the chip's ECO team in
-``build/spares/spare_cells.tsv`` (``make spares-check``): instance, cell,
+``build/views/azimuthal_integrator_spares.tsv`` (``make views``): instance, cell,
 place, orientation, island, region, clock, and the tie net on each input.
 There are 48 islands of 21 cells, 1,008 cells in all, each island with two
 ``sg13g2_sdfrbpq_1``, three ``sg13g2_tielo``, two ``sg13g2_tiehi``, two
