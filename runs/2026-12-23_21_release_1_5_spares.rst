@@ -261,7 +261,8 @@ The release run of the 1.5 configuration (``signoff run signoff/azimuthal_integr
 --release -j 8``) on that build passed with nothing open in 639 s. The kit's density rules on the
 1.5 GDS pass on every layer that the block draws (Activ 36.15%, GatPoly 22.36%, Metal1 36.40%,
 Metal5 35.27%, TopMetal1 49.10%) and fail only TM2.c, TopMetal2 being the chip's, as for 1.4.
-FULL_DRC
+The whole DRC deck with the kit's extra rules found nothing in the 1.5 GDS (920 s on one core
+for the extra rules).
 
 CI (``.ci/run``, 21 steps) passed on a clean clone of 9ed74c3, which adds only the picture
 target and tool notes to b2558e9, with an empty home in 446 s.
