@@ -265,7 +265,8 @@ The whole DRC deck with the kit's extra rules found nothing in the 1.5 GDS (920 
 for the extra rules).
 
 CI (``.ci/run``, 21 steps) passed on a clean clone of 9ed74c3, which adds only the picture
-target and tool notes to b2558e9, with an empty home in 446 s.
+target and tool notes to b2558e9, with an empty home in 446 s, and again on f21ebe3, with the
+views' spare list, in 415 s.
 
 Not checked: a long fix wire through the antenna diode, a change of the size of the frame number
 change mapped onto two islands, and the distance to a second island.
