@@ -1157,3 +1157,17 @@ $(VIEWS)/azimuthal_integrator_spares.tsv: $(SPARES_LAYOUT)/final.def $(SPARES_LA
 	@mkdir -p $(VIEWS)
 	$(call spare_check,$(SPARES_LAYOUT)/final.def,views,--list $@)
 endif
+
+# Release 1.6 is a metal-only change of the routed 1.5 database: STATUS at 0x18 and the revision
+# 0x02 of ID. Its source and test changes are patches that apply after the frame number patches of
+# release 1.1, to a copy of the sources of their own.
+METAL := build/metal
+METAL_SOURCE := $(METAL)/source
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/status/*.patch))
+
+.PHONY: metal-source
+metal-source: $(METAL_SOURCE)/design.json
+
+$(METAL_SOURCE)/design.json: scripts/eco_source.py $(METAL_PATCHES) design.json $(RTL_FILES) \
+		$(wildcard tb/*.sv model/*.py tests/cases/*)
+	python3 scripts/eco_source.py --out $(METAL_SOURCE) $(METAL_PATCHES)
