@@ -173,3 +173,31 @@ spares-equiv: $(ECO_SOURCE)/design.json $(POWER_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SPARES_EQUIV_NETLIST) EQUIV_SYNTH=$(POWER_SYNTH_NETLIST) \
 		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/spares/equiv \
 		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')"
+
+# synthesis of the 1.6 sources with the settings of the 1.2 netlist, against which the spares' new
+# function is proved
+METAL_SYNTH := build/metal/synth
+METAL_SYNTH_NETLIST := $(METAL_SYNTH)/azimuthal_integrator.v
+
+$(METAL_SYNTH_NETLIST): tools/synthesize.tcl $(METAL_SOURCE)/design.json $(POWER_SYNTH_SETTINGS) $(wildcard constraints/*.sdc)
+	rm -rf $(METAL_SYNTH)
+	mkdir -p $(METAL_SYNTH)
+	SYNTH_DESIGN=$(METAL_SOURCE)/design.json SYNTH_OUT=$(METAL_SYNTH) SYNTH_CLOCK_GATING=1 \
+		SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
+		gatesyn --run-record $(METAL_SYNTH)/synthesize.run.json tools/synthesize.tcl > $(METAL_SYNTH)/synthesize.log 2>&1 \
+		|| { grep -E '^(ERROR|Warning)' $(METAL_SYNTH)/synthesize.log; rm -f $@; exit 1; }
+	grep -E 'FLOW-040|SEQ-011|OUT-0|SDC-' $(METAL_SYNTH)/synthesize.log || true
+	cat $(METAL_SYNTH)/cells_per_unit.txt
+
+.PHONY: metal-synth
+metal-synth: $(METAL_SYNTH_NETLIST)
+
+# the routed netlist of release 1.6 against its sources, with the hints of the 1.2 synthesis, whose
+# netlist the 1.5 base lays out
+METAL_EQUIV_NETLIST ?= build/metal/layout/final.v
+
+.PHONY: metal-equiv
+metal-equiv: $(METAL_SOURCE)/design.json $(POWER_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(METAL_EQUIV_NETLIST) EQUIV_SYNTH=$(POWER_SYNTH_NETLIST) \
+		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/metal/equiv \
+		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(METAL_SOURCE)/design.json"))["files"]))')"
