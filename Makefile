@@ -4,6 +4,11 @@ ECO_SOURCE := build/eco/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_LAYOUT := build/eco/layout
 ECO_CONFIG := signoff/azimuthal_integrator_eco.toml
+# release 1.6 is a metal-only change of the routed 1.5 database (STATUS at 0x18, revision 0x02 of
+# ID), whose source and test changes are patches that apply after those of 1.1
+METAL := build/metal
+METAL_SOURCE := $(METAL)/source
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/status/*.patch))
 # release 1.3, the 120 MHz grade, implements the sources of 1.1 and 1.2 at a shorter core period
 # The functional constraints take the grade's period from CORE_CLK_PERIOD_NS, which only the 1.3
 # synthesis, layout settings, views and sign-off set. A value left in the shell must not reach
@@ -1086,23 +1091,28 @@ ECO_CHANGES ?=
 .PHONY: metal-eco metal-eco-signoff
 metal-eco: $(METAL_ECO)/final.gds
 
-$(METAL_ECO)/eco.inputs: flow/setup.tcl flow/clocks.tcl flow/metal_eco.tcl $(CONSTRAINTS) $(ECO_CHANGES) \
-		$(SPARES_LAYOUT)/route.inputs FORCE | $(SPARES_LAYOUT)/final.odb
-	$(hash_inputs)
+# the metal stage on a copy of the routed 1.5 database: folder, change file (empty for the dry run)
+define metal_stage
+$(1)/eco.inputs: flow/setup.tcl flow/clocks.tcl flow/metal_eco.tcl $$(CONSTRAINTS) $(2) \
+		$$(SPARES_LAYOUT)/route.inputs FORCE | $$(SPARES_LAYOUT)/final.odb
+	$$(hash_inputs)
 
-$(METAL_ECO)/final.odb $(METAL_ECO)/final.def $(METAL_ECO)/final.v &: $(METAL_ECO)/eco.inputs
-	@start=$$(date +%s); \
-	LAYOUT_DIR=$(METAL_ECO) ECO_START=$(SPARES_LAYOUT)/final.odb ECO_CHANGES=$(ECO_CHANGES) \
-		$(PNR) flow/metal_eco.tcl > $(METAL_ECO)/metal_eco.log 2>&1 || { tail -n 30 $(METAL_ECO)/metal_eco.log; exit 1; }; \
-	echo "metal eco: $$(( $$(date +%s) - start )) s"
-	@grep -E '^(metal change|global route|detailed route)' $(METAL_ECO)/metal_eco.log
-	@cat $(METAL_ECO)/final_summary.txt
+$(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/eco.inputs
+	@start=$$$$(date +%s); \
+	LAYOUT_DIR=$(1) ECO_START=$$(SPARES_LAYOUT)/final.odb ECO_CHANGES=$(2) \
+		$$(PNR) flow/metal_eco.tcl > $(1)/metal_eco.log 2>&1 || { tail -n 30 $(1)/metal_eco.log; exit 1; }; \
+	echo "metal eco: $$$$(( $$$$(date +%s) - start )) s"
+	@grep -E '^(metal change|global route|detailed route)' $(1)/metal_eco.log
+	@cat $(1)/final_summary.txt
 
-$(METAL_ECO)/gds.inputs: flow/gds.py flow/fill.py $(METAL_ECO)/eco.inputs FORCE | $(METAL_ECO)/final.def
-	$(hash_inputs)
+$(1)/gds.inputs: flow/gds.py flow/fill.py $(1)/eco.inputs FORCE | $(1)/final.def
+	$$(hash_inputs)
 
-$(METAL_ECO)/final.gds: $(METAL_ECO)/gds.inputs
-	$(call merge_gds,$(METAL_ECO),--metal1-pitch 4.7)
+$(1)/final.gds: $(1)/gds.inputs
+	$$(call merge_gds,$(1),--metal1-pitch 4.7)
+endef
+
+$(eval $(call metal_stage,$(METAL_ECO),$(ECO_CHANGES)))
 
 metal-eco-signoff: $(METAL_ECO)/final.gds
 	signoff run $(METAL_ECO_CONFIG) --only frozen,equiv --out build/signoff/metal_eco
@@ -1158,16 +1168,19 @@ $(VIEWS)/azimuthal_integrator_spares.tsv: $(SPARES_LAYOUT)/final.def $(SPARES_LA
 	$(call spare_check,$(SPARES_LAYOUT)/final.def,views,--list $@)
 endif
 
-# Release 1.6 is a metal-only change of the routed 1.5 database: STATUS at 0x18 and the revision
-# 0x02 of ID. Its source and test changes are patches that apply after the frame number patches of
-# release 1.1, to a copy of the sources of their own.
-METAL := build/metal
-METAL_SOURCE := $(METAL)/source
-METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/status/*.patch))
-
+# the sources of release 1.6, a copy with the status patches applied after the ECO's
 .PHONY: metal-source
 metal-source: $(METAL_SOURCE)/design.json
 
 $(METAL_SOURCE)/design.json: scripts/eco_source.py $(METAL_PATCHES) design.json $(RTL_FILES) \
 		$(wildcard tb/*.sv model/*.py tests/cases/*)
 	python3 scripts/eco_source.py --out $(METAL_SOURCE) $(METAL_PATCHES)
+
+# the metal change of release 1.6 on a copy of the routed 1.5 database, with its fill and GDS
+METAL_LAYOUT := $(METAL)/layout
+METAL_CHANGES := eco/status/status_metal.tcl
+
+.PHONY: metal-layout
+metal-layout: $(METAL_LAYOUT)/final.gds
+
+$(eval $(call metal_stage,$(METAL_LAYOUT),$(METAL_CHANGES)))

@@ -1,7 +1,3 @@
-# Metal-only change on a routed database with spare cells: spares are rewired, the nets whose pins
-# changed lose their wires and are routed again, and no cell is added, moved, resized or removed.
-# ECO_CHANGES is a Tcl file of metal_connect calls. Without it the stage makes the dry run: the
-# two inverters of the lane band's central island go in series into a nearby net of the band.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 set ::clock_tree_built 1
@@ -61,6 +57,15 @@ proc metal_connect {inst_name pin net_name} {
 }
 set kept_cells {}
 set kept_nets {}
+
+# the net on a pin of the base, for a change file that names existing signals by their drivers
+proc metal_net {inst_name pin} {
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} { stop "no cell $inst_name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { stop "$inst_name/$pin is on no net" }
+    return [[$iterm getNet] getName]
+}
 
 if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
     source $::env(ECO_CHANGES)
