@@ -195,9 +195,17 @@ metal-synth: $(METAL_SYNTH_NETLIST)
 # the routed netlist of release 1.6 against its sources, with the hints of the 1.2 synthesis, whose
 # netlist the 1.5 base lays out
 METAL_EQUIV_NETLIST ?= build/metal/layout/final.v
+METAL_EQUIV_DIR ?= build/metal/equiv
 
 .PHONY: metal-equiv
 metal-equiv: $(METAL_SOURCE)/design.json $(POWER_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(METAL_EQUIV_NETLIST) EQUIV_SYNTH=$(POWER_SYNTH_NETLIST) \
-		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=build/metal/equiv \
+		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=$(METAL_EQUIV_DIR) \
 		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(METAL_SOURCE)/design.json"))["files"]))')"
+
+# a netlist that differs from the sources must end not equivalent
+.PHONY: metal-equiv-fault
+metal-equiv-fault:
+	@if $(MAKE) --no-print-directory metal-equiv > $(METAL_EQUIV_DIR).log 2>&1; then \
+		echo "the equivalence passed $(METAL_EQUIV_NETLIST)"; exit 1; fi
+	@grep -H 'Verdict: NOT-EQUIVALENT' $(METAL_EQUIV_DIR).log || { tail -n 5 $(METAL_EQUIV_DIR).log; exit 1; }
