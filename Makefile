@@ -247,7 +247,7 @@ scan-shift-final: $(LAYOUT)/final.v
 # hand-off views of the routed block, each timing view from a session that loads its corner alone
 # They are those of release 1.5 unless RELEASE=1.4, 1.3, 1.2, 1.1 or 1.0 asks for an earlier
 # layout's. The views of 1.3 read the functional constraints at the grade's core period.
-RELEASE ?= 1.5
+RELEASE ?= 1.6
 ifeq ($(RELEASE),1.0)
 VIEWS_LAYOUT := $(BASE_LAYOUT)
 VIEWS_CONFIG := $(SIGNOFF_CONFIG)
@@ -272,9 +272,13 @@ VIEWS := build/views-1.4
 else ifeq ($(RELEASE),1.5)
 VIEWS_LAYOUT := build/spares/layout
 VIEWS_CONFIG := signoff/azimuthal_integrator_spares.toml
+VIEWS := build/views-1.5
+else ifeq ($(RELEASE),1.6)
+VIEWS_LAYOUT := build/metal/layout
+VIEWS_CONFIG := signoff/azimuthal_integrator_metal.toml
 VIEWS := build/views
 else
-$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5)
+$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6)
 endif
 export VIEWS
 VIEWS_DB ?= $(VIEWS_LAYOUT)/final.odb
@@ -453,9 +457,9 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 # of TOOL_THREADS, so that the layouts are those of a lone build.
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
-SIGNOFF_BUILDS = floorplan eco-source power-synth compact-pins compact-pdn
+SIGNOFF_BUILDS = floorplan eco-source metal-source power-synth compact-pins compact-pdn
 SIGNOFF_CHAINS := layout,views-1.0,eco,views-1.1 power-layout,views-1.2 grade-layout,views-1.3 \
-	compact-layout,views-1.4 spares-layout,views,metal-eco
+	compact-layout,views-1.4 spares-layout,metal-layout,views-1.5,views,metal-eco metal-synth
 SIGNOFF_SHARED = $(BASE_LAYOUT)/floorplan.odb $(BASE_LAYOUT)/floorplan.def $(ECO_SOURCE)/design.json \
 	$(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(COMPACT_LAYOUT)/pdn.odb $(COMPACT_LAYOUT)/pdn.def
 SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
@@ -464,10 +468,14 @@ POWER_SIGNOFF_SCRIPTS := loop-slack-1.2 power-scan-shift power-four-state power-
 GRADE_SIGNOFF_SCRIPTS := loop-slack-1.3 path-classes-1.3 grade-scan-shift grade-four-state grade-equiv-final lef-compare-1.3
 COMPACT_SIGNOFF_SCRIPTS := loop-slack-1.4 path-classes-1.4 compact-scan-shift compact-four-state compact-equiv-final \
 	compact-ir-worst
-SPARES_SIGNOFF_SCRIPTS := loop-slack path-classes spares-scan-shift spares-four-state spares-equiv-final spares-ir-worst \
-	spares-check lef-compare metal-eco-signoff
-# six runs on the machine's fifteen cores, two each
-SIGNOFF_CORES ?= 2
+SPARES_SIGNOFF_SCRIPTS := loop-slack-1.5 path-classes-1.5 spares-scan-shift spares-four-state spares-equiv-final \
+	spares-ir-worst spares-check lef-compare-1.5 metal-eco-signoff
+METAL_SIGNOFF_SCRIPTS := loop-slack path-classes status-paths metal-scan-shift metal-four-state metal-equiv-final \
+	metal-ir-worst metal-spares lef-compare metal-masks
+# Four runs at a time on the machine's fifteen cores, three each: six side by side left 4 of its
+# 47 GB free at their peak, so a seventh would not fit beside them.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CORES ?= 3
 # SIGNOFF_RECORD=1 writes the run's main figures into runs/signoff.csv
 # The lists below name layouts whose variables are set further down, so they expand when used.
 HELD_1_0 = $(BASE_LAYOUT)/final.odb $(BASE_LAYOUT)/final.def $(BASE_LAYOUT)/final.v $(BASE_LAYOUT)/placed.v
@@ -478,9 +486,11 @@ HELD_1_4 = $(COMPACT_LAYOUT)/final.odb $(COMPACT_LAYOUT)/final.def $(COMPACT_LAY
 	$(HELD_1_2)
 HELD_1_5 = $(SPARES_LAYOUT)/final.odb $(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/final.v $(SPARES_LAYOUT)/placed.v \
 	$(METAL_ECO)/final.odb $(METAL_ECO)/final.def $(METAL_ECO)/final.gds $(HELD_1_4)
+HELD_1_6 = $(METAL_LAYOUT)/final.odb $(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/final.v $(METAL_LAYOUT)/final.gds \
+	$(SPARES_LAYOUT)/final.odb $(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/final.gds $(HELD_1_4)
 SIGNOFF_LOGS := build/signoff/make_signoff
 RUN_SIGNOFF = python3 scripts/run_signoff.py --make "$(MAKE)" $(if $(SIGNOFF_RECORD),--record)
-SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4 1.5
+SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 SIGNOFF_RUN_1.0 = --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator \
 	--loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) --hold $(HELD_1_0)
 SIGNOFF_RUN_1.1 = --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco \
@@ -492,18 +502,19 @@ SIGNOFF_RUN_1.3 = --config $(GRADE_CONFIG) --out build/signoff/azimuthal_integra
 SIGNOFF_RUN_1.4 = --config $(COMPACT_CONFIG) --out build/signoff/azimuthal_integrator_compact \
 	--loop-slack build/views-1.4/loop_slack.txt --scripts $(COMPACT_SIGNOFF_SCRIPTS) --hold $(HELD_1_4)
 SIGNOFF_RUN_1.5 = --config $(SPARES_CONFIG) --out build/signoff/azimuthal_integrator_spares \
-	--loop-slack build/views/loop_slack.txt --scripts $(SPARES_SIGNOFF_SCRIPTS) --hold $(HELD_1_5)
+	--loop-slack build/views-1.5/loop_slack.txt --scripts $(SPARES_SIGNOFF_SCRIPTS) --hold $(HELD_1_5)
+SIGNOFF_RUN_1.6 = --config $(METAL_CONFIG) --out build/signoff/azimuthal_integrator_metal \
+	--loop-slack build/views/loop_slack.txt --scripts $(METAL_SIGNOFF_SCRIPTS) --hold $(HELD_1_6)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	@$(RUN_SIGNOFF) --logs $(SIGNOFF_LOGS)/build --build $(SIGNOFF_BUILDS) --chains $(SIGNOFF_CHAINS) \
 		--shared $(SIGNOFF_SHARED)
-	@start=$$(date +%s); pids=""; \
-	$(foreach level,$(SIGNOFF_LEVELS),$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) $(SIGNOFF_RUN_$(level)) \
-		--logs $(SIGNOFF_LOGS)/$(level) > $(SIGNOFF_LOGS)/$(level).out 2>&1 & pids="$$pids $$!";) \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; python3 scripts/signoff_levels.py --jobs $(SIGNOFF_JOBS) --logs $(SIGNOFF_LOGS) \
+		$(foreach level,$(SIGNOFF_LEVELS),--level $(level) '$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) $(SIGNOFF_RUN_$(level)) \
+		--logs $(SIGNOFF_LOGS)/$(level)') > $(SIGNOFF_LOGS)/levels.txt 2>&1 || status=1; \
 	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; sed -n '/^== summary/,$$p' $(SIGNOFF_LOGS)/$$level.out; done; \
-	echo "== make signoff: the six levels took $$(( $$(date +%s) - start )) s side by side"; \
+	sed -n '/^level .* from /p; /^sign-off levels/p' $(SIGNOFF_LOGS)/levels.txt; \
 	tail -n 1 $(SIGNOFF_LOGS)/build/summary.txt $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level)/summary.txt); \
 	exit $$status
 
@@ -544,7 +555,7 @@ ir-worst: scripts/ir_worst.py tests/cases/ir_unparsed/VDD.voltage.csv
 
 # the views and the loop slack of the earlier layouts
 .PHONY: views-1.0 loop-slack-1.0 views-1.1 loop-slack-1.1 views-1.2 loop-slack-1.2 views-1.3 loop-slack-1.3 \
-	path-classes-1.3 views-1.4 loop-slack-1.4 path-classes-1.4
+	path-classes-1.3 views-1.4 loop-slack-1.4 path-classes-1.4 views-1.5 loop-slack-1.5 path-classes-1.5
 views-1.0:
 	$(MAKE) --no-print-directory views RELEASE=1.0
 
@@ -580,6 +591,15 @@ loop-slack-1.4:
 
 path-classes-1.4:
 	$(MAKE) --no-print-directory path-classes RELEASE=1.4
+
+views-1.5:
+	$(MAKE) --no-print-directory views RELEASE=1.5
+
+loop-slack-1.5:
+	$(MAKE) --no-print-directory loop-slack RELEASE=1.5
+
+path-classes-1.5:
+	$(MAKE) --no-print-directory path-classes RELEASE=1.5
 
 # the project's scripts on the ECO: scan shift through the ECO netlist's chains and the four-state
 # simulation of the patched RTL
@@ -823,7 +843,9 @@ power-early: $(POWER_LAYOUT)/placed.def
 # listed, after the comparison has failed on a copy of the earlier abstract with the core_clk pin
 # on another layer. The abstract of 1.4 is new, and only its ports are held to those of 1.2, by
 # sign-off.
-ifeq ($(RELEASE),1.5)
+ifeq ($(RELEASE),1.6)
+LEF_EARLIER := build/views-1.5/azimuthal_integrator.lef
+else ifeq ($(RELEASE),1.5)
 LEF_EARLIER := build/views-1.4/azimuthal_integrator.lef
 else ifeq ($(RELEASE),1.3)
 LEF_EARLIER := build/views-1.2/azimuthal_integrator.lef
@@ -831,7 +853,7 @@ else ifeq ($(RELEASE),1.2)
 LEF_EARLIER := build/views-1.1/azimuthal_integrator.lef
 endif
 
-.PHONY: lef-compare lef-compare-1.2 lef-compare-1.3 lef-compare-1.5
+.PHONY: lef-compare lef-compare-1.2 lef-compare-1.3 lef-compare-1.5 lef-compare-1.6
 lef-compare: scripts/compare_lef.py tests/cases/lef_compare_moved_pin.sed
 	@test -n "$(LEF_EARLIER)" || { echo "release $(RELEASE) keeps no earlier abstract"; exit 1; }
 	@mkdir -p $(VIEWS)/faults $(VIEWS)/logs
@@ -853,6 +875,9 @@ lef-compare-1.3:
 
 lef-compare-1.5:
 	$(MAKE) --no-print-directory lef-compare RELEASE=1.5
+
+lef-compare-1.6:
+	$(MAKE) --no-print-directory lef-compare RELEASE=1.6
 
 # Release 1.3 is the 120 MHz grade of release 1.2: the same sources and clock gating, synthesized
 # and laid out again at the grade's core period in the outline, pins and grid of 1.0 to 1.2. The
@@ -1179,8 +1204,62 @@ $(METAL_SOURCE)/design.json: scripts/eco_source.py $(METAL_PATCHES) design.json 
 # the metal change of release 1.6 on a copy of the routed 1.5 database, with its fill and GDS
 METAL_LAYOUT := $(METAL)/layout
 METAL_CHANGES := eco/status/status_metal.tcl
+METAL_CONFIG := signoff/azimuthal_integrator_metal.toml
 
 .PHONY: metal-layout
 metal-layout: $(METAL_LAYOUT)/final.gds
 
 $(eval $(call metal_stage,$(METAL_LAYOUT),$(METAL_CHANGES)))
+
+# The slack of every path that the change made, setup and hold at both corners, and the length,
+# driver, slew and slack of the two long wires, after the script has failed on the 1.5 layout,
+# whose spare flip-flops take no path from the profile registers.
+STATUS_FLOPS := spare_12_sdfrbpq_1_0 spare_12_sdfrbpq_1_1 spare_05_sdfrbpq_1_0
+STATUS_RUN = STATUS_FLOPS="$(STATUS_FLOPS)" STATUS_WIRES="status_seen_far status_last_far" $(PNR) flow/status_paths.tcl
+
+
+.PHONY: status-paths
+status-paths: $(VIEWS)/status_paths.txt
+
+$(VIEWS)/status_paths.txt: flow/status_paths.tcl $(VIEWS)/views.inputs $(filter %.spef,$(VIEW_TIMING)) \
+		build/views-1.5/azimuthal_integrator_slow_1p08V_125C.spef
+	@test "$(RELEASE)" = 1.6 || { echo "the status paths are those of release 1.6"; exit 1; }
+	@mkdir -p $(VIEWS)/logs $(VIEWS)/faults
+	@if STATUS_DB=$(SPARES_LAYOUT)/final.odb STATUS_SPEF=build/views-1.5/azimuthal_integrator_slow_1p08V_125C.spef STATUS_CORNER=slow \
+		STATUS_REPORT=$(VIEWS)/faults/status_paths.txt $(STATUS_RUN) > $(VIEWS)/logs/status_paths_fault.log 2>&1; then \
+		echo "status_paths.tcl passed the 1.5 layout"; exit 1; fi
+	@grep -H 'STATUS PATHS FAILED: no path in the group profile registers to status' $(VIEWS)/logs/status_paths_fault.log \
+		|| { tail -n 5 $(VIEWS)/logs/status_paths_fault.log; exit 1; }
+	@for corner in slow fast; do \
+		STATUS_DB=$(VIEWS_DB) STATUS_SPEF=$(VIEWS)/azimuthal_integrator_$$(test $$corner = slow && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef \
+			STATUS_CORNER=$$corner STATUS_REPORT=$(VIEWS)/status_paths_$$corner.txt $(STATUS_RUN) \
+			> $(VIEWS)/logs/status_paths_$$corner.log 2>&1 || { rm -f $@; tail -n 20 $(VIEWS)/logs/status_paths_$$corner.log; exit 1; }; \
+	done
+	@cat $(VIEWS)/status_paths_slow.txt $(VIEWS)/status_paths_fast.txt > $@
+	@cat $@
+
+# The project's scripts on release 1.6: the scan shift through every chain of its routed netlist,
+# whose chain description is that of 1.5, since the used spares keep their scan data, enable and
+# chain place; the four-state simulation of its sources; its routed netlist proved equal to them.
+METAL_SCAN_FAULT := $(METAL)/faults/scan_gate_untied.v
+
+$(METAL_LAYOUT)/scan_chains.txt: $(SPARES_LAYOUT)/scan_chains.txt | $(METAL_LAYOUT)/final.v
+	cp $< $@
+
+.PHONY: metal-scan-shift metal-four-state metal-equiv-final metal-ir-worst
+metal-scan-shift: $(METAL_LAYOUT)/final.v $(METAL_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
+	$(call routed_scan_shift,$(METAL_LAYOUT),$(METAL_SCAN_FAULT),metal)
+
+metal-four-state: $(METAL_SOURCE)/design.json
+	tools/four_state_check.sh --rtl $(METAL_SOURCE)/rtl --out $(METAL)/four_state
+
+# the proof must first fail on a copy whose s_axil_rdata[1] mux has its inputs swapped
+metal-equiv-final: $(METAL_LAYOUT)/final.v tests/cases/status_mux_swapped.awk
+	@mkdir -p $(METAL)/faults
+	@awk -f tests/cases/status_mux_swapped.awk $(METAL_LAYOUT)/final.v > $(METAL)/faults/status_mux_swapped.v
+	@$(MAKE) --no-print-directory metal-equiv-fault METAL_EQUIV_NETLIST=$(METAL)/faults/status_mux_swapped.v \
+		METAL_EQUIV_DIR=$(METAL)/faults/equiv
+	$(MAKE) --no-print-directory metal-equiv METAL_EQUIV_NETLIST=$(METAL_LAYOUT)/final.v
+
+metal-ir-worst:
+	$(MAKE) --no-print-directory ir-worst POWER_RUN=build/signoff/azimuthal_integrator_metal POWER_DEF=$(METAL_LAYOUT)/final.def

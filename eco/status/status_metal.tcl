@@ -24,6 +24,11 @@ set seen [metal_net spare_12_sdfrbpq_1_0 Q]
 set profile [metal_net spare_12_sdfrbpq_1_1 Q]
 set saturated [metal_net spare_05_sdfrbpq_1_0 Q]
 
+# core reset, low while in reset, for the three flip-flops
+# The reset buffer already drives six loads, and the limit is eight, so it takes one inverter.
+metal_connect spare_05_inv_2_1 A $reset
+metal_connect spare_05_inv_2_1 Y status_reset_n
+
 # saturation seen: set by a taken beat with the flag, island 12
 metal_connect spare_12_nand3_1_0 A $valid
 metal_connect spare_12_nand3_1_0 B $ready
@@ -31,12 +36,12 @@ metal_connect spare_12_nand3_1_0 C $flag
 metal_connect spare_12_nand3_1_0 Y status_flag_taken_n
 metal_connect spare_12_inv_2_0 A status_flag_taken_n
 metal_connect spare_12_inv_2_0 Y status_flag_taken
-metal_connect spare_12_nor2_1_0 A $seen
-metal_connect spare_12_nor2_1_0 B status_flag_taken
-metal_connect spare_12_nor2_1_0 Y status_seen_clear
-metal_connect spare_12_nor2_1_1 A $reset
-metal_connect spare_12_nor2_1_1 B status_seen_clear
-metal_connect spare_12_nor2_1_1 Y status_seen_next
+metal_connect spare_12_o21ai_1_0 A1 $seen
+metal_connect spare_12_o21ai_1_0 A2 status_flag_taken
+metal_connect spare_12_o21ai_1_0 B1 status_reset_n
+metal_connect spare_12_o21ai_1_0 Y status_seen_next_n
+metal_connect spare_12_inv_2_1 A status_seen_next_n
+metal_connect spare_12_inv_2_1 Y status_seen_next
 metal_connect spare_12_sdfrbpq_1_0 D status_seen_next
 
 # flags of the profile so far: cleared by a taken last beat, island 05
@@ -57,8 +62,8 @@ metal_connect spare_12_mux2_1_1 A0 status_profile_carry
 metal_connect spare_12_mux2_1_1 A1 $profile
 metal_connect spare_12_mux2_1_1 S status_beat_taken_n
 metal_connect spare_12_mux2_1_1 X status_profile_held
-metal_connect spare_12_mux2_1_0 A0 status_profile_held
-metal_connect spare_12_mux2_1_0 S $reset
+metal_connect spare_12_mux2_1_0 A1 status_profile_held
+metal_connect spare_12_mux2_1_0 S status_reset_n
 metal_connect spare_12_mux2_1_0 X status_profile_next
 metal_connect spare_12_sdfrbpq_1_1 D status_profile_next
 
@@ -71,8 +76,8 @@ metal_connect spare_05_mux2_1_1 A0 status_profile_flagged
 metal_connect spare_05_mux2_1_1 A1 $saturated
 metal_connect spare_05_mux2_1_1 S status_last_taken_n
 metal_connect spare_05_mux2_1_1 X status_last_held
-metal_connect spare_05_mux2_1_0 A0 status_last_held
-metal_connect spare_05_mux2_1_0 S $reset
+metal_connect spare_05_mux2_1_0 A1 status_last_held
+metal_connect spare_05_mux2_1_0 S status_reset_n
 metal_connect spare_05_mux2_1_0 X status_last_next
 metal_connect spare_05_sdfrbpq_1_0 D status_last_next
 
