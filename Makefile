@@ -202,24 +202,27 @@ flow-faults: $(LAYOUT)/pdn.odb | $(LAYOUT)/placed.odb
 # sign-off checks run while working; each run gets its own folder, since a run empties it
 SIGNOFF_CONFIG := signoff/azimuthal_integrator.toml
 
-.PHONY: function function-eco early ci
+.PHONY: function function-eco function-metal early ci
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
 
 function-eco: $(ECO_SOURCE)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function_eco
 
+function-metal: $(METAL_SOURCE)/design.json
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function_metal
+
 early: $(LAYOUT)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/placed.def --out build/signoff/early
 
 # continuous integration: every step runs, and the summary counts the steps that failed
-# The function checks of both configurations come first. The 1.0 layout is then routed so that
-# the ECO stage runs on it, and its netlist is proved equal to the patched RTL and shifted through
-# its chains. Releases 1.2, 1.3, 1.4 and 1.5 each run through global placement with their floorplan
-# and scan check, the equivalence of their placed netlist and their early check, and 1.5 with its
-# spare check. The whole sign-off of the six levels (make signoff) runs before each release,
-# outside CI.
-CI_STEPS := function function-eco ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift \
+# The function checks of the three sources come first: 1.0's, the 1.1 ECO's and the 1.6 metal
+# change's. The 1.0 layout is then routed so that the ECO stage runs on it, and its netlist is
+# proved equal to the patched RTL and shifted through its chains. Releases 1.2, 1.3, 1.4 and 1.5
+# each run through global placement with their floorplan and scan check, the equivalence of their
+# placed netlist and their early check, and 1.5 with its spare check. The whole sign-off of the
+# seven levels (make signoff) runs before each release, outside CI.
+CI_STEPS := function function-eco function-metal ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift \
 	power-ci-flow power-equiv power-early grade-ci-flow grade-equiv grade-early \
 	compact-ci-flow compact-equiv compact-early spares-ci-flow spares-equiv spares-early
 
@@ -447,14 +450,14 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 		for corner in $(LOOP_CORNERS); do cat $(VIEWS)/loop_slack_$$corner.txt; done; } > $@
 	@cat $@
 
-# whole sign-off from a clean checkout: the layouts of 1.0, of the 1.1 ECO, of 1.2, of 1.3, of 1.4
-# and of 1.5 to GDS with their views, then the sign-off command and the project's own scripts on the
-# six levels side by side, with a summary of each
+# whole sign-off from a clean checkout: the layouts of 1.0, of the 1.1 ECO, of 1.2, of 1.3, of 1.4,
+# of 1.5 and of the 1.6 metal change to GDS with their views, then the sign-off command and the
+# project's own scripts on the seven levels, four at a time, with a summary of each
 # The 1.0 floorplan, whose pins 1.2 and 1.3 copy and whose pin order 1.4 takes, the patched sources
-# of 1.1, the 1.2 synthesis, which 1.4 and 1.5 lay out again, and the 1.4 grid, whose macro places
-# and straps 1.5 keeps, come first. Five chains then build side by side: 1.0 and the ECO on it,
-# 1.2, 1.3, 1.4 and 1.5 with the dry run of its metal-only change, each stage with the thread count
-# of TOOL_THREADS, so that the layouts are those of a lone build.
+# of 1.1 and 1.6, the 1.2 synthesis, which 1.4 and 1.5 lay out again, and the 1.4 grid, whose macro
+# places and straps 1.5 keeps, come first. Six chains then build side by side: 1.0 and the ECO on
+# it, 1.2, 1.3, 1.4, 1.5 with the 1.6 change and the dry run on it, and the 1.6 synthesis, each
+# stage with the thread count of TOOL_THREADS, so that the layouts are those of a lone build.
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
 SIGNOFF_BUILDS = floorplan eco-source metal-source power-synth compact-pins compact-pdn
@@ -1263,3 +1266,60 @@ metal-equiv-final: $(METAL_LAYOUT)/final.v tests/cases/status_mux_swapped.awk
 
 metal-ir-worst:
 	$(MAKE) --no-print-directory ir-worst POWER_RUN=build/signoff/azimuthal_integrator_metal POWER_DEF=$(METAL_LAYOUT)/final.def
+
+# the cells and wires of the 1.6 change with the macros alone
+.PHONY: metal-picture
+metal-picture: $(METAL_LAYOUT)/final_change.png
+
+$(METAL_LAYOUT)/final_change.png: flow/metal_picture.tcl $(METAL_LAYOUT)/final.def
+	LAYOUT_DIR=$(METAL_LAYOUT) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/metal_picture.tcl \
+		> $(METAL_LAYOUT)/picture_change.log 2>&1 || { tail -n 20 $(METAL_LAYOUT)/picture_change.log; exit 1; }
+	@test -s $@
+
+# The masks that release 1.6 remakes, after the comparison has failed on a copy of the 1.5 GDS
+# with one Activ square added in the top cell. Every layer but the drawing, pin, fill and text
+# layers of Metal1 to Metal5 and Via1 to Via4 is held.
+.PHONY: metal-masks
+metal-masks: $(SPARES_LAYOUT)/final.gds $(METAL_LAYOUT)/final.gds scripts/gds_layers.py \
+		tests/cases/gds_layers_activ_added.py
+	@mkdir -p $(METAL)/faults
+	@python3 tests/cases/gds_layers_activ_added.py $(SPARES_LAYOUT)/final.gds $(METAL)/faults/activ_added.gds
+	@if python3 scripts/gds_layers.py --earlier $(SPARES_LAYOUT)/final.gds --later $(METAL)/faults/activ_added.gds \
+		--held Activ --out $(METAL)/faults/gds_layers.txt > $(METAL)/faults/gds_layers.log 2>&1; then \
+		echo "gds_layers.py passed $(METAL)/faults/activ_added.gds"; exit 1; fi
+	@grep -H -F 'GDS LAYERS FAILED: held layer Activ.drawing (1/0) differs' $(METAL)/faults/gds_layers.log \
+		|| { tail -n 5 $(METAL)/faults/gds_layers.log; exit 1; }
+	@rm -f $(METAL)/faults/activ_added.gds
+	python3 scripts/gds_layers.py --earlier $(SPARES_LAYOUT)/final.gds --later $(METAL_LAYOUT)/final.gds \
+		--metal-only --out $(METAL)/gds_layers.txt
+
+# The spare cells that release 1.6 takes and those left free, after the list has failed on a copy
+# of its DEF in which one used spare input is cut from its net.
+SPARE_USE = python3 scripts/spare_use.py --lef $(ECO_LEF) --plan $(SPARES_LAYOUT)/spare_plan.tsv \
+	--base $(SPARES_LAYOUT)/final.def
+
+.PHONY: metal-spares
+metal-spares: $(SPARES_LAYOUT)/spare_plan.tsv $(SPARES_LAYOUT)/final.def $(METAL_LAYOUT)/final.def \
+		scripts/spare_use.py scripts/check_spares.py tests/cases/spare_use_input_cut.awk
+	@mkdir -p $(METAL)/faults
+	@awk -f tests/cases/spare_use_input_cut.awk $(METAL_LAYOUT)/final.def > $(METAL)/faults/spare_input_cut.def \
+		2> $(METAL)/faults/spare_input_cut.pin || { echo "no used spare input in $(METAL_LAYOUT)/final.def"; exit 1; }
+	@if $(SPARE_USE) --def $(METAL)/faults/spare_input_cut.def --out $(METAL)/faults/spare_use.tsv \
+		> $(METAL)/faults/spare_input_cut.log 2>&1; then echo "spare_use.py passed $(METAL)/faults/spare_input_cut.def"; exit 1; fi
+	@grep -H -F "SPARE USE FAILED: used spare $$(cat $(METAL)/faults/spare_input_cut.pin) is on no net" \
+		$(METAL)/faults/spare_input_cut.log || { tail -n 5 $(METAL)/faults/spare_input_cut.log; exit 1; }
+	$(SPARE_USE) --def $(METAL_LAYOUT)/final.def --out $(METAL)/spare_use.tsv --report $(METAL)/spare_use.txt
+
+# The views of release 1.6 carry the spare cell list with the used spares marked and the count
+# left of each kind, the GDS layers that differ from 1.5's, and the comparison of the abstract
+# with 1.5's.
+ifeq ($(RELEASE),1.6)
+views: $(VIEWS)/azimuthal_integrator_spares.tsv $(VIEWS)/gds_layers.txt lef-compare
+
+$(VIEWS)/azimuthal_integrator_spares.tsv $(VIEWS)/gds_layers.txt &: $(SPARES_LAYOUT)/final.gds $(METAL_LAYOUT)/final.gds \
+		$(METAL_LAYOUT)/final.def scripts/spare_use.py scripts/gds_layers.py
+	@$(MAKE) --no-print-directory metal-spares metal-masks
+	@mkdir -p $(VIEWS)
+	cp $(METAL)/spare_use.tsv $(VIEWS)/azimuthal_integrator_spares.tsv
+	cp $(METAL)/gds_layers.txt $(VIEWS)/gds_layers.txt
+endif
