@@ -136,7 +136,29 @@ build = "make metal-source"
 fails = "bench:run/test=edges,seed=1"
 
 # status faults, planted in the patched copy of the sources
-# (status faults follow)
+[[fault]]
+patch = "tests/faults/status_ignores_ready.patch"
+fails = "bench:run/test=frame_number+status,seed=1"
+
+[[fault]]
+patch = "tests/faults/status_last_profile_sticks.patch"
+fails = "bench:run/test=frame_number+status,seed=1"
+
+[[fault]]
+patch = "tests/faults/status_cleared_by_register_reset.patch"
+fails = "bench:run/test=frame_number+status,seed=1"
+
+[[fault]]
+patch = "tests/faults/status_revision_kept.patch"
+fails = "bench:run/test=registers,seed=1"
+
+[[fault]]
+patch = "tests/faults/status_last_beat_only.patch"
+fails = "bench:run/test=frame_number+status,seed=1"
+
+[[fault]]
+patch = "tests/faults/status_cut_profile_kept.patch"
+fails = "bench:run/test=frame_number+status,seed=1"
 
 # A metal-only change keeps every cell in its place, filler cells and the fill of the base layers
 # included, and may redraw Metal1 to Metal5 and Via1 to Via4 with their fill. The grid's TopVia1
