@@ -390,16 +390,18 @@ and after each reset alone, and ID 0x415A_4902. Applies after the frame number p
      foreach (release_cycles[frame])
        release_cycles[frame] = -1;
      condition_frame = int'(parameter_memory[WORD_CONDITION_FRAME]);
-@@ -1205,7 +1381,7 @@
+@@ -1205,7 +1381,9 @@
          || table_beats <= 0 || table_beats > MAX_BEATS || profile_beats <= 0 || profile_beats > MAX_BEATS
          || (repeat_count > 1 && (repeat_end > pixel_beats || repeat_end > table_beats))
          || $isunknown(pixel_memory[pixel_beats - 1]) || $isunknown(table_memory[table_beats - 1])
 -        || $isunknown(profile_memory[profile_beats - 1])) begin
 +        || $isunknown(profile_memory[profile_beats - 1]) || $isunknown(status_memory[profile_beats - 1])) begin
++      // The main sequence still prints its verdict after this $finish in Verilator unless the run is concluded.
++      concluded = 1'b1;
        $display("ERROR: case files for run '%s' are missing or incomplete", name);
        $display("BENCH FAIL");
        $finish;
-@@ -1226,6 +1402,8 @@
+@@ -1226,6 +1404,8 @@
      profile_ready_mode = 0;
      stall_beat = 0;
      stall_left = 0;
@@ -408,7 +410,7 @@ and after each reset alone, and ID 0x415A_4902. Applies after the frame number p
      case (name)
        "workload": begin
          pixel_gap = 0;
-@@ -1263,6 +1441,7 @@
+@@ -1263,6 +1443,7 @@
          stall_beat = 128 * int'(parameter_memory[WORD_STALL_PROFILE]) + 127;
          stall_left = 3000;
        end
@@ -416,7 +418,7 @@ and after each reset alone, and ID 0x415A_4902. Applies after the frame number p
        default: ;
      endcase
    endtask
-@@ -1282,6 +1461,7 @@
+@@ -1282,6 +1463,7 @@
        "mismatch": run_plain();
        "wrap": run_plain();
        "frame_number": run_frame_number();
