@@ -1314,7 +1314,19 @@ metal-spares: $(SPARES_LAYOUT)/spare_plan.tsv $(SPARES_LAYOUT)/final.def $(METAL
 # left of each kind, the GDS layers that differ from 1.5's, and the comparison of the abstract
 # with 1.5's.
 ifeq ($(RELEASE),1.6)
-views: $(VIEWS)/azimuthal_integrator_spares.tsv $(VIEWS)/gds_layers.txt lef-compare
+views: $(VIEWS)/azimuthal_integrator_spares.tsv $(VIEWS)/gds_layers.txt lef-compare $(VIEWS)/scan_compare.txt
+
+# the chains traced in the routed 1.6 database against those traced in 1.5's
+$(VIEWS)/scan_compare.txt: $(VIEWS)/azimuthal_integrator_scan.json build/views-1.5/azimuthal_integrator_scan.json
+	@grep -v '"source"' build/views-1.5/azimuthal_integrator_scan.json > $(VIEWS)/work/scan_1.5.json
+	@grep -v '"source"' $(VIEWS)/azimuthal_integrator_scan.json > $(VIEWS)/work/scan_1.6.json
+	@sed '8d' $(VIEWS)/work/scan_1.6.json > $(VIEWS)/faults/scan_line_lost.json
+	@if diff -q $(VIEWS)/work/scan_1.5.json $(VIEWS)/faults/scan_line_lost.json > /dev/null; then \
+		echo "the chain comparison passed a description with a line lost"; exit 1; fi
+	@diff $(VIEWS)/work/scan_1.5.json $(VIEWS)/work/scan_1.6.json > $@.new \
+		|| { echo "the scan chains of 1.6 differ from 1.5's"; head -n 20 $@.new; exit 1; }
+	@echo "scan chains: the routed 1.6 database traces the chains of 1.5" | tee $@
+	@rm -f $@.new
 
 $(VIEWS)/azimuthal_integrator_spares.tsv $(VIEWS)/gds_layers.txt &: $(SPARES_LAYOUT)/final.gds $(METAL_LAYOUT)/final.gds \
 		$(METAL_LAYOUT)/final.def scripts/spare_use.py scripts/gds_layers.py
