@@ -371,7 +371,7 @@ the response of the previous transfer has been taken. Every response is OKAY.
 Registers
 =========
 
-The register bank decodes ``addr[7:2]``. Addresses from 0x18 upward read 0.
+The register bank decodes ``addr[7:2]``. Addresses from 0x1C upward read 0.
 Writes to read-only or unmapped addresses are ignored and answered OKAY.
 
 .. list-table::
@@ -386,8 +386,9 @@ Writes to read-only or unmapped addresses are ignored and answered OKAY.
    * - 0x00
      - ``ID``
      - RO
-     - 0x415A_4901
-     - identification
+     - 0x415A_4902
+     - identification, ``[7:0]`` revision (0x01 in releases 1.0 to 1.5,
+       0x02 from the metal revision 1.6)
    * - 0x04
      - ``CLIP``
      - RW
@@ -416,6 +417,12 @@ Writes to read-only or unmapped addresses are ignored and answered OKAY.
      - 0
      - ``[31:0]`` ``core_clk`` cycles in which the merge waited for the
        statistics unit, saturating at 0xFFFF_FFFF
+   * - 0x18
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` saturation seen, ``[1]`` last profile saturated, other bits
+       read 0
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +443,31 @@ Writes to read-only or unmapped addresses are ignored and answered OKAY.
      - Number of clipping passes, 0 to 3. Written when ``wstrb[1]`` is set.
        Bits ``[15:10]`` of the byte are ignored.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - ``STATUS`` bit
+     - Field
+     - Meaning
+   * - ``[0]``
+     - saturation seen
+     - Set at the ``core_clk`` edge at which a profile beat with the
+       saturation flag (``m_prof_tdata[59]``) is transferred. It stays set
+       until a core reset.
+   * - ``[1]``
+     - last profile saturated
+     - At the edge at which the last beat of a profile is transferred, it
+       takes whether any beat of that profile, the last included, carried the
+       saturation flag. It holds between last beats.
+
 Byte lanes 2 and 3 of a write are ignored. The upper bits of ``FRAME_COUNT``,
 ``INVALID_COUNT`` and ``MISMATCH_COUNT`` read 0.
 
-The counters are kept in the core domain and clear on a core reset only. The
-register bank reads them directly over the timed path between the clocks, so
-a read returns the whole counter as it stood at one ``core_clk`` edge, never a
-mix of two. A frame counts in ``FRAME_COUNT`` once its merge has written the
+The counters and ``STATUS`` are kept in the core domain and clear on a core
+reset only. The register bank reads them directly over the timed path between
+the clocks, so a read returns the whole counter, or both bits of ``STATUS``, as
+they stood at one ``core_clk`` edge, never a mix of two. A frame counts in ``FRAME_COUNT`` once its merge has written the
 last word, including a frame closed with the error flag. The clear sweep after a
 core reset is not counted.
 
@@ -493,6 +518,13 @@ below with its outcome, or with the statement that the order is free.
      - The read returns the value before or after the update, never a mix.
    * - A counter read and a core reset
      - The read returns the value before the reset or zero.
+   * - A ``STATUS`` read and a saturated beat taken in the same cycle
+     - The read data register loads on a ``reg_clk`` edge, which is also a
+       ``core_clk`` edge, and takes ``STATUS`` as it stood before that edge.
+       A read that loads at the edge at which the beat is transferred returns
+       the bits without that beat, and a read that loads at any later edge
+       returns them with it. While the beat waits with ``m_prof_tready`` low,
+       every read returns the bits without it.
    * - ``tuser`` on either input stream inside an open frame
      - The open frame closes with the error flag, and neither head beat is
        consumed. The beat with ``tuser`` starts the next frame, and the other
@@ -523,8 +555,9 @@ Core reset alone
 * ``s_pix_tready``, ``s_tab_tready`` and ``m_prof_tvalid`` fall. A profile
   beat not yet taken is abandoned, and a frame being received gives no
   profile.
-* ``FRAME_COUNT``, ``INVALID_COUNT``, ``MISMATCH_COUNT`` and ``WAIT_COUNT``
-  read 0.
+* ``FRAME_COUNT``, ``INVALID_COUNT``, ``MISMATCH_COUNT``, ``WAIT_COUNT`` and
+  ``STATUS`` read 0. Both ``STATUS`` bits are clear, and a profile cut by the
+  reset does not set bit 1 later.
 * After the reset ends, the block clears every lane SRAM in 1024 cycles, and
   both input ``tready`` stay low until then.
 * Each input stream then discards beats until its next ``tuser``.
@@ -536,7 +569,8 @@ Register reset alone
 * ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
   ``s_axil_bvalid`` and ``s_axil_rvalid`` fall, and a transfer in progress
   gets no response.
-* ``CLIP`` returns to 0x0000_0230.
+* ``CLIP`` returns to 0x0000_0230. ``STATUS`` keeps both bits, and the counters
+  keep their values.
 * The streams keep running. A profile in progress keeps the settings it
   sampled, and the next frame's statistics sample the default unless ``CLIP``
   is written first.

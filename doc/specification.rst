@@ -439,6 +439,17 @@ profiles that the core reset clears and that advances when the beat with
 rules seen at the port are given in the interface description, section Profile
 beat.
 
+From release 1.6, ``STATUS`` (0x18) reports saturation seen at the port. Bit 0
+is set when a beat with the saturation flag is taken and stays set until a core
+reset. Bit 1 takes, when a profile's last beat is taken, whether any of its
+beats carried the flag, and a third flip-flop gathers the flags of the
+profile's earlier beats. All three clear on the core reset. A beat counts only
+when it is taken (``m_prof_tvalid`` and ``m_prof_tready`` high), so a
+saturated beat that waits at the port leaves ``STATUS`` unchanged until the
+edge that takes it. The low byte of ``ID`` is the revision: 0x01 for releases
+1.0 to 1.5 and 0x02 for the metal revision 1.6. The interface description,
+section Registers, gives the bits and what a read returns.
+
 Resets
 ======
 
@@ -878,6 +889,63 @@ that layer's own shapes alone. A fix therefore redraws the metal fill and
 none of the base fill. The integration notes give the procedure, and the
 dry run of release 1.5 passed sign-off's frozen check with the base layers
 kept (runs 21 and 22).
+
+Metal revision 1.6
+------------------
+
+Release 1.6 adds ``STATUS`` and the revision 0x02 of ``ID`` to the routed 1.5
+block in metal alone. Two islands of the statistics region hold the status
+logic, 60 to 130 um from the profile output register, and two islands of the
+register region hold the decode and the read data terms beside
+``s_axil_rdata``. No cell is added, removed, moved or resized, and the used
+spares keep their names, scan data, scan enable and chain places, so the scan
+chain description is that of 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Island
+     - Spares used
+     - Function
+   * - 12 (statistics)
+     - both ``sdfrbpq_1``, ``nand3_1``, both ``inv_2``, ``o21ai_1``,
+       ``nand2_1``, both ``mux2_1``, ``buf_8``
+     - saturation seen and the flags of the profile so far, each with its hold
+       and reset in D; the driver of the long wire of bit 0
+   * - 05 (statistics)
+     - one ``sdfrbpq_1``, ``nand3_1``, both ``nor2_1``, both ``inv_2``,
+       both ``mux2_1``, ``buf_8``
+     - last profile saturated with its hold and reset, the flags with the
+       current beat, the inverter of the core reset for the three flip-flops;
+       the driver of the long wire of bit 1
+   * - 01 (register)
+     - both ``nor2_1``, both ``nand2_1``, ``a21oi_1``, ``o21ai_1``,
+       ``nand3_1``, one ``inv_2``
+     - ``read_word`` = 6 and = 0
+   * - 03 (register)
+     - ``a21oi_1``, ``xnor2_1``, both ``inv_2``, ``o21ai_1``, one ``mux2_1``
+     - the new terms at the D pins of ``s_axil_rdata[1:0]``
+
+A spare flip-flop is clocked on every cycle and its reset pin is tied high, so
+each status flip-flop takes its hold and the synchronized core reset in its D,
+as the design's flip-flops do. The core reset comes from the repair buffer of
+the synchronized reset that already feeds the profile output register. That
+buffer drives six loads against the library's fanout limit of eight, so a
+spare inverter makes an active-low copy for the three flip-flops.
+``s_axil_rdata`` loads on ``read_held`` through its clock gate and has no reset
+term, so the new terms take none. The old term of bit 0 is 1 at word 0 and 0
+at word 6, and the new bit is the old one inverted at word 0, and at word 6
+when saturation has been seen. The old term of bit 1 is 0 at both words, and a
+multiplexer puts a 1 in its place at word 0, and at word 6 when the last
+profile was saturated. Every other word reads as before.
+
+Bits 0 and 1 cross from the statistics region to the register bank on wires of
+about 1.8 and 2.0 mm, each driven by its island's ``sg13g2_buf_8``. The wires
+reach the read data registers within one ``core_clk`` period, as the counters
+do. The islands' antenna diodes were not needed, since the antenna check found
+no violation on the rerouted nets. Run record 23 gives each spare, the routes
+and their lengths, and the timing through the change.
 
 Timing budgets
 ==============
