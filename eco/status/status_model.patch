@@ -1,5 +1,6 @@
 Reference model of release 1.6: STATUS after every profile beat and the ID of revision 0x02,
-written into the case files. Applies after the frame number patches of release 1.1.
+written into the case files, and a registers case whose last frame saturates a bin. Applies after
+the frame number patches of release 1.1.
 
 --- a/model/azimuthal_model.py
 +++ b/model/azimuthal_model.py
@@ -128,7 +129,25 @@ written into the case files. Applies after the frame number patches of release 1
          write_hex(self.name + "_parameters.hex", 8, self.parameters)
  
  
-@@ -699,8 +706,58 @@
+@@ -556,10 +563,16 @@
+         pixels[200] = (9, masked_bad)
+         pixels[201] = (9, bad_weights)
+         case.add_frame(pixels)
++    # a saturated bin in the last frame leaves both STATUS bits set for the register sweep
++    pixels = [one_bin(rng, 8 * 45 + 3, 0xFFFF, 0xFFFF) for _ in range(400)] + random_bins(rng, 300, 0.6)
++    case.add_frame(pixels)
+     case.finish()
+     # the testbench leaves CLIP at 0x250 during these frames
+-    if model.run(case.pixel_beats, case.table_beats, [0x250] * 2).profile != case.profile:
++    result = model.run(case.pixel_beats, case.table_beats, [0x250] * 3)
++    if result.profile != case.profile:
+         raise ValueError("registers profile depends on the clip setting")
++    if result.status != 3:
++        raise ValueError("registers: STATUS %d after the last frame" % result.status)
+     return case
+ 
+ 
+@@ -699,8 +712,58 @@
      return case
  
  
@@ -160,9 +179,9 @@ written into the case files. Applies after the frame number patches of release 1
 +    case.parameters[RESTART_TABLE] = len(case.table_beats)
 +    case.parameters[RESTART_PROFILE] = len(case.profile)
 +
-+    # after the reset: a clean profile, then one saturated at radial 90 and in its last beat
++    # after the reset: a clean profile, then one saturated in its last beat alone
 +    after = Case("after")
-+    for pixels in (clean(), saturated([90, 127]), clean()):
++    for pixels in (clean(), saturated([127]), clean()):
 +        after.add_frame(pixels)
 +    result = model.run(after.pixel_beats, after.table_beats)
 +    case.pixel_beats += after.pixel_beats
@@ -172,9 +191,9 @@ written into the case files. Applies after the frame number patches of release 1
 +
 +    flagged = [[radial for radial in range(RADIAL) if beats[start + radial] >> 59 & 1]
 +               for beats in (before.profile, result.profile) for start in range(0, len(beats), RADIAL)]
-+    if flagged != [[], [20], [], [127], [60], [], [], [90, 127], []]:
++    if flagged != [[], [20], [], [127], [60], [], [], [127], []]:
 +        raise ValueError("status: saturated radial bins " + str(flagged))
-+    stalls = [RADIAL + 20, 3 * RADIAL + 127, restart + RADIAL + 90, restart + RADIAL + 127]
++    stalls = [RADIAL + 20, 2 * RADIAL - 1, 3 * RADIAL + 127, restart + RADIAL + 127]
 +    for index, beat in enumerate(stalls):
 +        case.parameters[STATUS_STALLS + index] = beat
 +    case.parameters[RESET_PROFILE] = reset_profile
