@@ -160,6 +160,14 @@ fails = "bench:run/test=frame_number+status,seed=1"
 patch = "tests/faults/status_cut_profile_kept.patch"
 fails = "bench:run/test=frame_number+status,seed=1"
 
+[[fault]]
+patch = "tests/faults/status_profile_ignores_ready.patch"
+fails = "bench:run/test=frame_number+status,seed=1"
+
+[[fault]]
+patch = "tests/faults/status_bits_apart.patch"
+fails = "bench:run/test=frame_number+status,seed=1"
+
 # A metal-only change keeps every cell in its place, filler cells and the fill of the base layers
 # included, and may redraw Metal1 to Metal5 and Via1 to Via4 with their fill. The grid's TopVia1
 # and TopMetal1 stay as they are.
