@@ -129,25 +129,37 @@ the frame number patches of release 1.1.
          write_hex(self.name + "_parameters.hex", 8, self.parameters)
  
  
-@@ -556,10 +563,16 @@
+@@ -537,7 +544,7 @@
+ def registers():
+     rng = random.Random(606)
+     case = Case("registers")
+-    for _ in range(2):
++    for frame in range(2):
+         pixels = random_bins(rng, 300, 0.6)
+         bad_radial = model.encode_record(0x4000, 1018, (1, 0, 0), 0, (5, 0, 0))
+         bad_diagonal = model.encode_record(0x4000, 1010, (0, 1, 1), 0, (0, 5, 5))
+@@ -555,11 +562,19 @@
+         pixels[71] = (9, masked_bad)
          pixels[200] = (9, masked_bad)
          pixels[201] = (9, bad_weights)
++        # a saturated bin in the last frame leaves both STATUS bits set for the register sweep
++        if frame == 1:
++            pixels += [one_bin(rng, 8 * 45 + 3, 0xFFFF, 0xFFFF) for _ in range(400)]
          case.add_frame(pixels)
-+    # a saturated bin in the last frame leaves both STATUS bits set for the register sweep
-+    pixels = [one_bin(rng, 8 * 45 + 3, 0xFFFF, 0xFFFF) for _ in range(400)] + random_bins(rng, 300, 0.6)
-+    case.add_frame(pixels)
      case.finish()
      # the testbench leaves CLIP at 0x250 during these frames
 -    if model.run(case.pixel_beats, case.table_beats, [0x250] * 2).profile != case.profile:
-+    result = model.run(case.pixel_beats, case.table_beats, [0x250] * 3)
++    result = model.run(case.pixel_beats, case.table_beats, [0x250] * 2)
 +    if result.profile != case.profile:
          raise ValueError("registers profile depends on the clip setting")
-+    if result.status != 3:
-+        raise ValueError("registers: STATUS %d after the last frame" % result.status)
++    # STATUS must differ from every counter, so that an alias between their words is seen
++    if result.status != 3 or result.status in (result.frame_count, result.invalid_count, result.mismatch_count):
++        raise ValueError("registers: STATUS %d beside counts %d, %d and %d" % (
++            result.status, result.frame_count, result.invalid_count, result.mismatch_count))
      return case
  
  
-@@ -699,8 +712,58 @@
+@@ -699,8 +714,58 @@
      return case
  
  
