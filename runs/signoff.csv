@@ -67,6 +67,24 @@ azimuthal_integrator_eco,setup_slack_ns,1.54237
 azimuthal_integrator_eco,synth_cells,25643
 azimuthal_integrator_eco,timed_endpoints,21278
 azimuthal_integrator_eco,wire_length_um,1.81675e+06
+azimuthal_integrator_metal,bench_contributions_per_cycle,2.9871
+azimuthal_integrator_metal,bench_cycles,67020
+azimuthal_integrator_metal,bench_holdoff_cycles,1017
+azimuthal_integrator_metal,bench_stall_cycles,0
+azimuthal_integrator_metal,cell_area_um2,551518
+azimuthal_integrator_metal,core_area_um2,3.58429e+06
+azimuthal_integrator_metal,die_area_um2,3.64033e+06
+azimuthal_integrator_metal,excepted_endpoints,8
+azimuthal_integrator_metal,exceptions,6
+azimuthal_integrator_metal,hold_slack_ns,0.080733
+azimuthal_integrator_metal,max_delays_ns,4.85
+azimuthal_integrator_metal,metal_nets_rerouted,67
+azimuthal_integrator_metal,period_ns,9.7087
+azimuthal_integrator_metal,power_mw,58.9458
+azimuthal_integrator_metal,setup_slack_ns,1.50764
+azimuthal_integrator_metal,synth_cells,22279
+azimuthal_integrator_metal,timed_endpoints,21546
+azimuthal_integrator_metal,wire_length_um,1.72661e+06
 azimuthal_integrator_power,bench_contributions_per_cycle,2.9871
 azimuthal_integrator_power,bench_cycles,67010
 azimuthal_integrator_power,bench_holdoff_cycles,1017
