@@ -8,9 +8,12 @@ in the revised plan (C1 to C4), and those found in the plans of later changes
 of release 1.2, H1 to H8 for the 120 MHz grade of release 1.3, J1 to J11 for the
 compact derivative of release 1.4, K1 to K13 for the spare cells and core tree
 of release 1.5, of which K1 to K4 came from the plan's own review and K5 to K13
-from a reviewer given only the requirements and the plan). Each was shown
-with a concrete failing case, and
-the plan was fixed for every one of them but K9. The specification describes the
+from a reviewer given only the requirements and the plan, and L1 to L19 for the
+metal revision 1.6, of which L1 to L4 came from the plan's own review and L5 to
+L19 from a reviewer given only the requirements and the plan of the change).
+Each was shown with a concrete failing case, and the plan was fixed for every
+one of them but K9. Rows marked "no fault" record a reading that was checked and
+found correct. The specification describes the
 design as fixed. A row stays open until the named test or run has passed.
 
 .. list-table::
@@ -782,6 +785,197 @@ is closed by the test or run that it names.
        placement, and CI runs the spare check on the placed layout.
      - ``make spares-ci-flow``
      - closed (run 21)
+   * - L1
+     - A status that sets bit 0, or gathers a profile's flags, on a beat that
+       is valid but not taken agrees with the correct one at every read but
+       one made while the beat waits, since a waiting beat keeps its data until
+       it is taken. A bench that never reads ``STATUS`` during a stall passes
+       both.
+     - high
+     - The status case holds ``m_prof_tready`` low for six cycles or more on
+       the first saturated beat after each reset and on saturated last beats,
+       and reads ``STATUS`` inside the stall, at the edge that takes the beat
+       and after it.
+     - fault ``status_ignores_ready``, caught by ``test=frame_number+status``
+     - closed (run 23)
+   * - L2
+     - A rewired D pin that leaves out a term of the patched RTL differs in
+       one state only: a spare flip-flop without its own hold clears the status
+       on every cycle without a taken beat, one without the reset in D keeps
+       the status over a core reset, and a reset term added to
+       ``s_axil_rdata`` changes a read that the RTL leaves alone.
+     - high
+     - Each status flip-flop's D carries its hold and the synchronized core
+       reset. The terms at ``s_axil_rdata[1:0]`` take none, as the RTL loads
+       that register on ``read_held`` alone.
+     - sign-off rtl and equiv (next state of every register); the routed
+       netlist's proof, which first fails on a copy with the read data mux's
+       inputs swapped (``make metal-equiv-final``)
+     - closed (run 23)
+   * - L3
+     - ``equiv`` against the 1.5 netlist compares the new function with the
+       old one: it fails at ``s_axil_rdata[1:0]``, and passes only if the
+       changed registers are excepted, which proves nothing of the change.
+     - high
+     - ``files.synth`` of the 1.6 configuration is the patched sources
+       synthesized with the settings of the 1.2 netlist (``make metal-synth``).
+     - sign-off equiv
+     - closed (run 23)
+   * - L4
+     - The reading that the used spares must be renamed to the RTL's register
+       names for the proofs to match them, which would change the chain
+       description and the spare list.
+     - none
+     - No fault: sign-off matches renamed registers, so the spares keep their
+       names, scan data, scan enable and chain places.
+     - sign-off equiv and rtl with the spare names; the chains traced in the
+       1.6 database equal 1.5's (``build/views/scan_compare.txt``)
+     - no fault (run 23)
+   * - L5
+     - The register that gathers the flags of a profile's earlier beats can
+       ignore ``m_prof_tready`` while bits 0 and 1 stay correct. Tried by hand,
+       that copy passed every run. It shows only when the last beat of a
+       profile with an earlier saturated beat is clean and waits: the gathered
+       flags clear during the stall and bit 1 comes out 0.
+     - medium
+     - The status case holds a clean last beat after a saturated earlier beat
+       of its profile for six cycles or more.
+     - fault ``status_profile_ignores_ready``, caught by
+       ``test=frame_number+status``
+     - closed (run 23)
+   * - L6
+     - The gathering register's reset is never seen by a read made straight
+       after a core reset, since bit 1 reads 0 whatever it holds. A core reset
+       after a saturated beat that is not the last, then a clean profile, sets
+       bit 1 in a design without that reset.
+     - medium
+     - The status case cuts a profile after a saturated beat with a core reset
+       and reads bit 1 after the next clean profile.
+     - fault ``status_cut_profile_kept``, caught by ``test=frame_number+status``
+     - closed (run 23)
+   * - L7
+     - The plan's equations use the OR of the gathered flags and the current
+       flag twice, and the two statistics islands hold four ``nor2_1``, so
+       written gate for gate the mapping does not fit.
+     - low
+     - The change file makes that term once and both flip-flops take it. The
+       specification's table gives the spares used in each island, and the
+       spare list counts those left.
+     - ``make metal-spares`` (33 used, 975 free)
+     - closed (run 23)
+   * - L8
+     - Hold into a spare flip-flop whose leaf of the tree arrives later than
+       the profile output register's, with little spare left on the core side
+       for a fix in metal.
+     - medium
+     - Measured before any fix: the worst hold from the profile registers and
+       ``m_prof_tready`` to the status flip-flops is +0.312 ns at the fast
+       corner, so none was needed. Islands 07 and 10 of the same region keep
+       their inverters and buffers.
+     - ``make status-paths``; sign-off slack
+     - closed (run 23)
+   * - L9
+     - A spare flip-flop behind a clock gate misses beats taken while the gate
+       is off, and a core reset that comes then.
+     - medium
+     - The spare flip-flops sit on ungated leaves of the ``core_clk`` tree.
+     - the spare check of release 1.5, which traces each spare clock to its
+       port through no gate; sign-off rtl (clock source and edge of every
+       register)
+     - closed (run 23)
+   * - L10
+     - An equivalence that drops the renamed flip-flops as unmatched, or that
+       stops short of ``s_axil_rdata``, passes without checking the change.
+     - high
+     - The routed netlist's proof must first fail on a copy whose
+       ``s_axil_rdata[1]`` mux has its inputs swapped. The sources of 1.6 are
+       those of 1.1 with the status patches: releases 1.2 to 1.5 changed no RTL.
+     - ``make metal-equiv-final`` (not equivalent, then equivalent); sign-off
+       rtl and equiv
+     - closed (run 23)
+   * - L11
+     - A false path or multicycle from ``core_clk`` to ``reg_clk`` would leave
+       the status read untimed and break the promise that both bits come from
+       one edge.
+     - medium
+     - No exception names these paths. They are timed at one ``core_clk``
+       period, as the counters are.
+     - ``make status-paths`` (status to ``s_axil_rdata``, +7.299 ns at the
+       slow corner); sign-off exceptions
+     - closed (run 23)
+   * - L12
+     - The bits must come from one edge. A design in which bit 1 lags bit 0 by
+       one ``core_clk`` cycle reads 01 between 00 and 11, and only a read that
+       loads one core cycle after the transfer shows it.
+     - medium
+     - The interface gives the edge rule. The status case takes a saturated
+       last beat, the first flagged beat after a reset, at a ``core_clk`` edge
+       between two ``reg_clk`` edges and reads at the next one.
+     - fault ``status_bits_apart``, caught by ``test=frame_number+status``
+     - closed (run 23)
+   * - L13
+     - The change loads ``m_prof_tready``, the profile output flip-flops and a
+       reset buffer, which could slow the existing paths to the ports.
+     - low
+     - The reset buffer drives one spare inverter in place of three loads.
+       Port budgets, models and abstract were taken again.
+     - sign-off timing and electrical; models within 14 ps of the routed
+       block; LEF equal to 1.5's (``make lef-compare``)
+     - closed (run 23)
+   * - L14
+     - The two wires of about 2 mm cross the die and could detour through the
+       lane band or couple into the accumulate loop, and the router could
+       redraw nets that the change did not touch.
+     - low
+     - The wires run along the south of the die and over the single-port
+       SRAM on Metal5, clear of the lanes. Only the nets of the change lost
+       their wires.
+     - loop slack 2.642 and 6.658 ns as in 1.5; sign-off frozen; the picture of
+       the change
+     - closed (run 23)
+   * - L15
+     - A decode that ignores an address bit reads ``STATUS`` or ``ID`` at an
+       alias of word 6 or 0, and a bench that reads only words 0 and 6 passes.
+     - medium
+     - The registers run reads every word from 0x00 to 0xFC against the model.
+     - ``test=registers``; aliases of word 0 at 0x80 and of word 6 at 0x98,
+       tried by hand, fail it
+     - closed (run 23)
+   * - L16
+     - A list of the layers that differ, if only recorded, would not stop a
+       change of a base layer.
+     - medium
+     - The mask comparison holds every layer but the drawing, pin, fill and
+       text layers of Metal1 to Metal5 and Via1 to Via4, and fails first on a
+       copy of the 1.5 GDS with one Activ square added.
+     - ``make metal-masks`` (13 of 43 layers differ); sign-off frozen
+     - closed (run 23)
+   * - L17
+     - A chip team taking the revision needs the masks, new scan patterns
+       (three chain flip-flops now capture logic), the names of the used spares
+       against the RTL's registers, the new ``ID`` and the chip checks to run
+       again.
+     - low
+     - The integration notes, section Release 1.6, give all of these.
+     - the integration notes
+     - closed (run 23)
+   * - L18
+     - "A profile cut by a core reset leaves it cleared" may be read as bit 1
+       cleared, or as the cut profile not scored and bit 1 kept.
+     - none
+     - The specification takes the first reading, as ``STATUS`` clears on a
+       core reset only. The interface says so.
+     - fault ``status_cut_profile_kept``; the core reset read of the status
+       case
+     - no fault (run 23)
+   * - L19
+     - The plan's gate equations, checked in reset, in a stall, at the edge
+       that ends it and in the first cycle after each reset, against the RTL
+       and the text.
+     - none
+     - No fault found.
+     - sign-off rtl and equiv
+     - no fault (run 23)
 
 Equivalent mutants
 ------------------

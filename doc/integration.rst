@@ -17,7 +17,9 @@ Release 1.4 is release 1.2 in a smaller outline with new pins, grid and
 abstract, which the chip integrates as a new block. The section Release 1.4
 gives everything of it that differs from 1.2. Release 1.5 is release 1.4 with
 spare cells for metal-only fixes and the same outline and pins, and the
-section Release 1.5 gives what differs from 1.4 and how a fix is made. Figures below come from the
+section Release 1.5 gives what differs from 1.4 and how a fix is made. Release 1.6 is
+the first metal revision of release 1.5, which adds the ``STATUS`` register, and
+the section Release 1.6 gives what the chip must remake. Figures below come from the
 release 1.3 sign-off (run 17) unless another run or release is named.
 
 Pins
@@ -527,6 +529,65 @@ corners, within 0.000001 fF and 0.0001 ps. Output port timing with the chip's lo
 compared only through the wire capacitance, and a chip top with wires was not
 tried.
 
+Release 1.6
+===========
+
+Release 1.6 is a metal-only revision of the routed 1.5 block. It adds the
+read-only ``STATUS`` register at 0x18 (bit 0 saturation seen, bit 1 last
+profile saturated) and sets the revision byte of ``ID`` to 0x02
+(0x415A_4902). The interface description, section Registers, gives the bits,
+what a read returns while a saturated beat waits, and what each reset does to
+them. Nothing else changes at the ports: pins, pin order, outline, clocks,
+modes, port budgets and scan chains are those of 1.5, and sign-off's frozen
+check holds the base layers, ports, pins, pin order and outline to the routed
+1.5 DEF, with TopVia1 and TopMetal1 held. ``make views`` builds the views of 1.6
+in ``build/views`` (``RELEASE=1.5`` for 1.5's in ``build/views-1.5``). Figures in
+this section come from the sign-off of release 1.6 (run 23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.6 against 1.5
+   * - Registers
+     - ``STATUS`` at 0x18, reset 0, cleared by the core reset only;
+       ``ID`` 0x415A_4902; addresses from 0x1C upward read 0. Software that
+       checks ``ID`` must accept the revision byte.
+   * - Masks
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 change, with
+       the fill of Metal2 to Metal5. Metal1 has 30 new shapes, all inside the
+       cells' own pins, so its merged geometry and mask are unchanged. Every
+       other layer, TopVia1 and TopMetal1 included, is unchanged
+       (``build/views/gds_layers.txt``, 13 of 43 GDS layers differ).
+   * - Abstract
+     - the LEF equals 1.5's, antenna figures included (``make lef-compare``)
+   * - Timing
+     - worst setup +1.508 ns and hold +0.081 ns, as 1.5; the new paths keep
+       +3.426 ns of setup and +0.312 ns of hold or more (``make status-paths``);
+       the models stay within 14 ps of the routed block; clock arrivals
+       1.854 ns at the slow corner and 0.824 ns at the fast one, skew 0.316 ns
+       and port skew 0.144 ns
+   * - Workload power
+     - 58.95 mW (1.5: 58.95 mW)
+   * - Static drop
+     - 1.31 mV, fed over the straps (1.5: 1.31 mV)
+   * - Scan
+     - the chains of 1.5, cell for cell. Three spare flip-flops in them now
+       capture the status logic in place of a tie low, so the chip's scan
+       patterns must be generated again from the 1.6 netlist.
+   * - Spare cells
+     - 33 of the 1,008 spares are used, and 975 are left
+       (``build/views/azimuthal_integrator_spares.tsv``, which marks the used
+       ones and counts those left by kind and region)
+
+The status flip-flops keep their spare names. ``spare_12_sdfrbpq_1_0`` is bit 0
+(saturation seen), ``spare_05_sdfrbpq_1_0`` is bit 1 (last profile saturated)
+and ``spare_12_sdfrbpq_1_1`` gathers the flags of the profile's earlier beats.
+The chip must run its DRC, density and LVS again with the 1.6 GDS and netlist,
+take the 1.6 netlist, timing models and SPEF in place of 1.5's, and keep its
+floorplan, since the outline, pins and grid are those of 1.5.
+
 Release 1.5
 ===========
 
@@ -910,8 +971,9 @@ constraints of both modes need no change.
 Status
 ======
 
-Releases 1.0 to 1.5 of the block passed the whole sign-off, each in its own
+Releases 1.0 to 1.6 of the block passed the whole sign-off, each in its own
 configuration, and the README names the release commits and gives the results
 against the targets, each with its run. Release 1.5 misses the core tree's
 target of the change (a mean register arrival of at most 1.8 ns with the skew
-of 1.4), which the README lists as open.
+of 1.4), which the README lists as open. Release 1.6 keeps the 1.5 tree,
+since a change in metal alone cannot mend it.
