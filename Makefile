@@ -1335,3 +1335,23 @@ $(VIEWS)/azimuthal_integrator_spares.tsv $(VIEWS)/gds_layers.txt &: $(SPARES_LAY
 	cp $(METAL)/spare_use.tsv $(VIEWS)/azimuthal_integrator_spares.tsv
 	cp $(METAL)/gds_layers.txt $(VIEWS)/gds_layers.txt
 endif
+
+# The routed DEF, netlist and GDS of every release, whose checksums runs/layout_checksums.txt keeps
+# from the last make signoff, so that a rebuild is held to them byte for byte. The comparison must
+# first fail on a copy of the list with one checksum changed.
+RELEASE_LAYOUTS := $(BASE_LAYOUT) $(ECO_LAYOUT) build/power/layout build/grade/layout $(COMPACT_LAYOUT) \
+	$(SPARES_LAYOUT) $(METAL_LAYOUT)
+RELEASE_FILES = $(foreach layout,$(RELEASE_LAYOUTS),$(addprefix $(layout)/final.,def v gds))
+
+.PHONY: layout-checksums layout-rebuilt
+layout-checksums:
+	@{ echo "# sha256 of each release's routed DEF, netlist and GDS, written by make layout-checksums"; \
+		sha256sum $(RELEASE_FILES); } > runs/layout_checksums.txt
+	@cat runs/layout_checksums.txt
+
+layout-rebuilt:
+	@mkdir -p build/faults
+	@sed '2s/^./x/' runs/layout_checksums.txt > build/faults/layout_checksums.txt
+	@if grep -v '^#' build/faults/layout_checksums.txt | sha256sum --quiet -c > /dev/null 2>&1; then \
+		echo "the comparison passed a list with one checksum changed"; exit 1; fi
+	grep -v '^#' runs/layout_checksums.txt | sha256sum -c
