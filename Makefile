@@ -1351,7 +1351,7 @@ layout-checksums:
 
 layout-rebuilt:
 	@mkdir -p build/faults
-	@sed '2s/^./x/' runs/layout_checksums.txt > build/faults/layout_checksums.txt
+	@sed '2{s/^0/x/;s/^[1-9a-f]/0/;s/^x/1/}' runs/layout_checksums.txt > build/faults/layout_checksums.txt
 	@if grep -v '^#' build/faults/layout_checksums.txt | sha256sum --quiet -c > /dev/null 2>&1; then \
 		echo "the comparison passed a list with one checksum changed"; exit 1; fi
 	grep -v '^#' runs/layout_checksums.txt | sha256sum -c
