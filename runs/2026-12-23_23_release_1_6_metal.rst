@@ -206,6 +206,46 @@ no clock net. Why the check's averages moved was not traced. The masks that chan
 (``make metal-masks``, 13 of 43 GDS layers differ, none held). The LEF equals 1.5's, antenna
 figures included, and the timing models stay within 14 ps of the routed block.
 
+Seven levels from a clean clone
+-------------------------------
+
+``make signoff`` on a clean clone of 1aa3eea with an empty home (run 24) built the shared inputs,
+then six chains side by side in 929 s, and ran the seven sign-off runs four at a time on three
+cores each, starting the next as one ended. A seventh run beside the six of release 1.5 would not
+have fitted in the machine's 47 GB (4 GB were left at their peak).
+
+::
+
+    level 1.0  exit 0  from     0 s for  1014 s
+    level 1.3  exit 0  from     0 s for  1016 s
+    level 1.1  exit 0  from     0 s for  1022 s
+    level 1.2  exit 0  from     0 s for  1092 s
+    level 1.4  exit 0  from  1014 s for  1022 s
+    level 1.5  exit 0  from  1016 s for  1100 s
+    level 1.6  exit 0  from  1022 s for  1240 s
+    sign-off levels: 7 in 2262 s, 4 at a time; memory in use peaked at 33.9 GB at 565 s
+    signoff      passed     1170 s  SIGNOFF PASS azimuthal_integrator_metal: 32 passed; not applicable: rebuilt, levels
+    status-paths passed        2 s
+    metal-scan-shift passed        3 s
+    metal-equiv-final passed       32 s
+    metal-spares passed        4 s
+    metal-masks  passed       19 s
+    make signoff: 11 passed, 0 open, 0 failed
+
+Every level gave SIGNOFF PASS (1.0 with 31 checks, the others with 32), held to its recorded
+figures, and every project script passed on each. The whole run took about 54 minutes. The 1.4,
+1.5 and 1.6 DEF, netlist and GDS equal those built in the working tree from the 1.5 release
+sources, byte for byte. The builds of runs 16 to 22 were not kept on this machine, so 1.0 to 1.3
+are held to their recorded figures alone, and ``runs/layout_checksums.txt`` now keeps the
+checksums of every release's routed DEF, netlist and GDS from this run (``make layout-rebuilt``).
+The release run of the 1.6 configuration (``signoff run signoff/azimuthal_integrator_metal.toml
+--release -j 8``) on that build passed with nothing open in 606 s, and CI (``.ci/run``, 22 steps
+with the function checks of the 1.6 sources) passed on a clean clone of 6e9c20e, which adds only
+the checksum target to 1aa3eea, with an empty home in 502 s. The kit's density rules on the 1.6
+GDS pass on every layer that the block draws (Activ 36.15%, GatPoly 22.36%, Metal1 36.40%, Metal2
+38.77%, Metal3 41.13%, Metal4 44.54%, Metal5 35.16%, TopMetal1 49.10%) and fail only TM2.c,
+TopMetal2 being the chip's, as for 1.5. FULL_DECK
+
 Not checked
 -----------
 

@@ -252,3 +252,27 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 551,518
      - `Release 1.5 <2026-12-23_21_release_1_5_spares.rst>`_
+   * - 23
+     - afea294 to 1aa3eea
+     - release 1.6: ``STATUS`` and the ``ID`` revision mapped onto 33 spares of four islands, the
+       metal-only route, the core reset taken through a spare inverter after the fanout check
+       failed, the bench's two missed faults found by the plan's review, sign-off with the
+       record written
+     - +1.508
+     - 0
+     - +0.081
+     - \-
+     - 0
+     - 551,518
+     - `Release 1.6 <2026-12-23_23_release_1_6_metal.rst>`_
+   * - 24
+     - 1aa3eea
+     - release 1.6: the seven levels signed off from a clean clone, four at a time, and held to
+       the record, release run, CI
+     - +1.508
+     - 0
+     - +0.081
+     - \-
+     - 0
+     - 551,518
+     - `Release 1.6 <2026-12-23_23_release_1_6_metal.rst>`_
