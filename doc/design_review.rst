@@ -980,6 +980,13 @@ is closed by the test or run that it names.
 Equivalent mutants
 ------------------
 
+In the configuration of release 1.6 the draw catches 30 of 30 and 20 of 20. It
+put one mutant in the status logic (the ``STATUS`` arm of the read multiplexer),
+which the wrap run caught, and fifteen mutations of the status logic by hand
+(each operand of the three next-state terms stuck, each reset lost, the
+transfer condition with ``m_prof_tvalid`` stuck at 1, the bits swapped, and the decode
+at word 7) were each caught by a run.
+
 Three mutants of the draw with seed 1 change no port under any input
 sequence that the interface allows. They survive in the ECO configuration too,
 which leaves their modules unchanged, and the draw with seed 2 leaves none

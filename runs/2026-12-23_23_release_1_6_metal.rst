@@ -244,7 +244,8 @@ with the function checks of the 1.6 sources) passed on a clean clone of 6e9c20e,
 the checksum target to 1aa3eea, with an empty home in 502 s. The kit's density rules on the 1.6
 GDS pass on every layer that the block draws (Activ 36.15%, GatPoly 22.36%, Metal1 36.40%, Metal2
 38.77%, Metal3 41.13%, Metal4 44.54%, Metal5 35.16%, TopMetal1 49.10%) and fail only TM2.c,
-TopMetal2 being the chip's, as for 1.5. FULL_DECK
+TopMetal2 being the chip's, as for 1.5. The whole DRC deck with the kit's
+extra rules found nothing in the 1.6 GDS (842 s).
 
 Not checked
 -----------
@@ -252,6 +253,6 @@ Not checked
 Scan capture is not simulated, so the status logic is checked in functional mode only, and the
 chip's scan patterns must be generated anew for the three spare flip-flops that now capture it.
 The second-nearest island, the antenna diode on a long fix wire and a fix register on
-``reg_clk`` were not needed and were not tried. The kit's whole DRC deck with its extra rules and
-its density rules were not run on the 1.6 GDS; sign-off's DRC passed without the extra rules, as
-for every release above 10,000 cells.
+``reg_clk`` were not needed and were not tried. The antenna
+check of sign-off and of the router passed on the rerouted nets, and the stricter copy of the
+kit's antenna deck was not run.
