@@ -241,7 +241,8 @@ checksums of every release's routed DEF, netlist and GDS from this run (``make l
 The release run of the 1.6 configuration (``signoff run signoff/azimuthal_integrator_metal.toml
 --release -j 8``) on that build passed with nothing open in 606 s, and CI (``.ci/run``, 22 steps
 with the function checks of the 1.6 sources) passed on a clean clone of 6e9c20e, which adds only
-the checksum target to 1aa3eea, with an empty home in 502 s. The kit's density rules on the 1.6
+the checksum target to 1aa3eea, with an empty home in 502 s, and again on 30a6dea, with the
+final documents, in 460 s. The kit's density rules on the 1.6
 GDS pass on every layer that the block draws (Activ 36.15%, GatPoly 22.36%, Metal1 36.40%, Metal2
 38.77%, Metal3 41.13%, Metal4 44.54%, Metal5 35.16%, TopMetal1 49.10%) and fail only TM2.c,
 TopMetal2 being the chip's, as for 1.5. The whole DRC deck with the kit's
