@@ -1355,3 +1355,22 @@ layout-rebuilt:
 	@if grep -v '^#' build/faults/layout_checksums.txt | sha256sum --quiet -c > /dev/null 2>&1; then \
 		echo "the comparison passed a list with one checksum changed"; exit 1; fi
 	grep -v '^#' runs/layout_checksums.txt | sha256sum -c
+
+# Release 1.7 is a derivative of 1.6 with 512 bins (64 radial by 8 sectors) on the kit's 512-word
+# memories, in an outline of its own. Its sources are those of 1.6 with the new files of
+# bins512/files laid over a copy and the patches of bins512/ applied after those of 1.1 and 1.6.
+BINS512 := build/bins512
+BINS512_SOURCE := $(BINS512)/source
+BINS512_FILES := $(shell find bins512/files -type f 2>/dev/null | sort)
+BINS512_PATCHES := $(METAL_PATCHES) $(sort $(wildcard bins512/*.patch))
+BINS512_CONFIG := signoff/azimuthal_integrator_bins512.toml
+
+.PHONY: bins512-source function-bins512
+bins512-source: $(BINS512_SOURCE)/design.json
+
+$(BINS512_SOURCE)/design.json: scripts/eco_source.py $(BINS512_PATCHES) $(BINS512_FILES) design.json $(RTL_FILES) \
+		$(wildcard tb/*.sv model/*.py tests/cases/* tests/cases/bins512/*)
+	python3 scripts/eco_source.py --out $(BINS512_SOURCE) --files bins512/files $(BINS512_PATCHES)
+
+function-bins512: $(BINS512_SOURCE)/design.json
+	signoff run $(BINS512_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function_bins512

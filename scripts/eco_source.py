@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Apply the ECO patches to a copy of the sources and point the copy's design description at it."""
+"""Apply the ECO patches to a copy of the sources and point the copy's design description at it.
+
+A derivative may also bring new files: each --files folder is laid over the copy before the
+patches, at the same relative paths (bins512/files/rtl/x.sv becomes rtl/x.sv), and may not
+replace a file that the copy already has."""
 
 import argparse
 import json
@@ -18,6 +22,7 @@ def prefixed(paths, prefix):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--files", action="append", default=[])
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -30,6 +35,16 @@ def main():
         else:
             os.makedirs(os.path.dirname(target) or ".", exist_ok=True)
             shutil.copy2(item, target)
+
+    for folder in args.files:
+        for root, _, names in os.walk(folder):
+            for name in sorted(names):
+                source = os.path.join(root, name)
+                target = os.path.join(args.out, os.path.relpath(source, folder))
+                if os.path.exists(target):
+                    sys.exit(f"eco source: {source} would replace {target}")
+                os.makedirs(os.path.dirname(target), exist_ok=True)
+                shutil.copy2(source, target)
 
     # a patch must apply exactly, with no offset fuzz and no rejected hunk
     for patch in args.patches:
