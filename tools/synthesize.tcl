@@ -3,15 +3,29 @@ set out [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "build/synth
 file mkdir $out
 set_thread_count [expr {[info exists ::env(TOOL_THREADS)] ? $::env(TOOL_THREADS) : 3}]
 
-# libraries, macros last
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+# design description
+set handle [open [expr {[info exists ::env(SYNTH_DESIGN)] ? $::env(SYNTH_DESIGN) : "design.json"}]]
+set design [read $handle]
+close $handle
+regexp {"macros"\s*:\s*\[([^\]]*)\]} $design -> listed
+set macros [regexp -all -inline {[^"\s,]+} $listed]
+if {![llength $macros]} { error "the design description names no macro" }
+
+# libraries, macros last, each macro's view from the platform where it has one
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macros {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
-read_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+foreach macro $macros {
+    if {[file exists $platform/lef/$macro.lef]} {
+        read_lef $platform/lef/$macro.lef
+    } else {
+        read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+}
 
 # Pads, delay and antenna cells, latches, three-state drivers and scan flops never come from
 # synthesis. The clock gates of the RTL wrapper stay, with a warning, and no more are inferred.
@@ -30,9 +44,6 @@ if {$gating} {
 }
 
 # sources as the design description lists them
-set handle [open [expr {[info exists ::env(SYNTH_DESIGN)] ? $::env(SYNTH_DESIGN) : "design.json"}]]
-set design [read $handle]
-close $handle
 regexp {"top"\s*:\s*"([^"]+)"} $design -> top
 regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> listed
 read_rtl -top $top {*}[regexp -all -inline {[^"\s,]+} $listed]

@@ -36,11 +36,12 @@ EQUIV_DIR ?= build/equiv
 # the synthesis folder whose hints guide the proof: its stages, or the hints of inferred clock gates
 EQUIV_HINTS ?= stages
 EQUIV_KEYS ?=
+EQUIV_LIBS ?= $(SLOW_LIBS)
 
 equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top azimuthal_integrator $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	gatesyn ref --top azimuthal_integrator $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/findings.txt --threads $(TOOL_THREADS) -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL)
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\bscan_out\s*,\s*//; s/^(\s*)output\s+(\[7:0\]\s*)?scan_out\s*;/$$1wire $$2scan_out;/m' \
 		$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
@@ -51,7 +52,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 		"  - ['in/netlist.v', 'in/reference.v.boxes']" \
 		"verilog_design1_top: azimuthal_integrator" \
 		"verilog_design2_top: azimuthal_integrator" \
-		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIBS)))]" \
+		"liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))]" \
 		"mode: replace" \
 		"golden_x: free" \
 		"coarse_cells: true" \
@@ -209,3 +210,32 @@ metal-equiv-fault:
 	@if $(MAKE) --no-print-directory metal-equiv > $(METAL_EQUIV_DIR).log 2>&1; then \
 		echo "the equivalence passed $(METAL_EQUIV_NETLIST)"; exit 1; fi
 	@grep -H 'Verdict: NOT-EQUIVALENT' $(METAL_EQUIV_DIR).log || { tail -n 5 $(METAL_EQUIV_DIR).log; exit 1; }
+
+# synthesis of the 512-bin derivative (release 1.7) with the clock gating of 1.2, and its placed or
+# routed netlist against its sources with the hints of its gates
+BINS512_SYNTH := build/bins512/synth
+BINS512_SYNTH_NETLIST := $(BINS512_SYNTH)/azimuthal_integrator.v
+BINS512_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+$(BINS512_SYNTH_NETLIST): tools/synthesize.tcl $(BINS512_SOURCE)/design.json $(POWER_SYNTH_SETTINGS) $(wildcard constraints/*.sdc)
+	rm -rf $(BINS512_SYNTH)
+	mkdir -p $(BINS512_SYNTH)
+	SYNTH_DESIGN=$(BINS512_SOURCE)/design.json SYNTH_OUT=$(BINS512_SYNTH) SYNTH_CLOCK_GATING=1 \
+		SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
+		gatesyn --run-record $(BINS512_SYNTH)/synthesize.run.json tools/synthesize.tcl > $(BINS512_SYNTH)/synthesize.log 2>&1 \
+		|| { grep -E '^(ERROR|Warning)' $(BINS512_SYNTH)/synthesize.log; rm -f $@; exit 1; }
+	grep -E 'FLOW-040|SEQ-011|OUT-0|SDC-' $(BINS512_SYNTH)/synthesize.log || true
+	cat $(BINS512_SYNTH)/cells_per_unit.txt
+
+.PHONY: bins512-synth bins512-equiv
+bins512-synth: $(BINS512_SYNTH_NETLIST)
+
+BINS512_EQUIV_NETLIST ?= build/bins512/layout/placed.v
+BINS512_EQUIV_DIR ?= build/bins512/equiv
+
+bins512-equiv: $(BINS512_SOURCE)/design.json $(BINS512_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BINS512_EQUIV_NETLIST) EQUIV_SYNTH=$(BINS512_SYNTH_NETLIST) \
+		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=$(BINS512_EQUIV_DIR) EQUIV_LIBS="$(BINS512_SLOW_LIBS)" \
+		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(BINS512_SOURCE)/design.json"))["files"]))')"
