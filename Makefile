@@ -9,6 +9,10 @@ ECO_CONFIG := signoff/azimuthal_integrator_eco.toml
 METAL := build/metal
 METAL_SOURCE := $(METAL)/source
 METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/status/*.patch))
+# release 1.7, the 512-bin derivative, whose sources are a copy of 1.6's with its own files and
+# patches from bins512/
+BINS512 := build/bins512
+BINS512_SOURCE := $(BINS512)/source
 # release 1.3, the 120 MHz grade, implements the sources of 1.1 and 1.2 at a shorter core period
 # The functional constraints take the grade's period from CORE_CLK_PERIOD_NS, which only the 1.3
 # synthesis, layout settings, views and sign-off set. A value left in the shell must not reach
@@ -1359,8 +1363,6 @@ layout-rebuilt:
 # Release 1.7 is a derivative of 1.6 with 512 bins (64 radial by 8 sectors) on the kit's 512-word
 # memories, in an outline of its own. Its sources are those of 1.6 with the new files of
 # bins512/files laid over a copy and the patches of bins512/ applied after those of 1.1 and 1.6.
-BINS512 := build/bins512
-BINS512_SOURCE := $(BINS512)/source
 BINS512_FILES := $(shell find bins512/files -type f 2>/dev/null | sort)
 BINS512_PATCHES := $(METAL_PATCHES) $(sort $(wildcard bins512/*.patch))
 BINS512_CONFIG := signoff/azimuthal_integrator_bins512.toml
