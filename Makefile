@@ -1376,3 +1376,45 @@ $(BINS512_SOURCE)/design.json: scripts/eco_source.py $(BINS512_PATCHES) $(BINS51
 
 function-bins512: $(BINS512_SOURCE)/design.json
 	signoff run $(BINS512_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function_bins512
+
+# The derivative's layout: its synthesis, the pin order of 1.4 and the settings of
+# flow/bins512_settings.tcl, which start from those of 1.5. The 512-word memories reach every stage
+# through MACRO_MASTERS. BINS512_ARRANGEMENT picks one of the three macro arrangements that were
+# judged at placement and global route, each in a layout folder of its own.
+BINS512_LAYOUT := $(BINS512)/layout
+BINS512_SETTINGS := flow/bins512_settings.tcl
+BINS512_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+BINS512_OUTLINE := 1880.64x1254.96
+BINS512_FLOW = $(MAKE) --no-print-directory -o $(BINS512_SYNTH_NETLIST) -o $(COMPACT_PINS) \
+	LAYOUT=$(BINS512_LAYOUT) SYNTH_NETLIST=$(BINS512_SYNTH_NETLIST) FLOW_SETTINGS=$(BINS512_SETTINGS) \
+	FLOW_INPUTS="$(COMPACT_PINS) $(COMPACT_SETTINGS) $(SPARES_SETTINGS)" PLACE_INPUTS="flow/spares.tcl scripts/spare_plan.py" \
+	FROZEN_OUTLINE=$(BINS512_OUTLINE) TARGET_UTILIZATION=65 MACRO_MASTERS="$(BINS512_MACROS)" \
+	FILL_OPTIONS="--metal1-pitch 4.7"
+
+.PHONY: bins512-floorplan bins512-place bins512-layout bins512-check-floorplan bins512-ci-flow bins512-early \
+	bins512-trials
+bins512-floorplan: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(BINS512_FLOW) floorplan
+
+bins512-place: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(BINS512_FLOW) place probe picture
+
+bins512-layout: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(BINS512_FLOW) layout
+
+bins512-check-floorplan: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(BINS512_FLOW) check-floorplan
+
+bins512-ci-flow: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
+	$(BINS512_FLOW) place probe check-floorplan
+
+bins512-early: $(BINS512_LAYOUT)/placed.def
+	signoff run $(BINS512_CONFIG) --early $(BINS512_LAYOUT)/placed.def --out build/signoff/bins512_early
+
+# the three arrangements placed and globally routed side by side, each in build/bins512/trial_X
+bins512-trials: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
+	@for arrangement in a b c; do \
+		$(BINS512_FLOW) LAYOUT=$(BINS512)/trial_$$arrangement BINS512_ARRANGEMENT=$$arrangement place probe picture \
+			> $(BINS512)/trial_$$arrangement.log 2>&1 & \
+	done; wait
+	@for arrangement in a b c; do echo "== arrangement $$arrangement"; cat $(BINS512)/trial_$$arrangement/placed_route.txt; done

@@ -252,56 +252,74 @@ proc place_on_grid {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# lane sandwiches along the north edge, the last one flush east
-# the signal macro sits on top with its pins down and the weight macro below it with its pins up,
-# facing each other across the lane channel. A release may set its own channel and gaps.
-if {![info exists lane_channel]} { set lane_channel 350 }
-if {![info exists lane_gaps]} { set lane_gaps {60 60} }
-set lane_channel [expr {int($lane_channel * $dbu)}]
-set lane_gaps [lmap gap $lane_gaps { expr {int($gap * $dbu)} }]
-set lane_master [[dict get $lanes 0 signal] getMaster]
-set lane_width [$lane_master getWidth]
-set lane_height [$lane_master getHeight]
-set lane_count [dict size $lanes]
-if {[llength $lane_gaps] != $lane_count - 1} { stop "[llength $lane_gaps] lane gaps for $lane_count lanes" }
-set signal_y [expr {$core_top - $lane_height}]
-set weight_y [expr {$signal_y - $lane_channel - $lane_height}]
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set x [expr {$core_right - ($lane_count - $lane) * $lane_width}]
-    foreach gap [lrange $lane_gaps $lane end] {
-        set x [expr {$x - $gap}]
+# A release that sets macro_places gives every macro its origin in um from the core's lower left
+# corner and its orientation, by unit: signal0, weight0 and so on for the lanes, and merged.
+if {[info exists macro_places]} {
+    set units [dict create merged $merged]
+    dict for {lane kinds} $lanes {
+        dict for {kind inst} $kinds {
+            dict set units $kind$lane $inst
+        }
     }
-    place_on_grid [dict get $lanes $lane signal] $x $signal_y R0
-    place_on_grid [dict get $lanes $lane weight] $x $weight_y MX
-}
-set lane_left [[[dict get $lanes 0 signal] getBBox] xMin]
-set band_bottom [[[dict get $lanes 0 weight] getBBox] yMax]
-set band_top [[[dict get $lanes 0 signal] getBBox] yMin]
-set sandwich_bottom [[[dict get $lanes 0 weight] getBBox] yMin]
-
-# single-port macro under the sandwiches
-# its pins face up and it is centred on the gap before the last lane, which carries the merged word
-# down from the band. The channel above it carries that word and the statistics reads along the
-# pin edge, and 45 um left its routes over the global router's capacity there, so it is 20 rows.
-# A release that sets merged_east_space keeps that width east of the macro for the statistics
-# unit, with a gap still over the macro.
-if {![info exists merged_channel]} { set merged_channel 75.6 }
-set merged_channel [expr {int($merged_channel * $dbu)}]
-set merged_master [$merged getMaster]
-set last_gap_centre [expr {[[[dict get $lanes [expr {$lane_count - 1}] signal] getBBox] xMin] - [lindex $lane_gaps end] / 2}]
-if {[info exists merged_east_space]} {
-    set merged_x [expr {$core_right - int($merged_east_space * $dbu) - [$merged_master getWidth]}]
-    set over 0
-    for {set lane 1} {$lane < $lane_count} {incr lane} {
-        set gap_left [[[dict get $lanes [expr {$lane - 1}] signal] getBBox] xMax]
-        set gap_right [[[dict get $lanes $lane signal] getBBox] xMin]
-        if {$gap_right > $merged_x && $gap_left < $merged_x + [$merged_master getWidth]} { set over 1 }
+    if {[lsort [dict keys $units]] ne [lsort [dict keys $macro_places]]} {
+        stop "macro_places names [lsort [dict keys $macro_places]], the netlist has [lsort [dict keys $units]]"
     }
-    if {!$over} { stop "no gap between lane sandwiches lies over the single-port macro" }
+    dict for {unit place} $macro_places {
+        lassign $place x y orientation
+        place_on_grid [dict get $units $unit] [expr {$core_left + int($x * $dbu)}] [expr {$core_bottom + int($y * $dbu)}] $orientation
+    }
 } else {
-    set merged_x [expr {$last_gap_centre - [$merged_master getWidth] / 2}]
+    # lane sandwiches along the north edge, the last one flush east
+    # the signal macro sits on top with its pins down and the weight macro below it with its pins up,
+    # facing each other across the lane channel. A release may set its own channel and gaps.
+    if {![info exists lane_channel]} { set lane_channel 350 }
+    if {![info exists lane_gaps]} { set lane_gaps {60 60} }
+    set lane_channel [expr {int($lane_channel * $dbu)}]
+    set lane_gaps [lmap gap $lane_gaps { expr {int($gap * $dbu)} }]
+    set lane_master [[dict get $lanes 0 signal] getMaster]
+    set lane_width [$lane_master getWidth]
+    set lane_height [$lane_master getHeight]
+    set lane_count [dict size $lanes]
+    if {[llength $lane_gaps] != $lane_count - 1} { stop "[llength $lane_gaps] lane gaps for $lane_count lanes" }
+    set signal_y [expr {$core_top - $lane_height}]
+    set weight_y [expr {$signal_y - $lane_channel - $lane_height}]
+    for {set lane 0} {$lane < $lane_count} {incr lane} {
+        set x [expr {$core_right - ($lane_count - $lane) * $lane_width}]
+        foreach gap [lrange $lane_gaps $lane end] {
+            set x [expr {$x - $gap}]
+        }
+        place_on_grid [dict get $lanes $lane signal] $x $signal_y R0
+        place_on_grid [dict get $lanes $lane weight] $x $weight_y MX
+    }
+    set lane_left [[[dict get $lanes 0 signal] getBBox] xMin]
+    set band_bottom [[[dict get $lanes 0 weight] getBBox] yMax]
+    set band_top [[[dict get $lanes 0 signal] getBBox] yMin]
+    set sandwich_bottom [[[dict get $lanes 0 weight] getBBox] yMin]
+
+    # single-port macro under the sandwiches
+    # its pins face up and it is centred on the gap before the last lane, which carries the merged word
+    # down from the band. The channel above it carries that word and the statistics reads along the
+    # pin edge, and 45 um left its routes over the global router's capacity there, so it is 20 rows.
+    # A release that sets merged_east_space keeps that width east of the macro for the statistics
+    # unit, with a gap still over the macro.
+    if {![info exists merged_channel]} { set merged_channel 75.6 }
+    set merged_channel [expr {int($merged_channel * $dbu)}]
+    set merged_master [$merged getMaster]
+    set last_gap_centre [expr {[[[dict get $lanes [expr {$lane_count - 1}] signal] getBBox] xMin] - [lindex $lane_gaps end] / 2}]
+    if {[info exists merged_east_space]} {
+        set merged_x [expr {$core_right - int($merged_east_space * $dbu) - [$merged_master getWidth]}]
+        set over 0
+        for {set lane 1} {$lane < $lane_count} {incr lane} {
+            set gap_left [[[dict get $lanes [expr {$lane - 1}] signal] getBBox] xMax]
+            set gap_right [[[dict get $lanes $lane signal] getBBox] xMin]
+            if {$gap_right > $merged_x && $gap_left < $merged_x + [$merged_master getWidth]} { set over 1 }
+        }
+        if {!$over} { stop "no gap between lane sandwiches lies over the single-port macro" }
+    } else {
+        set merged_x [expr {$last_gap_centre - [$merged_master getWidth] / 2}]
+    }
+    place_on_grid $merged $merged_x [expr {$sandwich_bottom - $merged_channel - [$merged_master getHeight]}] MX
 }
-place_on_grid $merged $merged_x [expr {$sandwich_bottom - $merged_channel - [$merged_master getHeight]}] MX
 
 # keep-outs
 # halos of 5 um cut the rows around every macro, and a hard blockage widens that to 10 um along
@@ -323,30 +341,45 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x [um $halo] -halo_width_y [um $halo]
 
-# cells stay out of the gaps between sandwiches beside the macros, and only half fill the band
-# where it crosses a gap or opens to the west column, so that routes into the lane channels pass
-for {set lane 1} {$lane < $lane_count} {incr lane} {
-    set left [[[dict get $lanes [expr {$lane - 1}] signal] getBBox] xMax]
-    set right [[[dict get $lanes $lane signal] getBBox] xMin]
-    keep_out $left $band_top $right $core_top -soft
-    keep_out $left $sandwich_bottom $right $band_bottom -soft
-    keep_out $left $band_bottom $right $band_top -max_density 50
-}
-set mouth [expr {40 * $dbu}]
-keep_out [expr {$lane_left - $mouth}] $band_bottom $lane_left $band_top -max_density 50
+# A release with macro_places may keep cells out of boxes or hold their density, each box in um
+# from the core's lower left corner.
+if {[info exists macro_places]} {
+    foreach box [expr {[info exists soft_keep_outs] ? $soft_keep_outs : {}}] {
+        lassign $box left bottom right top
+        keep_out [expr {$core_left + int($left * $dbu)}] [expr {$core_bottom + int($bottom * $dbu)}] \
+            [expr {$core_left + int($right * $dbu)}] [expr {$core_bottom + int($top * $dbu)}] -soft
+    }
+    foreach {box density} [expr {[info exists density_keep_outs] ? $density_keep_outs : {}}] {
+        lassign $box left bottom right top
+        keep_out [expr {$core_left + int($left * $dbu)}] [expr {$core_bottom + int($bottom * $dbu)}] \
+            [expr {$core_left + int($right * $dbu)}] [expr {$core_bottom + int($top * $dbu)}] -max_density $density
+    }
+} else {
+    # cells stay out of the gaps between sandwiches beside the macros, and only half fill the band
+    # where it crosses a gap or opens to the west column, so that routes into the lane channels pass
+    for {set lane 1} {$lane < $lane_count} {incr lane} {
+        set left [[[dict get $lanes [expr {$lane - 1}] signal] getBBox] xMax]
+        set right [[[dict get $lanes $lane signal] getBBox] xMin]
+        keep_out $left $band_top $right $core_top -soft
+        keep_out $left $sandwich_bottom $right $band_bottom -soft
+        keep_out $left $band_bottom $right $band_top -max_density 50
+    }
+    set mouth [expr {40 * $dbu}]
+    keep_out [expr {$lane_left - $mouth}] $band_bottom $lane_left $band_top -max_density 50
 
-# A gap that closed_gaps names (0 is the one after lane 0) carries no route north or south: its
-# vertical layers are blocked beside the macros and its rows hold no cell. The global router
-# otherwise takes part of the merged word down a narrow gap and overflows at its mouth.
-if {![info exists closed_gaps]} { set closed_gaps {} }
-set tech [$db getTech]
-foreach gap $closed_gaps {
-    set left [[[dict get $lanes $gap signal] getBBox] xMax]
-    set right [[[dict get $lanes [expr {$gap + 1}] signal] getBBox] xMin]
-    foreach {bottom top} [list $band_top $core_top $sandwich_bottom $band_bottom] {
-        keep_out $left $bottom $right $top
-        foreach layer {Metal2 Metal4} {
-            odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top
+    # A gap that closed_gaps names (0 is the one after lane 0) carries no route north or south: its
+    # vertical layers are blocked beside the macros and its rows hold no cell. The global router
+    # otherwise takes part of the merged word down a narrow gap and overflows at its mouth.
+    if {![info exists closed_gaps]} { set closed_gaps {} }
+    set tech [$db getTech]
+    foreach gap $closed_gaps {
+        set left [[[dict get $lanes $gap signal] getBBox] xMax]
+        set right [[[dict get $lanes [expr {$gap + 1}] signal] getBBox] xMin]
+        foreach {bottom top} [list $band_top $core_top $sandwich_bottom $band_bottom] {
+            keep_out $left $bottom $right $top
+            foreach layer {Metal2 Metal4} {
+                odb::dbObstruction_create $block [$tech findLayer $layer] $left $bottom $right $top
+            }
         }
     }
 }

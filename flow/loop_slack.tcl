@@ -2,6 +2,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set top azimuthal_integrator
 set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} { set macro_masters $::env(MACRO_MASTERS) }
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]
 set report $::env(LOOP_REPORT)
 

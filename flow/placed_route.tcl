@@ -55,15 +55,22 @@ set left [expr {double([$core xMin]) / $dbu}]
 set right [expr {double([$core xMax]) / $dbu}]
 set bottom [expr {double([$core yMin]) / $dbu}]
 set top [expr {double([$core yMax]) / $dbu}]
-set upper [lsort -real -decreasing [lsort -unique [lmap box $macros { expr {double([$box yMin]) / $dbu} }]]]
-set lower [lsort -real -decreasing [lsort -unique [lmap box $macros { expr {double([$box yMax]) / $dbu} }]]]
-if {[llength $upper] < 3 || [llength $lower] < 3} { stop "the macros do not stand in three rows" }
-set lane_left [expr {[tcl::mathfunc::min {*}[lmap box $macros { expr {[$box yMin] >= [lindex $upper 1] * $dbu ? [$box xMin] : [continue]} }]] / double($dbu)}]
-set regions [list \
-    "west column" [list $left $bottom $lane_left $top] \
-    "lane channel" [list $lane_left [lindex $lower 1] $right [lindex $upper 0]] \
-    "merged channel" [list $lane_left [lindex $lower 2] $right [lindex $upper 1]] \
-    "south band" [list $lane_left $bottom $right [lindex $lower 2]]]
+if {[info exists probe_regions]} {
+    set regions {}
+    foreach {name box} $probe_regions {
+        lappend regions $name [lmap value $box offset [list $left $bottom $left $bottom] { expr {$value + $offset} }]
+    }
+} else {
+    set upper [lsort -real -decreasing [lsort -unique [lmap box $macros { expr {double([$box yMin]) / $dbu} }]]]
+    set lower [lsort -real -decreasing [lsort -unique [lmap box $macros { expr {double([$box yMax]) / $dbu} }]]]
+    if {[llength $upper] < 3 || [llength $lower] < 3} { stop "the macros do not stand in three rows" }
+    set lane_left [expr {[tcl::mathfunc::min {*}[lmap box $macros { expr {[$box yMin] >= [lindex $upper 1] * $dbu ? [$box xMin] : [continue]} }]] / double($dbu)}]
+    set regions [list \
+        "west column" [list $left $bottom $lane_left $top] \
+        "lane channel" [list $lane_left [lindex $lower 1] $right [lindex $upper 0]] \
+        "merged channel" [list $lane_left [lindex $lower 2] $right [lindex $upper 1]] \
+        "south band" [list $lane_left $bottom $right [lindex $lower 2]]]
+}
 set lines {}
 foreach {name box} $regions {
     lappend lines [format "density %-15s %6.2f %% (%.0f to %.0f um by %.0f to %.0f um)" $name [density {*}$box] \

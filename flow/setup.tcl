@@ -2,6 +2,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set top azimuthal_integrator
 set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+# the 512-bin derivative names its own memories
+if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} { set macro_masters $::env(MACRO_MASTERS) }
 
 # The platform's technology and cell views are the ones that sign-off reads, so layout uses them
 # too. A macro's view comes from the platform where it has one, else from the kit.

@@ -1,0 +1,114 @@
+# release 1.7, the 512-bin derivative: the spare cells, trees, hold margin, pin order and strap rules
+# of release 1.5 in an outline, macro arrangement and pin spans of its own
+source [file join [file dirname [info script]] spares_settings.tcl]
+unset -nocomplain spare_keep_out lane_gaps closed_gaps lane_channel merged_channel merged_east_space
+
+# outline
+# 65% starting utilization at 1.5:1 for the scan netlist and the 1,054,003 um2 of the 512-word
+# macros, fixed from the derivative's first netlist.
+set core_utilization 0.65
+set core_sites 3918
+set core_rows 332
+
+# macro arrangement
+# Every memory keeps its pins on its lower edge (R0) or, mirrored, on its upper edge (MX). The lane
+# macros are 685.49 x 219.77 um and the single-port macro 784.48 x 191.34 um. Lanes 0 and 1 stand
+# side by side along the north edge with each lane's signal macro over its weight macro, facing
+# across the lane channel, between a west column for the dispatcher and an east column for the
+# statistics unit. BINS512_ARRANGEMENT picks one of the three arrangements that were placed and
+# globally routed, and the release takes b.
+set arrangement b
+if {[info exists ::env(BINS512_ARRANGEMENT)] && $::env(BINS512_ARRANGEMENT) ne ""} {
+    set arrangement $::env(BINS512_ARRANGEMENT)
+}
+set core_width [expr {$core_sites * 0.48}]
+set core_height [expr {$core_rows * 3.78}]
+set lane_width 685.49
+set lane_height 219.77
+set merged_width 784.48
+set merged_height 191.34
+set west_column 200
+set block [expr {2 * $lane_width + 20}]
+set east_column [expr {$west_column + $block}]
+set lane1_x [expr {$west_column + $lane_width + 20}]
+set signal_y [expr {$core_height - $lane_height}]
+
+switch $arrangement {
+    a {
+        # lane 2's macros side by side under the north block, facing the single-port macro across
+        # the merged channel, which holds lane 2, the merge and the statistics reads
+        set lane_channel 230
+        set weight_y [expr {$signal_y - $lane_channel - $lane_height}]
+        set lane2_y [expr {$weight_y - 10 - $lane_height}]
+        set macro_places [dict create \
+            signal0 [list $west_column $signal_y R0] weight0 [list $west_column $weight_y MX] \
+            signal1 [list $lane1_x $signal_y R0] weight1 [list $lane1_x $weight_y MX] \
+            signal2 [list $west_column $lane2_y R0] weight2 [list $lane1_x $lane2_y R0] \
+            merged [list [expr {$east_column - $merged_width}] 0 MX]]
+        set regions [list \
+            west [list 0 0 $west_column $core_height] \
+            lanes [list $west_column [expr {$weight_y + $lane_height}] $east_column $signal_y] \
+            merged [list $west_column $merged_height $east_column $lane2_y] \
+            register [list $west_column 0 [expr {$east_column - $merged_width}] $merged_height] \
+            east [list $east_column 0 $core_width $core_height]]
+        set pin_spans {table {13 163} pixel {600 760} profile {10 400} register {215 640} control {660 790}}
+    }
+    b {
+        # lane 2 as a third sandwich in the south-west, and the single-port macro south-east with
+        # its pins up, over a band for the register bank, under the merge and the statistics unit
+        set lane_channel 200
+        set weight_y [expr {$signal_y - $lane_channel - $lane_height}]
+        set lane2_channel [expr {$weight_y - 15 - 2 * $lane_height}]
+        set register_band 60
+        set macro_places [dict create \
+            signal0 [list $west_column $signal_y R0] weight0 [list $west_column $weight_y MX] \
+            signal1 [list $lane1_x $signal_y R0] weight1 [list $lane1_x $weight_y MX] \
+            signal2 [list $west_column [expr {$lane_height + $lane2_channel}] R0] weight2 [list $west_column 0 MX] \
+            merged [list $lane1_x $register_band MX]]
+        set regions [list \
+            west [list 0 0 $west_column $core_height] \
+            lanes [list $west_column [expr {$weight_y + $lane_height}] $east_column $signal_y] \
+            lane2 [list $west_column $lane_height $lane1_x [expr {$lane_height + $lane2_channel}]] \
+            merged [list $lane1_x [expr {$register_band + $merged_height}] $core_width $weight_y] \
+            register [list $lane1_x 0 $core_width $register_band] \
+            east [list $east_column $weight_y $core_width $core_height]]
+        set pin_spans {table {13 163} pixel {600 760} profile {10 400} register {910 1500} control {1520 1650}}
+    }
+    c {
+        # every lane's two macros side by side: lane 0 over lane 1 across a channel that both
+        # share, and lane 2 facing the single-port macro as in a
+        set lane_channel 230
+        set lane1_y [expr {$signal_y - $lane_channel - $lane_height}]
+        set lane2_y [expr {$lane1_y - 10 - $lane_height}]
+        set macro_places [dict create \
+            signal0 [list $west_column $signal_y R0] weight0 [list $lane1_x $signal_y R0] \
+            signal1 [list $west_column $lane1_y MX] weight1 [list $lane1_x $lane1_y MX] \
+            signal2 [list $west_column $lane2_y R0] weight2 [list $lane1_x $lane2_y R0] \
+            merged [list [expr {$east_column - $merged_width}] 0 MX]]
+        set regions [list \
+            west [list 0 0 $west_column $core_height] \
+            lanes [list $west_column [expr {$lane1_y + $lane_height}] $east_column $signal_y] \
+            merged [list $west_column $merged_height $east_column $lane2_y] \
+            register [list $west_column 0 [expr {$east_column - $merged_width}] $merged_height] \
+            east [list $east_column 0 $core_width $core_height]]
+        set pin_spans {table {13 163} pixel {600 760} profile {10 400} register {215 640} control {660 790}}
+    }
+    default { error "no macro arrangement $arrangement" }
+}
+
+# cells stay out of the 20 um gaps between side-by-side macros
+set soft_keep_outs {}
+dict for {unit place} $macro_places {
+    lassign $place x y
+    if {abs($x - $lane1_x) < 1} {
+        lappend soft_keep_outs [list [expr {$x - 20}] $y $x [expr {$y + $lane_height}]]
+    }
+}
+
+# regions of the probe in um of the core, and of the spare plan in um of the die
+set probe_regions $regions
+set spare_regions {}
+foreach {name box} $regions {
+    lassign $box left bottom right top
+    lappend spare_regions $name [list [expr {$left + 6.72}] [expr {$bottom + 7.56}] [expr {$right + 6.72}] [expr {$top + 7.56}]]
+}
