@@ -579,8 +579,8 @@ is closed by the test or run that it names.
      - Release 1.4 is judged by the specification of the derivative, whose
        limits are those of the base block with a die area goal of 3,620,000
        to 3,675,000 um2 for 65% at 1.5:1. The base block's 56% outline stays
-       that of releases 1.0 to 1.3. The README and the integration notes name
-       1.4 as a new block.
+       that of releases 1.0 to 1.3. The release history and the integration
+       notes name 1.4 as a new block.
      - sign-off lock and goals of the compact configuration
      - closed (run 19)
    * - J5

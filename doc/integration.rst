@@ -972,8 +972,9 @@ Status
 ======
 
 Releases 1.0 to 1.6 of the block passed the whole sign-off, each in its own
-configuration, and the README names the release commits and gives the results
-against the targets, each with its run. Release 1.5 misses the core tree's
+configuration. The README gives the results of 1.6 against the targets, and
+the release history names every release commit and gives the results of the
+earlier releases, each with its run. Release 1.5 misses the core tree's
 target of the change (a mean register arrival of at most 1.8 ns with the skew
 of 1.4), which the README lists as open. Release 1.6 keeps the 1.5 tree,
 since a change in metal alone cannot mend it.
