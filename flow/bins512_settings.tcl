@@ -4,10 +4,11 @@ source [file join [file dirname [info script]] spares_settings.tcl]
 unset -nocomplain spare_keep_out lane_gaps closed_gaps lane_channel merged_channel merged_east_space
 
 # outline
-# 65% starting utilization at 1.5:1 for the scan netlist and the 1,054,003 um2 of the 512-word
-# macros, fixed from the derivative's first netlist.
+# 65% starting utilization at 1.5:1. The derivative's first netlist measured 475,498 um2 of scan
+# cells in the floorplan stage, which with 1,054,003 um2 of macros asks for 3,915 sites by 332 rows
+# (1,879.20 x 1,254.96 um of core). That core is fixed for every later netlist of the release.
 set core_utilization 0.65
-set core_sites 3918
+set core_sites 3915
 set core_rows 332
 
 # macro arrangement
@@ -21,17 +22,17 @@ set arrangement b
 if {[info exists ::env(BINS512_ARRANGEMENT)] && $::env(BINS512_ARRANGEMENT) ne ""} {
     set arrangement $::env(BINS512_ARRANGEMENT)
 }
-set core_width [expr {$core_sites * 0.48}]
-set core_height [expr {$core_rows * 3.78}]
+set outline_width [expr {$core_sites * 0.48}]
+set outline_height [expr {$core_rows * 3.78}]
 set lane_width 685.49
 set lane_height 219.77
 set merged_width 784.48
 set merged_height 191.34
 set west_column 200
-set block [expr {2 * $lane_width + 20}]
-set east_column [expr {$west_column + $block}]
+set lane_pair_width [expr {2 * $lane_width + 20}]
+set east_column [expr {$west_column + $lane_pair_width}]
 set lane1_x [expr {$west_column + $lane_width + 20}]
-set signal_y [expr {$core_height - $lane_height}]
+set signal_y [expr {$outline_height - $lane_height}]
 
 switch $arrangement {
     a {
@@ -45,12 +46,12 @@ switch $arrangement {
             signal1 [list $lane1_x $signal_y R0] weight1 [list $lane1_x $weight_y MX] \
             signal2 [list $west_column $lane2_y R0] weight2 [list $lane1_x $lane2_y R0] \
             merged [list [expr {$east_column - $merged_width}] 0 MX]]
-        set regions [list \
-            west [list 0 0 $west_column $core_height] \
+        set probe_regions [list \
+            west [list 0 0 $west_column $outline_height] \
             lanes [list $west_column [expr {$weight_y + $lane_height}] $east_column $signal_y] \
             merged [list $west_column $merged_height $east_column $lane2_y] \
             register [list $west_column 0 [expr {$east_column - $merged_width}] $merged_height] \
-            east [list $east_column 0 $core_width $core_height]]
+            east [list $east_column 0 $outline_width $outline_height]]
         set pin_spans {table {13 163} pixel {600 760} profile {10 400} register {215 640} control {660 790}}
     }
     b {
@@ -65,13 +66,13 @@ switch $arrangement {
             signal1 [list $lane1_x $signal_y R0] weight1 [list $lane1_x $weight_y MX] \
             signal2 [list $west_column [expr {$lane_height + $lane2_channel}] R0] weight2 [list $west_column 0 MX] \
             merged [list $lane1_x $register_band MX]]
-        set regions [list \
-            west [list 0 0 $west_column $core_height] \
+        set probe_regions [list \
+            west [list 0 0 $west_column $outline_height] \
             lanes [list $west_column [expr {$weight_y + $lane_height}] $east_column $signal_y] \
             lane2 [list $west_column $lane_height $lane1_x [expr {$lane_height + $lane2_channel}]] \
-            merged [list $lane1_x [expr {$register_band + $merged_height}] $core_width $weight_y] \
-            register [list $lane1_x 0 $core_width $register_band] \
-            east [list $east_column $weight_y $core_width $core_height]]
+            merged [list $lane1_x [expr {$register_band + $merged_height}] $outline_width $weight_y] \
+            register [list $lane1_x 0 $outline_width $register_band] \
+            east [list $east_column $weight_y $outline_width $outline_height]]
         set pin_spans {table {13 163} pixel {600 760} profile {10 400} register {910 1500} control {1520 1650}}
     }
     c {
@@ -85,13 +86,16 @@ switch $arrangement {
             signal1 [list $west_column $lane1_y MX] weight1 [list $lane1_x $lane1_y MX] \
             signal2 [list $west_column $lane2_y R0] weight2 [list $lane1_x $lane2_y R0] \
             merged [list [expr {$east_column - $merged_width}] 0 MX]]
-        set regions [list \
-            west [list 0 0 $west_column $core_height] \
+        set probe_regions [list \
+            west [list 0 0 $west_column $outline_height] \
             lanes [list $west_column [expr {$lane1_y + $lane_height}] $east_column $signal_y] \
             merged [list $west_column $merged_height $east_column $lane2_y] \
             register [list $west_column 0 [expr {$east_column - $merged_width}] $merged_height] \
-            east [list $east_column 0 $core_width $core_height]]
+            east [list $east_column 0 $outline_width $outline_height]]
         set pin_spans {table {13 163} pixel {600 760} profile {10 400} register {215 640} control {660 790}}
+        # At the reach of 1.5 the spare plan put islands over each other in the 10 um gap between
+        # the lane 1 and lane 2 rows.
+        set spare_reach 170
     }
     default { error "no macro arrangement $arrangement" }
 }
@@ -106,9 +110,8 @@ dict for {unit place} $macro_places {
 }
 
 # regions of the probe in um of the core, and of the spare plan in um of the die
-set probe_regions $regions
 set spare_regions {}
-foreach {name box} $regions {
-    lassign $box left bottom right top
-    lappend spare_regions $name [list [expr {$left + 6.72}] [expr {$bottom + 7.56}] [expr {$right + 6.72}] [expr {$top + 7.56}]]
+foreach {name box} $probe_regions {
+    lassign $box x0 y0 x1 y1
+    lappend spare_regions $name [list [expr {$x0 + 6.72}] [expr {$y0 + 7.56}] [expr {$x1 + 6.72}] [expr {$y1 + 7.56}]]
 }

@@ -5,7 +5,8 @@ import sys
 import klayout.db as db
 
 TOP = "azimuthal_integrator"
-MACROS = ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"]
+# the 512-bin derivative names its own memories
+MACROS = (os.environ.get("MACRO_MASTERS") or "RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist").split()
 
 
 def kit_view(platform, kit, kind, name):

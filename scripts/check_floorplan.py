@@ -40,6 +40,12 @@ class Failures:
         return ok
 
 
+def macro_masters():
+    """The memories of the layout, which the 512-bin derivative names in MACRO_MASTERS."""
+    names = os.environ.get("MACRO_MASTERS") or "RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist"
+    return names.split()
+
+
 def read_lef(paths):
     masters = {}
     layers = []
@@ -601,8 +607,7 @@ def main():
         kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
         lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
                 os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-                os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_1024x32_c2_bm_bist.lef"),
-                os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef")]
+                *[os.path.join(kit, "sg13g2_sram", "lef", f"{name}.lef") for name in macro_masters()]]
     failures = Failures()
     try:
         masters, layers = read_lef(lefs)

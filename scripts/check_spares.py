@@ -34,6 +34,12 @@ def fault(message):
     faults.append(message)
 
 
+def macro_masters():
+    """The memories of the layout, which the 512-bin derivative names in MACRO_MASTERS."""
+    names = os.environ.get("MACRO_MASTERS") or "RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist"
+    return names.split()
+
+
 def read_lef(paths):
     masters = {}
     for path in paths:
@@ -249,8 +255,7 @@ def main():
     if not lefs:
         kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
         lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-                os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_2P_1024x32_c2_bm_bist.lef"),
-                os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef")]
+                *[os.path.join(kit, "sg13g2_sram", "lef", f"{name}.lef") for name in macro_masters()]]
     masters = read_lef(lefs)
 
     # plan
