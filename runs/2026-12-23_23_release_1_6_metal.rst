@@ -201,7 +201,7 @@ Sign-off
      - 99.7% and 99.0%, 30 of 30 and 20 of 20, 8 of 8
 
 The clock figures differ from 1.5's by 7 ps at most, though the change moved no cell and touched
-no clock net. Why the check's averages moved was not traced. The masks that change are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5; the
+no clock net. The section on the clock figures below traces why. The masks that change are Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5; the
 30 new Metal1 shapes lie inside the cells' own pins and leave its merged geometry as it was
 (``make metal-masks``, 13 of 43 GDS layers differ, none held). The LEF equals 1.5's, antenna
 figures included, and the timing models stay within 14 ps of the routed block.
@@ -257,3 +257,93 @@ The second-nearest island, the antenna diode on a long fix wire and a fix regist
 ``reg_clk`` were not needed and were not tried. The antenna
 check of sign-off and of the router passed on the rerouted nets, and the stricter copy of the
 kit's antenna deck was not run.
+
+Clock figures against 1.5
+-------------------------
+
+The clock figures of 1.6 moved because the extraction of 86 clock nets changed, though the
+wiring of only one of them did. Sign-off's extraction grounds a coupling under 0.1 fF, and the
+wires that the metal stage laid or rerouted now run beside clock wires that they did not pass in
+1.5, so each such clock net gains ground capacitance and lists the new neighbour with a coupling
+of zero. One net explains the skew. ``status_last_far`` runs on Metal5 at y = 50.82 um, on the
+track next to the 42.7 um Metal5 run of ``clknet_leaf_34_core_clk`` at y = 49.98 um, which
+gained 1.37 fF (15%) on its ``sg13g2_buf_1`` driver (the SPEF gives pF before the slow corner's
+scale of 1.12)::
+
+    1.5   *D_NET *1706 0.00801872     ...  10 *1706:8 0.00339641
+    1.6   *D_NET *1706 0.00924492     ...  10 *1706:8 0.0039952    16 *1706:48 *20390:20 0
+
+Its three registers (``u_core_reset.stage_n``, ``u_core_reset.synced_n`` and
+``spare_04_sdfrbpq_1_1``) were the earliest of ``core_clk`` in 1.5 and are 6.7 ps later in 1.6.
+Skew and port skew are both measured from the earliest register, so both fell by 6.6 ps, while
+the means moved by 0.12 ps (``core_clk``) and 0.56 ps (``reg_clk``)::
+
+    1.5   port_skew/shift/slow_1p08V_125C/core_clk: 0.15014 ns (at most 1.2), u_core_reset.stage_n$_DFF_P_/CLK at 1.703, mean 1.853
+    1.6   port_skew/shift/slow_1p08V_125C/core_clk: 0.14353 ns (at most 1.2), u_core_reset.stage_n$_DFF_P_/CLK at 1.71, mean 1.854
+
+The rerouted net of the reset buffer ``rebuffer3708`` (``net3708``) left a ``u_statistics``
+clock net and joined another. The read data nets of the register bank moved two of its clock
+nets. Of the long status wires, ``status_last_far`` also adds 1.06 fF to a ``reg_clk`` leaf and
+0.33 fF or less to five other clock nets, and ``status_seen_far`` adds 0.26 fF or less to six.
+The one clock net whose wiring changed (``clknet_leaf_5_u_statistics__00031_``, a Metal3 jog
+moved by 4.2 um beside island 05) lost 0.26 fF and moved its registers by 0.13 ps. Capacitance
+is at the slow corner, and arrivals are the sign-off runs' register arrivals at that corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net
+     - 1.5 (fF)
+     - 1.6 (fF)
+     - Changed neighbour
+     - Registers, arrival change (ps)
+   * - ``clknet_leaf_34_core_clk``
+     - 8.981
+     - 10.354
+     - ``status_last_far`` added
+     - 3, +6.7 to +6.8
+   * - ``clknet_leaf_6_u_statistics__00002_``
+     - 24.830
+     - 23.100
+     - ``net3708`` removed
+     - 8 (``quotient``), -4.0 to -3.9
+   * - ``clknet_2_1__f_u_statistics__00003_``
+     - 16.348
+     - 17.511
+     - ``net3708`` added
+     - 4 (``square_sum``), +1.5
+   * - ``clknet_leaf_6_reg_clk``
+     - 10.967
+     - 12.024
+     - ``status_last_far`` added
+     - 7 (``clip_k``), +2.6 to +2.7
+   * - ``clknet_0_u_register_bank__003_``
+     - 7.718
+     - 8.364
+     - ``read_word[3]``, ``status_read_6`` added
+     - 6 (``read_word``), +2.5
+   * - ``clknet_leaf_195_core_clk``
+     - 11.147
+     - 11.519
+     - ``net4533`` added
+     - 3 (``out_last``), +1.8
+
+``scripts/compare_parasitics.py`` lists these from the two routed DEFs and the two slow SPEFs (67
+nets with other wiring, 1 of them a clock net, 86 clock nets with another capacitance). The
+difference is not noise. Both releases' SPEFs, extracted again by the run of seven levels, equal
+the hand-off SPEFs line for line, and the three sign-off runs of 1.6 (run 23, run 24 and the
+release run) give the same clock figures to the last digit.
+
+To confirm the cause, the timer read each routed DEF with its slow SPEF, propagated clocks and 5%
+OCV. The ``core_clk`` registers spread over 0.32255 ns in 1.5 and 0.31595 ns in 1.6, against
+0.32261 and 0.31598 ns in sign-off. Copying the 1.5 capacitance of ``clknet_leaf_34_core_clk``
+alone into the 1.6 SPEF brought the spread back to 0.32230 ns. Copying that of all 86 clock nets
+gave 0.32255 ns and the means of 1.5 within 0.002 ps, with no register more than 0.4 ps from its
+1.5 arrival.
+
+The 1.6 clock figures stand as measured, since nothing in the layout is wrong and every figure is
+far inside its limit. In the functional mode the worst port register of ``core_clk`` is now
+``spare_12_sdfrbpq_1_1`` (1.731 ns, one of 379 port registers against 376), as the status
+flip-flops take ``m_prof_tready``. Only the slow corner was traced, and the typical and fast
+figures, which moved by less, were not. The check that copied the capacitances was done once by
+hand and is not kept.
