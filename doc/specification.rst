@@ -1275,3 +1275,442 @@ the dispatcher, 5,083 to 5,112 in each lane, 1,484 in the merge, 6,311 in the
 statistics unit and 372 in the register bank, resets and glue, 25,839 in all,
 so ``LANES`` stays at 3. With two lanes
 the block uses four two-port macros and the throughput target is missed.
+
+512-bin derivative (release 1.7)
+================================
+
+Release 1.7 is the function of release 1.6 at 512 bins, 64 radial by 8
+sectors, for a detector head of 0.25 Mpixel at up to 200 frames a second. With
+half the radial bins, a bin of the derivative takes about the load that a bin of
+the 1,024-bin block takes from 0.5 Mpixel. The lanes and the merge use the
+kit's 512-word memories, and the block has an outline of its own.
+
+Ports, widths, clocks, port budgets, modes, resets, scan (eight chains, 25 MHz
+shift) and clock gating are those of release 1.6, and the throughput stays at
+three contributions a cycle. The sections above apply to the derivative except
+where this section states otherwise. The interface description, section
+512-bin derivative, lists the differences seen at the ports and registers.
+
+Bins and invalid records
+------------------------
+
+A bin number is ``radial * 8 + sector``, with ``radial = bin[8:3]`` in 0 to 63
+and ``sector = bin[2:0]``. The neighbors are those of the section Number
+formats, with radial bin 63 as the outermost in place of 127. The sector
+neighbor wraps within the radial bin, so that of bin 511 is bin 504. The base
+bin field keeps its 10 bits and its place in the table record (``[25:16]``) and
+in the lane word (``[41:32]``). The lane SRAMs and the merged SRAM are addressed
+by ``bin[8:0]``.
+
+The rules of the section Number formats apply in their order, with a wider
+rule 2. A record is invalid when any of the following holds:
+
+* the base bin is 512 or more (record bit ``[25]`` set),
+* the radial or the diagonal flag is set and the radial bin is 63,
+* the weights whose flags are set add up to more than 256.
+
+A pixel with an invalid record is dropped and adds one to ``INVALID_COUNT``. A
+base bin of 512 or more is never folded onto another bin. A masked pixel is
+dropped and not counted, whatever its base bin, because rule 1 comes first.
+
+Tables of the 1,024-bin block
+-----------------------------
+
+A table written for the 1,024-bin block is not refused whole. Each record is
+taken by the rules above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Record of a 1,024-bin table
+     - Outcome in the derivative
+   * - Masked
+     - dropped, not counted
+   * - Base bin 0 to 503 (radial 0 to 62), any flags
+     - binned as the same bin number
+   * - Base bin 504 to 511 (radial 63), no flag or the sector flag alone
+     - binned as the same bin number
+   * - Base bin 504 to 511 with the radial or diagonal flag
+     - dropped, counted in ``INVALID_COUNT``
+   * - Base bin 512 to 1023
+     - dropped, counted in ``INVALID_COUNT``
+
+The profile then holds the inner 64 radial bins of that table, at that
+table's radial bin width. Software tells this case from ``ID``, which names the
+derivative, and from ``INVALID_COUNT``. If the table's radial bins reach the
+frame's corner, the records from 512 up cover every pixel beyond half the
+corner distance, about 61% of the frame (1 - pi / 8), so on a 0.25-Mpixel frame
+``INVALID_COUNT`` reaches its limit of 0xFFFF within the first frame.
+
+Fullest bin
+-----------
+
+The count N of a bin saturates at 4,095 contributions and the weight sum W at
+2^20 - 1, which is 4,095.996 in 12.8. The fullest bin of a 0.25-Mpixel frame
+with the beam at its centre is derived here, with the 1,024-bin block's figure
+for 0.5 Mpixel beside it.
+
+The derivation assumes a square frame (512 x 512 pixels for 0.25 Mpixel, 724 x
+724 for 0.5 Mpixel) with the beam at its centre, radial bins of equal width,
+and eight sectors of 45 degrees that start on a frame axis. The radial bins
+reach the frame's corner. The specification implies this, because the outermost
+radial bin has no radial neighbor, so no pixel may reach past its outer edge,
+and every pixel that is not masked must fall in a bin. For a frame of side L
+and R radial bins the width of a radial bin is therefore L / (sqrt(2) x R).
+
+A pixel makes one contribution to its base bin and one to each flagged
+neighbor, and its weights add up to 256 (1.0). A table that splits each pixel
+by the area that falls in each bin flags a neighbor only where the pixel
+reaches into it. A bin then takes one contribution from every pixel that
+reaches into it, which is its N, and its W is the pixel area that falls in it.
+
+The fullest radial bin lies just inside the midpoints of the frame's edges, at
+a distance of L / 2 from the beam, where its circle still lies wholly on the
+frame. One of its sectors holds about 2 x pi x (L / 2) x L / (sqrt(2) x R) / 8
+= pi x L^2 / (8 x sqrt(2) x R) pixels, or 0.278 times the pixels of a frame
+over R. For 0.25 Mpixel and 64 radial bins this is 1,137 pixels. A count over
+the frame at 16 x 16 points a pixel gives the figures below. The last column
+is the count for the workload of the section Throughput, which assumes two
+contributions a pixel. A table that gives every pixel two contributions spread
+evenly gives each bin about twice its area in contributions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 13 11 14 18 20
+
+   * - Frame and bins
+     - Radial bin width, pixels
+     - Fullest bin
+     - Area, pixels (W)
+     - Pixels reaching it (N)
+     - N at two contributions a pixel
+   * - 0.25 Mpixel, 512 bins (release 1.7)
+     - 5.66
+     - radial 44
+     - 1,118
+     - 1,355
+     - 2,236
+   * - 0.25 Mpixel, 1,024 bins
+     - 2.83
+     - radial 89
+     - 562
+     - 803
+     - 1,124
+   * - 0.5 Mpixel, 512 bins
+     - 8.00
+     - radial 44
+     - 2,236
+     - 2,572
+     - 4,472
+   * - 0.5 Mpixel, 1,024 bins (release 1.6)
+     - 4.00
+     - radial 89
+     - 1,124
+     - 1,456
+     - 2,248
+
+The fullest bin of the derivative at 0.25 Mpixel holds 1,118 pixels, the
+load of the base block's fullest bin at 0.5 Mpixel within 1%. Its W of 1,118.0
+is 27% of the limit, and its N of 1,355, or 2,236 at two contributions a pixel,
+stays below 4,095. N would reach the limit only if the pixels around that bin
+averaged 4,095 / 1,118 = 3.7 contributions each, near the maximum of four.
+
+A 0.5-Mpixel frame on the derivative puts 2,236 pixels into its fullest bin.
+Its W stays below the limit, but at two contributions a pixel its N of 4,472
+saturates the count, and the beats of the fullest radial bins carry the
+saturation flag. A table that splits by area gives 2,572 contributions there
+and stays below the limit. A 0.5-Mpixel frame therefore needs the 1,024-bin
+block.
+
+Merge and frame turnaround
+--------------------------
+
+The merge sweeps addresses 0 to 511, one a cycle, as the section Merge and
+frame turnaround describes for 1024 addresses. No lane reads its SRAM for a
+contribution before the edge after the sweep clears address 511, and the first
+contribution of a frame may address bin 511. With W the edge of the last write
+and R the edge of the first sweep read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Edge
+   * - Last contribution written
+     - W
+   * - Idle flags and start decision registered, first sweep read
+     - R, at most W + 4
+   * - Last sweep read (address 511)
+     - R + 511
+   * - Last clear (address 511)
+     - R + 512
+   * - First read of the next frame
+     - R + 513
+   * - First write of the next frame
+     - R + 516
+
+The holdoff is therefore at most 4 + 516 = 520 cycles. The design must keep it
+at or below 524, which leaves four cycles to the limit of 528. The limit is the
+base block's 1,040 cycles less the 512 words that the merge no longer sweeps.
+
+The limit holds under the condition of the base block. The statistics unit
+needs at most 240 cycles per radial bin with the profile stream ready, which is
+64 x 240 = 15,360 cycles a frame, and a stalled profile stream adds the length
+of its stall. The 528-cycle limit therefore holds for a frame that lasts at
+least 32,768 cycles from its first to its last contribution, while the profile
+stream is stalled for no more than 2,048 cycles in that frame. The statistics
+unit then releases the single-port SRAM 32,768 - 15,360 - 2,048 = 15,360
+cycles before the merge needs it. The merge does not wait in any frame that
+lasts at least 15,360 cycles plus the stall. A 0.25-Mpixel frame takes
+2^18 x 2 / 3 = 174,763 cycles (1.70 ms), over five times the condition's
+length. For a shorter frame, or a longer stall, the merge waits and counts
+every waiting cycle in ``WAIT_COUNT``.
+
+The workload's ``holdoff_cycles`` is held to 528 under this condition and its
+``contributions_per_cycle`` to at least 2.97, as in the section Throughput.
+After a core reset the clear sweep writes zero to the 512 words of every lane
+SRAM in 512 cycles, and both input ``tready`` stay low until it ends.
+
+Statistics, profile and registers
+---------------------------------
+
+The statistics unit handles radial bins 0 to 63 in order and reads the words
+``r * 8 + 0`` to ``r * 8 + 7`` for radial bin r. A profile has 64 beats, with
+``m_prof_tlast`` on the 64th, the beat of radial bin 63. The beat layout is
+that of release 1.6, with the radial bin in ``[58:52]`` (0 to 63), the
+saturation flag in ``[59]``, the error flag in ``[60]`` on all 64 beats of a
+frame closed with the error flag, and the frame number in ``[63:61]``, which
+advances when the 64th beat is taken.
+
+``STATUS``, ``CLIP``, the counters and every other register are those of
+release 1.6. ``ID`` reads 0x415A_3501. Its bits ``[31:8]`` (0x415A35, "AZ5" in
+ASCII) differ from the 1,024-bin block's 0x415A49 ("AZI"), so software tells the
+bin count from ``ID`` alone. Bits ``[7:0]`` are the derivative's revision, 0x01.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 16 22
+
+   * - Memory
+     - Macro
+     - Size, um
+     - Area, um2
+   * - Lane signal and weight SRAMs, six
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 6 x 150,650 = 903,901
+   * - Merged SRAM
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 150,102
+   * - Total
+     -
+     -
+     - 1,054,003
+
+The 1,024-word macros take 1,848,950 um2, so the macros shrink by 43%. Each
+macro keeps its width and pin edge, and only its height changes (219.77 um in
+place of 385.37 um, and 191.34 um in place of 336.46 um). Contents, ports and
+the use of each port are those of the section Units and pipeline.
+
+SRAM timing budgets
+-------------------
+
+The budgets are derived as in the section Timing budgets, from the macros'
+Liberty at the slow corner (1.08 V, 125 C) and, for hold, the fast corner. The
+read figures are the ``cell_rise`` tables of ``A_DOUT``, which lie above the
+``cell_fall`` tables. The constraints are the ``setup_rising`` and
+``hold_rising`` tables of the port A pins, and those of port B are the same.
+The representative point is the tables' index point of 107 ps of slew on the
+clock and on the pin, with a load of 5.1 fF, about one flip-flop input and its
+wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Slow corner, ns
+     - 2P 512x32
+     - 2P 1024x32
+     - 1P 512x64
+     - 1P 1024x64
+   * - Clock to read data, whole table
+     - 6.56 to 6.86
+     - 7.41 to 7.71
+     - 6.42 to 6.73
+     - 7.27 to 7.58
+   * - Clock to read data, representative point
+     - 6.61
+     - 7.47
+     - 6.47
+     - 7.33
+   * - Setup, address
+     - -0.60
+     - -0.60
+     - -0.60
+     - -0.60
+   * - Setup, data and bit mask
+     - -0.80
+     - -0.80
+     - -0.77
+     - -0.77
+   * - Setup, ``MEN``, ``WEN``, ``REN``
+     - 0.45, 0.44, 0.12
+     - 0.45, 0.44, 0.12
+     - 0.45, 0.44, 0.12
+     - 0.45, 0.44, 0.12
+   * - Hold, address, at the smallest slews
+     - 0.85
+     - 0.85
+     - 0.85
+     - 0.85
+   * - Hold, data and bit mask, at the smallest slews
+     - 1.03
+     - 1.03
+     - 1.05
+     - 1.05
+
+The read path shortens by 0.85 ns. With the late derate the worst two-port
+read takes 6.86 x 1.05 = 7.21 ns against 9.7087 - 0.29 = 9.42 ns, which
+leaves 2.21 ns where the 1,024-word macros leave 1.32 ns. Read data is still
+registered at the macro pins with no logic in between, as the loop's timing
+expects.
+
+The pin constraints of the 512-word macros equal those of the 1,024-word
+macros table by table, since the periphery is the same. A path into a macro
+has 9.42 - 0.5 = 8.92 ns from its launch to the macro's early clock, of which
+the enable pins take at most 0.45 ns at the representative point and 0.97 ns
+at the tables' largest slews. At the fast corner the hold is 0.34 ns on address
+pins and 0.39 ns on data and mask pins (0.41 ns on the single-port macro), as
+before. The hold table of the section SRAM hold therefore applies unchanged.
+The fastest clock to read data at the fast corner is 2.35 ns on the two-port
+and 2.32 ns on the single-port macro (2.68 and 2.64 ns for the 1,024-word
+macros), still far above the register hold plus the 0.5 ns lead.
+
+Power
+-----
+
+The workload's power is checked at the typical corner. The macros' typical
+Liberty gives the energy of an access on the clock pin's ``internal_power``,
+for a read (``MEN`` and ``REN``) and for a write (``MEN`` and ``WEN``), and the
+leakage in ``cell_leakage_power``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Typical corner
+     - 2P 512x32
+     - 2P 1024x32
+     - 1P 512x64
+     - 1P 1024x64
+   * - Read, pJ
+     - 36.01
+     - 48.27
+     - 68.90
+     - 91.83
+   * - Write, pJ
+     - 42.32
+     - 58.92
+     - 80.02
+     - 110.92
+   * - Leakage, uW (slow corner)
+     - 0.32 (1.91)
+     - 0.64 (3.81)
+     - 0.40 (2.61)
+     - 0.79 (5.23)
+
+A lane SRAM reads and writes each contribution's bin, so its energy for each
+contribution falls to (36.01 + 42.32) / (48.27 + 58.92) = 0.731 of the
+1,024-word macro's. The merged SRAM is written once and read once for each of
+its 512 words a frame, half the accesses of the base block, at 0.734 of the
+energy each. Leakage is below 10 uW in all and is left out. The other groups
+keep the registers of release 1.6 within a few address bits, and are taken at
+their 1.6 figures. The statistics unit works through 64 radial bins a frame in
+place of 128, and the lanes sweep 512 words a frame in place of 1024, so the
+estimate is high by a little.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - Group
+     - Release 1.6, mW
+     - Release 1.7 (estimate), mW
+     - Derivation
+   * - Lane SRAMs, six
+     - 31.21
+     - 22.81
+     - x 0.731
+   * - Merged SRAM
+     - 1.44
+     - 0.53
+     - x 0.734 x 0.5
+   * - Flip-flops
+     - 17.36
+     - 17.36
+     - as 1.6
+   * - Clock trees and gates
+     - 5.68
+     - 5.68
+     - as 1.6
+   * - Logic
+     - 3.26
+     - 3.26
+     - as 1.6
+   * - Total
+     - 58.95
+     - 49.64
+     - goal 59.0
+
+The 1.6 groups are those of release 1.5 (run 21), since the metal revision
+added no cell and moved the total only from 58.955 to 58.946 mW (run 23). The
+split of the SRAM group between the lanes and the merge is that of run 12,
+as the record of run 14 gives it, and the SRAM group (32.65 mW) has stayed the
+same in every release since. The derivative's estimate is 9.3 mW below release
+1.6 and 9.4 mW below the goal, all of it from the SRAMs. The measured power of each group is set beside this estimate from the
+release record of 1.7.
+
+Outline
+-------
+
+The outline follows the rule of release 1.4 at 65% starting utilization. The
+core area is the cell area of the scan netlist, as the floorplan stage measures
+it, plus 1,054,003 um2 of macros, over 0.65. The core width is the square root
+of 1.5 times that area, rounded up to whole sites of 0.48 um, and its height is
+the square root of the area over 1.5, rounded up to whole rows of 3.78 um. The
+die adds the margins of the base block, 6.72 um on each side in x and 7.56 um
+in y. The specification's limits bound the netlist to 450,000 to 500,000 um2 of
+scan cells, which gives the window below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 14 20 16
+
+   * - Scan cells, um2
+     - Core area, um2
+     - Core, um
+     - Sites x rows
+     - Die, um
+     - Die area, um2
+   * - 450,000
+     - 2,313,851
+     - 1,863.36 x 1,243.62
+     - 3,882 x 329
+     - 1,876.80 x 1,258.74
+     - 2,362,403
+   * - 500,000
+     - 2,390,774
+     - 1,894.08 x 1,262.52
+     - 3,946 x 334
+     - 1,907.52 x 1,277.64
+     - 2,437,124
+
+The die area goal of the derivative, 2,355,000 to 2,440,000 um2, holds both
+ends of the window. The outline is derived from the first scan netlist of the
+derivative and fixed from then on, whatever cell area a later netlist has.
