@@ -584,3 +584,63 @@ leaves reset, and then completes normally. A stream beat presented in
 the first cycle after ``core_rst_n`` rises waits until the clear sweep has
 ended. It is then taken, and it is kept only if it carries ``tuser``. After a
 core reset no profile beat is sent until a new frame has been merged.
+
+512-bin derivative (release 1.7)
+================================
+
+Release 1.7 has the ports, handshakes, registers, resets and pairing rules of
+release 1.6 at 512 bins, 64 radial by 8 sectors. The differences seen at the
+ports and registers are listed below. Everything else in this description
+applies as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - Base bin, record ``[25:16]``
+     - 0 to 1023, radial in ``[25:19]``
+     - 0 to 511, radial in ``[24:19]``, sector in ``[18:16]``
+   * - Invalid records
+     - radial or diagonal flag with radial bin 127, or flagged weights above
+       256
+     - base bin 512 or more (record bit ``[25]`` set), radial or diagonal flag
+       with radial bin 63, or flagged weights above 256
+   * - Profile
+     - 128 beats, radial bins 0 to 127, ``m_prof_tlast`` on bin 127
+     - 64 beats, radial bins 0 to 63 (``m_prof_tdata[58]`` is 0),
+       ``m_prof_tlast`` on bin 63, the 64th beat
+   * - Error flag and frame number
+     - on all 128 beats, number advances when the 128th beat is taken
+     - on all 64 beats, number advances when the 64th beat is taken
+   * - Clear sweep after a core reset
+     - 1024 cycles
+     - 512 cycles
+   * - ``ID``
+     - 0x415A_4902
+     - 0x415A_3501
+
+An invalid record drops its pixel and adds one to ``INVALID_COUNT``, up to two
+a cycle as before. A masked pixel is dropped and not counted whatever its base
+bin. A base bin from 512 up is never folded onto another bin. The sector
+neighbor wraps within radial bin 63, so bin 511 with the sector flag alone
+contributes to bin 504 and is valid.
+
+A table written for the 1,024-bin block is not refused whole. Its records with
+a base bin below 512 are binned as bins of the derivative, at the same bin
+number. Its records from 512 up, and those of radial bin 63 (bins 504 to 511)
+with the radial or diagonal flag, are dropped and counted in
+``INVALID_COUNT``. The profile then carries the inner 64 radial bins of that
+table. Software tells this case from ``ID`` and ``INVALID_COUNT``.
+
+``ID`` bits ``[31:8]`` are 0x415A35 ("AZ5" in ASCII) in place of the 1,024-bin
+block's 0x415A49 ("AZI"), so the bin count can be told from ``ID`` alone. Bits
+``[7:0]`` are the derivative's revision, 0x01.
+
+The merge sweeps 512 addresses. No lane reads its SRAM for a contribution
+before the edge after the sweep clears address 511, so a first contribution to
+bin 511 reads the cleared word. The input holdoff at a frame boundary is at
+most 528 cycles, under the condition given in the specification, section
+512-bin derivative (release 1.7).

@@ -1429,8 +1429,8 @@ Merge and frame turnaround
 The merge sweeps addresses 0 to 511, one a cycle, as the section Merge and
 frame turnaround describes for 1024 addresses. No lane reads its SRAM for a
 contribution before the edge after the sweep clears address 511, and the first
-contribution of a frame may address bin 511. With W the edge of the last write
-and R the edge of the first sweep read:
+contribution of a frame may address bin 511. W is the edge of the last write
+and R the edge of the first sweep read.
 
 .. list-table::
    :header-rows: 1
