@@ -1289,7 +1289,7 @@ Ports, widths, clocks, port budgets, modes, resets, scan (eight chains, 25 MHz
 shift) and clock gating are those of release 1.6, and the throughput stays at
 three contributions a cycle. The sections above apply to the derivative except
 where this section states otherwise. The interface description, section
-512-bin derivative, lists the differences seen at the ports and registers.
+512-bin derivative (release 1.7), lists the differences seen at the ports and registers.
 
 Bins and invalid records
 ------------------------
@@ -1327,13 +1327,15 @@ taken by the rules above.
      - Outcome in the derivative
    * - Masked
      - dropped, not counted
-   * - Base bin 0 to 503 (radial 0 to 62), any flags
+   * - Base bin 0 to 503 (radial 0 to 62), any flags, weights within 256
      - binned as the same bin number
    * - Base bin 504 to 511 (radial 63), no flag or the sector flag alone
      - binned as the same bin number
    * - Base bin 504 to 511 with the radial or diagonal flag
      - dropped, counted in ``INVALID_COUNT``
    * - Base bin 512 to 1023
+     - dropped, counted in ``INVALID_COUNT``
+   * - Flagged weights above 256, any base bin
      - dropped, counted in ``INVALID_COUNT``
 
 The profile then holds the inner 64 radial bins of that table, at that
