@@ -5,12 +5,14 @@ cd "$(dirname "$0")/.."
 root=$(pwd)
 
 rtl=rtl
+design=design.json
 out=build/four_state
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
-    *) echo "usage: tools/four_state_check.sh [--rtl DIR] [--out DIR]" >&2; exit 2 ;;
+    *) echo "usage: tools/four_state_check.sh [--rtl DIR] [--design FILE] [--out DIR]" >&2; exit 2 ;;
   esac
 done
 [ -d "$rtl" ] || { echo "four-state check FAILED: no RTL folder $rtl"; exit 1; }
@@ -26,12 +28,16 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
   # the clock-gate cell's latch is a primitive of sg13g2_udp.v, without which sg13g2_stdcell.v does not compile
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-  echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
-    | sed "s#^rtl/#$rtl/#"
+  # each memory's model after the core model of its kind
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["macros"]))' "$design" | while read -r macro; do
+    case $macro in
+      RM_IHPSG13_2P_*) echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" ;;
+      RM_IHPSG13_1P_*) echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" ;;
+    esac
+    echo "$kit/sg13g2_sram/verilog/$macro.v"
+  done
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
+    | sed -e "s#^rtl/#$rtl/#" -e "s#^[^/]#$root/&#"
   echo "$root/tb/tb_four_state.sv"
 } > "$out/files.f" || { echo "four-state check FAILED: no file list"; exit 1; }
 
