@@ -224,11 +224,14 @@ early: $(LAYOUT)/placed.def
 # change's. The 1.0 layout is then routed so that the ECO stage runs on it, and its netlist is
 # proved equal to the patched RTL and shifted through its chains. Releases 1.2, 1.3, 1.4 and 1.5
 # each run through global placement with their floorplan and scan check, the equivalence of their
-# placed netlist and their early check, and 1.5 with its spare check. The whole sign-off of the
-# seven levels (make signoff) runs before each release, outside CI.
+# placed netlist and their early check, and 1.5 with its spare check. The 512-bin derivative's
+# function checks, its flow through global placement with its floorplan, scan and spare checks,
+# its equivalence and its early check come last. The whole sign-off of the eight levels (make
+# signoff) runs before each release, outside CI.
 CI_STEPS := function function-eco function-metal ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift \
 	power-ci-flow power-equiv power-early grade-ci-flow grade-equiv grade-early \
-	compact-ci-flow compact-equiv compact-early spares-ci-flow spares-equiv spares-early
+	compact-ci-flow compact-equiv compact-early spares-ci-flow spares-equiv spares-early \
+	function-bins512 bins512-ci-flow bins512-equiv bins512-early
 
 ci:
 	@passed=0; failed=0; \
@@ -284,8 +287,13 @@ else ifeq ($(RELEASE),1.6)
 VIEWS_LAYOUT := build/metal/layout
 VIEWS_CONFIG := signoff/azimuthal_integrator_metal.toml
 VIEWS := build/views
+else ifeq ($(RELEASE),1.7)
+VIEWS_LAYOUT := build/bins512/layout
+VIEWS_CONFIG := signoff/azimuthal_integrator_bins512.toml
+VIEWS := build/views-1.7
+export MACRO_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 else
-$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6)
+$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 and 1.7)
 endif
 export VIEWS
 VIEWS_DB ?= $(VIEWS_LAYOUT)/final.odb
@@ -464,10 +472,10 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 # stage with the thread count of TOOL_THREADS, so that the layouts are those of a lone build.
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
-SIGNOFF_BUILDS = floorplan eco-source metal-source power-synth compact-pins compact-pdn
+SIGNOFF_BUILDS = floorplan eco-source metal-source bins512-source power-synth compact-pins compact-pdn
 SIGNOFF_CHAINS := layout,views-1.0,eco,views-1.1 power-layout,views-1.2 grade-layout,views-1.3 \
-	compact-layout,views-1.4 spares-layout,metal-layout,views-1.5,views,metal-eco metal-synth
-SIGNOFF_SHARED = $(BASE_LAYOUT)/floorplan.odb $(BASE_LAYOUT)/floorplan.def $(ECO_SOURCE)/design.json \
+	compact-layout,views-1.4 spares-layout,metal-layout,views-1.5,views,metal-eco metal-synth bins512-layout,views-1.7
+SIGNOFF_SHARED = $(BASE_LAYOUT)/floorplan.odb $(BASE_LAYOUT)/floorplan.def $(ECO_SOURCE)/design.json $(BINS512_SOURCE)/design.json \
 	$(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(COMPACT_LAYOUT)/pdn.odb $(COMPACT_LAYOUT)/pdn.def
 SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
 ECO_SIGNOFF_SCRIPTS := loop-slack-1.1 eco-scan-shift eco-four-state eco-equiv
@@ -479,6 +487,8 @@ SPARES_SIGNOFF_SCRIPTS := loop-slack-1.5 path-classes-1.5 spares-scan-shift spar
 	spares-ir-worst spares-check lef-compare-1.5 metal-eco-signoff
 METAL_SIGNOFF_SCRIPTS := loop-slack path-classes status-paths metal-scan-shift metal-four-state metal-equiv-final \
 	metal-ir-worst metal-spares lef-compare metal-masks
+BINS512_SIGNOFF_SCRIPTS := loop-slack-1.7 path-classes-1.7 bins512-scan-shift bins512-four-state bins512-equiv-final \
+	bins512-ir-worst bins512-spares-check bins512-check-floorplan
 # Four runs at a time on the machine's fifteen cores, three each: six side by side left 4 of its
 # 47 GB free at their peak, so a seventh would not fit beside them.
 SIGNOFF_JOBS ?= 4
@@ -497,7 +507,9 @@ HELD_1_6 = $(METAL_LAYOUT)/final.odb $(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/f
 	$(SPARES_LAYOUT)/final.odb $(SPARES_LAYOUT)/final.def $(SPARES_LAYOUT)/final.gds $(HELD_1_4)
 SIGNOFF_LOGS := build/signoff/make_signoff
 RUN_SIGNOFF = python3 scripts/run_signoff.py --make "$(MAKE)" $(if $(SIGNOFF_RECORD),--record)
-SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
+HELD_1_7 = $(BINS512_LAYOUT)/final.odb $(BINS512_LAYOUT)/final.def $(BINS512_LAYOUT)/final.v $(BINS512_LAYOUT)/placed.v \
+	$(BINS512_LAYOUT)/final.gds
+SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
 SIGNOFF_RUN_1.0 = --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator \
 	--loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) --hold $(HELD_1_0)
 SIGNOFF_RUN_1.1 = --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco \
@@ -512,6 +524,8 @@ SIGNOFF_RUN_1.5 = --config $(SPARES_CONFIG) --out build/signoff/azimuthal_integr
 	--loop-slack build/views-1.5/loop_slack.txt --scripts $(SPARES_SIGNOFF_SCRIPTS) --hold $(HELD_1_5)
 SIGNOFF_RUN_1.6 = --config $(METAL_CONFIG) --out build/signoff/azimuthal_integrator_metal \
 	--loop-slack build/views/loop_slack.txt --scripts $(METAL_SIGNOFF_SCRIPTS) --hold $(HELD_1_6)
+SIGNOFF_RUN_1.7 = --config $(BINS512_CONFIG) --out build/signoff/azimuthal_integrator_bins512 \
+	--loop-slack build/views-1.7/loop_slack.txt --scripts $(BINS512_SIGNOFF_SCRIPTS) --hold $(HELD_1_7)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
@@ -607,6 +621,16 @@ loop-slack-1.5:
 
 path-classes-1.5:
 	$(MAKE) --no-print-directory path-classes RELEASE=1.5
+
+.PHONY: views-1.7 loop-slack-1.7 path-classes-1.7
+views-1.7:
+	$(MAKE) --no-print-directory views RELEASE=1.7
+
+loop-slack-1.7:
+	$(MAKE) --no-print-directory loop-slack RELEASE=1.7
+
+path-classes-1.7:
+	$(MAKE) --no-print-directory path-classes RELEASE=1.7
 
 # the project's scripts on the ECO: scan shift through the ECO netlist's chains and the four-state
 # simulation of the patched RTL
@@ -1160,14 +1184,14 @@ SPARES_CHECK = python3 scripts/check_spares.py --lef $(ECO_LEF) --plan $(SPARES_
 
 # the check on a layout folder's DEF after it has failed on the cut copy: DEF, output name
 define spare_check
-	@mkdir -p $(SPARES)/faults
-	@awk -f tests/cases/spare_tie_cut.awk $(1) > $(SPARES)/faults/$(2)_tie_cut.def 2> $(SPARES)/faults/$(2)_tie_cut.pin \
+	@mkdir -p $(or $(5),$(SPARES))/faults
+	@awk -f tests/cases/spare_tie_cut.awk $(1) > $(or $(5),$(SPARES))/faults/$(2)_tie_cut.def 2> $(or $(5),$(SPARES))/faults/$(2)_tie_cut.pin \
 		|| { echo "no spare gate input on a tie net in $(1)"; exit 1; }
-	@if $(SPARES_CHECK) --def $(SPARES)/faults/$(2)_tie_cut.def > $(SPARES)/faults/$(2)_tie_cut.log 2>&1; then \
-		echo "check_spares.py passed $(SPARES)/faults/$(2)_tie_cut.def"; exit 1; fi
-	@grep -H -F "SPARE CHECK FAILED: $$(cat $(SPARES)/faults/$(2)_tie_cut.pin) is on no net" $(SPARES)/faults/$(2)_tie_cut.log \
-		|| { tail -n 5 $(SPARES)/faults/$(2)_tie_cut.log; exit 1; }
-	$(SPARES_CHECK) --def $(1) $(3)
+	@if $(or $(4),$(SPARES_CHECK)) --def $(or $(5),$(SPARES))/faults/$(2)_tie_cut.def > $(or $(5),$(SPARES))/faults/$(2)_tie_cut.log 2>&1; then \
+		echo "check_spares.py passed $(or $(5),$(SPARES))/faults/$(2)_tie_cut.def"; exit 1; fi
+	@grep -H -F "SPARE CHECK FAILED: $$(cat $(or $(5),$(SPARES))/faults/$(2)_tie_cut.pin) is on no net" $(or $(5),$(SPARES))/faults/$(2)_tie_cut.log \
+		|| { tail -n 5 $(or $(5),$(SPARES))/faults/$(2)_tie_cut.log; exit 1; }
+	$(or $(4),$(SPARES_CHECK)) --def $(1) $(3)
 endef
 
 .PHONY: spares-check spares-check-placed
@@ -1344,7 +1368,7 @@ endif
 # from the last make signoff, so that a rebuild is held to them byte for byte. The comparison must
 # first fail on a copy of the list with one checksum changed.
 RELEASE_LAYOUTS := $(BASE_LAYOUT) $(ECO_LAYOUT) build/power/layout build/grade/layout $(COMPACT_LAYOUT) \
-	$(SPARES_LAYOUT) $(METAL_LAYOUT)
+	$(SPARES_LAYOUT) $(METAL_LAYOUT) $(BINS512_LAYOUT)
 RELEASE_FILES = $(foreach layout,$(RELEASE_LAYOUTS),$(addprefix $(layout)/final.,def v gds))
 
 .PHONY: layout-checksums layout-rebuilt
@@ -1407,6 +1431,7 @@ bins512-check-floorplan: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
 
 bins512-ci-flow: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
 	$(BINS512_FLOW) place probe check-floorplan
+	$(MAKE) --no-print-directory bins512-spares-check-placed
 
 bins512-early: $(BINS512_LAYOUT)/placed.def
 	signoff run $(BINS512_CONFIG) --early $(BINS512_LAYOUT)/placed.def --out build/signoff/bins512_early
@@ -1418,3 +1443,47 @@ bins512-trials: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
 			> $(BINS512)/trial_$$arrangement.log 2>&1 & \
 	done; wait
 	@for arrangement in a b c; do echo "== arrangement $$arrangement"; cat $(BINS512)/trial_$$arrangement/placed_route.txt; done
+
+# The project's scripts on release 1.7: the scan shift through every chain of its routed netlist
+# after the simulation has failed on a copy with one clock gate's test enable tied low, the
+# four-state simulation of its sources, its routed netlist proved equal to its RTL, the worst drop
+# of each rail, the spare check with the distances of this floorplan, and the floorplan check.
+BINS512_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+BINS512_SPARE_LIMITS := --limit gates=300 --limit core_clk=320 --limit reg_clk=250
+BINS512_SPARES_CHECK = python3 scripts/check_spares.py --lef $(BINS512_LEF) --plan $(BINS512_LAYOUT)/spare_plan.tsv \
+	--chains $(BINS512_LAYOUT)/scan_chains.txt $(BINS512_SPARE_LIMITS)
+BINS512_SCAN_FAULT := $(BINS512)/faults/scan_gate_untied.v
+
+.PHONY: bins512-scan-shift bins512-four-state bins512-equiv-final bins512-ir-worst bins512-spares-check \
+	bins512-spares-check-placed
+bins512-scan-shift: $(BINS512_LAYOUT)/final.v $(BINS512_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
+	$(call routed_scan_shift,$(BINS512_LAYOUT),$(BINS512_SCAN_FAULT),bins512)
+
+bins512-four-state: $(BINS512_SOURCE)/design.json
+	tools/four_state_check.sh --rtl $(BINS512_SOURCE)/rtl --design $(BINS512_SOURCE)/design.json --out $(BINS512)/four_state
+
+bins512-equiv-final:
+	$(MAKE) --no-print-directory bins512-equiv BINS512_EQUIV_NETLIST=$(BINS512_LAYOUT)/final.v
+
+bins512-ir-worst:
+	$(MAKE) --no-print-directory ir-worst POWER_RUN=build/signoff/azimuthal_integrator_bins512 POWER_DEF=$(BINS512_LAYOUT)/final.def
+
+bins512-spares-check: $(BINS512_LAYOUT)/final.def $(BINS512_LAYOUT)/scan_chains.txt scripts/check_spares.py \
+		tests/cases/spare_tie_cut.awk
+	$(call spare_check,$(BINS512_LAYOUT)/final.def,routed,--list $(BINS512)/spare_cells.tsv --report $(BINS512)/spare_check.txt,$(BINS512_SPARES_CHECK),$(BINS512))
+
+bins512-spares-check-placed: $(BINS512_LAYOUT)/placed.def $(BINS512_LAYOUT)/scan_chains.txt scripts/check_spares.py \
+		tests/cases/spare_tie_cut.awk
+	$(call spare_check,$(BINS512_LAYOUT)/placed.def,placed,--report $(BINS512)/spare_check_placed.txt,$(BINS512_SPARES_CHECK),$(BINS512))
+
+# the views of release 1.7 carry the spare cell list, after the spare check has failed on its cut
+# copy and passed on the routed layout
+ifeq ($(RELEASE),1.7)
+views: $(VIEWS)/azimuthal_integrator_spares.tsv
+
+$(VIEWS)/azimuthal_integrator_spares.tsv: $(BINS512_LAYOUT)/final.def $(BINS512_LAYOUT)/scan_chains.txt \
+		scripts/check_spares.py tests/cases/spare_tie_cut.awk
+	@mkdir -p $(VIEWS)
+	$(call spare_check,$(BINS512_LAYOUT)/final.def,views,--list $@,$(BINS512_SPARES_CHECK),$(BINS512))
+endif

@@ -1716,3 +1716,7 @@ scan cells, which gives the window below.
 The die area goal of the derivative, 2,355,000 to 2,440,000 um2, holds both
 ends of the window. The outline is derived from the first scan netlist of the
 derivative and fixed from then on, whatever cell area a later netlist has.
+The first scan netlist of the derivative measured 475,498 um2 of cells in the
+floorplan stage. With the macros that asks for 2,353,078 um2 of core, which
+gives 3,915 sites by 332 rows, a core of 1,879.20 x 1,254.96 um and a die of
+1,892.64 x 1,270.08 um (2,403,804 um2). The starting utilization is 64.86%.

@@ -29,9 +29,14 @@ set lane_height 219.77
 set merged_width 784.48
 set merged_height 191.34
 set west_column 200
-set lane_pair_width [expr {2 * $lane_width + 20}]
+# In b about 115 routes cross the weight row between lanes 0 and 1 on the way to the merge, and the
+# strap pairs at the gap's ends take a quarter of its vertical tracks. The global routes after the
+# trees overflowed there on Metal2 and Metal4 with gaps of 20 um (76 edges) and 60 um (126), so
+# the gap is 120 um.
+set lane_gap [expr {$arrangement eq "b" ? 120 : 20}]
+set lane_pair_width [expr {2 * $lane_width + $lane_gap}]
 set east_column [expr {$west_column + $lane_pair_width}]
-set lane1_x [expr {$west_column + $lane_width + 20}]
+set lane1_x [expr {$west_column + $lane_width + $lane_gap}]
 set signal_y [expr {$outline_height - $lane_height}]
 
 switch $arrangement {
@@ -93,21 +98,34 @@ switch $arrangement {
             register [list $west_column 0 [expr {$east_column - $merged_width}] $merged_height] \
             east [list $east_column 0 $outline_width $outline_height]]
         set pin_spans {table {13 163} pixel {600 760} profile {10 400} register {215 640} control {660 790}}
-        # At the reach of 1.5 the spare plan put islands over each other in the 10 um gap between
-        # the lane 1 and lane 2 rows.
-        set spare_reach 170
+        # The spare plan put islands over each other near the 10 um gap between the lane 1 and
+        # lane 2 rows, at a reach of 150 um and of 170 um, so this arrangement is placed without
+        # spare islands.
+        unset spare_rows
     }
     default { error "no macro arrangement $arrangement" }
 }
 
-# cells stay out of the 20 um gaps between side-by-side macros
+# cells stay out of the gaps between side-by-side macros
 set soft_keep_outs {}
 dict for {unit place} $macro_places {
     lassign $place x y
     if {abs($x - $lane1_x) < 1} {
-        lappend soft_keep_outs [list [expr {$x - 20}] $y $x [expr {$y + $lane_height}]]
+        lappend soft_keep_outs [list [expr {$x - $lane_gap}] $y $x [expr {$y + $lane_height}]]
     }
 }
+
+# Routes from the west column and the gap turn into the north lane channel over the corners of the
+# weight macros, where their pins end and the global routes after the trees overflowed in b by one
+# track on four edges. Cells fill the 40 um of the west column beside the channel and of lane 1's
+# channel beside the gap only to half, as beside the lane band of 1.4. At half, the corner of lane
+# 0's weight macro at the gap, where its data bits 29 to 31 come out, still overflowed by a track
+# on Metal3 and Metal4, so the end of lane 0's channel there takes cells to 30%.
+lassign [dict get $probe_regions lanes] - channel_bottom - channel_top
+set density_keep_outs [list \
+    [list [expr {$west_column - 40}] [expr {$channel_bottom - 20}] $west_column $channel_top] 50 \
+    [list [expr {$lane1_x - $lane_gap - 40}] $channel_bottom [expr {$lane1_x - $lane_gap}] $channel_top] 30 \
+    [list $lane1_x $channel_bottom [expr {$lane1_x + 40}] $channel_top] 50]
 
 # regions of the probe in um of the core, and of the spare plan in um of the die
 set spare_regions {}
