@@ -109,6 +109,38 @@ workload = "test=workload,seed=1"
 extra_rules = false
 
 # planted faults, each in the patched copy of the sources and caught by the named run
+[[fault]]
+patch = "tests/faults/bins512_bin_folded.patch"
+fails = "bench:run/test=edges+bin_edges,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_outer_neighbor_127.patch"
+fails = "bench:run/test=edges+bin_edges,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_diagonal_accepted.patch"
+fails = "bench:run/test=edges+bin_edges,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_merge_256.patch"
+fails = "bench:run/test=core_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_merge_1024.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_profile_128.patch"
+fails = "bench:run/test=edges+bin_edges,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_tlast_early.patch"
+fails = "bench:run/test=edges+bin_edges,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_id_1024.patch"
+fails = "bench:run/test=registers,seed=1"
+
 
 # The workload's power, the goal of releases 1.2 and 1.4 to 1.6.
 [[goal]]
