@@ -78,7 +78,10 @@ switch $arrangement {
             merged [list $lane1_x [expr {$register_band + $merged_height}] $outline_width $weight_y] \
             register [list $lane1_x 0 $outline_width $register_band] \
             east [list $east_column $weight_y $outline_width $outline_height]]
-        set pin_spans {table {13 163} pixel {600 760} profile {10 400} register {910 1500} control {1520 1650}}
+        # The registers and the controls keep the west half and the centre third of the south edge
+        # that the floorplan check holds: the registers under the west column beside lane 2 and the
+        # controls in the gap between lane 2 and the single-port macro.
+        set pin_spans {table {13 163} pixel {600 760} profile {10 400} register {20 175} control {905 1020}}
     }
     c {
         # every lane's two macros side by side: lane 0 over lane 1 across a channel that both
@@ -106,12 +109,12 @@ switch $arrangement {
     default { error "no macro arrangement $arrangement" }
 }
 
-# cells stay out of the gaps between side-by-side macros
+# cells stay out of the gaps between side-by-side macros, whose places snap to sites and rows
 set soft_keep_outs {}
 dict for {unit place} $macro_places {
     lassign $place x y
     if {abs($x - $lane1_x) < 1} {
-        lappend soft_keep_outs [list [expr {$x - $lane_gap}] $y $x [expr {$y + $lane_height}]]
+        lappend soft_keep_outs [list [expr {$x - $lane_gap - 1}] [expr {$y - 4}] [expr {$x + 1}] [expr {$y + $lane_height + 4}]]
     }
 }
 
