@@ -18,7 +18,9 @@ proc slews {pin} {
 set macro_corners {slow_1p08V_125C slow_1p08V_125C typ_1p20V_25C typ_1p20V_25C fast_1p32V_m40C fast_1p32V_m55C}
 if {![dict exists $macro_corners $corner]} { stop "unknown corner $corner" }
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-foreach master {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
+set macro_masters {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
+if {[info exists ::env(MACRO_MASTERS)] && $::env(MACRO_MASTERS) ne ""} { set macro_masters $::env(MACRO_MASTERS) }
+foreach master $macro_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $macro_corners $corner].lib
 }
 
