@@ -141,6 +141,26 @@ fails = "bench:run/test=edges+bin_edges,seed=1"
 patch = "tests/faults/bins512_id_1024.patch"
 fails = "bench:run/test=registers,seed=1"
 
+[[fault]]
+patch = "tests/faults/bins512_id_revision.patch"
+fails = "bench:run/test=registers,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_diagonal_bin_added.patch"
+fails = "bench:run/test=edges+bin_edges,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_clear_256.patch"
+fails = "bench:run/test=edges+bin_edges,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_merge_count_wraps.patch"
+fails = "bench:run/test=saturation+mismatch+fullest_bin,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_invalid_count_wraps.patch"
+fails = "bench:run/test=wrap+invalid_limit,seed=1"
+
 
 # The workload's power, the goal of releases 1.2 and 1.4 to 1.6.
 [[goal]]
