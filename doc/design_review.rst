@@ -10,7 +10,10 @@ compact derivative of release 1.4, K1 to K13 for the spare cells and core tree
 of release 1.5, of which K1 to K4 came from the plan's own review and K5 to K13
 from a reviewer given only the requirements and the plan, and L1 to L19 for the
 metal revision 1.6, of which L1 to L4 came from the plan's own review and L5 to
-L19 from a reviewer given only the requirements and the plan of the change).
+L19 from a reviewer given only the requirements and the plan of the change, and
+M1 to M17 for the 512-bin derivative 1.7, of which M1 to M3 came from the
+plan's own review and M4 to M17 from a reviewer given only the requirements and
+the plan of the derivative).
 Each was shown with a concrete failing case, and the plan was fixed for every
 one of them but K9. Rows marked "no fault" record a reading that was checked and
 found correct. The specification describes the
@@ -976,6 +979,222 @@ is closed by the test or run that it names.
      - No fault found.
      - sign-off rtl and equiv
      - no fault (run 23)
+   * - M1
+     - At 512 bins a 0.5-Mpixel frame with a centred beam puts 2,236 pixels
+       into its fullest bin (radial 44). At two contributions a pixel that is
+       4,472 contributions, so the 12-bit count saturates on ordinary frames.
+     - high
+     - The derivative takes the 0.25-Mpixel frame. The specification, section
+       Fullest bin, derives its peak (1,118 pixels, N of 2,236 at two
+       contributions a pixel, W of 1,118.0) and states that a 0.5-Mpixel frame
+       needs the 1,024-bin block.
+     - fullest_bin in ``test=saturation+mismatch+fullest_bin``, with the
+       derived peak and the rougher 2,550 below the flag, and 4,472 and 4,096
+       contributions with it
+     - closed: the run passes
+   * - M2
+     - The plan first called a table of the 1,024-bin block refused, while its
+       records below bin 512 are taken and those from 512 up are only dropped
+       and counted. A design that refused the table would need a frame-wide
+       check that no rule asks for, and software could not tell the outcome of
+       a record.
+     - medium
+     - The specification, section Tables of the 1,024-bin block, gives the
+       outcome of every kind of record. Software tells the case from ``ID``
+       and ``INVALID_COUNT``.
+     - base_table in ``test=short+base_table`` (three frames of 1,024-bin
+       records, ``INVALID_COUNT`` against the model and a count that the case
+       generator makes on its own); faults ``bins512_bin_folded``,
+       ``bins512_outer_neighbor_127`` and ``bins512_diagonal_accepted``
+     - closed: the run passes and catches the three faults
+   * - M3
+     - Derivative cases under the names of the 1.6 cases in the cases folder
+       would replace them, and a bench of 1.0 to 1.6 would run them.
+     - medium
+     - The derivative's cases lie in their own folder, written by the
+       derivative's case generator. Its bench reads only that folder and fails
+       on a missing or incomplete case. The bench of 1.0 to 1.6 reads a case
+       by its name in the cases folder and never looks into a subfolder.
+     - every run of both configurations; the cases of 1.0 to 1.6 are unchanged
+     - closed
+   * - M4
+     - A design that forms neighbors by adding 1, 8 and 9 to the bin sends the
+       diagonal of bin 503 to 512, where it is dropped or lands on bin 0, and
+       sends every sector-7 diagonal one radial bin too far out. Cases on bins
+       496 to 502 pass.
+     - medium
+     - None needed. The RTL adds to the radial and the sector fields apart,
+       so the diagonal of bin 503 is bin 504.
+     - bin_edges in ``test=edges+bin_edges``, with every sector of radial bins
+       62 and 63 under every flag combination (128 records a frame, three
+       frames) against the model, whose self-test types the neighbors of bin
+       503 (511, 496 and 504); fault ``bins512_diagonal_bin_added``
+     - closed: the run passes and catches the fault
+   * - M5
+     - Masked records of a 512-bin table often carry a placeholder base bin
+       such as 0x3FF. If the invalid check came before the mask, a good table
+       would read thousands in ``INVALID_COUNT``. A record that breaks two
+       rules could be counted twice.
+     - medium
+     - None needed. The specification, section Bins and invalid records,
+       applies the rules in order with the mask first, so a masked pixel is
+       never counted, and an invalid pixel adds exactly one.
+     - ``test=registers`` (masked records at bins 506 and 512), bin_edges
+       (masked records from 512 to 1023), base_table (a tenth masked, and
+       records that break two or three rules) and invalid_limit, each
+       against the model's count
+     - closed: the runs pass
+   * - M6
+     - With a 1,024-bin table about half of a frame's pixels are invalid. A
+       16-bit counter that wraps reads 0 after 65,536 of them, and one that
+       adds one for a beat with two invalid pixels reads half.
+     - medium
+     - None to the design. ``INVALID_COUNT`` keeps the 16 bits of release
+       1.0, adds up to two a cycle and holds at 0xFFFF. The specification,
+       section Tables of the 1,024-bin block, says that such a table takes it
+       to 0xFFFF within the first frame, and software tells the table from
+       ``ID``. A sticky flag was not added.
+     - invalid_limit in ``test=wrap+invalid_limit``, 65,600 invalid pixels in
+       both halves of every beat, with ``INVALID_COUNT`` read against 0xFFFF
+       typed into the testbench; fault ``bins512_invalid_count_wraps``
+     - closed: the run passes and catches the fault
+   * - M7
+     - A memory model of 1,024 words, or a wrapper that keeps a tenth address
+       bit, would hide a write at 512 or above in simulation, which the
+       512-word macro aliases onto bin b - 512.
+     - medium
+     - No fault. The wrappers have a 9-bit address and instantiate the
+       512-word macros. The lanes take ``bin[8:0]`` from the scaler on, and an
+       invalid record never leaves the dispatcher.
+     - sign-off gatesim, which repeats every run, base_table included, on the
+       synthesized and the routed netlist with the macros' own models; the
+       512-word masters named in the derivative's configuration
+     - no fault; gatesim runs in the full sign-off of 1.7, not in the
+       function checks
+   * - M8
+     - If the lane compared 10 bits of the bin while the memory took 9, bins
+       512 and 0 would differ in the compare but share word 0, so one of two
+       updates a cycle apart would be lost.
+     - medium
+     - No fault. The scaler passes ``bin[8:0]`` to the lane, and the splitter,
+       the in-flight compare and both memory ports use the same 9 bits. No
+       record from 512 up reaches a lane, so no bit-9 logic is left behind.
+     - fault ``bins512_bin_folded``, caught by ``test=edges+bin_edges``;
+       coverage and mutants of the derivative's sources
+     - no fault
+   * - M9
+     - The count counts the contributions that land in a bin, and a legal
+       table that splits each pixel four ways can bring more than 4,095 into
+       one bin at 0.25 Mpixel. A design that flags at 4,096 or holds at 4,094
+       passes a test driven far past the limit.
+     - low
+     - No fault. The specification, section Fullest bin, counts N as the
+       pixels that reach a bin and says that N reaches the limit only at about
+       3.7 contributions a pixel, which is then flagged. The flag is set at N
+       = 4,095, as rule 6 of the section Statistics states.
+     - ``test=bursts`` (exactly 4,095 contributions with the flag, 4,094
+       without); fullest_bin (4,096 and 4,472)
+     - no fault
+   * - M10
+     - A merge that saturates the lanes but wraps the sum of three counts
+       turns 1,400 contributions in each lane into 104 with the flag clear.
+     - medium
+     - None needed. The merge saturates each field.
+     - fullest_bin in ``test=saturation+mismatch+fullest_bin``, whose 4,096
+       one-bin pixels on bin 244 are spread over the three lanes; fault
+       ``bins512_merge_count_wraps``. The signal sum past 2^32 across the
+       lanes is run by the wrap case against the model, with no fault of its
+       own.
+     - closed: the run passes and catches the fault
+   * - M11
+     - The holdoff of 528 came by subtraction. A merge that waits for the
+       statistics unit exceeds it only on short frames with a stalled
+       profile, which 0.25-Mpixel frames never show, and an inherited limit of
+       1,040 would pass a 1,024-word sweep.
+     - medium
+     - The specification, section Merge and frame turnaround of the
+       derivative, derives 520 cycles from the pipeline's edges and gives the
+       condition (frames of 32,768 cycles, profile stalled 2,048). The limit
+       of 528 stands in the derivative's own limits.
+     - workload at the condition (505 cycles), backpressure over every frame
+       boundary, core_reset (clear sweep of 512 to 528 cycles); fault
+       ``bins512_merge_1024``, caught by ``test=workload``
+     - closed; the testbench measures the holdoff on the pixel port, and the
+       table port, held by the same merge, is not measured apart
+   * - M12
+     - A merge that sums 512 words but clears only 256 passes any case of one
+       frame, and bins 256 to 511 then carry the previous frame's sums.
+     - medium
+     - None needed.
+     - fault ``bins512_clear_256``, caught by ``test=edges+bin_edges`` (three
+       frames with data in bins 256 to 511); fault ``bins512_merge_256``,
+       caught by ``test=core_reset``
+     - closed: both faults are caught
+   * - M13
+     - A design that takes pixels during the clear sweep after a core reset
+       loses a first pixel to bin 511, while one to bin 0 survives.
+     - medium
+     - None needed. The specification, section Merge and frame turnaround
+       of the derivative, gives a clear sweep of 512 cycles after a core
+       reset, with both input ``tready`` low until it ends.
+     - ``test=core_reset``, reset in mid-frame with partial sums in every
+       lane, ``tready`` checked low during the sweep, the inputs ready 516
+       cycles after the reset, and the first beat after it on bin 511 and its
+       sector neighbor 504
+     - closed; a reset during the merge's sweep is not run, as the clear
+       sweep after a reset starts from word 0 whatever the merge was doing
+   * - M14
+     - A burst case from 1.6 on bins 600 to 700 is all invalid on the
+       derivative. The lanes stay idle, the sums match the model at zero, and
+       the run passes with no stall.
+     - medium
+     - The burst cases lie in bins 0 to 511, and the case generator refuses
+       an invalid or out-of-range record there. They add repeat hits through
+       the sector wrap, with bin 504 as the neighbor of bin 511 and as the
+       base of the next one to three pixels.
+     - ``test=bursts``, against the model, with no stall cycle; a count per
+       lane is not taken, as the testbench does not look inside the design
+     - closed: the run passes
+   * - M15
+     - A derivative bench that falls back to the 1.6 cases would run the
+       bin-edge case of bins 1,023 and 1,024, all invalid, and never test bins
+       511 and 512. Mutants and coverage on the 1.6 sources would mutate no
+       line of the derivative.
+     - medium
+     - The derivative's bench reads only its own folder and fails on a
+       missing case. Its configuration points the design at the patched copy
+       of the sources, where mutants and coverage run.
+     - every run of the derivative; sign-off coverage and mutants of 1.7
+     - closed
+   * - M16
+     - The revision byte 0x01 is below 1.6's 0x02, and a driver that reads
+       ``STATUS`` only from revision 0x02 skips it. A wrong ``ID`` shared by
+       the model and the RTL passes a check against the model.
+     - low
+     - The specification, section Statistics, profile and registers of the
+       derivative, puts the bin count in bits ``[31:8]`` and the revision of
+       that block in ``[7:0]``, so a revision is compared only within one
+       value of ``[31:8]``, and ``STATUS`` is that of 1.6. The testbench
+       compares ``ID`` with 0x415A_3501 typed from the specification, and the
+       case files' ``ID`` as well.
+     - fault ``bins512_id_revision`` (0x415A_3502) and ``bins512_id_1024``,
+       caught by ``test=registers``; ``ID`` is also read after each reset in
+       ``test=core_reset`` and ``test=reg_reset``
+     - closed: the run passes and catches both faults
+   * - M17
+     - The plan gives no outline, utilization basis, pin sides or IR share,
+       and does not say that the kit has slow and fast Liberty for the
+       512-word macros.
+     - low
+     - No fault after the fix. The specification, section Outline, derives
+       the outline at 65% and records 1,879.20 x 1,254.96 um of core (64.86%).
+       Pins keep the edges of 1.6, the IR share is the derivative's goal of
+       5.0 mV, and the section SRAM timing budgets takes both corners from
+       the 512-word macros' own Liberty.
+     - the derivative's limits and floorplan check in CI; the layout sign-off
+       of 1.7 (slack, ir, macros)
+     - closed in the specification; the layout sign-off of 1.7 has no run
+       record yet
 
 Equivalent mutants
 ------------------
