@@ -33,6 +33,23 @@ azimuthal_integrator_120,setup_slack_ns,0.186052
 azimuthal_integrator_120,synth_cells,22552
 azimuthal_integrator_120,timed_endpoints,21348
 azimuthal_integrator_120,wire_length_um,1.66984e+06
+azimuthal_integrator_bins512,bench_contributions_per_cycle,2.9846
+azimuthal_integrator_bins512,bench_cycles,50450
+azimuthal_integrator_bins512,bench_holdoff_cycles,505
+azimuthal_integrator_bins512,bench_stall_cycles,0
+azimuthal_integrator_bins512,cell_area_um2,542691
+azimuthal_integrator_bins512,core_area_um2,2.35832e+06
+azimuthal_integrator_bins512,die_area_um2,2.4038e+06
+azimuthal_integrator_bins512,excepted_endpoints,8
+azimuthal_integrator_bins512,exceptions,6
+azimuthal_integrator_bins512,hold_slack_ns,0.095384
+azimuthal_integrator_bins512,max_delays_ns,4.85
+azimuthal_integrator_bins512,period_ns,9.7087
+azimuthal_integrator_bins512,power_mw,63.2641
+azimuthal_integrator_bins512,setup_slack_ns,1.5871
+azimuthal_integrator_bins512,synth_cells,22060
+azimuthal_integrator_bins512,timed_endpoints,21332
+azimuthal_integrator_bins512,wire_length_um,1.66544e+06
 azimuthal_integrator_compact,bench_contributions_per_cycle,2.9871
 azimuthal_integrator_compact,bench_cycles,67010
 azimuthal_integrator_compact,bench_holdoff_cycles,1017
