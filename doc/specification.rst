@@ -1631,11 +1631,16 @@ A lane SRAM reads and writes each contribution's bin, so its energy for each
 contribution falls to (36.01 + 42.32) / (48.27 + 58.92) = 0.731 of the
 1,024-word macro's. The merged SRAM is written once and read once for each of
 its 512 words a frame, half the accesses of the base block, at 0.734 of the
-energy each. Leakage is below 10 uW in all and is left out. The other groups
-keep the registers of release 1.6 within a few address bits, and are taken at
-their 1.6 figures. The statistics unit works through 64 radial bins a frame in
-place of 128, and the lanes sweep 512 words a frame in place of 1024, so the
-estimate is high by a little.
+energy each. Leakage is below 10 uW in all and is left out.
+
+The workload's power is the energy of its run over the run's length. The
+derivative's workload runs the same two frames as release 1.6's, but its run
+ends sooner, because the statistics of the last frame take 64 radial bins of
+169 cycles in place of 128, and the merge waits less. The run is 50,450 cycles
+against 67,020 (the bench's cycle counts in runs 25 and 24). The groups that
+follow the workload's activity, the memories and the logic, therefore scale by
+67,020 / 50,450 = 1.328. The clock trees and the flip-flops, most of which are
+clocked on every cycle, keep their power per cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1643,16 +1648,16 @@ estimate is high by a little.
 
    * - Group
      - Release 1.6, mW
-     - Release 1.7 (estimate), mW
+     - Release 1.7 (expected), mW
      - Derivation
    * - Lane SRAMs, six
-     - 31.21
-     - 22.81
-     - x 0.731
+     - 31.20
+     - 30.30
+     - x 0.731 x 1.328
    * - Merged SRAM
      - 1.44
-     - 0.53
-     - x 0.734 x 0.5
+     - 0.70
+     - x 0.734 x 0.5 x 1.328
    * - Flip-flops
      - 17.36
      - 17.36
@@ -1663,20 +1668,17 @@ estimate is high by a little.
      - as 1.6
    * - Logic
      - 3.26
-     - 3.26
-     - as 1.6
+     - 4.33
+     - x 1.328
    * - Total
      - 58.95
-     - 49.64
+     - 58.37
      - goal 59.0
 
-The 1.6 groups are those of release 1.5 (run 21), since the metal revision
-added no cell and moved the total only from 58.955 to 58.946 mW (run 23). The
-split of the SRAM group between the lanes and the merge is that of run 12,
-as the record of run 14 gives it, and the SRAM group (32.65 mW) has stayed the
-same in every release since. The derivative's estimate is 9.3 mW below release
-1.6 and 9.4 mW below the goal, all of it from the SRAMs. The measured power of each group is set beside this estimate from the
-release record of 1.7.
+The 1.6 groups are those of run 23. The expected total lies 0.6 mW under the
+goal, so the goal leaves almost no margin for the derivative. The energy of a
+run is expected to fall from 38.4 uJ to about 28.6 uJ. The measured power of
+each group is set beside this expectation in the release record of 1.7.
 
 Outline
 -------
@@ -1720,3 +1722,41 @@ The first scan netlist of the derivative measured 475,498 um2 of cells in the
 floorplan stage. With the macros that asks for 2,353,078 um2 of core, which
 gives 3,915 sites by 332 rows, a core of 1,879.20 x 1,254.96 um and a die of
 1,892.64 x 1,270.08 um (2,403,804 um2). The starting utilization is 64.86%.
+
+Spare cells
+-----------
+
+The derivative has the spare islands of release 1.5: the same 21 cells an
+island, two scan flip-flops on their region's clock in the nearest chain with
+D on a tie low and the reset pin on a tie high, and the two islands nearest the
+register bank's flip-flops on ``reg_clk``. They are placed after global
+placement in every region of logic. The spare check holds the routed layout to
+these largest distances from a logic cell to the nearest spare, derived for
+this floorplan from run 25:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Spare
+     - Limit, um
+     - Largest, um
+     - 99% within, um
+   * - any gate kind
+     - 300
+     - 253.6 to 296.8
+     - 136.3 to 140.8
+   * - ``sg13g2_sdfrbpq_1`` on ``core_clk``
+     - 340
+     - 332.4
+     - 222.6
+   * - ``sg13g2_sdfrbpq_1`` on ``reg_clk``
+     - 840
+     - 831.7
+     - 812.8
+
+The largest gate distance is that of one slew repair buffer in the band under
+the single-port macro. The ``reg_clk`` figure is that of the register reset synchronizer,
+whose two flip-flops stand by the control pins in the centre of the south edge,
+830 um from the register bank in the south-west. Every other ``reg_clk``
+flip-flop is within the islands' reach of the register bank.
