@@ -1193,11 +1193,18 @@ is closed by the test or run that it names.
        the 512-word macros' own Liberty.
      - the derivative's limits and floorplan check in CI; the layout sign-off
        of 1.7 (slack, ir, macros)
-     - closed in the specification; the layout sign-off of 1.7 has no run
-       record yet
+     - closed: run 25 passes slack, ir (1.70 mV) and macros on the 512-word
+       macros' Liberty at both corners
 
 Equivalent mutants
 ------------------
+
+In the configuration of release 1.7 the draw catches 29 of 30 and 20 of 20. The
+survivor holds the single-port memory's read enable at 1 in its wrapper. With
+the read enable high, a write also puts the written word on the read data, but
+the merge loads its read register only in the cycle after a read of the
+statistics unit, and the merge and the statistics unit never use the memory in
+the same cycle, so no port can see it.
 
 In the configuration of release 1.6 the draw catches 30 of 30 and 20 of 20. It
 put one mutant in the status logic (the ``STATUS`` arm of the read multiplexer),
