@@ -276,3 +276,15 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 551,518
      - `Release 1.6 <2026-12-23_23_release_1_6_metal.rst>`_
+   * - 25
+     - 020116c to 03d928c
+     - release 1.7: the 512-bin derivative's sources, bench and faults, outline from its first
+       netlist, arrangements a, b and c judged at placement and global route, b closed at the
+       route stage, sign-off with the record written (SIGNOFF OPEN: the power goal)
+     - +1.587
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 542,691
+     - `Release 1.7 <2026-12-24_25_release_1_7_bins512.rst>`_
