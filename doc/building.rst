@@ -5,15 +5,16 @@ Building and releasing
 Every release of the azimuthal integrator is built from the current checkout. The RTL in
 ``rtl/`` is that of release 1.0, frozen since commit eb0c66a. The patches of ``eco/`` turn it
 into the RTL of releases 1.1 to 1.5, and those of ``eco/status/``, applied on top of them, into
-that of 1.6. The tools that the build needs are listed in the README, section Building, and the
+that of 1.6. The 512-bin derivative, release 1.7, is the 1.6 sources with the new files of
+``bins512/files/`` laid over a copy and the patches of ``bins512/`` applied last. The tools that the build needs are listed in the README, section Building, and the
 synthesis, layout, simulation and equivalence tools with their versions in ``tools/README.rst``.
 Every output goes to ``build/``, which is never committed.
 
 Releases
 ========
 
-The RTL and layout scripts build each release as released. The settings of 1.2 to 1.5 stand in
-files of their own, which only their own flows read, each in its own build folder.
+The RTL and layout scripts build each release as released. The settings of 1.2 to 1.5 and 1.7
+stand in files of their own, which only their own flows read, each in its own build folder.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +51,13 @@ files of their own, which only their own flows read, each in its own build folde
      - ``make metal-layout``, the change on the 1.5 layout
      - ``eco/status/status_metal.tcl``
      - ``build/metal``
+   * - 1.7
+     - ``make bins512-layout``, from its own synthesis
+     - ``flow/bins512_settings.tcl``
+     - ``build/bins512``
 
-``make views`` builds the hand-off views of a release (``RELEASE=1.0`` to ``1.5``, or 1.6 by
-default). The functional constraints take the 1.3 period from ``CORE_CLK_PERIOD_NS``, which only
+``make views`` builds the hand-off views of a release (``RELEASE=1.0`` to ``1.5`` or ``1.7``, or
+1.6 by default). The functional constraints take the 1.3 period from ``CORE_CLK_PERIOD_NS``, which only
 the 1.3 steps and configuration set. The block is flat, so its flat timing is the sign-off
 command's own.
 
@@ -68,7 +73,107 @@ A clean checkout needs no other set-up:
 
     make metal-layout           # the 1.5 layout from the 1.2 synthesis, and the 1.6 change on it
     make compact-layout views-1.4 views-1.5 views   # the views of 1.4 and 1.5, and then those of 1.6
-    make signoff                # the seven levels from scratch, each signed off
+    make bins512-layout views-1.7   # the 512-bin derivative and its views
+    make signoff                # the eight levels from scratch, each signed off
+
+Release 1.7
+===========
+
+Release 1.7 is a block of its own, built from its own sources, synthesis and layout. Its build
+folder is ``build/bins512``, and its views go to ``build/views-1.7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+   * - Sources
+     - ``make bins512-source``
+     - the 1.6 sources with ``bins512/files/`` laid over them and the patches of ``eco/``,
+       ``eco/status/`` and ``bins512/`` applied in that order, without offset or fuzz, in
+       ``build/bins512/source``; the cases of ``tests/cases/bins512/``
+   * - Synthesis
+     - ``make bins512-synth``
+     - the netlist with the clock gating of 1.2, against the slow Liberty of the 512-word
+       macros, in ``build/bins512/synth``
+   * - Layout
+     - ``make bins512-layout``
+     - floorplan, grid, scan, spare islands, placement, global-route probe, clock trees, routing,
+       GDS and pictures in ``build/bins512/layout``, with the settings of
+       ``flow/bins512_settings.tcl``, the pin order of 1.4 and the frozen core of 1,879.20 x
+       1,254.96 um
+   * - Macro arrangements
+     - ``make bins512-trials``
+     - the three arrangements of the settings (``BINS512_ARRANGEMENT`` a, b and c) placed and
+       globally routed side by side in ``build/bins512/trial_a`` to ``trial_c``, with the probe
+       of each
+   * - Views
+     - ``make views-1.7`` (``make views RELEASE=1.7``)
+     - every hand-off view of the derivative in ``build/views-1.7``, with its spare cell list
+
+The release takes arrangement b, in which lane 2 stands as a third pair of macros in the
+south-west and the single-port macro in the south-east over a band for the register bank. In the
+layout of run 25 the global route of the three arrangements after placement gave the figures
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Overflow
+     - Setup WNS, slow corner (ns)
+     - Wire length (um)
+   * - a, lane 2 side by side under lanes 0 and 1
+     - 36
+     - 1.565
+     - 2,133,570
+   * - b, lane 2 in the south-west (the release)
+     - 0
+     - 1.365
+     - 2,225,748
+   * - c, each lane's two macros side by side
+     - 33
+     - 1.455
+     - 2,150,854
+
+The project's scripts of release 1.7, which ``make signoff`` runs after the sign-off command on
+that level, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make loop-slack-1.7``
+     - the accumulate loops' worst setup slack at both corners (``build/views-1.7/loop_slack.txt``)
+   * - ``make path-classes-1.7``
+     - the SRAM read paths with their clock arrivals and the endpoints near failing by class of
+       path (``build/views-1.7/sram_reads.txt``, ``path_classes_slow.txt``,
+       ``path_classes_fast.txt``)
+   * - ``make bins512-scan-shift``
+     - the scan shift through every chain of the routed netlist, after it has failed on a copy
+       with one clock gate's test enable tied low
+   * - ``make bins512-four-state``
+     - the four-state simulation of the derivative's sources
+   * - ``make bins512-equiv-final``
+     - the routed netlist proved equal to the derivative's RTL (``make bins512-equiv`` for the
+       placed one)
+   * - ``make bins512-ir-worst``
+     - the worst drop of each rail of the sign-off run with its nearest strap
+   * - ``make bins512-spares-check``
+     - the routed layout held to its spare plan, with the distances of this floorplan (gates 300,
+       ``core_clk`` flip-flops 340 and ``reg_clk`` flip-flops 840 um), after the check has failed
+       on a copy with one tie cut (``build/bins512/spare_check.txt``)
+   * - ``make bins512-check-floorplan``
+     - the floorplan and scan targets of the derivative (frozen core, 65%, keep-outs, pin sides,
+       macro orientation, chains and routing layers)
+
+CI runs four steps of the derivative after those of releases 1.0 to 1.5:
+``function-bins512`` (the sign-off command's function checks of the derivative's sources with
+its planted faults), ``bins512-ci-flow`` (the flow through placement and the probe with the
+floorplan, scan and spare checks of the placed layout), ``bins512-equiv`` (the placed netlist
+proved equal to the derivative's RTL) and ``bins512-early`` (the early check on the placed DEF).
 
 Sign-off run
 ============

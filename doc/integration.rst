@@ -4,7 +4,8 @@ Weald-AZI integration notes
 
 The azimuthal integrator is a flat hard macro of 2,527.68 x 1,693.44 um in IHP
 SG13G2, with a core of 2,514.24 x 1,678.32 um, and, as release 1.4, of
-2,331.84 x 1,561.14 um. It takes pixels from the
+2,331.84 x 1,561.14 um. Its 512-bin derivative, release 1.7, measures
+1,892.64 x 1,270.08 um. It takes pixels from the
 correction pipeline on its west edge, table records from the memory controller
 on its north edge, and sends profiles to the link framer on its east edge. Its
 registers are reached over AXI4-Lite on the south edge. The ports, registers
@@ -19,7 +20,10 @@ gives everything of it that differs from 1.2. Release 1.5 is release 1.4 with
 spare cells for metal-only fixes and the same outline and pins, and the
 section Release 1.5 gives what differs from 1.4 and how a fix is made. Release 1.6 is
 the first metal revision of release 1.5, which adds the ``STATUS`` register, and
-the section Release 1.6 gives what the chip must remake. Figures below come from the
+the section Release 1.6 gives what the chip must remake. Release 1.7 is the
+function of 1.6 at 512 bins on the kit's 512-word memories, with the ports of
+1.6 in a new outline, which the chip integrates as a new block. The section
+Release 1.7 gives everything of it that differs from 1.6. Figures below come from the
 release 1.3 sign-off (run 17) unless another run or release is named.
 
 Pins
@@ -529,6 +533,166 @@ corners, within 0.000001 fF and 0.0001 ps. Output port timing with the chip's lo
 compared only through the wire capacitance, and a chip top with wires was not
 tried.
 
+Release 1.7
+===========
+
+Release 1.7 is the 512-bin derivative of release 1.6, for a detector head of
+0.25 Mpixel. It has the ports, pin names, clocks, port budgets, modes, resets
+and scan of 1.6, on the kit's 512-word memories in an outline of its own, so the
+chip integrates it as a new block with its own views (``make views-1.7``, which
+builds them in ``build/views-1.7``). Figures in this section come from the
+recorded sign-off of release 1.7 (run 25) and the views and layout stages of
+that run's layout. Release 1.7 is not signed off, because its workload power
+misses the goal (see below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.7
+   * - Die
+     - 1,892.64 x 1,270.08 um (2,403,804 um2), core 1,879.20 x 1,254.96 um from
+       (6.72, 7.56) um; release 1.6: 2,331.84 x 1,561.14 um
+   * - Macros
+     - six ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and one
+       ``RM_IHPSG13_1P_512x64_c2_bm_bist``, with the ties of section SRAM
+       macros
+   * - Ports
+     - the 355 signal pins of 1.6, with the same names, directions and widths
+   * - Clocks and budgets
+     - ``core_clk`` at 103 MHz and ``reg_clk`` at 51.5 MHz with the pin skew,
+       uncertainties and port budgets of 1.6
+   * - Clock insertion delay
+     - mean register arrival 1.717 ns after the ``core_clk`` pin at the slow
+       corner and 0.723 ns at the fast corner (1.6: 1.854 and 0.824 ns), the
+       ``reg_clk`` tree 1.633 and 0.673 ns; skew 0.182 ns and port skew
+       0.064 ns (1.6: 0.316 and 0.144 ns). The ``core_clk`` pin drives an
+       ``sg13g2_buf_16``, the root of a tree of 10 levels. The chip must balance
+       its clocks to the 1.7 models.
+   * - Workload power
+     - 63.26 mW at 103 MHz, against the goal of 59.0 mW: not met, and listed
+       as open in ``signoff/pending``. The SRAM macros take 35.82 mW of it,
+       the flip-flops 18.60 mW and the clock tree 4.85 mW.
+   * - Static drop
+     - 1.70 mV on VDD and 1.51 mV on VSS, fed over the straps, within the
+       block's 5 mV share (1.6: 1.31 mV)
+   * - Scan
+     - eight chains, five of 638 flip-flops and three of 637, with the lockup
+       latch on chain 0; the chain description gives them
+   * - Spare cells
+     - 49 islands, 1,029 cells, with the kinds of release 1.5
+       (``build/views-1.7/azimuthal_integrator_spares.tsv``)
+
+Each interface keeps the edge, and the order and layers of its pins along the
+edge, of releases 1.4 to 1.6. The pins are spread over new spans, measured
+along the edge from the south-west corner of the die to the pin centres. North
+and south pins stand at least 1.3 um clear of the supply straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - Edge
+     - Interface
+     - Pins
+     - Span (um)
+   * - West
+     - pixel stream, ``s_pix_*``
+     - 36
+     - 607.7 to 767.8 from the south edge
+   * - North
+     - table stream, ``s_tab_*``
+     - 132
+     - 19.7 to 169.9 from the west edge
+   * - East
+     - profile stream, ``m_prof_*``
+     - 67
+     - 17.6 to 407.4 from the south edge
+   * - South
+     - AXI4-Lite, ``s_axil_*``
+     - 98
+     - 26.9 to 181.9 from the west edge
+   * - South
+     - clocks, resets, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 22
+     - 911.5 to 1,026.7 from the west edge (``core_clk`` at 928.3,
+       ``reg_clk`` at 911.5)
+
+The supply pins are 13 TopMetal1 straps of each net, 2.2 um wide over the full
+height, in pairs 6 um apart. Their centres, from the west edge of the die, are
+VDD at 10.72, 197.88, 373.75, 549.63, 725.50, 901.37, 1,003.32, 1,179.19,
+1,355.07, 1,530.94, 1,706.81, 1,805.80 and 1,881.92 um, and VSS at 16.72,
+191.88, 367.75, 555.63, 731.50, 907.37, 997.32, 1,173.19, 1,361.07, 1,536.94,
+1,712.81, 1,811.80 and 1,875.92 um. They follow the strips of rows between the
+macros, so the pitch of each net varies from 76 to 187 um. The drop figure
+takes each strap as fed along its whole length, so the chip's TopMetal2 straps
+must cross every strap at most 200 um apart, with a via at each crossing, as
+for releases 1.0 to 1.6. The worst drop lies in lane 1's channel, 63.7 um east
+of the VDD strap at 1,003.32 um and 81.7 um east of the VSS strap at
+997.32 um. The keep-out rules of section Keep-outs apply to the new outline.
+
+The inputs of release 1.7 end on 0.11 to 1.45 um2 of gate (136 on 0.11 um2,
+49 on 0.18 um2, three on 0.21 um2, one on 0.73 um2 and ``core_clk`` on the
+1.45 um2 of its root buffer). The outputs are driven with 0.71 um2 of
+diffusion, except 49 of ``m_prof_*`` with 0.63 um2. The 48 unread inputs reach
+no gate and carry no figure. The figures are those of the 1.7 abstract, which
+the abstract check holds to the routed layout pin by pin, so the chip router
+must check its wires to the block with them.
+
+The timing models of release 1.7, of both modes, agree with the routed block
+within 6 ps at every port and corner. Worst model slack of a functional port
+group against the port budgets, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - ``s_pix_*``
+     - 4.003
+     - 0.540
+     - 4.945
+     - 0.161
+   * - ``s_tab_*``
+     - 2.870
+     - 0.504
+     - 3.937
+     - 0.149
+   * - ``m_prof_*``
+     - 3.091
+     - 0.428
+     - 4.219
+     - 0.175
+   * - ``s_axil_*``
+     - 7.899
+     - 0.424
+     - 8.811
+     - 0.154
+   * - ``scan_*``
+     - 2.332
+     - 0.450
+     - 3.794
+     - 0.146
+
+Read under a chip top whose registers drive and sample every port, the models
+leave 7.413 ns of setup and 0.427 ns of hold at the slow corner and 0.140 ns
+of hold at the fast corner (``chip_read.txt``). Each corner's SPEF, read under
+the same top in the order of section Parasitics under a chip, matches the
+block alone (``chip_spef.txt``).
+
+Software sees the differences that the interface description, section 512-bin
+derivative (release 1.7), lists. Base bins run from 0 to 511, and a record with
+a base bin of 512 or more, or with the radial or diagonal flag at radial bin 63,
+is invalid and counted in ``INVALID_COUNT``. A profile has 64 beats, with
+``m_prof_tlast`` on the 64th, and the clear sweep after a core reset takes 512
+cycles. ``ID`` reads 0x415A_3501, so software tells the 512-bin block from
+``ID`` alone. ``STATUS`` and every other register are those of 1.6.
+
 Release 1.6
 ===========
 
@@ -978,3 +1142,8 @@ earlier releases, each with its run. Release 1.5 misses the core tree's
 target of the change (a mean register arrival of at most 1.8 ns with the skew
 of 1.4), which the README lists as open. Release 1.6 keeps the 1.5 tree,
 since a change in metal alone cannot mend it.
+
+Release 1.7 is not signed off. Its recorded sign-off (run 25) gave SIGNOFF
+OPEN: every check passed but the goals, where the workload power of 63.26 mW
+misses the goal of 59.0 mW. The miss is listed as open in ``signoff/pending``
+with its figure, and the README gives the results of 1.7 against its targets.
