@@ -178,22 +178,22 @@ proved equal to the derivative's RTL) and ``bins512-early`` (the early check on 
 Sign-off run
 ============
 
-``make signoff`` rebuilds the seven levels from a clean checkout, runs the whole sign-off of each
+``make signoff`` rebuilds the eight levels from a clean checkout, runs the whole sign-off of each
 with the project's scripts, and runs outside CI before each release, recorded in ``runs/``.
 
 ``make signoff`` first builds the 1.0 floorplan, whose pins 1.2 and 1.3 copy and whose pin order
-1.4 takes, the patched sources of 1.1 and 1.6, the 1.2 synthesis, which 1.4 and 1.5 lay out
-again, and the 1.4 grid, whose macro places and straps 1.5 keeps. Six chains then build side by
+1.4 takes, the patched sources of 1.1, 1.6 and 1.7, the 1.2 synthesis, which 1.4 and 1.5 lay out
+again, and the 1.4 grid, whose macro places and straps 1.5 keeps. Seven chains then build side by
 side, each stage on ``TOOL_THREADS`` (3) threads: the 1.0 layout, its views, the 1.1 ECO and its
 views; the 1.2 layout and its views; the 1.3 layout and its views; the 1.4 layout and its views;
 the 1.5 layout, the 1.6 change on it, the views of both and the dry run of a metal-only change;
-and the synthesis of the 1.6 sources. It then runs the sign-off command and the project's scripts
-on the seven levels, four at a time on three cores each (``SIGNOFF_JOBS`` and
+the synthesis of the 1.6 sources; and the 1.7 synthesis, layout and views. It then runs the
+sign-off command and the project's scripts on the eight levels, four at a time on three cores each (``SIGNOFF_JOBS`` and
 ``SIGNOFF_CORES``), starting the next level as one ends, and ends with one summary line for each
 step, ``make signoff: N passed, 0 open, 0 failed`` for each level, and the time of each level and
 the machine's peak memory in use. The sign-off command's own reports are
 ``build/signoff/azimuthal_integrator/report.json``, ``..._eco``, ``..._power``, ``..._120``,
-``..._compact``, ``..._spares`` and ``..._metal``, with their logs beside them.
+``..._compact``, ``..._spares``, ``..._metal`` and ``..._bins512``, with their logs beside them.
 ``SIGNOFF_RECORD=1`` writes the runs' main figures into ``runs/signoff.csv``, which sign-off
 compares later runs with. The release run of 1.6 is ``signoff run
 signoff/azimuthal_integrator_metal.toml --release``, after ``make signoff`` has built the layouts.
@@ -201,20 +201,26 @@ In run 24 the chains took 929 s and the seven sign-off runs 2,262 s, four at a t
 minutes each), 54 minutes in all. The machine's memory in use peaked at 33.9 GB of its 47 GB with
 four runs side by side, where six side by side (run 22) left only 4 GB free, so nothing heavy
 should run beside them. Expect 50 to 60 minutes on this machine, and an hour and a half or more on
-a busier or slower one.
+a busier or slower one. These times are those of the seven levels, and ``make signoff`` has not
+yet run with the eighth. The figures of release 1.7 come from its recorded sign-off (run 25),
+``signoff run signoff/azimuthal_integrator_bins512.toml`` on the layout of ``make
+bins512-layout``.
 
 Continuous integration
 ======================
 
-``make ci`` is what continuous integration runs (``.ci/run``), in under 10 minutes on a clean
-checkout (22 steps in 502 s in run 24). Its steps are listed under ``make ci`` in the table of
-make targets below.
+``make ci`` is what continuous integration runs (``.ci/run``). It has 26 steps. The 22 steps of
+run 24 took 502 s on a clean checkout, and the four steps of release 1.7 come after them. The
+steps are listed under ``make ci`` in the table of make targets below.
 
 Hand-off views
 ==============
 
 ``make views`` builds the hand-off views of release 1.6 into ``build/views`` after ``make
-metal-layout`` and the views of 1.5, which those of 1.6 are compared with. ``make views`` with
+metal-layout`` and the views of 1.5, which those of 1.6 are compared with. ``make views-1.7``
+(``make views RELEASE=1.7``) builds those of the 512-bin derivative into ``build/views-1.7`` after
+``make bins512-layout``, with the same files as 1.6's but for the comparisons with an earlier
+abstract and the lists of 1.6's change. ``make views`` with
 ``RELEASE=1.5``, ``1.4``, ``1.3``, ``1.2``, ``1.1`` or ``1.0`` builds those of an earlier release
 into ``build/views-1.5`` to ``build/views-1.0``, after its layout. The views of 1.5 compare their
 abstract with 1.4's, so from a clean checkout the order is ``make compact-layout views-1.4
@@ -315,8 +321,8 @@ Make targets
        the placed netlist, the lane repeat check, the ECO on the routed 1.0 layout with its
        equivalence and scan shift, and the 1.2, 1.3 and 1.4 flows through placement with their
        floorplan and scan check, the equivalence of their placed netlists and their early checks,
-       the 1.4 global-route probe and kept flow faults, and the 1.5 flow through placement with
-       its spare check
+       the 1.4 global-route probe and kept flow faults, the 1.5 flow through placement with
+       its spare check, and the four steps of release 1.7 (section Release 1.7)
    * - ``make synth``
      - ``build/synth/azimuthal_integrator.v`` and the cell count per unit
    * - ``make place``
@@ -422,13 +428,15 @@ Make targets
      - after ``make metal-layout views-1.5``, every hand-off view of release 1.6 in
        ``build/views`` (see Hand-off views), each check of a view after it has failed once on its
        kept bad input; ``RELEASE=1.5`` to ``1.0`` (or ``make views-1.5`` and the like) for those
-       of the earlier releases
+       of the earlier releases, and ``RELEASE=1.7`` (``make views-1.7``) for the 512-bin
+       derivative's
    * - ``make signoff``
-     - the seven levels from a clean checkout: layouts, views, the whole sign-off run of each,
+     - the eight levels from a clean checkout: layouts, views, the whole sign-off run of each,
        the loop slack, scan shift and four-state scripts on each, the equivalence of the 1.1 to
        1.6 netlists, the SRAM read and path class reports of 1.3 to 1.6, the drop reports of 1.4
        to 1.6, the LEF comparisons, the spare check, the dry run of a metal-only change, the
-       status paths, spare list and mask list of 1.6, and a summary of each
+       status paths, spare list and mask list of 1.6, the scripts of 1.7 (section Release 1.7),
+       and a summary of each
    * - ``make loop-slack``
      - the accumulate loops' worst setup slack at the slow and fast corners
    * - ``make path-classes``
@@ -447,6 +455,15 @@ Make targets
    * - ``make function``, ``make function-eco``, ``make function-metal``, ``make early``
      - the sign-off command's function checks with the planted faults for 1.0, for the ECO and
        for the 1.6 sources, and its early check on the placed layout
+   * - ``make bins512-source``, ``make bins512-synth``, ``make bins512-layout``,
+       ``make bins512-trials``
+     - release 1.7: its sources, synthesis, layout and the three macro arrangements (section
+       Release 1.7)
+   * - ``make function-bins512``, ``make bins512-ci-flow``, ``make bins512-equiv``,
+       ``make bins512-early``
+     - the CI steps of release 1.7: function checks with its planted faults, the flow through
+       placement with the floorplan, scan and spare checks, equivalence of the placed netlist and
+       the early check
    * - ``python3 model/make_cases.py``
      - the testbench's inputs and expected outputs in ``tests/cases``
 
@@ -463,29 +480,35 @@ Repository
    * - ``eco/``
      - the RTL, testbench and model patches of release 1.1, and in ``eco/status/`` those of
        release 1.6 with the change file of its metal stage
+   * - ``bins512/``
+     - the RTL, model and testbench patches of release 1.7, and in ``bins512/files/`` its new
+       SRAM wrappers
    * - ``tb/``
      - the self-checking testbench (locked by the specification since release 1.2)
    * - ``model/``
      - the bit-exact reference model and the case generator
    * - ``tests/cases/``
-     - generated test inputs and expected outputs, and the kept bad inputs of the checks
+     - generated test inputs and expected outputs, and the kept bad inputs of the checks; those
+       of release 1.7 in ``tests/cases/bins512/``
    * - ``tests/faults/``
      - the planted design faults that sign-off's faults check must see caught, those of the
-       frame number in the ECO's patched copy and those of the status in 1.6's
+       frame number in the ECO's patched copy, those of the status in 1.6's and those of the
+       512-bin derivative (``bins512_*``) in 1.7's
    * - ``constraints/``
      - SDC for the functional and scan-shift modes
    * - ``flow/``
      - floorplan, pin order, power grid and strap plan, scan, placement, global-route probe,
        clock tree, routing, ECO, GDS and view stages, the report of paths by class, and the
-       settings of releases 1.2, 1.3 and 1.4
+       settings of releases 1.2 to 1.5 and 1.7
    * - ``scripts/``
      - the floorplan and scan check, the timing models' check against the port budgets, the
        ECO's source copy and netlist change, the power breakdown, the drop report, the LEF
        comparison, the spare checks, the mask comparison and the drivers of ``make signoff``
    * - ``signoff/``
      - the specification's limits at 103 and 120 MHz and of the compact derivative, the sign-off
-       configurations of 1.0, of the ECO and of 1.2 to 1.6, the dry run's, and the configurations that
-       run the kit's whole DRC deck and its density rules
+       configurations of 1.0, of the ECO and of 1.2 to 1.7, the dry run's, the limits of the 512-bin
+       derivative, the configurations that run the kit's whole DRC deck and its density rules, and
+       the open items with their figures (``pending``)
    * - ``doc/``
      - specification, interface, review table, integration notes, release history and build notes
    * - ``runs/``
