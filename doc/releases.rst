@@ -7,7 +7,8 @@ in an outline at 56% starting utilization. Every later release keeps its functio
 Release 1.1 is an ECO on the routed 1.0 layout, 1.2 the 1.1 RTL laid out again for lower power,
 1.3 the 120 MHz grade of 1.2, 1.4 release 1.2 in an outline 15% smaller, 1.5 the base of 1.4 with
 spare cells for metal-only fixes, and 1.6 the first metal revision of 1.5, which adds the
-``STATUS`` register. How each release is built from the current checkout is described in
+``STATUS`` register. Release 1.7 is the 512-bin derivative of 1.6, a block of its own with the
+ports of 1.6, and is not signed off. How each release is built from the current checkout is described in
 `Building and releasing <building.rst>`_.
 
 .. list-table::
@@ -45,8 +46,87 @@ spare cells for metal-only fixes, and 1.6 the first metal revision of 1.5, which
      - 1aa3eea
      - 24
      - first metal revision of 1.5, with the ``STATUS`` register
+   * - 1.7
+     - 64b104f
+     - 25
+     - 512-bin derivative of 1.6 in its own outline, not signed off (power goal missed)
 
-The results of release 1.6 against its targets are given in the README.
+The results of releases 1.6 and 1.7 against their targets are given in the README.
+
+Release 1.7
+===========
+
+Release 1.7 is the function of release 1.6 at 512 bins, 64 radial by 8 sectors, for a detector
+head of 0.25 Mpixel. Base bins from 512 up are invalid and counted in ``INVALID_COUNT``, a profile
+has 64 beats, the merge sweeps 512 words and ``ID`` reads 0x415A_3501. The lanes and the merge use
+the kit's 512-word memories (six ``RM_IHPSG13_2P_512x32_c2_bm_bist`` and one
+``RM_IHPSG13_1P_512x64_c2_bm_bist``), and the block has an outline of its own, 1,892.64 x
+1,270.08 um, derived at 65% from its first netlist and fixed from then on. Ports, clocks, port
+budgets, modes, resets, scan and clock gating are those of 1.6. The sources are the 1.6 sources
+with the new wrappers of ``bins512/files/`` and the patches of ``bins512/`` (``make
+bins512-source``), the settings stand in ``flow/bins512_settings.tcl``, which start from those of
+1.5, and the configuration is ``signoff/azimuthal_integrator_bins512.toml`` with the derivative's
+limits. Of the three macro arrangements that were placed and globally routed (``make
+bins512-trials``), the release takes the one with lane 2 as a third pair of macros in the
+south-west and the single-port macro in the south-east, the only one whose global route had no
+overflow.
+
+Release 1.7 is not signed off. Its recorded sign-off (run 25, ``signoff run
+signoff/azimuthal_integrator_bins512.toml`` at commit 64b104f) gave SIGNOFF OPEN. 29 checks
+passed, and the goals are open because the workload power is 63.26 mW against the goal of
+59.0 mW. The miss stands in ``signoff/pending`` with its figure and cause. The workload runs its
+two frames in 50,450 cycles against 67,020 in 1.6, for 31.0 uJ against 38.4 uJ a run, so less
+energy is spread over far fewer cycles, and layout moved the power by under 0.1 mW. The SRAM
+macros take 35.82 mW of it, the flip-flops 18.60 mW and the clock tree 4.85 mW. The ``make
+signoff`` of the eight levels, run 26, follows this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 (run 25)
+     - Release 1.6 (runs 21 and 23)
+   * - Die
+     - 1,892.64 x 1,270.08 um (2,403,804 um2)
+     - 2,331.84 x 1,561.14 um (3,640,329 um2)
+   * - Workload power
+     - 63.26 mW, not met (goal 59.0 mW)
+     - 58.95 mW
+   * - Setup, func, slow corner
+     - +1.587 ns
+     - +1.508 ns
+   * - Hold, fast corner
+     - +0.095 ns
+     - +0.081 ns
+   * - Static drop, VDD and VSS
+     - 1.70 and 1.51 mV
+     - 1.31 and 1.29 mV
+   * - Mean ``core_clk`` arrival, slow and fast corner
+     - 1.717 and 0.723 ns
+     - 1.854 and 0.824 ns
+   * - Loop slack, slow and fast corner
+     - 2.437 and 6.635 ns
+     - 2.642 and 6.658 ns
+   * - Throughput, holdoff
+     - 2.985 contributions a cycle, 505 cycles (limit 528)
+     - 2.987 contributions a cycle, 1,017 cycles (limit 1,040)
+   * - Cells, synthesized and routed
+     - 22,060 and 28,639
+     - 22,279 and 29,178
+   * - Coverage, lines and branches
+     - 99.7% and 99.4%
+     - 99.7% and 99.0%
+   * - Mutants, all and control
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - Planted faults
+     - 13 of 13, all of the derivative
+     - 13 of 13
+
+The surviving mutant sets ``!write_enable`` to 1 in the read data logic of the single-port SRAM
+wrapper, and has neither a better test nor a written reason yet. The rtl check proved the routed netlist equal to
+the RTL with 231 of 17,274 compare points resting on 20,000 random cycles, and sign-off ran the DRC
+deck without the kit's extra rules and did not check density on the 1.7 GDS.
 
 Release 1.6
 ===========
