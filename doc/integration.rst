@@ -585,7 +585,8 @@ misses the goal (see below).
        (``build/views-1.7/azimuthal_integrator_spares.tsv``)
 
 Each interface keeps the edge, and the order and layers of its pins along the
-edge, of releases 1.4 to 1.6. The pins are spread over new spans, measured
+edge, of releases 1.4 to 1.6. The table and profile pins keep their spans, and
+the pixel, register and control pins stand in new ones. Spans are measured
 along the edge from the south-west corner of the die to the pin centres. North
 and south pins stand at least 1.3 um clear of the supply straps.
 
