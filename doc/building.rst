@@ -114,27 +114,27 @@ folder is ``build/bins512``, and its views go to ``build/views-1.7``.
 
 The release takes arrangement b, in which lane 2 stands as a third pair of macros in the
 south-west and the single-port macro in the south-east over a band for the register bank. In the
-layout of run 25 the global route of the three arrangements after placement gave the figures
-below.
+layout of run 25 each arrangement was placed and globally routed before any tree, with the
+figures below.
 
 .. list-table::
    :header-rows: 1
 
    * - Arrangement
      - Overflow
-     - Setup WNS, slow corner (ns)
+     - Setup WNS on the global routes (ns)
      - Wire length (um)
    * - a, lane 2 side by side under lanes 0 and 1
      - 36
-     - 1.565
+     - +1.565
      - 2,133,570
    * - b, lane 2 in the south-west (the release)
      - 0
-     - 1.365
+     - +1.365
      - 2,225,748
    * - c, each lane's two macros side by side
      - 33
-     - 1.455
+     - +1.455
      - 2,150,854
 
 The project's scripts of release 1.7, which ``make signoff`` runs after the sign-off command on

@@ -630,7 +630,7 @@ VDD at 10.72, 197.88, 373.75, 549.63, 725.50, 901.37, 1,003.32, 1,179.19,
 macros, so the pitch of each net varies from 76 to 187 um. The drop figure
 takes each strap as fed along its whole length, so the chip's TopMetal2 straps
 must cross every strap at most 200 um apart, with a via at each crossing, as
-for releases 1.0 to 1.6. The worst drop lies in lane 1's channel, 63.7 um east
+for releases 1.0 to 1.6. The worst drop lies in the north lane channel, 63.7 um east
 of the VDD strap at 1,003.32 um and 81.7 um east of the VSS strap at
 997.32 um. The keep-out rules of section Keep-outs apply to the new outline.
 

@@ -123,8 +123,9 @@ signoff`` of the eight levels, run 26, follows this record.
      - 13 of 13, all of the derivative
      - 13 of 13
 
-The surviving mutant sets ``!write_enable`` to 1 in the read data logic of the single-port SRAM
-wrapper, and has neither a better test nor a written reason yet. The rtl check proved the routed netlist equal to
+The surviving mutant holds the single-port memory's read enable at 1 in its wrapper, which no port
+can see, because the merge and the statistics unit never use the memory in the same cycle (design
+review, section Equivalent mutants). The rtl check proved the routed netlist equal to
 the RTL with 231 of 17,274 compare points resting on 20,000 random cycles, and sign-off ran the DRC
 deck without the kit's extra rules and did not check density on the 1.7 GDS.
 
