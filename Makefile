@@ -565,6 +565,33 @@ power-breakdown:
 		|| { tail -n 5 build/power_breakdown/run.log; exit 1; }
 	@sed -n '/^total power/,/^Columns/{/^Columns/!p}' $(POWER_RUN)/power_breakdown.txt
 
+# SRAM access power of a sign-off run with the enables that share a net counted once, after the
+# script has failed on the kept bad inputs. The sign-off's analysis takes a memory's enable pins
+# as independent, so a port whose MEN and REN are one net counts each access at the square of
+# the enable's duty. POWER_RUN names the run's output folder and POWER_NETLIST its layout netlist.
+POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
+SRAM_POWER_FAULTS := unparsed:'unparsed line' no_pin:'no pin u_sram.u_macro.A_REN'
+
+.PHONY: sram-power
+sram-power: power-breakdown
+	@mkdir -p build/sram_power
+	@for case in $(SRAM_POWER_FAULTS); do \
+		fault=$${case%%:*}; \
+		if python3 scripts/sram_power.py --activity tests/cases/sram_power_$$fault.tcl --netlist tests/cases/sram_power.v \
+			> build/sram_power/$$fault.log 2>&1; then echo "sram_power.py passed the $$fault case"; exit 1; fi; \
+		grep -H "SRAM POWER FAILED: .*$${case#*:}" build/sram_power/$$fault.log \
+			|| { tail -n 5 build/sram_power/$$fault.log; exit 1; }; \
+	done
+	@if python3 scripts/sram_power.py --activity tests/cases/sram_power.tcl --netlist tests/cases/sram_power.v \
+		--breakdown tests/cases/sram_power_mismatch.txt > build/sram_power/mismatch.log 2>&1; then \
+		echo "sram_power.py passed the mismatch case"; exit 1; fi
+	@grep -H 'SRAM POWER FAILED: .*differs from the sign-off SRAM group' build/sram_power/mismatch.log \
+		|| { tail -n 5 build/sram_power/mismatch.log; exit 1; }
+	python3 scripts/sram_power.py --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_NETLIST) \
+		--breakdown $(POWER_RUN)/power_breakdown.txt > $(POWER_RUN)/sram_power.txt 2> build/sram_power/run.log \
+		|| { cat build/sram_power/run.log $(POWER_RUN)/sram_power.txt | tail -n 5; exit 1; }
+	@sed -n '/^clock pins without/,$$p' $(POWER_RUN)/sram_power.txt
+
 # The worst static drop of each rail of a sign-off run, where it lies and how far its nearest
 # strap is, after the script has failed on a voltage file with an unparsed line. POWER_RUN names
 # the run's output folder.
