@@ -47,7 +47,7 @@ ports of 1.6, and is not signed off. How each release is built from the current 
      - 24
      - first metal revision of 1.5, with the ``STATUS`` register
    * - 1.7
-     - 64b104f
+     - 03d928c
      - 25
      - 512-bin derivative of 1.6 in its own outline, not signed off (power goal missed)
 
@@ -72,7 +72,7 @@ south-west and the single-port macro in the south-east, the only one whose globa
 overflow.
 
 Release 1.7 is not signed off. Its recorded sign-off (run 25, ``signoff run
-signoff/azimuthal_integrator_bins512.toml`` at commit 64b104f) gave SIGNOFF OPEN. 29 checks
+signoff/azimuthal_integrator_bins512.toml``, recorded at commit 03d928c) gave SIGNOFF OPEN. 29 checks
 passed, and the goals are open because the workload power is 63.26 mW against the goal of
 59.0 mW. The miss stands in ``signoff/pending`` with its figure and cause. The workload runs its
 two frames in 50,450 cycles against 67,020 in 1.6, for 31.0 uJ against 38.4 uJ a run, so less
