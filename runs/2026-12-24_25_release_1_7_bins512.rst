@@ -291,6 +291,18 @@ by the Liberty. The lane SRAMs draw 4.8 mW more than it: their enables are high 
 run against 67% in 1.6, and the sign-off's power takes a port's enable pins as independent, so it
 counts each access at the square of that duty, which grows faster than the duty.
 
+``make sram-power`` counts the memories' access power again from the run's activity, with the
+pins that share a net taken as one. The analysis's way of counting reproduces its SRAM group
+within 1.4%. With the shared nets the lane and merged SRAMs draw 41.615 mW in 1.7 against the
+analysis's 35.328 mW, and 46.534 mW against 32.268 mW in 1.6 (run 23's activity), so the block's
+power lies about 6.3 mW over the sign-off figure in 1.7 and 14.3 mW over it in 1.6:
+
+::
+
+    clock-pin access power, each pin an independent variable: 35.328 mW
+    clock-pin access power, pins on one net one variable: 41.615 mW (+6.287 mW, +17.8 %)
+    sign-off SRAM group from build/signoff/azimuthal_integrator_bins512/power_breakdown.txt: 35.821 mW for 7 macros
+
 Three layouts were measured: the first layout of b (63.332 mW), the release (63.264 mW) and the
 release with the setup slack beyond 0.5 ns given to smaller cells (63.239 mW, not taken, as in
 1.2). The groups that a layout can move, the clock trees and the logic, draw 8.7 mW together.
@@ -325,7 +337,9 @@ the eight chains.
 What failed or went unchecked
 -----------------------------
 
-- The power goal: 63.264 mW against 59.0 mW, open in ``signoff/pending``.
+- The power goal: 63.264 mW against 59.0 mW, open in ``signoff/pending``. The sign-off's count
+  of SRAM accesses is low for every release, as above, and the goals of 1.2 and 1.4 to 1.6 were
+  met on it.
 - The bench measures the holdoff on the pixel port only, counts no contributions per lane in
   the burst run, and puts no core reset inside the merge's sweep.
 - The density rules and the kit's extra rules were not run on the 1.7 GDS.
