@@ -1430,6 +1430,10 @@ $(BINS512_SOURCE)/design.json: scripts/eco_source.py $(BINS512_PATCHES) $(BINS51
 function-bins512: $(BINS512_SOURCE)/design.json
 	signoff run $(BINS512_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function_bins512
 
+# The memories cover 44% of the derivative's die against 51% of 1.4's, and with the fill of 1.4
+# Metal1 came to 34.36% and Metal5 to 33.86% of the die against the kit's minimum of 35%. Their
+# fill squares stand at the 0.6 um spacing of the kit's fill rules: Metal1 at 4.6 and 2.2 um
+# (35.4%) and Metal5 at 4.6 um.
 # The derivative's layout: its synthesis, the pin order of 1.4 and the settings of
 # flow/bins512_settings.tcl, which start from those of 1.5. The 512-word memories reach every stage
 # through MACRO_MASTERS. BINS512_ARRANGEMENT picks one of the three macro arrangements that were
@@ -1442,7 +1446,7 @@ BINS512_FLOW = $(MAKE) --no-print-directory -o $(BINS512_SYNTH_NETLIST) -o $(COM
 	LAYOUT=$(BINS512_LAYOUT) SYNTH_NETLIST=$(BINS512_SYNTH_NETLIST) FLOW_SETTINGS=$(BINS512_SETTINGS) \
 	FLOW_INPUTS="$(COMPACT_PINS) $(COMPACT_SETTINGS) $(SPARES_SETTINGS)" PLACE_INPUTS="flow/spares.tcl scripts/spare_plan.py" \
 	FROZEN_OUTLINE=$(BINS512_OUTLINE) TARGET_UTILIZATION=65 MACRO_MASTERS="$(BINS512_MACROS)" \
-	FILL_OPTIONS="--metal1-pitch 4.7"
+	FILL_OPTIONS="--metal1-pitch 4.6 --metal1-small-pitch 2.2 --metal5-pitch 4.6"
 
 .PHONY: bins512-floorplan bins512-place bins512-layout bins512-check-floorplan bins512-ci-flow bins512-early \
 	bins512-trials

@@ -129,6 +129,10 @@ def main():
     parser.add_argument("--tile", type=float, default=100.0)
     parser.add_argument("--metal1-pitch", type=float, default=METALS[0][1][0][2],
                         help="pitch of the large Metal1 fill squares, in um")
+    parser.add_argument("--metal1-small-pitch", type=float, default=METALS[0][1][2][2],
+                        help="pitch of the small Metal1 fill squares, in um")
+    parser.add_argument("--metal5-pitch", type=float, default=METALS[4][1][0][2],
+                        help="pitch of the Metal5 fill squares, in um")
     arguments = parser.parse_args()
     start = time.time()
     rules = kit_rules()
@@ -172,8 +176,11 @@ def main():
     plan = [("activ", ACTIV, rules["AFil_b"])]
     # A block whose macros cover more of its die can ask for denser Metal1 fill, since the
     # macros count as empty in the global density.
-    metals = [(number, [(4.0, 4.0, arguments.metal1_pitch, arguments.metal1_pitch)] + passes[1:])
-              if number == METALS[0][0] else (number, passes) for number, passes in METALS]
+    metals = [(number, passes) for number, passes in METALS]
+    small = arguments.metal1_small_pitch
+    metals[0] = (METALS[0][0], [(4.0, 4.0, arguments.metal1_pitch, arguments.metal1_pitch), METALS[0][1][1],
+                                (1.6, 1.6, small, small)])
+    metals[4] = (METALS[4][0], [(4.0, 4.0, arguments.metal5_pitch, arguments.metal5_pitch)])
     plan += [(f"metal_{number}", (number, passes), rules["MFil_b"]) for number, passes in metals]
     plan += [("top_metal1", TOP_METAL1, rules["TM1Fil_b"])]
     for name, (number, passes), spacing in plan:
