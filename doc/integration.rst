@@ -247,7 +247,9 @@ database, the DEF, the LEF or the SPEF. With them the block meets the kit's
 global and 800 um window density rules on every layer that it draws (run 17 on
 the 1.3 GDS, run 15 on the 1.2 GDS, run 12 on the 1.1 GDS, run 11 on the 1.0
 GDS). The densities
-without fill are those of the 1.0 layout (run 9).
+without fill are those of the 1.0 layout (run 9). The fill squares of release 1.7 stand closer on
+Metal1 (4.6 and 2.2 um) and Metal5 (4.6 um), which gives it 35.40% of Metal1 and 39.10% of
+Metal5 (run 25).
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +575,11 @@ misses the goal (see below).
    * - Workload power
      - 63.26 mW at 103 MHz, against the goal of 59.0 mW: not met, and listed
        as open in ``signoff/pending``. The SRAM macros take 35.82 mW of it,
-       the flip-flops 18.60 mW and the clock tree 4.85 mW.
+       the flip-flops 18.60 mW and the clock tree 4.85 mW. The sign-off counts
+       each SRAM access at the square of its enable's duty; counted with each
+       port's enables on one net (``make sram-power``), the SRAMs draw 6.3 mW
+       more, about 69.6 mW in all, and those of 1.6 14.3 mW more. The chip's
+       supply plan should take these figures.
    * - Static drop
      - 1.70 mV on VDD and 1.51 mV on VSS, fed over the straps, within the
        block's 5 mV share (1.6: 1.31 mV)

@@ -126,8 +126,10 @@ signoff`` of the eight levels, run 26, follows this record.
 The surviving mutant holds the single-port memory's read enable at 1 in its wrapper, which no port
 can see, because the merge and the statistics unit never use the memory in the same cycle (design
 review, section Equivalent mutants). The rtl check proved the routed netlist equal to
-the RTL with 231 of 17,274 compare points resting on 20,000 random cycles, and sign-off ran the DRC
-deck without the kit's extra rules and did not check density on the 1.7 GDS.
+the RTL with 231 of 17,274 compare points resting on 20,000 random cycles. The fill of 1.4 left
+Metal1 and Metal5 under the kit's 35% on the 1.7 GDS, so the derivative's fill squares stand
+closer (Metal1 35.40%, Metal5 39.10%), and the whole DRC deck with the kit's extra rules is
+clean on that GDS.
 
 Release 1.6
 ===========

@@ -322,6 +322,26 @@ The spare check's largest distances are 296.8 um to a spare gate, 332.4 um from 
 flip-flop and 831.7 um from a ``reg_clk`` one: the reset synchronizer of ``reg_clk`` stands by
 the control pins, 830 um from the register bank. The check's limits are 300, 340 and 840 um.
 
+Fill and density
+----------------
+
+With the fill of 1.4 (large Metal1 squares at 4.7 um), the kit's density rules on the 1.7 GDS
+failed Metal1 and Metal5. The memories cover 44% of this die against 51% of 1.4's, and the
+logic's own Metal1 is sparser than theirs:
+
+::
+
+    Metal1     Density % = 34.36%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 33.86%  [Min = 35.00%,  Max = 60.00%]
+
+The derivative's fill squares now stand at the 0.6 um fill spacing of the kit's rules: the large
+and small Metal1 squares at 4.6 and 2.2 um, and the Metal5 squares at 4.6 um. The fill of 1.0 to
+1.6 is unchanged. The density rules then pass on every layer that the block draws (Activ
+36.79%, GatPoly 21.46%, Metal1 35.40%, Metal2 35.28%, Metal3 37.45%, Metal4 41.31%, Metal5
+39.10%, TopMetal1 48.30%). TM2.c fails at 0%, as before, since TopMetal2 is the chip's. The
+sign-off's DRC and LVS pass with the new fill, and the whole deck with the kit's extra rules is
+clean on the 1.7 GDS (812 s).
+
 Verification
 ------------
 
@@ -342,5 +362,4 @@ What failed or went unchecked
   met on it.
 - The bench measures the holdoff on the pixel port only, counts no contributions per lane in
   the burst run, and puts no core reset inside the merge's sweep.
-- The density rules and the kit's extra rules were not run on the 1.7 GDS.
 - The stricter antenna deck was not run.
