@@ -249,7 +249,7 @@ the 1.3 GDS, run 15 on the 1.2 GDS, run 12 on the 1.1 GDS, run 11 on the 1.0
 GDS). The densities
 without fill are those of the 1.0 layout (run 9). The fill squares of release 1.7 stand closer on
 Metal1 (4.6 and 2.2 um) and Metal5 (4.6 um), which gives it 35.40% of Metal1 and 39.10% of
-Metal5 (run 25).
+Metal5 on the release GDS.
 
 .. list-table::
    :header-rows: 1
