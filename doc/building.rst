@@ -201,16 +201,19 @@ In run 24 the chains took 929 s and the seven sign-off runs 2,262 s, four at a t
 minutes each), 54 minutes in all. The machine's memory in use peaked at 33.9 GB of its 47 GB with
 four runs side by side, where six side by side (run 22) left only 4 GB free, so nothing heavy
 should run beside them. Expect 50 to 60 minutes on this machine, and an hour and a half or more on
-a busier or slower one. These times are those of the seven levels, and ``make signoff`` has not
-yet run with the eighth. The figures of release 1.7 come from its recorded sign-off (run 25),
-``signoff run signoff/azimuthal_integrator_bins512.toml`` on the layout of ``make
-bins512-layout``.
+a busier or slower one. These times are those of the seven levels. With the eighth, run 26 took
+65 minutes: the seven chains 1,038 s side by side, and the eight sign-off runs 2,857 s, four at a
+time (20 to 25 minutes each, the first four with CI running beside them). Memory in use peaked at
+37.1 GB. Expect 60 to 70 minutes on this machine. The figures of release 1.7 come from its
+recorded sign-off (run 25), ``signoff run signoff/azimuthal_integrator_bins512.toml`` on the
+layout of ``make bins512-layout``, which run 26 repeats.
 
 Continuous integration
 ======================
 
-``make ci`` is what continuous integration runs (``.ci/run``). It has 26 steps. The 22 steps of
-run 24 took 502 s on a clean checkout, and the four steps of release 1.7 come after them. The
+``make ci`` is what continuous integration runs (``.ci/run``). It has 26 steps: the 22 of run 24,
+which took 502 s on a clean checkout, and the four steps of release 1.7 after them. All 26 passed
+on a clean checkout with an empty home in 798 s, and in 959 s beside ``make signoff`` (run 26). The
 steps are listed under ``make ci`` in the table of make targets below.
 
 Hand-off views

@@ -47,8 +47,8 @@ ports of 1.6, and is not signed off. How each release is built from the current 
      - 24
      - first metal revision of 1.5, with the ``STATUS`` register
    * - 1.7
-     - 03d928c
-     - 25
+     - 116d530
+     - 25 and 26
      - 512-bin derivative of 1.6 in its own outline, not signed off (power goal missed)
 
 The results of releases 1.6 and 1.7 against their targets are given in the README.
@@ -77,8 +77,10 @@ passed, and the goals are open because the workload power is 63.26 mW against th
 59.0 mW. The miss stands in ``signoff/pending`` with its figure and cause. The workload runs its
 two frames in 50,450 cycles against 67,020 in 1.6, for 31.0 uJ against 38.4 uJ a run, so less
 energy is spread over far fewer cycles, and layout moved the power by under 0.1 mW. The SRAM
-macros take 35.82 mW of it, the flip-flops 18.60 mW and the clock tree 4.85 mW. The ``make
-signoff`` of the eight levels, run 26, follows this record.
+macros take 35.82 mW of it, the flip-flops 18.60 mW and the clock tree 4.85 mW. Release 1.7 is
+commit 116d530. The ``make signoff`` of the eight levels from a clean checkout of it (run 26)
+gave SIGNOFF PASS for 1.0 to 1.6 and SIGNOFF OPEN for 1.7 with only the power goal open, every
+project script passing, and the layouts of 1.0 to 1.6 equal to their checksums, in 65 minutes.
 
 .. list-table::
    :header-rows: 1

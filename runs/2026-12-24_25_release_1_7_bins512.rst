@@ -354,6 +354,76 @@ statistics unit never use the memory in the same cycle. 13 planted faults are ea
 their named run. The routed netlist is equivalent to the RTL, and the scan shift passes through
 the eight chains.
 
+Eight levels from a clean checkout (run 26)
+-------------------------------------------
+
+On a clean clone of 116d530 with an empty home, ``make signoff`` built 25 targets in seven chains
+side by side in 1,038 s, then ran the eight sign-off runs four at a time on three cores each in
+2,857 s, 65 minutes in all. Memory in use peaked at 37.1 GB. CI ran beside the first four runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Sign-off run, s
+     - Project scripts
+   * - 1.0
+     - SIGNOFF PASS, 31 checks
+     - 1,422
+     - 4 passed
+   * - 1.1
+     - SIGNOFF PASS, 32 checks
+     - 1,477
+     - 5 passed
+   * - 1.2
+     - SIGNOFF PASS, 32 checks
+     - 1,473
+     - 6 passed
+   * - 1.3
+     - SIGNOFF PASS, 32 checks
+     - 1,474
+     - 7 passed
+   * - 1.4
+     - SIGNOFF PASS, 32 checks
+     - 1,176
+     - 7 passed
+   * - 1.5
+     - SIGNOFF PASS, 32 checks
+     - 1,210
+     - 10 passed
+   * - 1.6
+     - SIGNOFF PASS, 32 checks
+     - 1,271
+     - 11 passed
+   * - 1.7
+     - SIGNOFF OPEN, 30 checks passed, goals open
+     - 1,228
+     - 8 passed
+
+::
+
+    signoff      open       1228 s  SIGNOFF OPEN azimuthal_integrator_bins512 (not signed off): 30 passed; open: goals; ...
+    loop-slack-1.7 passed        3 s  slow loop worst 2.437; slow block worst 1.586; fast loop worst 6.635; fast block worst 3.792
+    signoff items not passed:
+      goals:power_mw: fail, 63.264 (at most 59)
+    sign-off levels: 8 in 2857 s, 4 at a time; memory in use peaked at 37.1 GB at 860 s
+
+Each level was held to its recorded figures. ``make layout-rebuilt`` then found the 21 checksums
+of the routed DEF, netlist and GDS of 1.0 to 1.6 equal, and ``make layout-checksums`` added those
+of 1.7, whose layout equals the working tree's byte for byte. The release run
+(``signoff run signoff/azimuthal_integrator_bins512.toml --release``), which allows no pending
+row, passed 30 checks in 546 s, the faults (13 of 13) and the record (19 of 19) among them, and
+ended SIGNOFF FAIL on the goals alone:
+
+::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 63.264 (at most 59) [open: 63.26 mW against 59.0: ...]
+    PASS  faults       13 of 13 items passed, 136 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL azimuthal_integrator_bins512 (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, levels
+
 What failed or went unchecked
 -----------------------------
 

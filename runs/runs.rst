@@ -288,3 +288,15 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 542,691
      - `Release 1.7 <2026-12-24_25_release_1_7_bins512.rst>`_
+   * - 26
+     - 116d530
+     - release 1.7: the eight levels built from a clean clone and signed off four at a time (1.0
+       to 1.6 SIGNOFF PASS, 1.7 SIGNOFF OPEN on the power goal), every project script passing,
+       the layouts of 1.0 to 1.6 equal to their checksums, CI
+     - +1.587
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 542,691
+     - `Release 1.7 <2026-12-24_25_release_1_7_bins512.rst>`_
