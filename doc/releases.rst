@@ -71,6 +71,15 @@ bins512-trials``), the release takes the one with lane 2 as a third pair of macr
 south-west and the single-port macro in the south-east, the only one whose global route had no
 overflow.
 
+.. image:: images/bins512.png
+   :width: 600
+   :alt: routed layout of release 1.7: lanes 0 and 1 as macro pairs along the north edge, lane 2
+         as a pair in the south-west, the single-port SRAM in the south-east under the merge
+         and the statistics unit, the dispatcher column to the west
+
+The picture is the routed layout of release 1.7, drawn by ``flow/picture.tcl`` in ``make
+bins512-layout`` (run 26).
+
 Release 1.7 is not signed off. Its recorded sign-off (run 25, ``signoff run
 signoff/azimuthal_integrator_bins512.toml``, recorded at commit 03d928c) gave SIGNOFF OPEN. 29 checks
 passed, and the goals are open because the workload power is 63.26 mW against the goal of
