@@ -19,6 +19,15 @@ def prefixed(paths, prefix):
     return [os.path.join(prefix, path) for path in paths]
 
 
+# The copy's design description is written before the patches, so a failed copy must lose it, or
+# make takes the copy as built.
+def fail(out, message):
+    description = os.path.join(out, "design.json")
+    if os.path.exists(description):
+        os.remove(description)
+    sys.exit(message)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -42,7 +51,7 @@ def main():
                 source = os.path.join(root, name)
                 target = os.path.join(args.out, os.path.relpath(source, folder))
                 if os.path.exists(target):
-                    sys.exit(f"eco source: {source} would replace {target}")
+                    fail(args.out, f"eco source: {source} would replace {target}")
                 os.makedirs(os.path.dirname(target), exist_ok=True)
                 shutil.copy2(source, target)
 
@@ -53,7 +62,7 @@ def main():
             capture_output=True, text=True)
         print(result.stdout, end="")
         if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-            sys.exit(f"eco source: {patch} does not apply exactly\n{result.stderr}")
+            fail(args.out, f"eco source: {patch} does not apply exactly\n{result.stderr}")
 
     # expected results of the copy come from its own reference model
     subprocess.run([sys.executable, os.path.join(args.out, "model", "make_cases.py")], check=True,
