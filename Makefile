@@ -13,6 +13,10 @@ METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/status/*.patch))
 # patches from bins512/
 BINS512 := build/bins512
 BINS512_SOURCE := $(BINS512)/source
+# release 1.8 is the derivative recovered for power, whose patches from bins512_power/ apply after
+# those of 1.7
+BINS512_POWER := build/bins512_power
+BINS512_POWER_SOURCE := $(BINS512_POWER)/source
 # release 1.3, the 120 MHz grade, implements the sources of 1.1 and 1.2 at a shorter core period
 # The functional constraints take the grade's period from CORE_CLK_PERIOD_NS, which only the 1.3
 # synthesis, layout settings, views and sign-off set. A value left in the shell must not reach
@@ -1429,6 +1433,31 @@ $(BINS512_SOURCE)/design.json: scripts/eco_source.py $(BINS512_PATCHES) $(BINS51
 
 function-bins512: $(BINS512_SOURCE)/design.json
 	signoff run $(BINS512_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function_bins512
+
+# Release 1.8 is 1.7 with the memory enables of bins512_power/ and lower power. Its bench is 1.7's
+# with the runs of its own bench patch. The copy in source_1.7_bench leaves that patch out, so that
+# every run of the 1.7 bench is also run unchanged on the 1.8 RTL.
+BINS512_POWER_PATCHES := $(BINS512_PATCHES) $(sort $(wildcard bins512_power/*.patch))
+BINS512_POWER_RTL_PATCHES := $(BINS512_PATCHES) $(filter-out %_bench.patch,$(sort $(wildcard bins512_power/*.patch)))
+BINS512_POWER_BENCH_17 := $(BINS512_POWER)/source_1.7_bench
+BINS512_POWER_CONFIG := signoff/azimuthal_integrator_bins512_power.toml
+
+.PHONY: bins512-power-source function-bins512-power
+bins512-power-source: $(BINS512_POWER_SOURCE)/design.json $(BINS512_POWER_BENCH_17)/design.json
+
+$(BINS512_POWER_SOURCE)/design.json: scripts/eco_source.py $(BINS512_POWER_PATCHES) $(BINS512_FILES) design.json \
+		$(RTL_FILES) $(wildcard tb/*.sv model/*.py tests/cases/* tests/cases/bins512/*)
+	python3 scripts/eco_source.py --out $(BINS512_POWER_SOURCE) --files bins512/files $(BINS512_POWER_PATCHES)
+
+$(BINS512_POWER_BENCH_17)/design.json: scripts/eco_source.py $(BINS512_POWER_RTL_PATCHES) $(BINS512_FILES) design.json \
+		$(RTL_FILES) $(wildcard tb/*.sv model/*.py tests/cases/* tests/cases/bins512/*)
+	python3 scripts/eco_source.py --out $(BINS512_POWER_BENCH_17) --files bins512/files $(BINS512_POWER_RTL_PATCHES)
+
+# the function checks of 1.8, then the 1.7 bench unchanged on the 1.8 RTL
+function-bins512-power: $(BINS512_POWER_SOURCE)/design.json $(BINS512_POWER_BENCH_17)/design.json
+	signoff run $(BINS512_POWER_CONFIG) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function_bins512_power
+	signoff run $(BINS512_POWER_CONFIG) -D source=$(BINS512_POWER_BENCH_17) --only design,bench \
+		--out build/signoff/function_bins512_power_1.7_bench
 
 # The memories cover 44% of the derivative's die against 51% of 1.4's, and with the fill of 1.4
 # Metal1 came to 34.36% and Metal5 to 33.86% of the die against the kit's minimum of 35%. Their
