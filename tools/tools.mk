@@ -211,31 +211,38 @@ metal-equiv-fault:
 		echo "the equivalence passed $(METAL_EQUIV_NETLIST)"; exit 1; fi
 	@grep -H 'Verdict: NOT-EQUIVALENT' $(METAL_EQUIV_DIR).log || { tail -n 5 $(METAL_EQUIV_DIR).log; exit 1; }
 
-# synthesis of the 512-bin derivative (release 1.7) with the clock gating of 1.2, and its placed or
-# routed netlist against its sources with the hints of its gates
-BINS512_SYNTH := build/bins512/synth
-BINS512_SYNTH_NETLIST := $(BINS512_SYNTH)/azimuthal_integrator.v
+# Synthesis of a 512-bin release with the clock gating of 1.2, and its placed or routed netlist
+# against its sources with the hints of its gates. The arguments are the targets' prefix, the
+# variables' prefix, the sources and the folder.
 BINS512_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-$(BINS512_SYNTH_NETLIST): tools/synthesize.tcl $(BINS512_SOURCE)/design.json $(POWER_SYNTH_SETTINGS) $(wildcard constraints/*.sdc)
-	rm -rf $(BINS512_SYNTH)
-	mkdir -p $(BINS512_SYNTH)
-	SYNTH_DESIGN=$(BINS512_SOURCE)/design.json SYNTH_OUT=$(BINS512_SYNTH) SYNTH_CLOCK_GATING=1 \
-		SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
-		gatesyn --run-record $(BINS512_SYNTH)/synthesize.run.json tools/synthesize.tcl > $(BINS512_SYNTH)/synthesize.log 2>&1 \
-		|| { grep -E '^(ERROR|Warning)' $(BINS512_SYNTH)/synthesize.log; rm -f $@; exit 1; }
-	grep -E 'FLOW-040|SEQ-011|OUT-0|SDC-' $(BINS512_SYNTH)/synthesize.log || true
-	cat $(BINS512_SYNTH)/cells_per_unit.txt
+define bins512_synthesis
+$(2)_SYNTH := $(4)/synth
+$(2)_SYNTH_NETLIST := $(4)/synth/azimuthal_integrator.v
+$(2)_EQUIV_NETLIST ?= $(4)/layout/placed.v
+$(2)_EQUIV_DIR ?= $(4)/equiv
 
-.PHONY: bins512-synth bins512-equiv
-bins512-synth: $(BINS512_SYNTH_NETLIST)
+$(4)/synth/azimuthal_integrator.v: tools/synthesize.tcl $(3)/design.json $$(POWER_SYNTH_SETTINGS) $$(wildcard constraints/*.sdc)
+	rm -rf $(4)/synth
+	mkdir -p $(4)/synth
+	SYNTH_DESIGN=$(3)/design.json SYNTH_OUT=$(4)/synth SYNTH_CLOCK_GATING=1 \
+		SYNTH_CLOCK_GATE_MIN_BITS=$$(CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$$(CLOCK_GATE_MAX_BITS) \
+		gatesyn --run-record $(4)/synth/synthesize.run.json tools/synthesize.tcl > $(4)/synth/synthesize.log 2>&1 \
+		|| { grep -E '^(ERROR|Warning)' $(4)/synth/synthesize.log; rm -f $$@; exit 1; }
+	grep -E 'FLOW-040|SEQ-011|OUT-0|SDC-' $(4)/synth/synthesize.log || true
+	cat $(4)/synth/cells_per_unit.txt
 
-BINS512_EQUIV_NETLIST ?= build/bins512/layout/placed.v
-BINS512_EQUIV_DIR ?= build/bins512/equiv
+.PHONY: $(1)-synth $(1)-equiv
+$(1)-synth: $(4)/synth/azimuthal_integrator.v
 
-bins512-equiv: $(BINS512_SOURCE)/design.json $(BINS512_SYNTH_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BINS512_EQUIV_NETLIST) EQUIV_SYNTH=$(BINS512_SYNTH_NETLIST) \
-		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=$(BINS512_EQUIV_DIR) EQUIV_LIBS="$(BINS512_SLOW_LIBS)" \
-		EQUIV_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(BINS512_SOURCE)/design.json"))["files"]))')"
+$(1)-equiv: $(3)/design.json $(4)/synth/azimuthal_integrator.v
+	$$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$$($(2)_EQUIV_NETLIST) EQUIV_SYNTH=$(4)/synth/azimuthal_integrator.v \
+		EQUIV_HINTS=hints EQUIV_KEYS="clock_gates: as_enables" EQUIV_DIR=$$($(2)_EQUIV_DIR) EQUIV_LIBS="$$(BINS512_SLOW_LIBS)" \
+		EQUIV_RTL="$$$$(python3 -c 'import json; print(" ".join(json.load(open("$(3)/design.json"))["files"]))')"
+endef
+
+# release 1.7, the 512-bin derivative, and release 1.8, the derivative recovered for power
+$(eval $(call bins512_synthesis,bins512,BINS512,$(BINS512_SOURCE),$(BINS512)))
+$(eval $(call bins512_synthesis,bins512-power,BINS512_POWER,$(BINS512_POWER_SOURCE),$(BINS512_POWER)))
