@@ -1436,9 +1436,11 @@ function-bins512: $(BINS512_SOURCE)/design.json
 
 # Release 1.8 is 1.7 with the memory enables of bins512_power/ and lower power. Its bench is 1.7's
 # with the runs of its own bench patch. The copy in source_1.7_bench leaves that patch out, so that
-# every run of the 1.7 bench is also run unchanged on the 1.8 RTL.
-BINS512_POWER_PATCHES := $(BINS512_PATCHES) $(sort $(wildcard bins512_power/*.patch))
-BINS512_POWER_RTL_PATCHES := $(BINS512_PATCHES) $(filter-out %_bench.patch,$(sort $(wildcard bins512_power/*.patch)))
+# every run of the 1.7 bench is also run unchanged on the 1.8 RTL, from the cases of 1.7.
+# BINS512_POWER_WITHOUT leaves patches out, for a trial in a folder of its own (BINS512_POWER).
+BINS512_POWER_OWN := $(filter-out $(addprefix bins512_power/,$(BINS512_POWER_WITHOUT)),$(sort $(wildcard bins512_power/*.patch)))
+BINS512_POWER_PATCHES := $(BINS512_PATCHES) $(BINS512_POWER_OWN)
+BINS512_POWER_RTL_PATCHES := $(BINS512_PATCHES) $(filter-out %_bench.patch %_model.patch,$(BINS512_POWER_OWN))
 BINS512_POWER_BENCH_17 := $(BINS512_POWER)/source_1.7_bench
 BINS512_POWER_CONFIG := signoff/azimuthal_integrator_bins512_power.toml
 
@@ -1471,73 +1473,89 @@ BINS512_LAYOUT := $(BINS512)/layout
 BINS512_SETTINGS := flow/bins512_settings.tcl
 BINS512_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 BINS512_OUTLINE := 1879.20x1254.96
-BINS512_FLOW = $(MAKE) --no-print-directory -o $(BINS512_SYNTH_NETLIST) -o $(COMPACT_PINS) \
-	LAYOUT=$(BINS512_LAYOUT) SYNTH_NETLIST=$(BINS512_SYNTH_NETLIST) FLOW_SETTINGS=$(BINS512_SETTINGS) \
-	FLOW_INPUTS="$(COMPACT_PINS) $(COMPACT_SETTINGS) $(SPARES_SETTINGS)" PLACE_INPUTS="flow/spares.tcl scripts/spare_plan.py" \
+BINS512_FLOW_OPTIONS = PLACE_INPUTS="flow/spares.tcl scripts/spare_plan.py" \
 	FROZEN_OUTLINE=$(BINS512_OUTLINE) TARGET_UTILIZATION=65 MACRO_MASTERS="$(BINS512_MACROS)" \
 	FILL_OPTIONS="--metal1-pitch 4.6 --metal1-small-pitch 2.2 --metal5-pitch 4.6"
+BINS512_FLOW = $(MAKE) --no-print-directory -o $(BINS512_SYNTH_NETLIST) -o $(COMPACT_PINS) \
+	LAYOUT=$(BINS512_LAYOUT) SYNTH_NETLIST=$(BINS512_SYNTH_NETLIST) FLOW_SETTINGS=$(BINS512_SETTINGS) \
+	FLOW_INPUTS="$(COMPACT_PINS) $(COMPACT_SETTINGS) $(SPARES_SETTINGS)" $(BINS512_FLOW_OPTIONS)
+# Release 1.8 keeps the outline, pins, arrangement, grid and spare islands of 1.7, with trees of its
+# own in flow/bins512_power_settings.tcl.
+BINS512_POWER_LAYOUT := $(BINS512_POWER)/layout
+BINS512_POWER_SETTINGS := flow/bins512_power_settings.tcl
+BINS512_POWER_FLOW = $(MAKE) --no-print-directory -o $(BINS512_POWER_SYNTH_NETLIST) -o $(COMPACT_PINS) \
+	LAYOUT=$(BINS512_POWER_LAYOUT) SYNTH_NETLIST=$(BINS512_POWER_SYNTH_NETLIST) FLOW_SETTINGS=$(BINS512_POWER_SETTINGS) \
+	FLOW_INPUTS="$(COMPACT_PINS) $(COMPACT_SETTINGS) $(SPARES_SETTINGS) $(BINS512_SETTINGS) flow/bins512_islands.tsv" \
+	$(BINS512_FLOW_OPTIONS)
 
-.PHONY: bins512-floorplan bins512-place bins512-layout bins512-check-floorplan bins512-ci-flow bins512-early \
-	bins512-trials
-bins512-floorplan: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
-	$(BINS512_FLOW) floorplan
+# The layout targets and the project's scripts of a 512-bin release: the scan shift through every
+# chain of its routed netlist after the simulation has failed on a copy with one clock gate's test
+# enable tied low, the four-state simulation of its sources, its routed netlist proved equal to its
+# RTL, the worst drop of each rail, the spare check with the distances of this floorplan, and the
+# floorplan check. The arguments are the targets' prefix, the variables' prefix, the configuration
+# and the sign-off run's folder.
+BINS512_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+BINS512_SPARE_LIMITS := --limit gates=300 --limit core_clk=340 --limit reg_clk=840
 
-bins512-place: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
-	$(BINS512_FLOW) place probe picture
+define bins512_level
+$(2)_SPARES_CHECK = python3 scripts/check_spares.py --lef $$(BINS512_LEF) --plan $$($(2)_LAYOUT)/spare_plan.tsv \
+	--chains $$($(2)_LAYOUT)/scan_chains.txt $$(BINS512_SPARE_LIMITS)
+$(2)_SCAN_FAULT := $$($(2))/faults/scan_gate_untied.v
 
-bins512-layout: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
-	$(BINS512_FLOW) layout
+.PHONY: $(1)-floorplan $(1)-place $(1)-layout $(1)-check-floorplan $(1)-ci-flow $(1)-early
+$(1)-floorplan: $$($(2)_SYNTH_NETLIST) $$(COMPACT_PINS)
+	$$($(2)_FLOW) floorplan
 
-bins512-check-floorplan: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
-	$(BINS512_FLOW) check-floorplan
+$(1)-place: $$($(2)_SYNTH_NETLIST) $$(COMPACT_PINS)
+	$$($(2)_FLOW) place probe picture
 
-bins512-ci-flow: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
-	$(BINS512_FLOW) place probe check-floorplan
-	$(MAKE) --no-print-directory bins512-spares-check-placed
+$(1)-layout: $$($(2)_SYNTH_NETLIST) $$(COMPACT_PINS)
+	$$($(2)_FLOW) layout
 
-bins512-early: $(BINS512_LAYOUT)/placed.def
-	signoff run $(BINS512_CONFIG) --early $(BINS512_LAYOUT)/placed.def --out build/signoff/bins512_early
+$(1)-check-floorplan: $$($(2)_SYNTH_NETLIST) $$(COMPACT_PINS)
+	$$($(2)_FLOW) check-floorplan
 
-# the three arrangements placed and globally routed side by side, each in build/bins512/trial_X
+$(1)-ci-flow: $$($(2)_SYNTH_NETLIST) $$(COMPACT_PINS)
+	$$($(2)_FLOW) place probe check-floorplan
+	$$(MAKE) --no-print-directory $(1)-spares-check-placed
+
+$(1)-early: $$($(2)_LAYOUT)/placed.def
+	signoff run $(3) --early $$($(2)_LAYOUT)/placed.def --out build/signoff/$(subst -,_,$(1))_early
+
+.PHONY: $(1)-scan-shift $(1)-four-state $(1)-equiv-final $(1)-ir-worst $(1)-spares-check $(1)-spares-check-placed
+$(1)-scan-shift: $$($(2)_LAYOUT)/final.v $$($(2)_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
+	$$(call routed_scan_shift,$$($(2)_LAYOUT),$$($(2)_SCAN_FAULT),$(subst -,_,$(1)))
+
+$(1)-four-state: $$($(2)_SOURCE)/design.json
+	tools/four_state_check.sh --rtl $$($(2)_SOURCE)/rtl --design $$($(2)_SOURCE)/design.json --out $$($(2))/four_state
+
+$(1)-equiv-final:
+	$$(MAKE) --no-print-directory $(1)-equiv $(2)_EQUIV_NETLIST=$$($(2)_LAYOUT)/final.v
+
+$(1)-ir-worst:
+	$$(MAKE) --no-print-directory ir-worst POWER_RUN=build/signoff/$(4) POWER_DEF=$$($(2)_LAYOUT)/final.def
+
+$(1)-spares-check: $$($(2)_LAYOUT)/final.def $$($(2)_LAYOUT)/scan_chains.txt scripts/check_spares.py \
+		tests/cases/spare_tie_cut.awk
+	$$(call spare_check,$$($(2)_LAYOUT)/final.def,routed,--list $$($(2))/spare_cells.tsv --report $$($(2))/spare_check.txt,$$($(2)_SPARES_CHECK),$$($(2)))
+
+$(1)-spares-check-placed: $$($(2)_LAYOUT)/placed.def $$($(2)_LAYOUT)/scan_chains.txt scripts/check_spares.py \
+		tests/cases/spare_tie_cut.awk
+	$$(call spare_check,$$($(2)_LAYOUT)/placed.def,placed,--report $$($(2))/spare_check_placed.txt,$$($(2)_SPARES_CHECK),$$($(2)))
+endef
+
+$(eval $(call bins512_level,bins512,BINS512,$(BINS512_CONFIG),azimuthal_integrator_bins512))
+$(eval $(call bins512_level,bins512-power,BINS512_POWER,$(BINS512_POWER_CONFIG),azimuthal_integrator_bins512_power))
+
+.PHONY: bins512-trials
+# 1.7's three arrangements placed and globally routed side by side, each in build/bins512/trial_X
 bins512-trials: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
 	@for arrangement in a b c; do \
 		$(BINS512_FLOW) LAYOUT=$(BINS512)/trial_$$arrangement BINS512_ARRANGEMENT=$$arrangement place probe picture \
 			> $(BINS512)/trial_$$arrangement.log 2>&1 & \
 	done; wait
 	@for arrangement in a b c; do echo "== arrangement $$arrangement"; cat $(BINS512)/trial_$$arrangement/placed_route.txt; done
-
-# The project's scripts on release 1.7: the scan shift through every chain of its routed netlist
-# after the simulation has failed on a copy with one clock gate's test enable tied low, the
-# four-state simulation of its sources, its routed netlist proved equal to its RTL, the worst drop
-# of each rail, the spare check with the distances of this floorplan, and the floorplan check.
-BINS512_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-BINS512_SPARE_LIMITS := --limit gates=300 --limit core_clk=340 --limit reg_clk=840
-BINS512_SPARES_CHECK = python3 scripts/check_spares.py --lef $(BINS512_LEF) --plan $(BINS512_LAYOUT)/spare_plan.tsv \
-	--chains $(BINS512_LAYOUT)/scan_chains.txt $(BINS512_SPARE_LIMITS)
-BINS512_SCAN_FAULT := $(BINS512)/faults/scan_gate_untied.v
-
-.PHONY: bins512-scan-shift bins512-four-state bins512-equiv-final bins512-ir-worst bins512-spares-check \
-	bins512-spares-check-placed
-bins512-scan-shift: $(BINS512_LAYOUT)/final.v $(BINS512_LAYOUT)/scan_chains.txt tests/cases/scan_gate_untied.awk
-	$(call routed_scan_shift,$(BINS512_LAYOUT),$(BINS512_SCAN_FAULT),bins512)
-
-bins512-four-state: $(BINS512_SOURCE)/design.json
-	tools/four_state_check.sh --rtl $(BINS512_SOURCE)/rtl --design $(BINS512_SOURCE)/design.json --out $(BINS512)/four_state
-
-bins512-equiv-final:
-	$(MAKE) --no-print-directory bins512-equiv BINS512_EQUIV_NETLIST=$(BINS512_LAYOUT)/final.v
-
-bins512-ir-worst:
-	$(MAKE) --no-print-directory ir-worst POWER_RUN=build/signoff/azimuthal_integrator_bins512 POWER_DEF=$(BINS512_LAYOUT)/final.def
-
-bins512-spares-check: $(BINS512_LAYOUT)/final.def $(BINS512_LAYOUT)/scan_chains.txt scripts/check_spares.py \
-		tests/cases/spare_tie_cut.awk
-	$(call spare_check,$(BINS512_LAYOUT)/final.def,routed,--list $(BINS512)/spare_cells.tsv --report $(BINS512)/spare_check.txt,$(BINS512_SPARES_CHECK),$(BINS512))
-
-bins512-spares-check-placed: $(BINS512_LAYOUT)/placed.def $(BINS512_LAYOUT)/scan_chains.txt scripts/check_spares.py \
-		tests/cases/spare_tie_cut.awk
-	$(call spare_check,$(BINS512_LAYOUT)/placed.def,placed,--report $(BINS512)/spare_check_placed.txt,$(BINS512_SPARES_CHECK),$(BINS512))
 
 # the views of release 1.7 carry the spare cell list, after the spare check has failed on its cut
 # copy and passed on the routed layout

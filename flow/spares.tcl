@@ -104,15 +104,20 @@ foreach row_cells $spare_rows {
     if {$width > $island_width} { set island_width $width }
 }
 
-if {[catch {exec python3 [file join [file dirname [info script]] .. scripts spare_plan.py] \
+# A release that keeps an earlier release's islands names its plan in spare_islands.
+if {[info exists spare_islands]} {
+    file copy -force $spare_islands $work/islands.tsv
+    puts "spare plan: islands of $spare_islands"
+} elseif {[catch {exec python3 [file join [file dirname [info script]] .. scripts spare_plan.py] \
         --rows $work/rows.tsv --blocked $work/blocked.tsv --cells $work/cells.tsv --regions $work/regions.tsv \
         --dbu $dbu --site $site_width --width [expr {double($island_width) / $dbu}] \
         --island-rows [llength $spare_rows] --reach $spare_reach --max-islands $spare_max_islands \
         --cells-per-island $spare_cells_per_island --out $work/islands.tsv} output]} {
     puts $output
     spare_stop "the island plan failed"
+} else {
+    puts $output
 }
-puts $output
 
 set clock_nets [dict create core_clk [[$block findBTerm core_clk] getNet] reg_clk [[$block findBTerm reg_clk] getNet]]
 set register_flops {}
@@ -126,6 +131,7 @@ if {[llength $register_flops] == 0} { spare_stop "no flip-flop on $spare_registe
 set islands {}
 set handle [open $work/islands.tsv]
 foreach line [split [string trim [read $handle]] \n] {
+    if {[string match #* $line]} continue
     lassign $line number region x y
     lappend islands [list $number $region $x $y]
 }

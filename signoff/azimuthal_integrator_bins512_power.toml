@@ -6,13 +6,15 @@ design = "$source/design.json"
 related_clocks = [["core_clk", "reg_clk"]]
 
 # Release 1.8 is release 1.7 with lower power, in 1.7's outline. -D layout=FOLDER judges another
-# layout of the same netlist, and -D source=FOLDER the same RTL under another bench.
+# layout of the same netlist, -D source=FOLDER the same RTL under another bench, and -D synth=FOLDER
+# with the other two a trial's netlist.
 [vars]
 layout = "build/bins512_power/layout"
 source = "build/bins512_power/source"
+synth = "build/bins512_power/synth"
 
 [files]
-synth = "build/bins512_power/synth/azimuthal_integrator.v"
+synth = "$synth/azimuthal_integrator.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
