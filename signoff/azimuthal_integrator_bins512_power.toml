@@ -111,59 +111,99 @@ workload = "test=workload,seed=1"
 [decks]
 extra_rules = false
 
-# planted faults, each in the patched copy of the sources and caught by the named run
+# Planted faults, each in the patched copy of the sources and caught by the named run. Those of 1.7
+# name the 1.7 copy, and their build applies them to the 1.8 copy instead.
+
 [[fault]]
-patch = "tests/faults/bins512_bin_folded.patch"
+name = "bins512_bin_folded"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_bin_folded.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=edges+bin_edges,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_outer_neighbor_127.patch"
+name = "bins512_outer_neighbor_127"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_outer_neighbor_127.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=edges+bin_edges,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_diagonal_accepted.patch"
+name = "bins512_diagonal_accepted"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_diagonal_accepted.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=edges+bin_edges,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_merge_256.patch"
-fails = "bench:run/test=core_reset,seed=1"
+name = "bins512_merge_256"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_merge_256.patch | patch -p1 --fuzz=0"
+fails = "bench:run/test=core_reset+sweep_reset+statistics_reset,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_merge_1024.patch"
+name = "bins512_merge_1024"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_merge_1024.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=workload,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_profile_128.patch"
+name = "bins512_profile_128"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_profile_128.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=edges+bin_edges,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_tlast_early.patch"
+name = "bins512_tlast_early"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_tlast_early.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=edges+bin_edges,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_id_1024.patch"
+name = "bins512_id_1024"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_id_1024.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=registers,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_id_revision.patch"
+name = "bins512_id_revision"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_id_revision.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=registers,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_diagonal_bin_added.patch"
+name = "bins512_diagonal_bin_added"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_diagonal_bin_added.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=edges+bin_edges,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_clear_256.patch"
+name = "bins512_clear_256"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_clear_256.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=edges+bin_edges,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_merge_count_wraps.patch"
+name = "bins512_merge_count_wraps"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_merge_count_wraps.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=saturation+mismatch+fullest_bin,seed=1"
 
 [[fault]]
-patch = "tests/faults/bins512_invalid_count_wraps.patch"
+name = "bins512_invalid_count_wraps"
+build = "sed s,build/bins512/source/,build/bins512_power/source/, tests/faults/bins512_invalid_count_wraps.patch | patch -p1 --fuzz=0"
 fails = "bench:run/test=wrap+invalid_limit,seed=1"
 
+# faults of the 1.8 bench and of the power patches
+
+[[fault]]
+patch = "tests/faults/bins512_power_sweep_address_kept.patch"
+fails = "bench:run/test=core_reset+sweep_reset+statistics_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_power_pending_frame_kept.patch"
+fails = "bench:run/test=core_reset+sweep_reset+statistics_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_power_profile_skid_kept.patch"
+fails = "bench:run/test=core_reset+sweep_reset+statistics_reset,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_power_forwarding_address_stage.patch"
+fails = "bench:run/test=bursts+lane_bursts,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_power_slice_word_early.patch"
+fails = "bench:run/test=workload,seed=1"
+
+[[fault]]
+patch = "tests/faults/bins512_power_sweep_read_dropped.patch"
+fails = "bench:run/test=edges+bin_edges,seed=1"
 
 # Release 1.8 is integrated in place of 1.7.
 [frozen]
