@@ -1437,8 +1437,10 @@ function-bins512: $(BINS512_SOURCE)/design.json
 # Release 1.8 is 1.7 with the memory enables of bins512_power/ and lower power. Its bench is 1.7's
 # with the runs of its own bench patch. The copy in source_1.7_bench leaves that patch out, so that
 # every run of the 1.7 bench is also run unchanged on the 1.8 RTL, from the cases of 1.7.
-# BINS512_POWER_WITHOUT leaves patches out, for a trial in a folder of its own (BINS512_POWER).
-BINS512_POWER_OWN := $(filter-out $(addprefix bins512_power/,$(BINS512_POWER_WITHOUT)),$(sort $(wildcard bins512_power/*.patch)))
+# BINS512_POWER_WITHOUT leaves patches out and BINS512_POWER_WITH adds those of bins512_power/trials,
+# for a trial in a folder of its own (BINS512_POWER).
+BINS512_POWER_OWN := $(filter-out $(addprefix bins512_power/,$(BINS512_POWER_WITHOUT)),$(sort $(wildcard bins512_power/*.patch) \
+	$(addprefix bins512_power/trials/,$(BINS512_POWER_WITH))))
 BINS512_POWER_PATCHES := $(BINS512_PATCHES) $(BINS512_POWER_OWN)
 BINS512_POWER_RTL_PATCHES := $(BINS512_PATCHES) $(filter-out %_bench.patch %_model.patch,$(BINS512_POWER_OWN))
 BINS512_POWER_BENCH_17 := $(BINS512_POWER)/source_1.7_bench

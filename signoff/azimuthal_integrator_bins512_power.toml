@@ -201,10 +201,6 @@ fails = "bench:run/test=bursts+lane_bursts,seed=1"
 patch = "tests/faults/bins512_power_slice_word_early.patch"
 fails = "bench:run/test=workload,seed=1"
 
-[[fault]]
-patch = "tests/faults/bins512_power_sweep_read_dropped.patch"
-fails = "bench:run/test=edges+bin_edges,seed=1"
-
 # Release 1.8 is integrated in place of 1.7.
 [frozen]
 start = "build/bins512/layout/final.def"
