@@ -572,8 +572,12 @@ power-breakdown:
 # SRAM access power of a sign-off run with the enables that share a net counted once, after the
 # script has failed on the kept bad inputs. The sign-off's analysis takes a memory's enable pins
 # as independent, so a port whose MEN and REN are one net counts each access at the square of
-# the enable's duty. POWER_RUN names the run's output folder and POWER_NETLIST its layout netlist.
+# the enable's duty. A pin on an inverter's output counts as the complement of its input. The merge
+# raises its memory's write enable only with the memory enable (enable = write or read), so A_WEN
+# is taken to imply A_MEN. POWER_RUN names the run's output folder and POWER_NETLIST its layout
+# netlist.
 POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
+SRAM_POWER_IMPLIES := --implies A_WEN:A_MEN
 SRAM_POWER_FAULTS := unparsed:'unparsed line' no_pin:'no pin u_sram.u_macro.A_REN'
 
 .PHONY: sram-power
@@ -591,8 +595,13 @@ sram-power: power-breakdown
 		echo "sram_power.py passed the mismatch case"; exit 1; fi
 	@grep -H 'SRAM POWER FAILED: .*differs from the sign-off SRAM group' build/sram_power/mismatch.log \
 		|| { tail -n 5 build/sram_power/mismatch.log; exit 1; }
+	@if python3 scripts/sram_power.py --activity tests/cases/sram_power.tcl --netlist tests/cases/sram_power.v \
+		--implies A_MEN:A_WEN > build/sram_power/implies.log 2>&1; then \
+		echo "sram_power.py passed an implication that the duties deny"; exit 1; fi
+	@grep -H 'SRAM POWER FAILED: .*longer than' build/sram_power/implies.log \
+		|| { tail -n 5 build/sram_power/implies.log; exit 1; }
 	python3 scripts/sram_power.py --activity $(POWER_RUN)/activity/activity.tcl --netlist $(POWER_NETLIST) \
-		--breakdown $(POWER_RUN)/power_breakdown.txt > $(POWER_RUN)/sram_power.txt 2> build/sram_power/run.log \
+		--breakdown $(POWER_RUN)/power_breakdown.txt $(SRAM_POWER_IMPLIES) > $(POWER_RUN)/sram_power.txt 2> build/sram_power/run.log \
 		|| { cat build/sram_power/run.log $(POWER_RUN)/sram_power.txt | tail -n 5; exit 1; }
 	@sed -n '/^clock pins without/,$$p' $(POWER_RUN)/sram_power.txt
 

@@ -13,6 +13,7 @@ ACTIVITY_LINE = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 BREAKDOWN_GROUP = re.compile(r"SRAM macros\s+(\d+)\s+([\d.]+)\s+[\d.]+$")
 CAPACITANCE_UNITS = {"ff": 1e-15, "pf": 1e-12, "nf": 1e-9}
 VOLTAGE_UNIT = re.compile(r"(\d+(?:\.\d*)?)(m?)V$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
 
 
 class Fault(Exception):
@@ -110,7 +111,7 @@ def read_netlist(path, wanted):
             raise Fault(f"{path}: unparsed statement {' '.join(statement)[:100]}")
         master, name = statement[0], statement[1]
         masters[name] = master
-        if name not in wanted:
+        if name not in wanted and not INVERTER.match(master):
             continue
         if statement[2] != "(" or statement[-2] != ")":
             raise Fault(f"{path}: instance {name}: unparsed port list")
@@ -142,7 +143,16 @@ def read_netlist(path, wanted):
     for name, (master, connections) in instances.items():
         for pin, net in connections.items():
             connections[pin] = root(net)
-    return masters, instances
+
+    # an enable pin on an inverter's output is the complement of the inverter's input
+    inverted = {}
+    for name, (master, connections) in list(instances.items()):
+        if INVERTER.match(master):
+            # a spare inverter leaves its output open
+            if "A" in connections and "Y" in connections:
+                inverted[connections["Y"]] = connections["A"]
+            del instances[name]
+    return masters, instances, inverted
 
 
 # liberty
@@ -399,18 +409,39 @@ def product_probability(tree, duty):
     return left * (1.0 - right) + right * (1.0 - left)
 
 
-def shared_probability(tree, duty, nets):
+# Pins on one net are one variable, a pin on an inverter's output is the complement of its input
+# (sources maps a pin to its net and polarity), and an implied pair (a high only while b is high)
+# is taken jointly. Other nets stay independent.
+def shared_probability(tree, duty, sources, implied):
     pins = sorted(variables(tree))
-    distinct = sorted({nets[pin] for pin in pins})
-    net_duty = {nets[pin]: duty[pin] for pin in pins}
+    distinct = sorted({sources[pin][0] for pin in pins})
+    net_duty = {}
+    for pin in pins:
+        net, positive = sources[pin]
+        net_duty[net] = duty[pin] if positive else 1.0 - duty[pin]
+    pairs = [(high, within) for high, within in implied if high in pins and within in pins]
     probability = 0.0
     for levels in itertools.product((False, True), repeat=len(distinct)):
         state = dict(zip(distinct, levels))
-        if evaluate(tree, {pin: state[nets[pin]] for pin in pins}):
-            weight = 1.0
-            for net, level in state.items():
+        value = {pin: state[sources[pin][0]] == sources[pin][1] for pin in pins}
+        if not evaluate(tree, value):
+            continue
+        weight = 1.0
+        joint = set()
+        for high, within in pairs:
+            joint |= {sources[high][0], sources[within][0]}
+            if value[high] and not value[within]:
+                weight = 0.0
+            elif value[high]:
+                weight *= duty[high]
+            elif value[within]:
+                weight *= duty[within] - duty[high]
+            else:
+                weight *= 1.0 - duty[within]
+        for net, level in state.items():
+            if net not in joint:
                 weight *= net_duty[net] if level else 1.0 - net_duty[net]
-            probability += weight
+        probability += weight
     return probability
 
 
@@ -429,7 +460,7 @@ def count(arguments):
     macros = activity_macros(pins)
     if not macros:
         raise Fault(f"{arguments.activity}: no SRAM macro pins (names ending in .A_MEN or similar)")
-    masters, netlist = read_netlist(arguments.netlist, set(macros))
+    masters, netlist, inverted = read_netlist(arguments.netlist, set(macros))
     for instance, master in sorted(masters.items()):
         if instance not in macros and (arguments.liberty / f"{master}_{arguments.corner}.lib").is_file():
             raise Fault(f"{arguments.activity}: macro {instance} ({master}) has no enable pins")
@@ -456,17 +487,35 @@ def count(arguments):
                     raise Fault(f"{arguments.netlist}: {instance} has no pin {pin} connected")
             duty = {pin: pins[f"{instance}.{pin}"][1] for pin in needed}
             nets = {pin: connections[pin] for pin in needed}
+            sources = {}
+            for pin in needed:
+                source = inverted.get(nets[pin])
+                if source is not None and source in {nets[other] for other in needed}:
+                    sources[pin] = (source, False)
+                else:
+                    sources[pin] = (nets[pin], True)
             groups = {}
             for pin in sorted(needed - {clock}):
-                groups.setdefault(nets[pin], []).append(pin)
+                groups.setdefault(sources[pin][0], []).append(pin)
             for net, members in groups.items():
-                if max(duty[pin] for pin in members) - min(duty[pin] for pin in members) > 1e-6:
+                levels = [duty[pin] if sources[pin][1] else 1.0 - duty[pin] for pin in members]
+                if max(levels) - min(levels) > 1e-6:
                     raise Fault(f"{instance}: pins {', '.join(members)} share net {net} but differ in duty")
+            # a held pin implies nothing worth a column
+            implied = [(high, within) for high, within in arguments.implies
+                       if {high, within} <= needed and 0.0 < duty[high] < 1.0]
+            for high, within in implied:
+                if duty[high] > duty[within] + 1e-6:
+                    raise Fault(f"{instance}: {high} is high for {duty[high]:.6f} of the run, longer than "
+                                f"{within} ({duty[within]:.6f}), which it is taken to imply")
             # rise and fall energy are drawn once a cycle, at half the clock pin's toggle rate
             edges = pins[f"{instance}.{clock}"][0] / 2.0
             product = sum(energy * product_probability(tree, duty) for _, tree, energy in cases) * edges
-            shared = sum(energy * shared_probability(tree, duty, nets) for _, tree, energy in cases) * edges
-            merged = " ".join("=".join(members) for members in groups.values() if len(members) > 1)
+            shared = sum(energy * shared_probability(tree, duty, sources, implied) for _, tree, energy in cases) * edges
+            merged = " ".join("=".join(("" if sources[pin][1] == sources[members[0]][1] else "!") + pin
+                                       for pin in members)
+                              for members in groups.values() if len(members) > 1)
+            merged = " ".join([merged] + [f"{high}<{within}" for high, within in implied]).strip()
             rows.append((instance, master, clock, merged or "-", duty[enable], product * 1e3, shared * 1e3, edges))
     return rows, len(macros)
 
@@ -491,6 +540,16 @@ def report(rows, macros, arguments):
     lines.append(f"clock-pin access power, each pin an independent variable: {product:.3f} mW")
     lines.append(f"clock-pin access power, pins on one net one variable: {shared:.3f} mW "
                  f"({shared - product:+.3f} mW, {(shared / product - 1.0) * 100.0 if product else 0.0:+.1f} %)")
+    lines.append("")
+    lines.append("left out by the analysis, by master (power.macro_mw is the figure an instance)")
+    masters = {}
+    for row in rows:
+        instances, missed = masters.setdefault(row[1], (set(), [0.0]))
+        instances.add(row[0])
+        missed[0] += row[6] - row[5]
+    for master, (instances, missed) in sorted(masters.items()):
+        lines.append(f"macro_mw {master} {missed[0] / len(instances):.3f} ({len(instances)} instances, "
+                     f"{missed[0]:.3f} mW in all)")
     return lines, product
 
 
@@ -514,6 +573,8 @@ def main():
     parser.add_argument("--breakdown", type=Path)
     parser.add_argument("--liberty", type=Path, default=kit)
     parser.add_argument("--corner", default="typ_1p20V_25C")
+    # PIN:PIN, a pin that the design raises only while the other is high, for every macro with both
+    parser.add_argument("--implies", action="append", default=[], type=lambda text: tuple(text.split(":", 1)))
     arguments = parser.parse_args()
     try:
         if "PDK_ROOT" not in os.environ and arguments.liberty == kit:
