@@ -237,7 +237,8 @@ early: $(LAYOUT)/placed.def
 CI_STEPS := function function-eco function-metal ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift \
 	power-ci-flow power-equiv power-early grade-ci-flow grade-equiv grade-early \
 	compact-ci-flow compact-equiv compact-early spares-ci-flow spares-equiv spares-early \
-	function-bins512 bins512-ci-flow bins512-equiv bins512-early
+	function-bins512 bins512-ci-flow bins512-equiv bins512-early \
+	function-bins512-power bins512-power-ci-flow bins512-power-equiv bins512-power-early
 
 ci:
 	@passed=0; failed=0; \
@@ -298,8 +299,13 @@ VIEWS_LAYOUT := build/bins512/layout
 VIEWS_CONFIG := signoff/azimuthal_integrator_bins512.toml
 VIEWS := build/views-1.7
 export MACRO_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+else ifeq ($(RELEASE),1.8)
+VIEWS_LAYOUT := build/bins512_power/layout
+VIEWS_CONFIG := signoff/azimuthal_integrator_bins512_power.toml
+VIEWS := build/views-1.8
+export MACRO_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 else
-$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 and 1.7)
+$(error RELEASE is $(RELEASE); the releases are 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7 and 1.8)
 endif
 export VIEWS
 VIEWS_DB ?= $(VIEWS_LAYOUT)/final.odb
@@ -478,10 +484,12 @@ $(VIEWS)/loop_slack.txt: flow/loop_slack.tcl $(VIEWS)/views.inputs $(filter %.sp
 # stage with the thread count of TOOL_THREADS, so that the layouts are those of a lone build.
 # The scripts run with the layout's databases held as they are, so that a source edited during the
 # long sign-off run cannot rebuild the layout under them and have them judge another one.
-SIGNOFF_BUILDS = floorplan eco-source metal-source bins512-source power-synth compact-pins compact-pdn
+SIGNOFF_BUILDS = floorplan eco-source metal-source bins512-source bins512-power-source power-synth compact-pins compact-pdn
 SIGNOFF_CHAINS := layout,views-1.0,eco,views-1.1 power-layout,views-1.2 grade-layout,views-1.3 \
-	compact-layout,views-1.4 spares-layout,metal-layout,views-1.5,views,metal-eco metal-synth bins512-layout,views-1.7
+	compact-layout,views-1.4 spares-layout,metal-layout,views-1.5,views,metal-eco metal-synth bins512-layout,views-1.7 \
+	bins512-power-layout,views-1.8
 SIGNOFF_SHARED = $(BASE_LAYOUT)/floorplan.odb $(BASE_LAYOUT)/floorplan.def $(ECO_SOURCE)/design.json $(BINS512_SOURCE)/design.json \
+	$(BINS512_POWER_SOURCE)/design.json $(BINS512_POWER_BENCH_17)/design.json \
 	$(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(COMPACT_LAYOUT)/pdn.odb $(COMPACT_LAYOUT)/pdn.def
 SIGNOFF_SCRIPTS := loop-slack-1.0 scan-shift-final four-state
 ECO_SIGNOFF_SCRIPTS := loop-slack-1.1 eco-scan-shift eco-four-state eco-equiv
@@ -495,6 +503,9 @@ METAL_SIGNOFF_SCRIPTS := loop-slack path-classes status-paths metal-scan-shift m
 	metal-ir-worst metal-spares lef-compare metal-masks
 BINS512_SIGNOFF_SCRIPTS := loop-slack-1.7 path-classes-1.7 bins512-scan-shift bins512-four-state bins512-equiv-final \
 	bins512-ir-worst bins512-spares-check bins512-check-floorplan
+BINS512_POWER_SIGNOFF_SCRIPTS := loop-slack-1.8 path-classes-1.8 bins512-power-bench-1.7 bins512-power-scan-shift \
+	bins512-power-four-state bins512-power-equiv-final bins512-power-ir-worst bins512-power-spares-check \
+	bins512-power-check-floorplan bins512-power-sram-power
 # Four runs at a time on the machine's fifteen cores, three each: six side by side left 4 of its
 # 47 GB free at their peak, so a seventh would not fit beside them.
 SIGNOFF_JOBS ?= 4
@@ -515,7 +526,9 @@ SIGNOFF_LOGS := build/signoff/make_signoff
 RUN_SIGNOFF = python3 scripts/run_signoff.py --make "$(MAKE)" $(if $(SIGNOFF_RECORD),--record)
 HELD_1_7 = $(BINS512_LAYOUT)/final.odb $(BINS512_LAYOUT)/final.def $(BINS512_LAYOUT)/final.v $(BINS512_LAYOUT)/placed.v \
 	$(BINS512_LAYOUT)/final.gds
-SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
+HELD_1_8 = $(BINS512_POWER_LAYOUT)/final.odb $(BINS512_POWER_LAYOUT)/final.def $(BINS512_POWER_LAYOUT)/final.v \
+	$(BINS512_POWER_LAYOUT)/placed.v $(BINS512_POWER_LAYOUT)/final.gds
+SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8
 SIGNOFF_RUN_1.0 = --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator \
 	--loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) --hold $(HELD_1_0)
 SIGNOFF_RUN_1.1 = --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco \
@@ -532,6 +545,10 @@ SIGNOFF_RUN_1.6 = --config $(METAL_CONFIG) --out build/signoff/azimuthal_integra
 	--loop-slack build/views/loop_slack.txt --scripts $(METAL_SIGNOFF_SCRIPTS) --hold $(HELD_1_6)
 SIGNOFF_RUN_1.7 = --config $(BINS512_CONFIG) --out build/signoff/azimuthal_integrator_bins512 \
 	--loop-slack build/views-1.7/loop_slack.txt --scripts $(BINS512_SIGNOFF_SCRIPTS) --hold $(HELD_1_7)
+SIGNOFF_RUN_1.8 = --config $(BINS512_POWER_CONFIG) --out build/signoff/azimuthal_integrator_bins512_power \
+	--loop-slack build/views-1.8/loop_slack.txt --scripts $(BINS512_POWER_SIGNOFF_SCRIPTS) --hold $(HELD_1_8)
+# the supply figures of the current release of each product, once the levels have run
+SIGNOFF_SUPPLIES := 1.6 1.8
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
@@ -540,7 +557,11 @@ signoff:
 	@status=0; python3 scripts/signoff_levels.py --jobs $(SIGNOFF_JOBS) --logs $(SIGNOFF_LOGS) \
 		$(foreach level,$(SIGNOFF_LEVELS),--level $(level) '$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) $(SIGNOFF_RUN_$(level)) \
 		--logs $(SIGNOFF_LOGS)/$(level)') > $(SIGNOFF_LOGS)/levels.txt 2>&1 || status=1; \
+	python3 scripts/signoff_levels.py --jobs 2 --logs $(SIGNOFF_LOGS) \
+		$(foreach supply,$(SIGNOFF_SUPPLIES),--level supply-$(supply) '$(MAKE) --no-print-directory supply-$(supply)') \
+		> $(SIGNOFF_LOGS)/supplies.txt 2>&1 || status=1; \
 	for level in $(SIGNOFF_LEVELS); do echo "== $$level"; sed -n '/^== summary/,$$p' $(SIGNOFF_LOGS)/$$level.out; done; \
+	for supply in $(SIGNOFF_SUPPLIES); do echo "== supply $$supply"; tail -n 4 $(SIGNOFF_LOGS)/supply-$$supply.out; done; \
 	sed -n '/^level .* from /p; /^sign-off levels/p' $(SIGNOFF_LOGS)/levels.txt; \
 	tail -n 1 $(SIGNOFF_LOGS)/build/summary.txt $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_LOGS)/$(level)/summary.txt); \
 	exit $$status
@@ -664,7 +685,7 @@ loop-slack-1.5:
 path-classes-1.5:
 	$(MAKE) --no-print-directory path-classes RELEASE=1.5
 
-.PHONY: views-1.7 loop-slack-1.7 path-classes-1.7
+.PHONY: views-1.7 loop-slack-1.7 path-classes-1.7 views-1.8 loop-slack-1.8 path-classes-1.8
 views-1.7:
 	$(MAKE) --no-print-directory views RELEASE=1.7
 
@@ -673,6 +694,15 @@ loop-slack-1.7:
 
 path-classes-1.7:
 	$(MAKE) --no-print-directory path-classes RELEASE=1.7
+
+views-1.8:
+	$(MAKE) --no-print-directory views RELEASE=1.8
+
+loop-slack-1.8:
+	$(MAKE) --no-print-directory loop-slack RELEASE=1.8
+
+path-classes-1.8:
+	$(MAKE) --no-print-directory path-classes RELEASE=1.8
 
 # the project's scripts on the ECO: scan shift through the ECO netlist's chains and the four-state
 # simulation of the patched RTL
@@ -1472,6 +1502,45 @@ function-bins512-power: $(BINS512_POWER_SOURCE)/design.json $(BINS512_POWER_BENC
 	signoff run $(BINS512_POWER_CONFIG) -D source=$(BINS512_POWER_BENCH_17) --only design,bench \
 		--out build/signoff/function_bins512_power_1.7_bench
 
+# The 1.7 bench on the 1.8 RTL, as a script of the 1.8 sign-off, and the memory group of the 1.8 run
+# within 2% of the own count of its accesses.
+.PHONY: bins512-power-bench-1.7 bins512-power-sram-power
+bins512-power-bench-1.7: $(BINS512_POWER_BENCH_17)/design.json
+	signoff run $(BINS512_POWER_CONFIG) -D source=$(BINS512_POWER_BENCH_17) --only design,bench \
+		--out build/signoff/function_bins512_power_1.7_bench
+
+bins512-power-sram-power:
+	$(MAKE) --no-print-directory sram-power POWER_RUN=build/signoff/azimuthal_integrator_bins512_power \
+		POWER_DEF=$(BINS512_POWER_LAYOUT)/final.def POWER_NETLIST=$(BINS512_POWER_LAYOUT)/final.v
+
+# Supply figures: the sign-off's power and drop over the frame of the workload that streams at three
+# contributions a cycle, for the current release of each product. The window of 1.6 is the one that
+# tools/stream_window.sh measures on its workload run, which must equal the configuration's, after
+# the comparison has failed on a copy with the window's end moved. 1.8's bench prints its window.
+SUPPLY_1.6 := signoff/azimuthal_integrator_metal_supply.toml
+SUPPLY_1.8 := signoff/azimuthal_integrator_bins512_power_supply.toml
+
+.PHONY: supply-windows supply-1.6 supply-1.8
+supply-windows: $(METAL_SOURCE)/design.json $(BINS512_POWER_SOURCE)/design.json
+	tools/stream_window.sh --design $(METAL_SOURCE)/design.json --out build/stream_window/1.6
+	@sed 's/^to_ns = .*/to_ns = 1.0/' $(SUPPLY_1.6) > build/stream_window/moved.toml
+	@if [ $$(grep -cxFf build/stream_window/1.6/window.txt build/stream_window/moved.toml) -eq 2 ]; then \
+		echo "the window comparison passed a configuration with its end moved"; exit 1; fi
+	@[ $$(grep -cxFf build/stream_window/1.6/window.txt $(SUPPLY_1.6)) -eq 2 ] \
+		|| { echo "the window of $(SUPPLY_1.6) is not the measured one:"; cat build/stream_window/1.6/window.txt; exit 1; }
+	@echo "the window of $(SUPPLY_1.6) is the measured one"
+	tools/stream_window.sh --design $(BINS512_POWER_SOURCE)/design.json --out build/stream_window/1.8
+
+supply-1.6: supply-windows
+	signoff run $(SUPPLY_1.6) --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/supply_1.6
+	$(MAKE) --no-print-directory sram-power POWER_RUN=build/signoff/supply_1.6 POWER_DEF=$(METAL_LAYOUT)/final.def \
+		POWER_NETLIST=$(METAL_LAYOUT)/final.v
+
+supply-1.8: $(BINS512_POWER_SOURCE)/design.json
+	signoff run $(SUPPLY_1.8) --only power,ir -j $(SIGNOFF_CORES) --out build/signoff/supply_1.8
+	$(MAKE) --no-print-directory sram-power POWER_RUN=build/signoff/supply_1.8 POWER_DEF=$(BINS512_POWER_LAYOUT)/final.def \
+		POWER_NETLIST=$(BINS512_POWER_LAYOUT)/final.v
+
 # The memories cover 44% of the derivative's die against 51% of 1.4's, and with the fill of 1.4
 # Metal1 came to 34.36% and Metal5 to 33.86% of the die against the kit's minimum of 35%. Their
 # fill squares stand at the 0.6 um spacing of the kit's fill rules: Metal1 at 4.6 and 2.2 um
@@ -1568,13 +1637,14 @@ bins512-trials: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
 	done; wait
 	@for arrangement in a b c; do echo "== arrangement $$arrangement"; cat $(BINS512)/trial_$$arrangement/placed_route.txt; done
 
-# the views of release 1.7 carry the spare cell list, after the spare check has failed on its cut
-# copy and passed on the routed layout
-ifeq ($(RELEASE),1.7)
+# the views of releases 1.7 and 1.8 carry the spare cell list, after the spare check has failed on
+# its cut copy and passed on the routed layout
+ifneq ($(filter $(RELEASE),1.7 1.8),)
+VIEWS_LEVEL := $(if $(filter $(RELEASE),1.8),BINS512_POWER,BINS512)
 views: $(VIEWS)/azimuthal_integrator_spares.tsv
 
-$(VIEWS)/azimuthal_integrator_spares.tsv: $(BINS512_LAYOUT)/final.def $(BINS512_LAYOUT)/scan_chains.txt \
+$(VIEWS)/azimuthal_integrator_spares.tsv: $($(VIEWS_LEVEL)_LAYOUT)/final.def $($(VIEWS_LEVEL)_LAYOUT)/scan_chains.txt \
 		scripts/check_spares.py tests/cases/spare_tie_cut.awk
 	@mkdir -p $(VIEWS)
-	$(call spare_check,$(BINS512_LAYOUT)/final.def,views,--list $@,$(BINS512_SPARES_CHECK),$(BINS512))
+	$(call spare_check,$($(VIEWS_LEVEL)_LAYOUT)/final.def,views,--list $@,$($(VIEWS_LEVEL)_SPARES_CHECK),$($(VIEWS_LEVEL)))
 endif

@@ -11,7 +11,7 @@ azimuthal_integrator,exceptions,6
 azimuthal_integrator,hold_slack_ns,0.091454
 azimuthal_integrator,max_delays_ns,4.85
 azimuthal_integrator,period_ns,9.7087
-azimuthal_integrator,power_mw,64.423
+azimuthal_integrator,power_mw,78.899
 azimuthal_integrator,setup_slack_ns,1.54237
 azimuthal_integrator,synth_cells,25702
 azimuthal_integrator,timed_endpoints,21260
@@ -28,7 +28,7 @@ azimuthal_integrator_120,exceptions,6
 azimuthal_integrator_120,hold_slack_ns,0.083157
 azimuthal_integrator_120,max_delays_ns,4.85
 azimuthal_integrator_120,period_ns,8.3333
-azimuthal_integrator_120,power_mw,67.0611
+azimuthal_integrator_120,power_mw,83.9241
 azimuthal_integrator_120,setup_slack_ns,0.186052
 azimuthal_integrator_120,synth_cells,22552
 azimuthal_integrator_120,timed_endpoints,21348
@@ -45,7 +45,7 @@ azimuthal_integrator_bins512,exceptions,6
 azimuthal_integrator_bins512,hold_slack_ns,0.095384
 azimuthal_integrator_bins512,max_delays_ns,4.85
 azimuthal_integrator_bins512,period_ns,9.7087
-azimuthal_integrator_bins512,power_mw,63.2641
+azimuthal_integrator_bins512,power_mw,69.6271
 azimuthal_integrator_bins512,setup_slack_ns,1.5871
 azimuthal_integrator_bins512,synth_cells,22060
 azimuthal_integrator_bins512,timed_endpoints,21332
@@ -62,7 +62,7 @@ azimuthal_integrator_compact,exceptions,6
 azimuthal_integrator_compact,hold_slack_ns,0.069519
 azimuthal_integrator_compact,max_delays_ns,4.85
 azimuthal_integrator_compact,period_ns,9.7087
-azimuthal_integrator_compact,power_mw,58.0129
+azimuthal_integrator_compact,power_mw,72.4889
 azimuthal_integrator_compact,setup_slack_ns,1.55699
 azimuthal_integrator_compact,synth_cells,22251
 azimuthal_integrator_compact,timed_endpoints,21348
@@ -79,7 +79,7 @@ azimuthal_integrator_eco,exceptions,6
 azimuthal_integrator_eco,hold_slack_ns,0.091454
 azimuthal_integrator_eco,max_delays_ns,4.85
 azimuthal_integrator_eco,period_ns,9.7087
-azimuthal_integrator_eco,power_mw,64.4401
+azimuthal_integrator_eco,power_mw,78.9161
 azimuthal_integrator_eco,setup_slack_ns,1.54237
 azimuthal_integrator_eco,synth_cells,25643
 azimuthal_integrator_eco,timed_endpoints,21278
@@ -97,7 +97,7 @@ azimuthal_integrator_metal,hold_slack_ns,0.080733
 azimuthal_integrator_metal,max_delays_ns,4.85
 azimuthal_integrator_metal,metal_nets_rerouted,67
 azimuthal_integrator_metal,period_ns,9.7087
-azimuthal_integrator_metal,power_mw,58.9458
+azimuthal_integrator_metal,power_mw,73.4278
 azimuthal_integrator_metal,setup_slack_ns,1.50764
 azimuthal_integrator_metal,synth_cells,22279
 azimuthal_integrator_metal,timed_endpoints,21546
@@ -114,7 +114,7 @@ azimuthal_integrator_power,exceptions,6
 azimuthal_integrator_power,hold_slack_ns,0.091913
 azimuthal_integrator_power,max_delays_ns,4.85
 azimuthal_integrator_power,period_ns,9.7087
-azimuthal_integrator_power,power_mw,58.182
+azimuthal_integrator_power,power_mw,72.658
 azimuthal_integrator_power,setup_slack_ns,1.1213
 azimuthal_integrator_power,synth_cells,22251
 azimuthal_integrator_power,timed_endpoints,21348
@@ -131,7 +131,7 @@ azimuthal_integrator_spares,exceptions,6
 azimuthal_integrator_spares,hold_slack_ns,0.080749
 azimuthal_integrator_spares,max_delays_ns,4.85
 azimuthal_integrator_spares,period_ns,9.7087
-azimuthal_integrator_spares,power_mw,58.955
+azimuthal_integrator_spares,power_mw,73.431
 azimuthal_integrator_spares,setup_slack_ns,1.50792
 azimuthal_integrator_spares,synth_cells,22251
 azimuthal_integrator_spares,timed_endpoints,21540

@@ -102,6 +102,11 @@ reason = "both reset pins are asynchronous and reach the logic only through a tw
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
+# Access power that the analysis leaves out of each instance, from make sram-power on this
+# level's workload run (run 27, scripts/sram_power.py): the analysis takes a port's enable pins as
+# independent signals, so an access whose enables share a net counts at the square of its duty.
+macro_mw.RM_IHPSG13_2P_1024x32_c2_bm_bist = 2.377
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 0.214
 
 # The kit's extra rules run on one core. A release leaves them out above 10,000 cells, and so does
 # the whole run.
