@@ -106,11 +106,10 @@ reason = "both reset pins are asynchronous and reach the logic only through a tw
 mode = "func"
 workload = "test=workload,seed=1"
 # Access power that the analysis leaves out of each instance, from make sram-power on this level's
-# workload run (run 27, scripts/sram_power.py). Each lane memory's access rests on one switching
-# pin, so the analysis counts it at its duty. The merged memory reads while its write enable is
-# low and its read enable, the write enable's complement, is high, and the analysis takes the two
-# as independent signals.
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 0.0
+# workload run (run 28, scripts/sram_power.py). Each lane memory's access rests on one switching
+# pin, so the analysis counts it at its duty and leaves nothing out. The merged memory reads while
+# its write enable is low and its read enable, the write enable's complement, is high, and the
+# analysis takes the two as independent signals.
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 0.075
 
 # The kit's extra rules run on one core. A release leaves them out above 10,000 cells, and so does
