@@ -50,6 +50,25 @@ azimuthal_integrator_bins512,setup_slack_ns,1.5871
 azimuthal_integrator_bins512,synth_cells,22060
 azimuthal_integrator_bins512,timed_endpoints,21332
 azimuthal_integrator_bins512,wire_length_um,1.66544e+06
+azimuthal_integrator_bins512_power,bench_contributions_per_cycle,2.9846
+azimuthal_integrator_bins512_power,bench_cycles,50450
+azimuthal_integrator_bins512_power,bench_holdoff_cycles,505
+azimuthal_integrator_bins512_power,bench_stall_cycles,0
+azimuthal_integrator_bins512_power,bench_stream_end_ns,335708
+azimuthal_integrator_bins512_power,bench_stream_start_ns,7723.71
+azimuthal_integrator_bins512_power,cell_area_um2,546993
+azimuthal_integrator_bins512_power,core_area_um2,2.35832e+06
+azimuthal_integrator_bins512_power,die_area_um2,2.4038e+06
+azimuthal_integrator_bins512_power,excepted_endpoints,8
+azimuthal_integrator_bins512_power,exceptions,6
+azimuthal_integrator_bins512_power,hold_slack_ns,0.089408
+azimuthal_integrator_bins512_power,max_delays_ns,4.85
+azimuthal_integrator_bins512_power,period_ns,9.7087
+azimuthal_integrator_bins512_power,power_mw,65.1885
+azimuthal_integrator_bins512_power,setup_slack_ns,1.6168
+azimuthal_integrator_bins512_power,synth_cells,22296
+azimuthal_integrator_bins512_power,timed_endpoints,21334
+azimuthal_integrator_bins512_power,wire_length_um,1.75848e+06
 azimuthal_integrator_compact,bench_contributions_per_cycle,2.9871
 azimuthal_integrator_compact,bench_cycles,67010
 azimuthal_integrator_compact,bench_holdoff_cycles,1017

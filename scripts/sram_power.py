@@ -550,10 +550,10 @@ def report(rows, macros, arguments):
     for master, (instances, missed) in sorted(masters.items()):
         lines.append(f"macro_mw {master} {missed[0] / len(instances):.3f} ({len(instances)} instances, "
                      f"{missed[0]:.3f} mW in all)")
-    return lines, product
+    return lines, product, shared
 
 
-def compare(product, macros, arguments):
+def compare(product, shared, macros, arguments):
     group_macros, group = read_breakdown(arguments.breakdown)
     plural = "s" if group_macros != 1 else ""
     print(f"sign-off SRAM group from {arguments.breakdown}: {group:.3f} mW for {group_macros} macro{plural}")
@@ -563,6 +563,7 @@ def compare(product, macros, arguments):
         raise Fault(f"the independent-pin total {product:.3f} mW differs from the sign-off SRAM group "
                     f"{group:.3f} mW by more than {TOLERANCE:.0%}, so the model is not the analysis's")
     print(f"independent-pin total against the group: {(product / group - 1.0) * 100.0:+.2f} %")
+    print(f"own count against the group: {(shared / group - 1.0) * 100.0:+.2f} %")
 
 
 def main():
@@ -583,10 +584,10 @@ def main():
             if path is not None and not path.is_file():
                 raise Fault(f"no file {path}")
         rows, macros = count(arguments)
-        lines, product = report(rows, macros, arguments)
+        lines, product, shared = report(rows, macros, arguments)
         print("\n".join(lines))
         if arguments.breakdown:
-            compare(product, macros, arguments)
+            compare(product, shared, macros, arguments)
     except (Fault, OSError, UnicodeDecodeError) as fault:
         print(f"SRAM POWER FAILED: {fault}")
         return 1
