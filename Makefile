@@ -234,9 +234,9 @@ early: $(LAYOUT)/placed.def
 # function checks, its flow through global placement with its floorplan, scan and spare checks,
 # its equivalence and its early check come last. The whole sign-off of the eight levels (make
 # signoff) runs before each release, outside CI.
-CI_STEPS := function function-eco function-metal ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift \
+CI_STEPS := function function-eco function-metal ci-flow equiv early scan-shift lane-repeats eco-equiv eco-scan-shift eco-early \
 	power-ci-flow power-equiv power-early grade-ci-flow grade-equiv grade-early \
-	compact-ci-flow compact-equiv compact-early spares-ci-flow spares-equiv spares-early \
+	compact-ci-flow compact-equiv compact-early spares-ci-flow spares-equiv spares-early metal-early \
 	function-bins512 bins512-ci-flow bins512-equiv bins512-early \
 	function-bins512-power bins512-power-ci-flow bins512-power-equiv bins512-power-early
 
@@ -1190,6 +1190,15 @@ spares-ci-flow: $(POWER_SYNTH_NETLIST) $(COMPACT_PINS) $(SPARES_REFERENCE)
 
 spares-early: $(SPARES_LAYOUT)/placed.def
 	signoff run $(SPARES_CONFIG) --early $(SPARES_LAYOUT)/placed.def --out build/signoff/spares_early
+
+# The ECO of 1.1 and the metal change of 1.6 have no placement of their own, so CI judges their
+# constraints on their synthesized netlists.
+.PHONY: eco-early metal-early
+eco-early: $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_CONFIG) --early $(ECO_SYNTH_NETLIST) --out build/signoff/eco_early
+
+metal-early: $(METAL_SYNTH_NETLIST)
+	signoff run $(METAL_CONFIG) --early $(METAL_SYNTH_NETLIST) --out build/signoff/metal_early
 
 # The project's scripts on release 1.5: the scan shift through every chain of its routed netlist,
 # after the simulation has failed on a copy in which one inferred clock gate's test enable is tied
