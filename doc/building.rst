@@ -74,7 +74,8 @@ A clean checkout needs no other set-up:
     make metal-layout           # the 1.5 layout from the 1.2 synthesis, and the 1.6 change on it
     make compact-layout views-1.4 views-1.5 views   # the views of 1.4 and 1.5, and then those of 1.6
     make bins512-layout views-1.7   # the 512-bin derivative and its views
-    make signoff                # the eight levels from scratch, each signed off
+    make bins512-power-layout views-1.8   # release 1.8 and its views
+    make signoff                # the nine levels from scratch, each signed off, and the supplies
 
 Release 1.7
 ===========
@@ -175,11 +176,42 @@ its planted faults), ``bins512-ci-flow`` (the flow through placement and the pro
 floorplan, scan and spare checks of the placed layout), ``bins512-equiv`` (the placed netlist
 proved equal to the derivative's RTL) and ``bins512-early`` (the early check on the placed DEF).
 
+Release 1.8
+===========
+
+Release 1.8 is built from 1.7's sources with the patches of ``bins512_power/`` applied after
+those of ``bins512/`` (``make bins512-power-source``, into ``build/bins512_power/source``). A
+second copy, ``build/bins512_power/source_1.7_bench``, leaves out the 1.8 bench and case patches,
+so that the 1.7 bench runs unchanged on the 1.8 RTL from the cases of 1.7 (``make
+bins512-power-bench-1.7``). The layout (``make bins512-power-layout``) takes
+``flow/bins512_power_settings.tcl``, which sources 1.7's settings and places the spare islands
+where 1.7's plan put them (``flow/bins512_islands.tsv``, copied from the 1.7 spare stage). The
+targets of 1.7 exist for 1.8 under the prefix ``bins512-power-`` (floorplan, place, layout,
+check-floorplan, ci-flow, early, scan-shift, four-state, equiv, equiv-final, ir-worst,
+spares-check), from one template. ``make bins512-power-sram-power`` holds the sign-off's memory
+group within 2% of the own count.
+
+A power attempt is laid out in a folder of its own: ``BINS512_POWER=build/trials/NAME`` with
+``BINS512_POWER_WITHOUT`` naming patches to leave out and ``BINS512_POWER_WITH`` patches of
+``bins512_power/trials`` to add, and judged with ``signoff run
+signoff/azimuthal_integrator_bins512_power.toml -D layout=... -D source=... -D synth=... --only
+power``. Run 28 gives the four layouts.
+
+The supply figures are ``make supply-1.6`` and ``make supply-1.8``: the sign-off's power and drop
+over frame 1 of the workload, from ``signoff/azimuthal_integrator_metal_supply.toml`` (which
+shares ``signoff/azimuthal_integrator_metal_common.toml`` with the 1.6 configuration) and
+``signoff/azimuthal_integrator_bins512_power_supply.toml``, each followed by ``make sram-power`` on
+its run. ``make supply-windows`` measures the window of each release with
+``tools/stream_window.sh`` and holds the 1.6 configuration's window to it, after the comparison has
+failed on a copy with the window's end moved.
+
 Sign-off run
 ============
 
-``make signoff`` rebuilds the eight levels from a clean checkout, runs the whole sign-off of each
-with the project's scripts, and runs outside CI before each release, recorded in ``runs/``.
+``make signoff`` rebuilds the nine levels from a clean checkout, runs the whole sign-off of each
+with the project's scripts, then the supply figures of 1.6 and 1.8, and runs outside CI before
+each release, recorded in ``runs/``. @@SIGNOFF_BUILDING@@ The paragraphs below describe the
+eight levels of runs 24 and 26.
 
 ``make signoff`` first builds the 1.0 floorplan, whose pins 1.2 and 1.3 copy and whose pin order
 1.4 takes, the patched sources of 1.1, 1.6 and 1.7, the 1.2 synthesis, which 1.4 and 1.5 lay out
@@ -211,10 +243,31 @@ layout of ``make bins512-layout``, which run 26 repeats.
 Continuous integration
 ======================
 
-``make ci`` is what continuous integration runs (``.ci/run``). It has 26 steps: the 22 of run 24,
-which took 502 s on a clean checkout, and the four steps of release 1.7 after them. All 26 passed
-on a clean checkout with an empty home in 798 s, and in 959 s beside ``make signoff`` (run 26). The
-steps are listed under ``make ci`` in the table of make targets below.
+``make ci`` is what continuous integration runs (``.ci/run``). It has 32 steps, and every level
+keeps the sign-off command's early check in it. @@CI_BUILDING@@
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - What CI builds and checks
+   * - 1.0
+     - function checks with the planted faults, the flow to the routed layout, the equivalence of
+       the placed netlist, the early check on the placed DEF, the scan shift, the lane repeats
+   * - 1.1
+     - function checks of the ECO sources, the ECO on the routed 1.0 layout, its equivalence and
+       scan shift, the early check on its synthesized netlist
+   * - 1.2 to 1.5
+     - the flow through global placement with the floorplan and scan checks (and the spare check
+       of 1.5), the equivalence of the placed netlist, the early check on the placed DEF
+   * - 1.6
+     - function checks of the 1.6 sources with the planted faults, the early check on their
+       synthesized netlist
+   * - 1.7 and 1.8
+     - function checks with the planted faults, the flow through placement with the floorplan,
+       scan and spare checks, the equivalence of the placed netlist, the early check on the
+       placed DEF
 
 Hand-off views
 ==============
@@ -434,12 +487,12 @@ Make targets
        of the earlier releases, and ``RELEASE=1.7`` (``make views-1.7``) for the 512-bin
        derivative's
    * - ``make signoff``
-     - the eight levels from a clean checkout: layouts, views, the whole sign-off run of each,
+     - the nine levels from a clean checkout: layouts, views, the whole sign-off run of each,
        the loop slack, scan shift and four-state scripts on each, the equivalence of the 1.1 to
        1.6 netlists, the SRAM read and path class reports of 1.3 to 1.6, the drop reports of 1.4
        to 1.6, the LEF comparisons, the spare check, the dry run of a metal-only change, the
-       status paths, spare list and mask list of 1.6, the scripts of 1.7 (section Release 1.7),
-       and a summary of each
+       status paths, spare list and mask list of 1.6, the scripts of 1.7 and 1.8, the supply
+       figures of 1.6 and 1.8, and a summary of each
    * - ``make loop-slack``
      - the accumulate loops' worst setup slack at the slow and fast corners
    * - ``make path-classes``
@@ -467,6 +520,16 @@ Make targets
      - the CI steps of release 1.7: function checks with its planted faults, the flow through
        placement with the floorplan, scan and spare checks, equivalence of the placed netlist and
        the early check
+   * - ``make bins512-power-source``, ``make bins512-power-layout``,
+       ``make function-bins512-power``, ``make bins512-power-ci-flow``,
+       ``make bins512-power-equiv``, ``make bins512-power-early``
+     - release 1.8: its sources, layout and CI steps (section Release 1.8)
+   * - ``make supply-1.6``, ``make supply-1.8``, ``make supply-windows``,
+       ``make sram-power``
+     - the supply figures, their windows, and the memory access power of a sign-off run with
+       each macro's ``power.macro_mw``
+   * - ``make eco-early``, ``make metal-early``
+     - the early check of 1.1 and 1.6 on their synthesized netlists
    * - ``python3 model/make_cases.py``
      - the testbench's inputs and expected outputs in ``tests/cases``
 

@@ -13,9 +13,11 @@ metal revision 1.6, of which L1 to L4 came from the plan's own review and L5 to
 L19 from a reviewer given only the requirements and the plan of the change, and
 M1 to M17 for the 512-bin derivative 1.7, of which M1 to M3 came from the
 plan's own review and M4 to M17 from a reviewer given only the requirements and
-the plan of the derivative).
+the plan of the derivative, and N1 to N17 for the power of every release and
+release 1.8, of which N1 to N5 came from the plan's own review and N6 to N17
+from a reviewer given only the requirements and the plan of 1.8).
 Each was shown with a concrete failing case, and the plan was fixed for every
-one of them but K9. Rows marked "no fault" record a reading that was checked and
+one of them but K9 and the open rows of N. Rows marked "no fault" record a reading that was checked and
 found correct. The specification describes the
 design as fixed. A row stays open until the named test or run has passed.
 
@@ -1195,9 +1197,201 @@ is closed by the test or run that it names.
        of 1.7 (slack, ir, macros)
      - closed: run 25 passes slack, ir (1.70 mV) and macros on the 512-word
        macros' Liberty at both corners
+   * - N1
+     - The accesses that the function needs cost 6 x (36.01 + 42.32) pJ a
+       cycle at three contributions, 48.4 mW at 103 MHz, and 41.6 mW over the
+       workload with the enables high 84% of the run. Counted at their duty,
+       1.8 starts near 69.6 mW, and 59.0 mW leaves 17.4 mW for flip-flops,
+       trees and logic that draw 27.4 mW, a cut of 37%. On random bins
+       forwarding covers under 1% of reads and the lanes are busy on 99.5% of
+       streaming cycles, so attempts on memory reads or empty lane cycles gain
+       tenths of a milliwatt.
+     - high
+     - The plan states the floor and the 10 mW to be found outside the
+       memories, says that the goal is not expected to be met, and asks for
+       attempts chosen from the breakdown by unit.
+     - the breakdown of 1.7 and 1.8 by unit and group and the three attempts
+       in run 28; the power goal of the 1.8 configuration
+     - open: 65.19 mW after three attempts, in ``signoff/pending``
+   * - N2
+     - The workload figure is a run average that its idle tail sets. While a
+       frame streams the lane memories of 1.6 alone draw 65.9 mW, so the
+       block draws 90 mW or more for the whole frame, and a chip sign-off
+       takes a hardened block's power from the block's own run unless
+       ``power.macro_mw`` says otherwise. Notes that give the run average
+       leave the chip's supply and drop budgets about 20 mW low.
+     - high
+     - The supply figure of each current product is the sign-off's power over
+       the streaming frame, with the drop at that power, given in the
+       integration notes as the chip top's ``power.macro_mw`` line, with the
+       run average beside it.
+     - ``make supply-1.6`` and ``supply-1.8`` (power and ir over frame 1);
+       the bench's window figures and ``make supply-windows``
+     - closed: 97.05 mW and 1.55 mV for 1.6, 73.81 mW and 1.71 mV for 1.8
+       (run 27, run 28)
+   * - N3
+     - Listing the misses of 1.2 to 1.7 under project keys with ``tool:``
+       reasons would blame the count, which is right, for an excess that is
+       the block's, and the drop would have to be restated by hand.
+     - medium
+     - Each level's configuration sets ``power.macro_mw`` for each memory
+       macro from ``make sram-power`` on its own run, so that the sign-off
+       judges each power goal and drop on the real count, and each miss stands
+       under the sign-off's own key with its real cause.
+     - power, ir and goals of every level in ``make signoff``; the renewed
+       records
+     - closed: run 27; the misses of 1.2 to 1.8 stand in ``signoff/pending``
+   * - N4
+     - An attempt judged at placement leaves out the clock tree (4.99 mW),
+       the repair and hold cells and the spares, so an attempt on gating or on
+       the tree shows nothing there.
+     - medium
+     - Each attempt is judged on its routed layout with the workload's
+       activity, and 1.8 states tree settings of its own.
+     - the table of the three attempts in run 28
+     - closed: the third attempt lost 0.25 mW in its tree, which placement
+       would not have shown
+   * - N5
+     - Letting a released level's flow leave CI would drop its early check, so
+       a change to a shared wrapper or mode constraint that breaks a released
+       level would pass CI.
+     - medium
+     - CI keeps ``signoff run --early`` on every level, on the synthesized
+       netlist where the level has no placement of its own (1.1 and 1.6).
+     - CI's steps, listed in the building notes
+     - closed: CI
+   * - N6
+     - The plan never says over which window the 59.0 mW goal and 1.7's
+       27.4 mW are taken. Over the streaming frame the memories alone leave
+       10.6 mW, a cut of 61%. A window whose ends follow the design could be
+       lowered by taking the last pixel later.
+     - high
+     - The goal is the whole workload run's power, as the limit states, and
+       so are 1.7's and 1.8's figures and every attempt. The supply figure
+       alone is taken over frame 1, from its first pixel beat taken to its
+       last, and the record gives the run's energy beside both.
+     - sign-off power (``workload_energy_nj``); the 1.8 bench's stream
+       figures; run 28
+     - closed: the window's ends are the taken beats, which a design that
+       held the input back would move
+   * - N7
+     - No corner is given for the power goal or the drop, and dynamic power
+       falls by a fifth from 1.20 V to 1.08 V.
+     - medium
+     - The specification states the typical corner (1.20 V, 25 C) for power
+       and drop, the rails VDD and VSS, and that the memory figure holds the
+       macros' access energy, with their leakage in the analysis's group.
+     - sign-off power and ir at the configuration's default corner
+     - closed: specification, section Power of release 1.8
+   * - N8
+     - Forwarding covers under 1% of reads only for random bins. On frames
+       read in raster order most contributions repeat a bin within four
+       cycles, so the 41.6 mW would be no floor.
+     - medium
+     - The workload's bins come from the table at random, as the case
+       generator draws them. The share of forwarded reads was not measured.
+     - none
+     - open: forwarding share not measured on the workload
+   * - N9
+     - With ``REN`` and ``WEN`` held, the macro enables alone guard the lane
+       memories. A write-stage flip-flop in a scan chain raises ``B_MEN`` on
+       about half the shift cycles and writes scan data, which the shift
+       simulation does not see.
+     - medium
+     - As in 1.0 to 1.7, where ``B_MEN`` and ``B_WEN`` shared the net, shift
+       writes the lane memories. The merge's clear sweep after a core reset
+       clears every word before the first frame, which the ``sweep_reset``
+       case shows.
+     - ``test=core_reset+sweep_reset+statistics_reset``; scan shift
+     - open: writes during shift are not checked, and the chip's test must
+       apply a core reset after scan
+   * - N10
+     - The 2% check compares two counts of the same enable waveform, so a lane
+       that keeps ``B_MEN`` high on empty cycles passes it and every
+       functional run.
+     - medium
+     - The bench was to count each macro's enable-high cycles against the
+       model's reads and writes. It does not, since it may not reach inside
+       the design.
+     - none
+     - open: the enable counts are not checked
+   * - N11
+     - Enables made by synthesis have no RTL activity, and an unannotated gate
+       enable takes a default probability.
+     - medium
+     - No fault: the sign-off simulates the workload on the routed netlist and
+       annotates at least 95% of pins, clock gate enables included.
+     - sign-off power (annotated pins)
+     - closed: no fault
+   * - N12
+     - A clock gate whose enable leaves out the reset keeps a synchronous reset
+       from its registers while the unit is idle.
+     - high
+     - No fault in 1.8: the gated registers of its patches (forwarding copies
+       and pixel words) have no reset, and every register with a reset loads
+       as in 1.7. The third attempt, whose read-done flag does reset, is not
+       released.
+     - ``test=core_reset+sweep_reset+statistics_reset``, ``reg_reset``
+     - closed: no fault
+   * - N13
+     - Counting each lane's contributions does not show that each lane saw
+       repeats at one to four cycles. No run has a repeat across an empty
+       cycle.
+     - medium
+     - The burst run gives lower bounds for each lane, from the port rates,
+       of its contributions and of its repeats two to four cycles apart, and
+       for the lanes together one cycle apart.
+     - ``test=bursts+lane_bursts``; ``make lane-repeats`` for 1.6's sources
+     - open: repeats one cycle apart and across empty cycles are not shown
+       for each lane of 1.8
+   * - N14
+     - Nothing ties the 1.8 RTL to 1.7's but the bench, mutants and coverage.
+       A load enable that drops a load on a branch that no case visits
+       passes.
+     - medium
+     - Each power patch has a planted fault that drops a load it needs. No
+       proof of 1.8's RTL against 1.7's was made.
+     - the faults of the power patches; the 1.7 bench on the 1.8 RTL
+     - open: no proof against 1.7
+   * - N15
+     - A load enable or gate in the loop takes the loop's margin while the
+       block's slack stays positive.
+     - medium
+     - No register of the loop takes an enable: the forwarding copies feed
+       the loop but load from it. The loop slack is reported beside 1.7's.
+     - ``make loop-slack-1.8``
+     - closed: 2.158 ns slow and 6.560 ns fast (1.7: 2.437 and 6.635)
+   * - N16
+     - The plan names only ``A_REN`` and ``B_WEN``, and the single-port macro
+       can hold neither enable for both reads and writes.
+     - low
+     - The specification gives every enable pin of the seven macros. The
+       single-port macro keeps switching ``REN`` and ``WEN``, and its
+       correction stands in ``power.macro_mw`` (0.075 mW).
+     - the 1.8 configuration; ``make bins512-power-sram-power``
+     - closed: run 28
+   * - N17
+     - No fault. 59.0 less 41.6 mW leaves 17.4 mW, a cut of 36.5% of 27.4 mW.
+       The held enables cost about 0.085 mW, 2.985 contributions a cycle lie
+       above 2.97, and 528 cycles are 512 plus 16.
+     - none
+     - None.
+     - run 28
+     - closed: no fault
 
 Equivalent mutants
 ------------------
+
+In the configuration of release 1.8 the draw catches 29 of 30 and 19 of 20. The
+survivor of the whole draw is that of 1.7, the single-port memory's read enable
+held at 1. The control survivor holds ``sum_bin == multiply_bin`` at 1 in the
+load enable of lane 2's first forwarding copy, so that the copy loads whenever
+the sum stage is valid, as in 1.7. The copy is read only when the select of the
+next cycle picks it, and that select is set by the same comparison with the sum
+stage valid, so every word that is read is loaded in both designs. Only power
+changes, and the sign-off's proof did not end within its time. Release 1.8's
+planted fault on the other term of the enable (``sum_bin == read_address``
+left out) fails the burst run.
 
 In the configuration of release 1.7 the draw catches 29 of 30 and 20 of 20. The
 survivor holds the single-port memory's read enable at 1 in its wrapper. With

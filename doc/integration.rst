@@ -23,8 +23,11 @@ the first metal revision of release 1.5, which adds the ``STATUS`` register, and
 the section Release 1.6 gives what the chip must remake. Release 1.7 is the
 function of 1.6 at 512 bins on the kit's 512-word memories, with the ports of
 1.6 in a new outline, which the chip integrates as a new block. The section
-Release 1.7 gives everything of it that differs from 1.6. Figures below come from the
-release 1.3 sign-off (run 17) unless another run or release is named.
+Release 1.7 gives everything of it that differs from 1.6. Release 1.8 is release 1.7 with
+lower power and the same pins and outline, and the section Release 1.8 gives what differs. The
+section Supply figures gives the power of every release for the chip's supply and drop budgets.
+Figures below come from the release 1.3 sign-off (run 17) unless another run or release is
+named.
 
 Pins
 ====
@@ -535,6 +538,110 @@ corners, within 0.000001 fF and 0.0001 ps. Output port timing with the chip's lo
 compared only through the wire capacitance, and a chip top with wires was not
 tried.
 
+Supply figures
+==============
+
+The sign-off's power analysis took each enable pin of a memory as an
+independent signal, and in releases 1.0 to 1.7 each port of a lane memory had
+two enable pins on one net. Every access was therefore counted at the square of
+its enable's duty, and the power figures of the earlier notes were too low. The
+figures below count every access at its duty, by the rule of the
+specification, section Power count (runs 27 and 28). Releases 1.2 to 1.8 miss
+their power goals when counted so, and are therefore not signed off.
+
+The workload figure is an average over a run whose idle tail sets it. While a
+frame streams at three contributions a cycle the block draws far more, and that
+load lasts the whole frame. The chip's supply and drop budgets must take the
+supply figure, the power over frame 1 of the workload, from its first pixel
+beat taken to its last. A chip sign-off takes a hardened block's power from
+the block's own run unless it is told otherwise, so a chip top sets the supply
+figure for the block:
+
+::
+
+    [power]
+    macro_mw.azimuthal_integrator = 97.05   # release 1.6, the 1,024-bin block
+    macro_mw.azimuthal_integrator = 73.81   # release 1.8, the 512-bin derivative
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 30
+
+   * - Release
+     - Supply figure, mW
+     - Drop at it, mV (VDD, VSS)
+     - Run average, mW
+     - Analysis alone, run average, mW
+   * - 1.6, 1,024 bins
+     - 97.05
+     - 1.55, 1.43
+     - 73.43
+     - 58.95 (96.77 over the frame)
+   * - 1.8, 512 bins
+     - 73.81
+     - 1.71, 1.71
+     - 65.19
+     - 65.11 (73.74 over the frame)
+
+The 1.6 figure comes from ``make supply-1.6`` and the 1.8 figure from ``make
+supply-1.8``. Over the frame the enables are high on nearly every cycle, so the
+square of the duty lies close to the duty and the analysis alone is near the
+right count. The 1.8 figure keeps the merged memory's correction of the whole
+run (0.075 mW), 0.058 mW above that of the frame.
+
+Older releases, each at its run average counted at the memories' duty: 1.0
+78.90 mW, 1.1 78.92 mW, 1.2 72.66 mW, 1.3 83.92 mW at 120 MHz, 1.4 72.49 mW,
+1.5 73.43 mW and 1.7 69.63 mW. Their frames stream as those of the current
+release of their product, so a chip that still integrates one of them takes
+the supply figure of 1.6 (1.0 to 1.6, at 120 MHz scaled by 120 / 103) or of 1.8
+(1.7).
+
+Release 1.8
+===========
+
+Release 1.8 is release 1.7 with lower power. Its function, registers, ports,
+pins, outline, grid, macro arrangement and spare islands are those of 1.7, and
+``ID`` reads 0x415A_3501, so software sees no difference. The chip replaces the
+1.7 views with those of 1.8 (``make views-1.8``, in ``build/views-1.8``) and
+runs its DRC, density and LVS again. Figures come from the recorded sign-off of
+release 1.8 (run 28) and its views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.8
+   * - Die, pins, supply straps
+     - those of 1.7, held by the sign-off's frozen check against the routed
+       1.7 layout
+   * - Memory enables
+     - each lane memory's read port holds ``A_REN`` high and its write port
+       ``B_WEN`` high, with the enables on ``A_MEN`` and ``B_MEN``, as the
+       specification, section Memory enables, gives for every pin
+   * - Power
+     - 65.19 mW over the workload run, against the goal of 59.0 mW: not met,
+       and listed as open in ``signoff/pending``; supply figure 73.81 mW
+   * - Static drop
+     - 1.50 mV on VDD and 1.51 mV on VSS over the run, 1.71 mV at the supply
+       figure, within the block's 5 mV share
+   * - Clock insertion delay
+     - mean register arrival 2.035 ns after the ``core_clk`` pin at the slow
+       corner and 0.867 ns at the fast corner (1.7: 1.717 and 0.723 ns), the
+       ``reg_clk`` tree 1.912 and 0.789 ns; skew 0.192 ns and port skew
+       0.090 ns. The chip must balance its clocks to the 1.8 models.
+   * - Scan
+     - eight chains, five of 638 flip-flops and three of 637; the chain
+       description gives them, and the chip's patterns must be made again
+   * - Spare cells
+     - the islands of 1.7 in the same places, 49 islands and 1,029 cells
+       (``build/views-1.8/azimuthal_integrator_spares.tsv``)
+
+The timing models of release 1.8, of both modes, agree with the routed block
+within 9 ps at every port and corner. Read under a chip top whose registers
+drive and sample every port, they leave 7.358 ns of setup and 0.376 ns of hold
+at the slow corner and 0.125 ns of hold at the fast corner (``chip_read.txt``).
+
 Release 1.7
 ===========
 
@@ -573,13 +680,10 @@ misses the goal (see below).
        ``sg13g2_buf_16``, the root of a tree of 10 levels. The chip must balance
        its clocks to the 1.7 models.
    * - Workload power
-     - 63.26 mW at 103 MHz, against the goal of 59.0 mW: not met, and listed
-       as open in ``signoff/pending``. The SRAM macros take 35.82 mW of it,
-       the flip-flops 18.60 mW and the clock tree 4.85 mW. The sign-off counts
-       each SRAM access at the square of its enable's duty; counted with each
-       port's enables on one net (``make sram-power``), the SRAMs draw 6.3 mW
-       more, about 69.6 mW in all, and those of 1.6 14.3 mW more. The chip's
-       supply plan should take these figures.
+     - 69.63 mW at 103 MHz counted at the memories' duty (run 27), against the
+       goal of 59.0 mW: not met, and listed as open in ``signoff/pending``.
+       The analysis alone counted 63.26 mW (run 25). The supply figure is that
+       of release 1.8 (section Supply figures).
    * - Static drop
      - 1.70 mV on VDD and 1.51 mV on VSS, fed over the straps, within the
        block's 5 mV share (1.6: 1.31 mV)
@@ -740,7 +844,8 @@ this section come from the sign-off of release 1.6 (run 23).
        1.854 ns at the slow corner and 0.824 ns at the fast one, skew 0.316 ns
        and port skew 0.144 ns
    * - Workload power
-     - 58.95 mW (1.5: 58.95 mW)
+     - 58.95 mW as the analysis counts the memories, 73.43 mW counted at their
+       duty (section Supply figures); 1.5: the same
    * - Static drop
      - 1.31 mV, fed over the straps (1.5: 1.31 mV)
    * - Scan
@@ -794,8 +899,10 @@ release 1.5 (run 21).
        0.150 ns (1.4: 0.183 and 0.105 ns). The chip must balance its clocks
        to the 1.5 models.
    * - Workload power
-     - 58.95 mW at 103 MHz (1.4: 58.01 mW), 0.94 mW of it in the 96 spare
-       flip-flops and the tree that reaches them
+     - 58.95 mW at 103 MHz as the analysis counts the memories (1.4:
+       58.01 mW), 0.94 mW of it in the 96 spare flip-flops and the tree that
+       reaches them; 73.43 mW counted at the memories' duty (section Supply
+       figures)
    * - Static drop
      - 1.31 mV, fed over the straps (1.4: 1.32 mV)
    * - Scan
@@ -883,7 +990,8 @@ section come from the sign-off of release 1.4 (run 19).
        ``reg_clk`` tree 2.15 and 0.90 ns. The ``core_clk`` pin drives an
        ``sg13g2_buf_16``.
    * - Workload power
-     - 58.01 mW at 103 MHz (1.2: 58.18 mW), 48.3 mA on each rail
+     - 58.01 mW at 103 MHz (1.2: 58.18 mW) as the analysis counts the
+       memories, 72.49 mW counted at their duty (section Supply figures)
    * - Static drop
      - 1.32 mV on VDD and 1.12 mV on VSS, fed over the straps, within the
        block's 5 mV share (1.2: 3.65 mV)
@@ -1026,7 +1134,8 @@ places, power grid and pins are those of 1.0 to 1.2.
        (``lef_compare.txt`` lists every pin and what changed).
    * - Workload power and drop
      - 67.06 mW at 120 MHz, 0.559 nJ a cycle (58.18 mW at 103 MHz, 0.565 nJ a
-       cycle), 55.9 mA on each rail. The worst static drop is 3.55 mV on VDD
+       cycle) as the analysis counts the memories, 83.92 mW counted at their
+       duty (section Supply figures). The worst static drop is 3.55 mV on VDD
        (3.65 mV), in the strip between the west core edge and lane 0's signal
        SRAM, where the rails end at the SRAM's halo 83 um past the last VDD
        strap.
@@ -1074,7 +1183,9 @@ floorplan, macro places, power grid and pins are those of 1.0.
        diffusion (0.71 um2). The chip router must check its wires to the block
        with the 1.2 figures (``lef_compare.txt`` lists every pin).
    * - Workload power and drop
-     - 58.18 mW (64.44 mW), 3.65 mV on the worst rail (3.42 mV). The worst
+     - 58.18 mW (64.44 mW) as the analysis counts the memories, 72.66 mW
+       (78.90 mW) counted at their duty (section Supply figures), 3.65 mV on
+       the worst rail (3.42 mV). The worst
        point lies in the strip between the west core edge and lane 0's signal
        SRAM in both releases, and the average drop fell from 0.65 to 0.52 mV.
    * - Clock insertion delay
@@ -1133,7 +1244,8 @@ size and connections except where listed below, and no cell was removed.
    * - Scan
      - the three flip-flops join chain 1, which grows from 631 to 634
    * - Power and drop
-     - 64.4 mW and 3.42 mV on the worst rail in the workload run, as in 1.0
+     - 64.4 mW and 3.42 mV on the worst rail in the workload run, as in 1.0,
+       and 78.9 mW counted at the memories' duty (section Supply figures)
 
 A chip that integrated release 1.0 takes the 1.1 GDS, netlist, timing models,
 SPEF and chain description in place of the old ones. The LEF and the
@@ -1143,14 +1255,16 @@ Status
 ======
 
 Releases 1.0 to 1.6 of the block passed the whole sign-off, each in its own
-configuration. The README gives the results of 1.6 against the targets, and
+configuration, as the memories were counted when they were released. The README gives the results of 1.6 against the targets, and
 the release history names every release commit and gives the results of the
 earlier releases, each with its run. Release 1.5 misses the core tree's
 target of the change (a mean register arrival of at most 1.8 ns with the skew
 of 1.4), which the README lists as open. Release 1.6 keeps the 1.5 tree,
 since a change in metal alone cannot mend it.
 
-Release 1.7 is not signed off. Its recorded sign-off (run 25) gave SIGNOFF
-OPEN: every check passed but the goals, where the workload power of 63.26 mW
-misses the goal of 59.0 mW. The miss is listed as open in ``signoff/pending``
-with its figure, and the README gives the results of 1.7 against its targets.
+Counted at the memories' duty (section Supply figures), the workload power of
+releases 1.2 to 1.8 misses each release's goal, so these releases are not signed
+off: their sign-off runs give SIGNOFF OPEN with the power goal alone in
+``signoff/pending``. Releases 1.0 and 1.1 have no power goal and stay signed
+off. Release 1.8 draws 65.19 mW against 59.0 mW after three attempts, and the
+README gives its results against its targets.

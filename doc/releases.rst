@@ -8,8 +8,73 @@ Release 1.1 is an ECO on the routed 1.0 layout, 1.2 the 1.1 RTL laid out again f
 1.3 the 120 MHz grade of 1.2, 1.4 release 1.2 in an outline 15% smaller, 1.5 the base of 1.4 with
 spare cells for metal-only fixes, and 1.6 the first metal revision of 1.5, which adds the
 ``STATUS`` register. Release 1.7 is the 512-bin derivative of 1.6, a block of its own with the
-ports of 1.6, and is not signed off. How each release is built from the current checkout is described in
-`Building and releasing <building.rst>`_.
+ports of 1.6, and 1.8 is 1.7 with lower power in the same outline. How each release is built from
+the current checkout is described in `Building and releasing <building.rst>`_.
+
+The power analysis of the sign-off took each enable pin of a memory as an independent signal, and
+in releases 1.0 to 1.7 each port of a lane memory had two enable pins on one net, so every access
+was counted at the square of its enable's duty. Counted at their duty, by the rule of the
+specification, section Power count, every release draws more (run 27), and releases 1.2 to 1.8
+miss their power goals. They are therefore not signed off: their sign-off runs give SIGNOFF OPEN
+with the power goal alone in ``signoff/pending``. Releases 1.0 and 1.1 have no power goal and stay
+signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Goal, mW
+     - As released, mW
+     - At the memories' duty, mW (run 27)
+     - Signed off
+   * - 1.0
+     - none
+     - 64.42
+     - 78.90
+     - yes
+   * - 1.1
+     - none
+     - 64.44
+     - 78.92
+     - yes
+   * - 1.2
+     - 59.0
+     - 58.18
+     - 72.66
+     - no
+   * - 1.3 (120 MHz)
+     - 68.7
+     - 67.06
+     - 83.92
+     - no
+   * - 1.4
+     - 59.0
+     - 58.01
+     - 72.49
+     - no
+   * - 1.5
+     - 59.0
+     - 58.95
+     - 73.43
+     - no
+   * - 1.6
+     - 59.0
+     - 58.95
+     - 73.43
+     - no
+   * - 1.7
+     - 59.0
+     - 63.26
+     - 69.63
+     - no
+   * - 1.8
+     - 59.0
+     - 65.19 (run 28)
+     - 65.19
+     - no
+
+The supply figures for a chip, the power while a frame streams, are given in the integration
+notes, section Supply figures.
 
 .. list-table::
    :header-rows: 1
@@ -49,9 +114,67 @@ ports of 1.6, and is not signed off. How each release is built from the current 
    * - 1.7
      - 116d530
      - 25 and 26
-     - 512-bin derivative of 1.6 in its own outline, not signed off (power goal missed)
+     - 512-bin derivative of 1.6 in its own outline
+   * - 1.8
+     - @@COMMIT@@
+     - 27 to 29
+     - 1.7 with each memory access on one switching pin and lower power, in 1.7's outline
 
-The results of releases 1.6 and 1.7 against their targets are given in the README.
+The results of releases 1.6 and 1.8 against their targets are given in the README.
+
+Release 1.8
+===========
+
+Release 1.8 is release 1.7 with lower power, with the function, ports, registers, pins, outline,
+macro arrangement, grid and spare islands of 1.7, and ``ID`` 0x415A_3501. Each lane memory's read
+port holds ``A_REN`` high and its write port ``B_WEN`` high, with the enables on ``A_MEN`` and
+``B_MEN``, so that the analysis counts each access at its duty. Two patches then load registers
+only on the cycles that carry their data: the lanes' forwarding copies (from 69.88 to 67.40 mW at
+the routed layout) and the pixel words that the dispatcher sends to each lane (to 65.11 mW). A
+third, which loaded every accumulator stage only when it carried work, cost 0.25 mW in its clock
+tree and is kept in ``bins512_power/trials`` and not released. The sources are 1.7's with the
+patches of ``bins512_power/`` (``make bins512-power-source``), the settings stand in
+``flow/bins512_power_settings.tcl``, and the configuration is
+``signoff/azimuthal_integrator_bins512_power.toml`` on the specification's limits of 1.8.
+
+Release 1.8 is not signed off. Its recorded sign-off (run 28) passed 29 checks, with the ports,
+pins and outline frozen against the routed 1.7 layout, and the goals are open because the
+workload power is 65.19 mW against 59.0 mW. The memory accesses that the function needs take
+41.8 mW of it, and the flip-flops, trees and logic 23.0 mW, 5.6 mW more than the goal leaves them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8 (run 28)
+     - Release 1.7 (runs 25 and 27)
+   * - Workload power, at the memories' duty
+     - 65.19 mW
+     - 69.63 mW
+   * - Supply figure (frame 1)
+     - 73.81 mW
+     - 77.94 mW, the analysis with the frame's own correction
+   * - Energy of the workload run
+     - 31.94 uJ
+     - 34.11 uJ
+   * - Setup, func, slow corner; hold, fast corner
+     - +1.617 ns, +0.089 ns
+     - +1.587 ns, +0.095 ns
+   * - Static drop, VDD and VSS
+     - 1.50 and 1.51 mV
+     - 1.70 and 1.51 mV
+   * - Mean ``core_clk`` arrival, slow corner; skew
+     - 2.035 ns, 0.192 ns
+     - 1.717 ns, 0.182 ns
+   * - Loop slack, slow and fast corner
+     - 2.158 and 6.560 ns
+     - 2.437 and 6.635 ns
+   * - Throughput, holdoff
+     - 2.985 contributions a cycle, 505 cycles
+     - the same
+   * - Cells, synthesized and routed
+     - 22,296 and 28,998
+     - 22,060 and 28,639
 
 Release 1.7
 ===========
@@ -175,6 +298,122 @@ an empty home in 502 s. The figures of 1.6 come from runs 23 and 24.
 The picture shows the cells and wires of the 1.6 change alone. It was drawn by ``make
 metal-picture`` (``build/metal/layout/final_change.png``, from ``flow/metal_picture.tcl``) in
 run 23.
+
+The results of release 1.6 against its targets, as released (runs 21 to 24). Its power counted
+at the memories' duty is 73.43 mW (run 27), which misses the goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.6
+     - Run
+   * - ``STATUS`` and ``ID``
+     - 1.6: ``STATUS`` at 0x18 (saturation seen, last profile saturated), ``ID`` 0x415A_4902,
+       in metal alone
+     - every read against the model, stalls on saturated and clean last beats read inside, at
+       the taking edge and after, both resets alone, every word from 0x00 to 0xFC; 8 planted
+       status faults caught
+     - bench, sign-off faults, run 23
+   * - Metal-only change
+     - 1.6: no cell added, removed, resized or moved; base layers, TopVia1 and TopMetal1 held
+     - 0, 0, 0, 0; 67 nets rerouted; 13 of 43 GDS layers differ (Via1 to Via4, Metal2 to Metal5
+       with their fill), none held; 33 spares used, 975 left
+     - sign-off frozen, ``make metal-masks metal-spares``, run 23
+   * - Die area
+     - 1.4 to 1.6: 3,620,000 to 3,675,000 um2, 65% starting utilization at 1.5:1; 1.0 to 1.3:
+       56%
+     - 3,640,329 um2 (2,331.84 x 1,561.14 um), the cells of 1.5
+     - sign-off goals, run 21 and 23
+   * - Workload power
+     - at most 59.0 mW at 103 MHz (goal of 1.2 and 1.4 to 1.6)
+     - 58.95 mW (58.946), as the sign-off counts SRAM accesses; 73.2 mW with the enables on
+       one net counted once (see Open)
+     - sign-off power and goals, runs 21 and 23; ``make sram-power``
+   * - Setup, both modes, every corner, 5% OCV
+     - slack of 0 or more, 0.29 ns uncertainty
+     - +1.508 ns (func, slow corner); new paths +3.426 ns or more
+     - sign-off slack, ``make status-paths``, runs 21 and 23
+   * - Hold, both modes, every corner
+     - slack of 0 or more, 0.05 ns uncertainty
+     - +0.081 ns (func and shift, fast corner); new paths +0.312 ns or more
+     - sign-off slack, ``make status-paths``, runs 21 and 23
+   * - Static IR drop
+     - at most 3% a rail; 1.4 to 1.6: at most 5 mV a rail, the block's share
+     - 1.31 mV on VDD, 1.29 mV on VSS
+     - sign-off ir and goals, ``make metal-ir-worst``, runs 21 and 23
+   * - SRAM read paths and accumulate loops, reported apart
+     - worst read path of each SRAM with the clock arrivals; loop slack at both corners
+     - as 1.5: reads +1.613 to +1.866 ns, hold +2.297 ns or more at the fast corner; loop
+       2.642 ns slow, 6.658 ns fast (block 1.508 and 3.821)
+     - ``make path-classes``, ``make loop-slack``, runs 22 and 23
+   * - Clock trees
+     - clock-pin slew at most 150 ps (typical), port registers within 300 ps of the mean
+       (500 ps with macros); 1.5: mean ``core_clk`` arrival at most 1.8 ns, skew and port skew
+       no worse than 1.4's
+     - the tree of 1.5: 1.854 ns, skew 0.316 ns, port skew 0.144 ns, 127 ps; not met (see Open)
+     - sign-off clocks, runs 21 and 23
+   * - Spare cells
+     - islands in every region with logic, each gate input tied and output open, each spare
+       flip-flop on its region's clock and in a chain; distances of the specification
+     - 33 used in islands 01, 03, 05 and 12, the rest as 1.5 (48 islands, 1,008 cells)
+     - ``make spares-check``, ``make metal-spares``, runs 21 and 23
+   * - Throughput
+     - at least 2.97 contributions a cycle
+     - 2.987
+     - bench run workload, runs 21 and 23
+   * - Frame turnaround
+     - at most 1,040 cycles of holdoff, for frames of 32,768 cycles or more with the profile
+       stream stalled for at most 2,048
+     - 1,017 cycles at the condition's bound
+     - bench run workload, runs 21 and 23
+   * - Frame number
+     - bits ``[63:61]`` of every beat, 0 after a core reset, one more a profile, error frames
+       counted
+     - checked on every beat of every run and in gate-level simulation of the 1.6 netlist
+     - bench, gatesim, runs 21 and 23
+   * - Cells
+     - about 30,000 (sign-off size limit 60,000)
+     - 22,279 synthesized from the 1.6 sources (``files.synth``), 29,178 routed, those of 1.5
+     - sign-off size and placement, runs 21 and 23
+   * - Ports, pins, abstract
+     - 1.5: the ports, pin shapes, pin order and outline of 1.4; 1.6: those of 1.5
+     - held by sign-off's frozen check against the routed 1.5 layout; LEF equal to 1.5's,
+       antenna figures included
+     - sign-off frozen, ``make lef-compare``, runs 21 and 23
+   * - DRC, LVS, antennas, routing
+     - clean, no waiver
+     - clean, the kit's extra rules included
+     - sign-off drc, lvs, antenna, routing; the whole deck on the 1.5 and 1.6 GDS, runs 22 and
+       24
+   * - Density
+     - the kit's density rules
+     - met on every layer that the block draws (Activ 36.15%, Metal1 36.40%, Metal5 35.16%);
+       TopMetal2 is the chip's
+     - density rules on the 1.5 and 1.6 GDS, runs 22 and 24
+   * - Equivalence
+     - 1.5: the netlist equal to the 1.1 RTL; 1.6: to the 1.6 RTL and its synthesis
+     - proved against both (sign-off equiv and rtl), and by ``make metal-equiv-final`` after it
+       failed on a copy with one multiplexer's inputs swapped
+     - runs 21 and 23
+   * - Coverage
+     - 90% of lines and branches
+     - 99.7% of lines, 99.0% of branches
+     - sign-off coverage, runs 21 and 23
+   * - Mutants
+     - 85% of all, 70% in control
+     - 30 of 30, 20 of 20
+     - sign-off mutants, runs 21 and 23
+   * - Planted faults
+     - each caught by its named run
+     - 13 of 13, eight of them in the status
+     - sign-off faults, runs 21 and 23
+   * - Scan
+     - eight chains, 25 MHz shift
+     - the chains of 1.5, traced again in the 1.6 database; shift simulated on the routed 1.6
+       netlist; hold in shift +0.081 ns
+     - ``make metal-scan-shift``, ``make spares-scan-shift``, sign-off slack, runs 21 and 23
 
 Release 1.5
 ===========
@@ -372,7 +611,7 @@ routed block within 20 ps. Every finding of the design review is closed but J7 a
 Open items
 ==========
 
-The README lists each of these items in short. They are given here in full, newest release first.
+The README lists the open items of the current releases. Those of earlier releases are given here in full, newest release first.
 
 Release 1.6 keeps the core tree of 1.5 (design review K9), which a change in metal alone cannot
 mend.

@@ -1760,3 +1760,90 @@ the single-port macro. The ``reg_clk`` figure is that of the register reset sync
 whose two flip-flops stand by the control pins in the centre of the south edge,
 830 um from the register bank in the south-west. Every other ``reg_clk``
 flip-flop is within the islands' reach of the register bank.
+
+Power count
+===========
+
+The workload's power is the sign-off's power analysis at the typical corner
+(1.20 V, 25 C) over the whole workload run, and the static drop is taken on VDD
+and VSS at that power. The analysis evaluates a memory's access states, the
+``when`` conditions of its clock pin in the macro Liberty, with each enable pin
+taken as an independent signal. Where two enable pins of one port share a net,
+as ``MEN`` and ``REN`` of a lane memory's read port and ``MEN`` and ``WEN`` of
+its write port in releases 1.0 to 1.7, each access is then counted at the
+square of its enable's duty.
+
+Every power figure of every release is corrected by one rule. The access power
+of each memory is counted again from the run's activity with the pins of one
+net taken once, a pin on an inverter's output taken as the complement of its
+input, and the merged memory's ``WEN`` taken to imply its ``MEN``, since the
+merge enables the memory on every write. The difference from the analysis's
+count is set, per instance of each macro, as the configuration's
+``power.macro_mw``, so that the sign-off's own power and drop include it.
+``make sram-power`` gives the figure from a sign-off run. The corrected power
+of each release is given in the release history and the integration notes.
+
+Release 1.8
+===========
+
+Release 1.8 is release 1.7 with each memory access switched by one pin and with
+lower power. The function, ports, registers, pins, outline, macro arrangement,
+grid and spare islands are those of 1.7, and ``ID`` stays 0x415A_3501.
+
+Memory enables
+--------------
+
+Each port of a lane memory switches its access by the macro enable alone. An
+access of the macro is ``(WEN | REN) & MEN``, so the accesses are those of 1.7,
+and the analysis counts each access state on one switching pin at its duty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Macro, port
+     - ``MEN``
+     - ``REN``
+     - ``WEN``
+     - Held-enable cost
+   * - Lane 2P 512x32, port A (read)
+     - read enable
+     - 1
+     - 0
+     - 0.32 pJ a cycle with ``MEN`` low
+   * - Lane 2P 512x32, port B (write)
+     - write enable
+     - 0
+     - 1
+     - 0.54 pJ a cycle with ``MEN`` low
+   * - Merged 1P 512x64
+     - read or write
+     - not write
+     - write
+     - none
+
+The held enables cost 6 x (0.32 + 0.54) pJ x 103 MHz x 16% of the run, about
+0.1 mW on the workload. The single-port memory needs both ``REN`` and ``WEN`` to
+tell a read from a write, so it keeps them switching, and its correction of
+0.075 mW stays in ``power.macro_mw``.
+
+Power of release 1.8
+--------------------
+
+The accesses that the function needs cost 41.8 mW over the workload counted at
+their duty, and 48.4 mW while a frame streams. The 59.0 mW goal leaves 17.2 mW
+for flip-flops, clock trees and logic, which drew 27.4 mW in 1.7. The lanes
+carry a contribution on 99.5% of streaming cycles, so gating empty cycles pays
+only in the idle tail, the merge and the statistics unit, and the goal is not
+expected to be met. Release 1.8 loads two groups of registers only on the
+cycles that carry their data:
+
+- Each lane's two forwarding copies of the written word load only when a
+  contribution in the address or the multiply stage reads the same bin.
+- The dispatcher's word register of each lane, the farthest lane's extra
+  register and each lane queue's input register load only with a beat for that
+  lane.
+
+The supply figure for the chip is the power over frame 1 of the workload, from
+its first pixel beat taken to its last, with the same correction. The bench
+prints the window as ``stream_start_ns`` and ``stream_end_ns``.

@@ -190,9 +190,14 @@ def read_ports(path):
 
 def read_budgets(configuration, constraints, mode):
     entries, clocks, derate, drive = [], [], None, {}
+    # a configuration may include another, which may include the limits
     files = [configuration]
-    text = tomllib.loads(configuration.read_text())
-    if "include" in text:
+    while True:
+        text = tomllib.loads(files[-1].read_text())
+        if "include" not in text:
+            break
+        if Path(text["include"]) in files:
+            raise Fault(f"{configuration}: {text['include']} includes itself")
         files.append(Path(text["include"]))
     for file in files:
         settings = tomllib.loads(file.read_text())
@@ -214,11 +219,11 @@ def read_budgets(configuration, constraints, mode):
         for match in pattern.finditer(file.read_text()):
             between[(match[3], match[4], match[1])] = float(match[2])
     if derate is None:
-        raise Fault(f"{configuration} and its include give no derate_percent")
+        raise Fault(f"{configuration} and its includes give no derate_percent")
     if set(drive) != {"driver", "load_ff"}:
-        raise Fault(f"{configuration} and its include give no port driver and load for every mode")
+        raise Fault(f"{configuration} and its includes give no port driver and load for every mode")
     if not clocks:
-        raise Fault(f"{configuration} and its include give no clock of mode {mode}")
+        raise Fault(f"{configuration} and its includes give no clock of mode {mode}")
     return entries, Clocks(clocks), between, derate, drive
 
 
