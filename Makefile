@@ -737,8 +737,7 @@ lane-repeats:
 # that registers every port, after a truncated model has failed to read. Ports without an arc
 # must be the unread inputs, constant outputs and scan controls of the sign-off configuration.
 CHIP_STA := sta -no_init -no_splash -exit
-UNTIMED_PORTS = $(shell python3 -c 'import tomllib; c = tomllib.load(open("$(VIEWS_CONFIG)", "rb")); \
-	print(" ".join([n for a in c["allow"] if a["what"] in ("unread_input", "constant_output") for n in a["names"]] + ["scan_en", "scan_mode"]))')
+UNTIMED_PORTS = $(shell python3 scripts/untimed_ports.py $(VIEWS_CONFIG))
 
 views: $(VIEWS)/chip_read.txt
 
