@@ -1636,6 +1636,23 @@ endef
 $(eval $(call bins512_level,bins512,BINS512,$(BINS512_CONFIG),azimuthal_integrator_bins512))
 $(eval $(call bins512_level,bins512-power,BINS512_POWER,$(BINS512_POWER_CONFIG),azimuthal_integrator_bins512_power))
 
+# The masks of 1.8 that differ from 1.7's, for the chip's mask order, after the comparison has
+# failed on a copy of the 1.7 GDS with an Activ square added and Activ held. The comparison takes
+# about 12 minutes, so it runs after make signoff and not inside it.
+.PHONY: bins512-power-masks
+bins512-power-masks: $(BINS512_LAYOUT)/final.gds $(BINS512_POWER_LAYOUT)/final.gds scripts/gds_layers.py \
+		tests/cases/gds_layers_activ_added.py
+	@mkdir -p $(BINS512_POWER)/faults build/views-1.8
+	@python3 tests/cases/gds_layers_activ_added.py $(BINS512_LAYOUT)/final.gds $(BINS512_POWER)/faults/activ_added.gds
+	@if python3 scripts/gds_layers.py --earlier $(BINS512_LAYOUT)/final.gds --later $(BINS512_POWER)/faults/activ_added.gds \
+		--held Activ --out $(BINS512_POWER)/faults/gds_layers.txt > $(BINS512_POWER)/faults/gds_layers.log 2>&1; then \
+		echo "gds_layers.py passed $(BINS512_POWER)/faults/activ_added.gds"; exit 1; fi
+	@grep -H -F 'GDS LAYERS FAILED: held layer Activ.drawing (1/0) differs' $(BINS512_POWER)/faults/gds_layers.log \
+		|| { tail -n 5 $(BINS512_POWER)/faults/gds_layers.log; exit 1; }
+	@rm -f $(BINS512_POWER)/faults/activ_added.gds
+	python3 scripts/gds_layers.py --earlier $(BINS512_LAYOUT)/final.gds --later $(BINS512_POWER_LAYOUT)/final.gds \
+		--out build/views-1.8/gds_layers.txt
+
 .PHONY: bins512-trials
 # 1.7's three arrangements placed and globally routed side by side, each in build/bins512/trial_X
 bins512-trials: $(BINS512_SYNTH_NETLIST) $(COMPACT_PINS)
