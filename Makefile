@@ -1448,7 +1448,7 @@ endif
 # from the last make signoff, so that a rebuild is held to them byte for byte. The comparison must
 # first fail on a copy of the list with one checksum changed.
 RELEASE_LAYOUTS := $(BASE_LAYOUT) $(ECO_LAYOUT) build/power/layout build/grade/layout $(COMPACT_LAYOUT) \
-	$(SPARES_LAYOUT) $(METAL_LAYOUT) $(BINS512)/layout
+	$(SPARES_LAYOUT) $(METAL_LAYOUT) $(BINS512)/layout $(BINS512_POWER)/layout
 RELEASE_FILES = $(foreach layout,$(RELEASE_LAYOUTS),$(addprefix $(layout)/final.,def v gds))
 
 .PHONY: layout-checksums layout-rebuilt
