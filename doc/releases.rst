@@ -116,7 +116,7 @@ notes, section Supply figures.
      - 25 and 26
      - 512-bin derivative of 1.6 in its own outline
    * - 1.8
-     - @@COMMIT@@
+     - e339d01
      - 27 to 29
      - 1.7 with each memory access on one switching pin and lower power, in 1.7's outline
 

@@ -300,3 +300,38 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 542,691
      - `Release 1.7 <2026-12-24_25_release_1_7_bins512.rst>`_
+   * - 27
+     - a2f822e
+     - every release's power counted with each memory access at its duty (``power.macro_mw``
+       from ``make sram-power`` on each level's run), the records renewed, and the supply figure
+       of 1.6 over frame 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `Power of every release and release 1.8 <2026-12-24_27_power_count_release_1_8.rst>`_
+   * - 28
+     - 01f6fe4 to 241381c
+     - release 1.8: memory enables, three power attempts laid out and judged with the workload's
+       power, sign-off with the record written (power goal open), supply figure
+     - +1.617
+     - 0
+     - +0.089
+     - 5 (route stage's global route)
+     - 0
+     - 546,993
+     - `Power of every release and release 1.8 <2026-12-24_27_power_count_release_1_8.rst>`_
+   * - 29
+     - e339d01
+     - release 1.8: the nine levels built from a clean clone and signed off four at a time (1.0
+       and 1.1 SIGNOFF PASS, 1.2 to 1.8 SIGNOFF OPEN on the power goal alone), every project
+       script passing, the supply runs, the layouts of 1.0 to 1.7 equal to their checksums, CI
+     - +1.617
+     - 0
+     - +0.089
+     - 5 (route stage's global route)
+     - 0
+     - 546,993
+     - `Power of every release and release 1.8 <2026-12-24_27_power_count_release_1_8.rst>`_
