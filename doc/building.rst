@@ -247,8 +247,9 @@ Continuous integration
 ======================
 
 ``make ci`` is what continuous integration runs (``.ci/run``). It has 32 steps, and every level
-keeps the sign-off command's early check in it. All 32 passed on a clean checkout with an empty home in 18.6 minutes,
-beside ``make signoff`` (run 29).
+keeps the sign-off command's early check in it. All 32 passed on a clean checkout with an empty home: in 18.6 minutes on
+8719b43 beside a ``make signoff``, and in 20.2 minutes on 82e22f2 beside the release run of 1.8
+(run 29).
 
 .. list-table::
    :header-rows: 1

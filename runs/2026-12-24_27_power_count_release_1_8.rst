@@ -330,8 +330,12 @@ its peak) and the two supply runs (150 s), 76 minutes in all:
 Every project script passed on every level, and each goal left open is the power goal alone.
 ``make layout-rebuilt`` found the 24 checksums of 1.0 to 1.7 equal, and
 ``runs/layout_checksums.txt`` now holds those of 1.8. ``make bins512-power-masks`` lists 25 of 43
-GDS layers as changed from 1.7, every layer that the block draws but TopVia1 and TopMetal1. CI
-(32 steps) passed on a clean clone with an empty home in 18.6 minutes beside ``make signoff``.
+GDS layers as changed from 1.7, every layer that the block draws but TopVia1 and TopMetal1. The
+release run ``signoff run signoff/azimuthal_integrator_bins512_power.toml --release`` passed 31
+checks, the faults (18 of 18) and the record among them, and failed only the goals on the power
+row, in 13 minutes. CI
+(32 steps) passed on a clean clone of 82e22f2 with an empty home in 20.2 minutes beside the
+release run.
 
 What failed or was not checked
 ------------------------------
