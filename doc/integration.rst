@@ -113,7 +113,8 @@ Both reset pins may change at any time, since each is synchronized inside the
 block to its own clock. A reset pulse must last at least four cycles of its
 domain's clock, which is 33.3 ns for ``core_rst_n`` and 66.7 ns for
 ``reg_rst_n`` at 120 MHz (38.8 and 77.7 ns at 103 MHz). After a core reset the block clears its lane memories for 1024
-``core_clk`` cycles before it takes input. The effect of each reset at the
+``core_clk`` cycles before it takes input: both input ``tready`` rise on the
+1,025th ``core_clk`` edge after the edge at which the domain leaves reset. The effect of each reset at the
 ports is given in the interface description, section Resets. Each reset pin is
 constrained to reach its synchronizer within 4.85 ns of the clock edge, as a
 maximum delay from the pin.
@@ -801,7 +802,8 @@ derivative (release 1.7), lists. Base bins run from 0 to 511, and a record with
 a base bin of 512 or more, or with the radial or diagonal flag at radial bin 63,
 is invalid and counted in ``INVALID_COUNT``. A profile has 64 beats, with
 ``m_prof_tlast`` on the 64th, and the clear sweep after a core reset takes 512
-cycles. ``ID`` reads 0x415A_3501, so software tells the 512-bin block from
+cycles, with both input ``tready`` raised on the 513th ``core_clk`` edge after
+the edge at which the domain leaves reset. ``ID`` reads 0x415A_3501, so software tells the 512-bin block from
 ``ID`` alone. ``STATUS`` and every other register are those of 1.6.
 
 Release 1.6

@@ -416,7 +416,10 @@ Writes to read-only or unmapped addresses are ignored and answered OKAY.
      - RO
      - 0
      - ``[31:0]`` ``core_clk`` cycles in which the merge waited for the
-       statistics unit, saturating at 0xFFFF_FFFF
+       statistics unit, saturating at 0xFFFF_FFFF. A cycle counts only once
+       every lane is idle and the statistics unit still holds the single-port
+       SRAM, so the cycles in which the lanes drain are never counted, even
+       while the statistics unit is busy.
    * - 0x18
      - ``STATUS``
      - RO
@@ -500,14 +503,17 @@ below with its outcome, or with the statement that the order is free.
        every bin of the next frame starts from zero.
    * - The statistics unit and the merge on the single-port SRAM
      - The merge starts its sweep only after the statistics unit has issued
-       its last read of the previous frame. Each cycle that it waits counts in
-       ``WAIT_COUNT``, and the input stays held off meanwhile. No profile
+       its last read of the previous frame. Each cycle that it waits with
+       every lane idle counts in ``WAIT_COUNT``, and the input stays held off
+       meanwhile. No profile
        value is lost or mixed between frames.
    * - A ``CLIP`` write and the frames
      - The statistics unit samples ``CLIP`` when it starts a frame, after that
-       frame's merge. A write whose response is given before the last pixel
-       beat of frame n is accepted applies from frame n. For a frame closed by
-       ``tuser``, the beat that carries it takes the place of the last beat. A
+       frame's merge. A write whose response is given (``s_axil_bvalid`` high)
+       before the last pixel beat of frame n is accepted applies from frame n.
+       For a frame closed by ``tuser``, the beat that carries it takes the
+       place of the last beat, the later of the two when both streams carry
+       it. A
        write whose address and data both arrive after ``m_prof_tvalid`` first
        rises for frame n applies from frame n+1. For a write between the two,
        either frame may be the first to use it. A profile in progress never
@@ -519,8 +525,10 @@ below with its outcome, or with the statement that the order is free.
    * - A counter read and a core reset
      - The read returns the value before the reset or zero.
    * - A ``STATUS`` read and a saturated beat taken in the same cycle
-     - The read data register loads on a ``reg_clk`` edge, which is also a
-       ``core_clk`` edge, and takes ``STATUS`` as it stood before that edge.
+     - The read data register loads on the ``reg_clk`` edge after the AR
+       handshake, the edge at which ``s_axil_rvalid`` rises. That edge is also
+       a ``core_clk`` edge, and the register takes ``STATUS`` as it stood
+       before it.
        A read that loads at the edge at which the beat is transferred returns
        the bits without that beat, and a read that loads at any later edge
        returns them with it. While the beat waits with ``m_prof_tready`` low,
@@ -559,7 +567,8 @@ Core reset alone
   ``STATUS`` read 0. Both ``STATUS`` bits are clear, and a profile cut by the
   reset does not set bit 1 later.
 * After the reset ends, the block clears every lane SRAM in 1024 cycles, and
-  both input ``tready`` stay low until then.
+  both input ``tready`` stay low until then. The block raises both on the
+  1,025th ``core_clk`` edge after the edge at which the domain leaves reset.
 * Each input stream then discards beats until its next ``tuser``.
 * The AXI4-Lite interface keeps working and ``CLIP`` keeps its value.
 
@@ -616,8 +625,9 @@ applies as it stands.
      - on all 128 beats, number advances when the 128th beat is taken
      - on all 64 beats, number advances when the 64th beat is taken
    * - Clear sweep after a core reset
-     - 1024 cycles
-     - 512 cycles
+     - 1024 cycles, both input ``tready`` raised on the 1,025th ``core_clk``
+       edge after the edge at which the domain leaves reset
+     - 512 cycles, both input ``tready`` raised on the 513th such edge
    * - ``ID``
      - 0x415A_4902
      - 0x415A_3501

@@ -360,7 +360,7 @@ at the memories' duty is 73.43 mW (run 27), which misses the goal.
      - 33 used in islands 01, 03, 05 and 12, the rest as 1.5 (48 islands, 1,008 cells)
      - ``make spares-check``, ``make metal-spares``, runs 21 and 23
    * - Throughput
-     - at least 2.97 contributions a cycle
+     - at least 2.97 contributions a cycle with the workload's table
      - 2.987
      - bench run workload, runs 21 and 23
    * - Frame turnaround

@@ -385,8 +385,10 @@ therefore holds for a frame that lasts at least 32,768 cycles from its first to
 its last contribution, while the profile stream is stalled for no more than
 32,768 - 30,720 = 2,048 cycles in that frame. At two pixels a cycle this is a
 frame of 65,536 pixels, and a 0.5-Mpixel frame is eight times as long. For a
-shorter frame, or a longer stall, the merge waits and counts every waiting
-cycle in ``WAIT_COUNT``.
+shorter frame, or a longer stall, the merge waits, and each cycle that it waits
+with every lane idle counts in ``WAIT_COUNT``. At the port, with the profile
+stream ready, each profile beat is valid within 240 cycles of the taking of the
+beat before it; the longest measured is 220 cycles.
 
 Statistics
 ==========
@@ -474,8 +476,9 @@ A reset of the core domain alone returns every core unit to idle. A profile
 beat in flight is abandoned and ``m_prof_tvalid`` falls. The counters clear,
 and the merge runs its clear sweep, which writes zero to all 1024 words of
 every lane SRAM in 1024 cycles. Both input ``tready`` stay low from the reset
-until the sweep ends, and each input stream then discards beats until its next
-``tuser``. The clip settings keep their values.
+until the sweep ends, and rise on the 1,025th ``core_clk`` edge after the edge
+at which the domain leaves reset. Each input stream then discards beats until
+its next ``tuser``. The clip settings keep their values.
 
 A reset of the register domain alone returns the AXI4-Lite interface to idle
 with no response outstanding, and returns ``CLIP`` to its default. The core
@@ -1150,9 +1153,28 @@ Throughput
 
 Each lane takes one contribution a cycle. Three lanes take three a cycle, which
 is 1.5 pixels a cycle at two bins a pixel. The input stream carries two pixels
-a cycle, and the lanes set the rate. A 0.5-Mpixel frame (2^19 pixels) then
-takes 2^19 x 2 / 3 = 349,525 cycles, or 3.39 ms at 9.7087 ns, plus a holdoff of
-at most 1,040 cycles (10 us). At 200 frames/s a frame may take 5 ms.
+a cycle. The dispatcher spreads pixels, not contributions, over the lanes'
+queues of four entries. A queue's credit comes back four cycles after its pixel
+is sent, five for the farthest lane with its register slice, so a lane fed
+pixels of one bin runs dry before its credit returns. The rate therefore
+depends on the table, and only the workload's table is held to the target. With
+both input streams always valid and the output always ready, measured as
+``contributions_per_cycle`` below over frames 2 to 4 of four frames of 1,682
+beats, three lanes take, in releases 1.6 and 1.8 alike:
+
+* 3.000 contributions a cycle with every pixel at two bins;
+* 2.991 to 2.996 with the workload's table, in which each neighbor flag is set
+  at random with a chance of one third (the workload's own frames give 2.987
+  in 1.6 and 2.985 in 1.8);
+* 2.98 to 2.99 with random tables of one to three bins a pixel;
+* 2.957 with a pixel of three bins (radial and sector flags set) and one of one
+  bin in every beat, and 2.986 with the two in the other order;
+* one beat a cycle with pixels of one bin.
+
+At the workload's rate a 0.5-Mpixel frame (2^19 pixels) takes about
+2^19 x 2 / 3 = 349,525 cycles, or 3.39 ms at 9.7087 ns, plus a holdoff of at
+most 1,040 cycles (10 us). At 200 frames/s a frame may take 5 ms, and even at
+2.957 contributions a cycle it takes 3.44 ms.
 
 Two figures are measured at the ports by the testbench workload.
 
@@ -1166,12 +1188,14 @@ Two figures are measured at the ports by the testbench workload.
    * - ``contributions_per_cycle``
      - The contributions of a frame's pixel beats after its 32nd, divided by the
        cycles from the acceptance of its 32nd pixel beat to that of its last,
-       with the pixel stream always valid, the output always ready and two bins
-       a pixel on average. The first beats of a frame enter the skid buffers
+       with both input streams always valid, the output always ready, and the
+       workload's table, in which each neighbor flag is set at random with a
+       chance of one third. The first beats of a frame enter the skid buffers
        while the previous frame's merge still holds the lanes, so the window
        starts after them. The windows are those of three frames of about 2,200
-       cycles each, and a holdoff of more than 64 cycles inside a window fails
-       the run.
+       cycles each, with contributions and cycles summed over the three
+       windows, and a holdoff of more than 64 cycles inside a window fails the
+       run.
      - at least 2.97
    * - ``holdoff_cycles``
      - The longest run of consecutive cycles in which ``s_pix_tvalid`` is high
@@ -1274,7 +1298,10 @@ The lane count moves the size most. The first synthesis counted 2,374 cells in
 the dispatcher, 5,083 to 5,112 in each lane, 1,484 in the merge, 6,311 in the
 statistics unit and 372 in the register bank, resets and glue, 25,839 in all,
 so ``LANES`` stays at 3. With two lanes
-the block uses four two-port macros and the throughput target is missed.
+the block uses four two-port macros and the throughput target is missed: two
+lanes take 2.00 contributions a cycle at two bins a pixel, and pixels of one
+bin at five beats in six cycles, since ``s_pix_tready`` is low one cycle in
+six.
 
 512-bin derivative (release 1.7)
 ================================
@@ -1467,13 +1494,14 @@ unit then releases the single-port SRAM 32,768 - 15,360 - 2,048 = 15,360
 cycles before the merge needs it. The merge does not wait in any frame that
 lasts at least 15,360 cycles plus the stall. A 0.25-Mpixel frame takes
 2^18 x 2 / 3 = 174,763 cycles (1.70 ms), over five times the condition's
-length. For a shorter frame, or a longer stall, the merge waits and counts
-every waiting cycle in ``WAIT_COUNT``.
+length. For a shorter frame, or a longer stall, the merge waits, and each cycle
+that it waits with every lane idle counts in ``WAIT_COUNT``.
 
 The workload's ``holdoff_cycles`` is held to 528 under this condition and its
 ``contributions_per_cycle`` to at least 2.97, as in the section Throughput.
 After a core reset the clear sweep writes zero to the 512 words of every lane
-SRAM in 512 cycles, and both input ``tready`` stay low until it ends.
+SRAM in 512 cycles, and both input ``tready`` stay low until it ends. They rise
+on the 513th ``core_clk`` edge after the edge at which the domain leaves reset.
 
 Statistics, profile and registers
 ---------------------------------
