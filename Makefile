@@ -505,7 +505,7 @@ BINS512_SIGNOFF_SCRIPTS := loop-slack-1.7 path-classes-1.7 bins512-scan-shift bi
 	bins512-ir-worst bins512-spares-check bins512-check-floorplan
 BINS512_POWER_SIGNOFF_SCRIPTS := loop-slack-1.8 path-classes-1.8 bins512-power-bench-1.7 bins512-power-scan-shift \
 	bins512-power-four-state bins512-power-equiv-final bins512-power-ir-worst bins512-power-spares-check \
-	bins512-power-check-floorplan bins512-power-sram-power
+	bins512-power-check-floorplan bins512-power-sram-power bins512-power-density bins512-power-full-drc
 # Four runs at a time on the machine's fifteen cores, three each: six side by side left 4 of its
 # 47 GB free at their peak, so a seventh would not fit beside them.
 SIGNOFF_JOBS ?= 4
@@ -529,6 +529,9 @@ HELD_1_7 = $(BINS512_LAYOUT)/final.odb $(BINS512_LAYOUT)/final.def $(BINS512_LAY
 HELD_1_8 = $(BINS512_POWER_LAYOUT)/final.odb $(BINS512_POWER_LAYOUT)/final.def $(BINS512_POWER_LAYOUT)/final.v \
 	$(BINS512_POWER_LAYOUT)/placed.v $(BINS512_POWER_LAYOUT)/final.gds
 SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8
+# 1.8 starts first, since its level also runs the density rules and the whole DRC deck on its GDS
+# and lasts about twice as long as another
+SIGNOFF_ORDER := 1.8 $(filter-out 1.8,$(SIGNOFF_LEVELS))
 SIGNOFF_RUN_1.0 = --config $(SIGNOFF_CONFIG) --out build/signoff/azimuthal_integrator \
 	--loop-slack build/views-1.0/loop_slack.txt --scripts $(SIGNOFF_SCRIPTS) --hold $(HELD_1_0)
 SIGNOFF_RUN_1.1 = --config $(ECO_CONFIG) --out build/signoff/azimuthal_integrator_eco \
@@ -555,7 +558,7 @@ signoff:
 	@$(RUN_SIGNOFF) --logs $(SIGNOFF_LOGS)/build --build $(SIGNOFF_BUILDS) --chains $(SIGNOFF_CHAINS) \
 		--shared $(SIGNOFF_SHARED)
 	@status=0; python3 scripts/signoff_levels.py --jobs $(SIGNOFF_JOBS) --logs $(SIGNOFF_LOGS) \
-		$(foreach level,$(SIGNOFF_LEVELS),--level $(level) '$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) $(SIGNOFF_RUN_$(level)) \
+		$(foreach level,$(SIGNOFF_ORDER),--level $(level) '$(RUN_SIGNOFF) --cores $(SIGNOFF_CORES) $(SIGNOFF_RUN_$(level)) \
 		--logs $(SIGNOFF_LOGS)/$(level)') > $(SIGNOFF_LOGS)/levels.txt 2>&1 || status=1; \
 	python3 scripts/signoff_levels.py --jobs 2 --logs $(SIGNOFF_LOGS) \
 		$(foreach supply,$(SIGNOFF_SUPPLIES),--level supply-$(supply) '$(MAKE) --no-print-directory supply-$(supply)') \
@@ -1652,6 +1655,23 @@ bins512-power-masks: $(BINS512_LAYOUT)/final.gds $(BINS512_POWER_LAYOUT)/final.g
 	@rm -f $(BINS512_POWER)/faults/activ_added.gds
 	python3 scripts/gds_layers.py --earlier $(BINS512_LAYOUT)/final.gds --later $(BINS512_POWER_LAYOUT)/final.gds \
 		--out build/views-1.8/gds_layers.txt
+
+# The kit's density rules and its whole DRC deck with the extra rules on the 1.8 GDS, each a
+# sign-off run of its own with --only drc, as part of the 1.8 level of make signoff. The density
+# rules print every layer's density. TopMetal2 is the chip's, so its rule TM2.c fails and stands in
+# signoff/pending; any other failure fails the target.
+BINS512_POWER_DENSITY_CONFIG := signoff/azimuthal_integrator_bins512_power_density.toml
+BINS512_POWER_FULL_DRC_CONFIG := signoff/azimuthal_integrator_bins512_power_full_drc.toml
+
+.PHONY: bins512-power-density bins512-power-full-drc
+bins512-power-density: $(BINS512_POWER_LAYOUT)/final.gds
+	signoff run $(BINS512_POWER_DENSITY_CONFIG) --only drc -j $(SIGNOFF_CORES) \
+		--out build/signoff/azimuthal_integrator_bins512_power_density
+	@grep -h -o '[A-Za-z0-9]* *Density % = .*' build/signoff/azimuthal_integrator_bins512_power_density/drc/density.log
+
+bins512-power-full-drc: $(BINS512_POWER_LAYOUT)/final.gds
+	signoff run $(BINS512_POWER_FULL_DRC_CONFIG) --only drc -j $(SIGNOFF_CORES) \
+		--out build/signoff/azimuthal_integrator_bins512_power_full_drc
 
 .PHONY: bins512-trials
 # 1.7's three arrangements placed and globally routed side by side, each in build/bins512/trial_X
