@@ -189,7 +189,13 @@ where 1.7's plan put them (``flow/bins512_islands.tsv``, copied from the 1.7 spa
 targets of 1.7 exist for 1.8 under the prefix ``bins512-power-`` (floorplan, place, layout,
 check-floorplan, ci-flow, early, scan-shift, four-state, equiv, equiv-final, ir-worst,
 spares-check), from one template. ``make bins512-power-sram-power`` holds the sign-off's memory
-group within 2% of the own count.
+group within 2% of the own count. ``make bins512-power-density`` and ``make
+bins512-power-full-drc`` run the kit's density rules and its whole DRC deck with the extra rules
+on the 1.8 GDS, each a sign-off run with ``--only drc`` and its own output folder
+(``signoff/azimuthal_integrator_bins512_power_density.toml`` and ``..._full_drc.toml``). The
+density run prints every layer's density and ends ``SIGNOFF PARTIAL`` with TM2.c open, the rule of
+TopMetal2, which is the chip's and stands in ``signoff/pending``; any other failure of either run
+fails its target.
 
 A power attempt is laid out in a folder of its own: ``BINS512_POWER=build/trials/NAME`` with
 ``BINS512_POWER_WITHOUT`` naming patches to leave out and ``BINS512_POWER_WITH`` patches of
@@ -210,9 +216,12 @@ Sign-off run
 
 ``make signoff`` rebuilds the nine levels from a clean checkout, runs the whole sign-off of each
 with the project's scripts, then the supply figures of 1.6 and 1.8, and runs outside CI before
-each release, recorded in ``runs/``. In run 29 it took 76 minutes: eight chains side by side in
-1,165 s, the nine sign-off runs four at a time in 3,199 s (16 to 20 minutes each), and the two
-supply runs side by side in 150 s, with memory in use at 34.2 GB at its peak. ``make
+each release, recorded in ``runs/``. The 1.8 level also runs the kit's density rules and its
+whole DRC deck with the extra rules on the 1.8 GDS (``make bins512-power-density`` and ``make
+bins512-power-full-drc``), so it lasts about twice as long as another and the pool starts it
+first (``SIGNOFF_ORDER``). In run 31 it took 81 minutes: eight chains side by side in 1,062 s, the
+nine sign-off runs four at a time in 3,567 s (19 to 22 minutes each, 48 minutes for 1.8), and the
+two supply runs side by side in 180 s, with memory in use at 32.4 GB at its peak. ``make
 bins512-power-masks`` then lists the masks of 1.8 in 12 minutes. The paragraphs below describe the
 eight levels of runs 24 and 26.
 
@@ -248,8 +257,8 @@ Continuous integration
 
 ``make ci`` is what continuous integration runs (``.ci/run``). It has 32 steps, and every level
 keeps the sign-off command's early check in it. All 32 passed on a clean checkout with an empty home: in 18.6 minutes on
-8719b43 beside a ``make signoff``, and in 20.2 minutes on 82e22f2 beside the release run of 1.8
-(run 29).
+8719b43 beside a ``make signoff``, in 20.2 minutes on 82e22f2 beside the release run of 1.8
+(run 29), and in 16.5 minutes on f874946 with nothing beside it, after run 31.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +505,9 @@ Make targets
        the loop slack, scan shift and four-state scripts on each, the equivalence of the 1.1 to
        1.6 netlists, the SRAM read and path class reports of 1.3 to 1.6, the drop reports of 1.4
        to 1.6, the LEF comparisons, the spare check, the dry run of a metal-only change, the
-       status paths, spare list and mask list of 1.6, the scripts of 1.7 and 1.8, the supply
-       figures of 1.6 and 1.8, and a summary of each
+       status paths, spare list and mask list of 1.6, the scripts of 1.7 and 1.8, the density
+       rules and the whole DRC deck on the 1.8 GDS, the supply figures of 1.6 and 1.8, and a
+       summary of each
    * - ``make loop-slack``
      - the accumulate loops' worst setup slack at the slow and fast corners
    * - ``make path-classes``
@@ -529,6 +539,9 @@ Make targets
        ``make function-bins512-power``, ``make bins512-power-ci-flow``,
        ``make bins512-power-equiv``, ``make bins512-power-early``
      - release 1.8: its sources, layout and CI steps (section Release 1.8)
+   * - ``make bins512-power-density``, ``make bins512-power-full-drc``
+     - the kit's density rules and its whole DRC deck with the extra rules on the 1.8 GDS, part
+       of the 1.8 level of ``make signoff``
    * - ``make supply-1.6``, ``make supply-1.8``, ``make supply-windows``,
        ``make sram-power``
      - the supply figures, their windows, and the memory access power of a sign-off run with
@@ -577,7 +590,7 @@ Repository
        comparison, the spare checks, the mask comparison and the drivers of ``make signoff``
    * - ``signoff/``
      - the specification's limits at 103 and 120 MHz and of the compact derivative, the sign-off
-       configurations of 1.0, of the ECO and of 1.2 to 1.7, the dry run's, the limits of the 512-bin
+       configurations of 1.0, of the ECO and of 1.2 to 1.8, the dry run's, the limits of the 512-bin
        derivative, the configurations that run the kit's whole DRC deck and its density rules, and
        the open items with their figures (``pending``)
    * - ``doc/``

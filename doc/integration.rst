@@ -250,10 +250,11 @@ connected to nothing. They are added after the merge and are not in the
 database, the DEF, the LEF or the SPEF. With them the block meets the kit's
 global and 800 um window density rules on every layer that it draws (run 17 on
 the 1.3 GDS, run 15 on the 1.2 GDS, run 12 on the 1.1 GDS, run 11 on the 1.0
-GDS). The densities
-without fill are those of the 1.0 layout (run 9). The fill squares of release 1.7 stand closer on
-Metal1 (4.6 and 2.2 um) and Metal5 (4.6 um), which gives it 35.40% of Metal1 and 39.10% of
-Metal5 on the release GDS.
+GDS, run 30 on the 1.8 GDS). The densities
+without fill are those of the 1.0 layout (run 9). The fill squares of releases 1.7 and 1.8 stand
+closer on Metal1 (4.6 and 2.2 um) and Metal5 (4.6 um), which gives 1.7 35.40% of Metal1 and
+39.10% of Metal5, and 1.8 35.56% and 39.10%, on the release GDS. Metal2 of 1.8 stands at 35.11%,
+0.11 points over the minimum.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +321,9 @@ Metal5 on the release GDS.
      - 25 to 70, the chip's
 
 The block draws nothing on TopMetal2, so the global TopMetal2 density rule
-(TM2.c) must be met by the chip's straps and fill over the block. Activ fill
+(TM2.c) must be met by the chip's straps and fill over the block. The density
+rules on the block's GDS fail TM2.c alone, and for 1.8, whose level of
+``make signoff`` runs them, the rule stands in ``signoff/pending``. Activ fill
 lies only outside the cell and macro outlines, in the macro channels and along
 the core's edge, and keeps 1.18 um from every outline. Its margin over the
 minimum is small (0.21 points in 1.3, 0.18 in 1.2), so a change of the floorplan or of the
@@ -637,6 +640,11 @@ release 1.8 (run 28) and its views.
    * - Spare cells
      - the islands of 1.7 in the same places, 49 islands and 1,029 cells
        (``build/views-1.8/azimuthal_integrator_spares.tsv``)
+   * - DRC and density
+     - the kit's whole DRC deck with the extra rules finds no marker, and the
+       density rules pass on every layer that the block draws, with Metal1 at
+       35.56% and Metal2 at 35.11% against the minimum of 35% (run 30, and
+       every ``make signoff`` since); TM2.c is the chip's (section Fill)
 
 The timing models of release 1.8, of both modes, agree with the routed block
 within 9 ps at every port and corner. Read under a chip top whose registers

@@ -141,6 +141,9 @@ Release 1.8 is not signed off. Its recorded sign-off (run 28) passed 29 checks, 
 pins and outline frozen against the routed 1.7 layout, and the goals are open because the
 workload power is 65.19 mW against 59.0 mW. The memory accesses that the function needs take
 41.8 mW of it, and the flip-flops, trees and logic 23.0 mW, 5.6 mW more than the goal leaves them.
+The kit's whole DRC deck with the extra rules finds no marker on the 1.8 GDS, and its density
+rules pass on every layer that the block draws (run 30); both are part of the 1.8 level of
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +178,9 @@ workload power is 65.19 mW against 59.0 mW. The memory accesses that the functio
    * - Cells, synthesized and routed
      - 22,296 and 28,998
      - 22,060 and 28,639
+   * - Density, Metal1 and Metal2; whole DRC deck
+     - 35.56% and 35.11% (run 30); no marker
+     - 35.40% and 35.28% (run 25); no marker
 
 Release 1.7
 ===========

@@ -355,3 +355,5 @@ What failed or was not checked
   frame's own.
 - The global route of the 1.8 route stage ends with 5 tracks over on 5 gcell edges, where 1.7's
   had none. Detailed routing ends with no violation and the sign-off's routing check passes.
+- The kit's density rules and its whole DRC deck with the extra rules were not run on the 1.8
+  GDS in runs 28 and 29; run 30 ran them.

@@ -335,3 +335,28 @@ area without the macros. A dash means that the stage was not reached or the figu
      - 0
      - 546,993
      - `Power of every release and release 1.8 <2026-12-24_27_power_count_release_1_8.rst>`_
+   * - 30
+     - d6c1650
+     - release 1.8: the kit's density rules (every layer that the block draws met, Metal2 35.11%;
+       TM2.c the chip's, in ``signoff/pending``) and its whole DRC deck with the extra rules (862
+       rules, no marker) on the released GDS
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 546,993
+     - `Density rules and the whole DRC deck on release 1.8 <2026-12-25_30_density_drc_release_1_8.rst>`_
+   * - 31
+     - f874946
+     - release 1.8: the nine levels built from a clean clone and signed off four at a time, 1.8
+       first with its density rules and whole DRC deck (1.0 and 1.1 SIGNOFF PASS, 1.2 to 1.8
+       SIGNOFF OPEN on the power goal alone), every project script passing, the supply runs, the
+       layouts of 1.0 to 1.8 equal to their checksums
+     - +1.617
+     - 0
+     - +0.089
+     - 5 (route stage's global route)
+     - 0
+     - 546,993
+     - `Density rules and the whole DRC deck on release 1.8 <2026-12-25_30_density_drc_release_1_8.rst>`_
